@@ -1,0 +1,75 @@
+Tradewind-MOS units
+===================
+
+This is the internal structure: how the units connect inside ``tradewind``. Types and
+widths are in ``rtl/tw_pkg.sv``. Every unit clock is a gated copy of ``clk``; ``rst_sync_n``
+is the core reset after its synchronizer (asserted asynchronously, released on a clock
+edge). Unit flops take it as a synchronous reset, except the handshake-output flops, which
+take it as an asynchronous clear.
+
+Advance
+-------
+
+``adv`` from ``pass_ctrl`` moves every pipeline stage from the lane inputs to the labeller.
+It is ``~(stall_kept | stall_label | stall_stats | stall_map)``, each a flop in its unit. A
+unit that raises its stall in cycle t has already taken the group of cycle t-1 and must
+hold it; it sees ``adv`` low from cycle t+1. Stages hold their registers while ``adv`` is
+low and load only valid groups while it is high.
+
+Boundaries
+----------
+
+=====================  ============  ===================================================
+signal                 from -> to    meaning
+=====================  ============  ===================================================
+cfg (pass_cfg_t)       pass_ctrl ->  configuration latched at the start command
+model (model_t)        pass_ctrl ->  model that the pass is classified against
+pass_start             pass_ctrl ->  one cycle at the start of a pass; units clear their
+                                     pass state
+pass_active            pass_ctrl ->  a pass is running
+adv                    pass_ctrl ->  pipeline advance
+nb_valid, nb_pos,      lanes ->      one group of lane results, moved by adv
+nb_lanes[8]            nbhd          (grp_pos_t, lane_out_t)
+lb_valid, lb_pos,      nbhd ->       one group of row r, decided while row r+1 arrives;
+lb_lanes[8]            labeler       rows 0 to height-1 only (grp_pos_t, fg_lane_t)
+fit_valid,             lanes ->      fit operands, moved by adv (fit_lane_t); the fit
+fit_lanes[8]           lsq           bit already includes the kept lookup
+map_valid,             labeler ->    one map group, 192 bits, when the labeller has
+map_group              map_out       chosen its labels
+cl_valid[4], cl[4]     labeler ->    up to four run closures a cycle (closure_t)
+                       stats
+mg_valid[2], mg[2]     labeler ->    up to two merges a cycle (merge_t)
+                       stats
+sink_blocks            labeler ->    blocks labelled 1,023 so far (21 bits)
+                       stats
+labels_used            labeler ->    labels handed out so far (10 bits)
+                       stats
+label_done             labeler ->    the last group of the frame has been labelled and its
+                       stats         closures and merges issued (one cycle)
+alt_overflow,          labeler ->    sticky flags of the pass
+sink_used              stats, mdl
+rb_mismatch            stream_in ->  sticky flag of the pass
+                       stats, mdl
+rec_valid, rec_data,   stats ->      a record or the trailer (rec_last); moves when
+rec_last, rec_ready    map_out       rec_ready is high
+kf_clear               stats ->      clears all 1,024 kept flags (one cycle, at the start
+                       kept          of the resolve)
+kf_we, kf_label,       stats ->      writes one kept flag
+kf_flag                kept
+kept_count             stats ->      kept components of the pass, valid with stats_done
+                       mdl_out
+stats_done             stats ->      the trailer has been accepted by map_out (one cycle)
+                       pass_ctrl
+sums (lsq_sums_t),     lsq ->        sums of the pass, valid from sums_valid until the
+sums_valid             solver        next pass_start
+result (model_t),      solver ->     solved model and singular flag, with result_valid
+singular,              mdl_out,
+result_valid           pass_ctrl
+mdl_done               mdl_out ->    the model result has been accepted (one cycle)
+                       pass_ctrl
+in_done                stream_in ->  the pass's last input group has been accepted
+                       pass_ctrl
+=====================  ============  ===================================================
+
+Latencies inside the front end (stream_in, lanes, kept, lsq) are free, as long as
+``nb_*`` and ``fit_*`` carry the same groups in order.

@@ -136,8 +136,9 @@ The table holds up to 64 entries, each a loser, its winner and the group where i
 When a group's merges are made, every live entry whose winner is one of the group's losers
 takes that merge's winner, and then each merge is added as a new entry, in list order. When
 all 64 entries are live, the oldest is dropped first and the sticky ``alt_overflow`` flag is
-set. After group ``g`` of row ``y`` is finished, the entries made at group ``g`` of row
-``y-1`` are freed. The table is empty at the start of a pass.
+set. After group ``g`` of row ``y`` is finished, and so after its merges have been added,
+the entries made at group ``g`` of row ``y-1`` are freed. Dropping one of those entries
+still sets ``alt_overflow``. The table is empty at the start of a pass.
 
 A dropped entry costs time but not correctness: a stale label can then reach the labeller
 and cause a merge that the statistics table already knows, and ``stats`` links roots, not
@@ -201,10 +202,10 @@ Kept flags
 The resolve writes one kept flag for every label of the pass: the flag of its component, 0
 for unused labels, 0 for 0 and 0 for 1,023. Passes 2 and 3 look up the readback labels in
 these flags. A readback block is fitted when its lane is valid, its confidence is nonzero
-and at least ``conf_min``, and its readback label is 0 or a label whose flag is 0. Label
-1,023 counts as foreground in the fit, because its blocks can belong to a real object. A
-valid readback lane whose label word's pass field is not the pass before sets the sticky
-``rb_mismatch`` flag. Reset clears every flag.
+and at least ``conf_min``, and its readback label is 0 or a label from 1 to 1,022 whose
+flag is 0. Label 1,023 counts as foreground in the fit, because its blocks can belong to a
+real object. A valid readback lane whose label word's pass field is not the running pass's
+number minus 1 sets the sticky ``rb_mismatch`` flag. Reset clears every flag.
 
 In pass 1 a block is fitted when its lane is valid, its confidence is nonzero and at least
 ``conf_min``, and its class is background.

@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and later cases were found by reading the plan again. Each row gives the failing
+case, its severity, the fix that the design carries, and the test or run that covers it.
+The last column says what that test or run has shown so far, and names the run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - O1
+     - Every closure and merge is a read-modify-write of a single-port bank; an object
+       with holes puts four accesses a group on one bank, and a picket fence needs eight
+       accesses against four.
+     - high
+     - Write-combining cache ahead of the banks and a bank schedule; the fence runs at
+       about half rate, stated in the specification's Throughput table.
+     - bench ``workload`` (vector_rate_permille at least 995); ``stalls`` cases
+       ``fence`` (prints its own rate) and ``holes``
+     - not run yet
+   * - O2
+     - A rail of 72 pickets makes 71 merges in 18 groups; dropped table entries let a
+       stale label overwrite a stored link, so one object becomes two.
+     - medium
+     - Every merge finds both roots before linking; overflow costs stall cycles only.
+     - bench ``stalls`` case ``rail``, checked component by component against the
+       reference model; model test of overflow against no overflow
+     - not run yet
+   * - O3
+     - Labels run out after 0.13% of a 50 MP pass; a later run with label 1,023 joins a
+       car and every later isolated block is folded into its record.
+     - medium
+     - 1,023 is a sink that is never merged, kept or recorded, with a flag and a block
+       count; noise blocks get no label when ``min_size`` is 2 or more.
+     - bench ``errors`` cases ``exhaust`` and ``noise``
+     - not run yet
+   * - O4
+     - Residual rows could not carry "no vector": 0 maps as background and 255 collides
+       with a saturated strong block.
+     - medium
+     - Residuals saturate at 254 and 255 marks no vector.
+     - bench ``errors`` case ``saturate``; model test of 254 against 255
+     - not run yet
+   * - O5
+     - Later passes fitted blocks without a vector, pulling a +40 pan toward 36.
+     - medium
+     - The ``conf_min`` test, and confidence nonzero, apply in every pass.
+     - bench ``passes`` (10% confidence-0 sky), models checked against the reference
+     - not run yet
+   * - L1
+     - A toggle handshake repeated a command after a core reset, and a ring reset
+       produced a command with reset configuration.
+     - high
+     - Four-phase level handshake reset to idle on both sides; the core acts only on a
+       request seen low since its reset; configuration registers have no reset.
+     - bench ``resets``: each reset alone at every ring cycle of a command, both together,
+       at the minimum length
+     - not run yet
+   * - L2
+     - The synchronous reset missed gated flops and the handshake outputs; with
+       ``bist_en`` and no traffic the memories got no clock.
+     - high
+     - Reset and ``bist_en`` are in every gate's enable, test enables come from
+       ``test_mode``, handshake outputs are cleared by the asserting reset.
+     - four-state reset simulation of the final netlist; bench ``resets`` (reset in
+       mid-traffic) and ``bist`` (from idle)
+     - not run yet
+   * - L3
+     - A 1,024 x 1,024 all-strong frame makes 1,048,576 blocks, which wraps a 20-bit
+       count to 0.
+     - medium
+     - Count is 21 bits in the bank word and the record.
+     - model test of the full frame; bench ``errors`` case ``bigcount``
+     - not run yet
+   * - L4
+     - In a frame one group wide, the read of row 1 meets row 0's write at the same edge.
+     - medium
+     - The line memory forwards a same-address write to the read.
+     - bench ``errors`` cases ``narrow1`` to ``narrow24``
+     - not run yet
+   * - L5
+     - A wrong readback map puts eight labels in a group, and four lanes get no kept flag.
+     - medium
+     - A group with more than four label runs takes one more cycle; a wrong pass field
+       sets a flag.
+     - bench ``errors`` case ``rbbad``
+     - not run yet
+   * - B1
+     - Valid capture flops beside the root gate are port registers 260 ps early, outside
+       the port-skew window.
+     - high
+     - Always-on valid flops in the west strip on a balanced leaf; 0.49 ns to the gate.
+     - sign-off ``clocks`` port skew and ``slack`` in ``func``; placed timing of the root
+       gate enable
+     - not run yet
+   * - B2
+     - The merge loop takes 1,320 ps in RVT, and chained merges add 190 ps.
+     - high
+     - Both winners enter the label choice as masked candidates; window registers in the
+       table's region; SLVT on the loop.
+     - placed timing of the loop's endpoints in every trial; bench ``stalls`` case
+       ``chain``
+     - not run yet
+   * - B3
+     - Three gate levels made a 300 ps insertion delay unreachable.
+     - medium
+     - Budget of 500 ps; labeller and table share one unit gate.
+     - clock tree report of the first routed run, latency and skew by gate level
+     - not run yet
+   * - B4
+     - The cell budget left out buffers, and odd lane counts broke the row memories.
+     - medium
+     - Buffers counted; ``LANES`` is 8 or 4.
+     - first synthesis cell count in the run records, with the lane choice
+     - not run yet
+   * - B5
+     - The limits' size and throughput bars let 153,000 cells and a bubble a row pass.
+     - high
+     - Throughput goal 995; the placed count against 51,000 is recorded at each synthesis.
+     - sign-off ``goals``; cell count in each synthesis record
+     - not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - A U-shaped object's right arm leaves the map with label 7 before it is merged into
+       3, and only root 3 gets a record, so the user cannot place the arm.
+     - high
+     - A record for every label used, with its root and kept flag; only roots carry
+       statistics.
+     - model test of the U shape; bench cases check every record
+     - fixed in the specification, not run yet
+   * - R2
+     - A core reset during a ring command leaves the request high against a core that
+       waits to see it low, and the crossing blocks.
+     - high
+     - The core acknowledges, without executing, a request found high after its reset,
+       and STATUS shows it aborted.
+     - bench ``resets``: core reset at every ring cycle of a command
+     - fixed in the specification, not run yet
+   * - R3
+     - Blocks with label 1,023 count as dropped in pass 2 and pull the fit toward a car.
+     - medium
+     - Readback label 1,023 counts as foreground in the fit.
+     - bench ``errors`` case ``exhaust`` (pass 2 model checked)
+     - fixed in the specification, not run yet
+   * - R4
+     - The root gate closes with ``vec_ready`` high, and a group accepted at that edge is
+       lost.
+     - high
+     - The root gate stays open while either ready is high.
+     - bench ``preview`` and ``stalls`` (source gaps); sign-off ``equiv`` and ``gatesim``
+     - fixed in the specification, not run yet
+   * - R5
+     - With no kept component no transfer is left to carry ``map_last``.
+     - medium
+     - Every pass ends with one trailer that carries ``map_last``.
+     - bench assertion of exactly one ``map_last`` a pass; ``noise`` case keeps nothing
+     - fixed in the specification, not run yet
+   * - R6
+     - With four lanes, a record no longer fits the 96-bit map port and the links shrink
+       below the engines' widths.
+     - medium
+     - The links keep 256, 384 and 192 bits for either lane count.
+     - the lane choice in the first synthesis record
+     - not run yet

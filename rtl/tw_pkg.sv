@@ -19,6 +19,7 @@ package tw_pkg;
   localparam int COUNT_W = 21;
   localparam int RESSUM_W = 28;
   localparam int ACC_W = 48;
+  localparam int PRED_W = 36;
 
   localparam logic [LABEL_W-1:0] SINK_LABEL = 10'd1023;
   localparam logic [RES_W-1:0] RES_NO_VECTOR = 8'd255;
@@ -149,5 +150,15 @@ package tw_pkg;
     logic sink_used;
     logic alt_overflow;
   } pass_flags_t;
+
+  // Statistics of one label or component, as stats keeps them
+  typedef struct packed {
+    logic [COUNT_W-1:0] count;
+    logic [RESSUM_W-1:0] ressum;
+    logic [X_W-1:0] xmin;
+    logic [X_W-1:0] xmax;
+    logic [Y_W-1:0] ymin;
+    logic [Y_W-1:0] ymax;
+  } comp_stats_t;
 
 endpackage

@@ -1,0 +1,808 @@
+// The labeller gives each foreground segment of a group the smallest label it touches in
+// the row above or on its left, joins segments that share a label, hands out new labels,
+// and issues the group's merges two a cycle. Everything that depends only on the
+// foreground bits is worked out one stage early; the label choice then compares the window
+// labels, and the merge pair of the cycle before enters it as masked candidates, so two
+// chained merges resolve in one cycle. The row above comes from u_linemem through the
+// active label table, which is fetched ahead in raster order.
+
+module labeler
+  import tw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_sync_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  pass_cfg_t             cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  pass_start,
+  input  logic                  adv,
+
+  input  logic                  lb_valid,
+  input  grp_pos_t              lb_pos,
+  input  fg_lane_t [LANES-1:0]  lb_lanes,
+
+  output logic                  map_valid,
+  output logic [MAP_W-1:0]      map_group,
+  output logic [3:0]            cl_valid,
+  output closure_t [3:0]        cl,
+  output logic [1:0]            mg_valid,
+  output merge_t [1:0]          mg,
+  output logic [COUNT_W-1:0]    sink_blocks,
+  output logic [LABEL_W-1:0]    labels_used,
+  output logic                  label_done,
+  output logic                  alt_overflow,
+  output logic                  sink_used,
+  output logic                  stall_label,
+
+  input  logic                  bist_mode,
+  input  logic                  bist_ce,
+  input  logic                  bist_we,
+  input  logic [6:0]            bist_addr,
+  input  logic [127:0]          bist_wdata,
+  output logic [127:0]          bist_rdata
+);
+
+  localparam int SLOTS = LANES / 2;
+  localparam int SOURCES = 7;
+  localparam int CANDIDATES = 9;
+  localparam int SUM_W = 11;
+  localparam int RUN_SUM_W = 18;
+  localparam logic [LABEL_W-1:0] LAST_FRESH = 10'd1022;
+
+  // Segment shape of a group, from the foreground bits alone. Slot m holds the segment that
+  // starts in lanes 2m or 2m+1; a pair never holds two starts.
+  typedef struct packed {
+    logic [LANES-1:0]                 fg;
+    logic [SLOTS-1:0]                 exists;
+    logic [SLOTS-1:0][LANES-1:0]      member;
+    logic [SLOTS-1:0][LANES+1:0]      reach;
+    logic [SLOTS-1:0][2:0]            first;
+    logic [SLOTS-1:0][2:0]            last;
+    logic [SLOTS-1:0][3:0]            count;
+    logic [SLOTS-1:0][SUM_W-1:0]      sum;
+  } shape_t;
+
+  function automatic shape_t shape_of(input fg_lane_t [LANES-1:0] lanes);
+    shape_t             shape;
+    logic [LANES-1:0]   start;
+    logic               in_segment;
+    shape = '0;
+    for (int i = 0; i < LANES; i++) begin
+      shape.fg[i] = lanes[i].valid && lanes[i].foreground && !lanes[i].noise;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      start[i] = shape.fg[i] && (i == 0 || !shape.fg[i-1]);
+    end
+    for (int m = 0; m < SLOTS; m++) begin
+      in_segment = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        if (i == 2*m) begin
+          in_segment = start[i];
+        end else if (i == 2*m + 1) begin
+          in_segment = start[i] || (in_segment && shape.fg[i]);
+        end else if (i > 2*m + 1) begin
+          in_segment = in_segment && shape.fg[i];
+        end else begin
+          in_segment = 1'b0;
+        end
+        shape.member[m][i] = in_segment;
+        if (in_segment) begin
+          shape.last[m] = 3'(i);
+          shape.count[m] = shape.count[m] + 1'b1;
+          shape.sum[m] = shape.sum[m] + SUM_W'(lanes[i].residual);
+        end
+      end
+      shape.exists[m] = start[2*m] || start[2*m+1];
+      shape.first[m] = start[2*m] ? 3'(2*m) : 3'(2*m + 1);
+      // position k-1 of the row above is touched by lanes k-2, k-1 and k
+      for (int k = 0; k < LANES + 2; k++) begin
+        for (int i = k - 2; i <= k; i++) begin
+          if (i >= 0 && i < LANES && shape.member[m][i]) begin
+            shape.reach[m][k] = 1'b1;
+          end
+        end
+      end
+    end
+    return shape;
+  endfunction
+
+  function automatic logic [2:0] count_slots(input logic [SLOTS-1:0] bits);
+    logic [2:0] total;
+    total = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      total = total + 3'(bits[m]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [LABEL_W-1:0] fresh_label(input logic [LABEL_W:0] base,
+                                                      input logic [1:0] offset);
+    logic [LABEL_W:0] label;
+    label = base + (LABEL_W+1)'(offset);
+    return (label > (LABEL_W+1)'(LAST_FRESH)) ? SINK_LABEL : label[LABEL_W-1:0];
+  endfunction
+
+  // Stage register
+  logic                  group_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  grp_pos_t              group_pos;
+  /* verilator lint_on UNUSEDSIGNAL */
+  fg_lane_t [LANES-1:0]  group_lanes;
+  shape_t                group;
+  logic                  fire;
+  logic                  extra;
+
+  assign fire = adv && group_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      group_valid <= 1'b0;
+    end else if (adv) begin
+      group_valid <= lb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv && lb_valid) begin
+      group_pos <= lb_pos;
+      group_lanes <= lb_lanes;
+      group <= shape_of(lb_lanes);
+    end
+  end
+
+  // Window of the row above, with the merge pair of this cycle still to be applied
+  logic [LABEL_W-1:0]               left_word;
+  logic [LABEL_W-1:0]               left_label;
+  logic                             left_mask;
+  logic [SLOTS-1:0][LABEL_W-1:0]    above_label;
+  logic [LANES-1:0]                 above_mask;
+  logic [LABEL_W-1:0]               right_label;
+  logic                             right_mask;
+  logic                             window_ready;
+  logic                             window_ready_next;
+  logic                             hazard_next;
+  logic [2:0]                       queue_fill;
+  logic                             row_zero;
+  logic [LANES+1:0]                 position_mask;
+
+  assign row_zero = group_pos.y == '0;
+  assign position_mask = row_zero ? '0 : {right_mask, above_mask, left_mask};
+
+  // Candidates: W, P[-1], the four pairs of P[0..7], P[8], and the two winners of the
+  // merge pair. Sources 0 to 6 are window labels, 7 and 8 stand for the winners.
+  logic [CANDIDATES-1:0][LABEL_W-1:0] value;
+  logic [SOURCES-1:0]                 is_sink;
+  logic [SOURCES-1:0]                 matched_first;
+  logic [SOURCES-1:0]                 matched_second;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] equal;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] less;
+
+  always_comb begin
+    value[0] = left_word;
+    value[1] = left_label;
+    for (int p = 0; p < SLOTS; p++) begin
+      value[2+p] = above_label[p];
+    end
+    value[6] = right_label;
+    value[7] = mg[0].winner;
+    value[8] = mg[1].winner;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      is_sink[s] = value[s] == SINK_LABEL;
+      matched_first[s] = s != 0 && mg_valid[0] && value[s] == mg[0].loser;
+      matched_second[s] = s != 0 && mg_valid[1] && value[s] == mg[1].loser;
+    end
+    for (int u = 0; u < CANDIDATES; u++) begin
+      for (int v = 0; v < CANDIDATES; v++) begin
+        equal[u][v] = value[u] == value[v];
+        less[u][v] = value[u] < value[v];
+      end
+    end
+  end
+
+  // Candidates of each segment
+  logic [SLOTS-1:0][SOURCES-1:0]     touch;
+  logic [SLOTS-1:0][CANDIDATES-1:0]  present;
+  logic [SLOTS-1:0]                  has_candidate;
+  logic [SLOTS-1:0]                  has_sink;
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      touch[m][0] = m == 0 && group.member[0][0] && left_word != '0;
+      touch[m][1] = group.reach[m][0] && position_mask[0];
+      for (int p = 0; p < SLOTS; p++) begin
+        touch[m][2+p] = (group.reach[m][2*p+1] && position_mask[2*p+1])
+                     || (group.reach[m][2*p+2] && position_mask[2*p+2]);
+      end
+      touch[m][6] = group.reach[m][LANES+1] && position_mask[LANES+1];
+
+      present[m] = '0;
+      has_sink[m] = 1'b0;
+      for (int s = 0; s < SOURCES; s++) begin
+        present[m][s] = touch[m][s] && !is_sink[s];
+        has_sink[m] = has_sink[m] || (touch[m][s] && is_sink[s]);
+      end
+      has_candidate[m] = |present[m];
+      for (int s = 0; s < SOURCES; s++) begin
+        present[m][7] = present[m][7] || (present[m][s] && matched_first[s]);
+        present[m][8] = present[m][8] || (present[m][s] && matched_second[s]);
+      end
+    end
+  end
+
+  // Local components
+  // A matched source keeps its own label as a candidate next to the winner that replaces
+  // it. It can never be the minimum, and it joins only what the winner would linked.
+  logic [SLOTS-1:0][SLOTS-1:0]           linked;
+  logic [SLOTS-1:0][SLOTS-1:0]           linked_two;
+  logic [SLOTS-1:0][SLOTS-1:0]           joined;
+  logic [SLOTS-1:0][CANDIDATES-1:0]      in_component;
+  logic [SLOTS-1:0][CANDIDATES-1:0]      minimum;
+  logic [SLOTS-1:0][LABEL_W-1:0]         winner;
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int n = 0; n < SLOTS; n++) begin
+        linked[m][n] = m == n && group.exists[m];
+        for (int u = 0; u < CANDIDATES; u++) begin
+          for (int v = 0; v < CANDIDATES; v++) begin
+            linked[m][n] = linked[m][n] || (present[m][u] && present[n][v] && equal[u][v]);
+          end
+        end
+      end
+    end
+
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int n = 0; n < SLOTS; n++) begin
+        linked_two[m][n] = 1'b0;
+        for (int k = 0; k < SLOTS; k++) begin
+          linked_two[m][n] = linked_two[m][n] || (linked[m][k] && linked[k][n]);
+        end
+      end
+    end
+
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int n = 0; n < SLOTS; n++) begin
+        joined[m][n] = 1'b0;
+        for (int k = 0; k < SLOTS; k++) begin
+          joined[m][n] = joined[m][n] || (linked_two[m][k] && linked_two[k][n]);
+        end
+      end
+    end
+
+    for (int m = 0; m < SLOTS; m++) begin
+      in_component[m] = '0;
+      for (int n = 0; n < SLOTS; n++) begin
+        if (joined[m][n]) begin
+          in_component[m] = in_component[m] | present[n];
+        end
+      end
+    end
+
+    for (int m = 0; m < SLOTS; m++) begin
+      winner[m] = '0;
+      for (int u = 0; u < CANDIDATES; u++) begin
+        minimum[m][u] = in_component[m][u];
+        for (int v = 0; v < CANDIDATES; v++) begin
+          minimum[m][u] = minimum[m][u] && !(in_component[m][v] && less[v][u]);
+        end
+        winner[m] = winner[m] | ({LABEL_W{minimum[m][u]}} & value[u]);
+      end
+    end
+  end
+
+  // New labels, in lane order
+  logic [LABEL_W:0]                  fresh_base;
+  logic [SLOTS-1:0][LABEL_W-1:0]     fresh;
+  logic [SLOTS-1:0]                  is_new;
+  logic [SLOTS-1:0][LABEL_W-1:0]     new_label;
+  logic [SLOTS-1:0]                  slot_sink;
+  logic [SLOTS-1:0][LABEL_W-1:0]     slot_label;
+  logic [LANES-1:0][LABEL_W-1:0]     lane_label;
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      is_new[m] = group.exists[m] && !has_candidate[m] && !has_sink[m];
+    end
+    for (int m = 0; m < SLOTS; m++) begin
+      new_label[m] = fresh[count_slots(is_new & SLOTS'((1 << m) - 1))];
+      slot_sink[m] = group.exists[m] && !has_candidate[m]
+                  && (has_sink[m] || new_label[m] == SINK_LABEL);
+      if (has_candidate[m]) begin
+        slot_label[m] = winner[m];
+      end else if (has_sink[m]) begin
+        slot_label[m] = SINK_LABEL;
+      end else begin
+        slot_label[m] = new_label[m];
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane_label[i] = '0;
+      for (int m = 0; m < SLOTS; m++) begin
+        lane_label[i] = lane_label[i] | ({LABEL_W{group.member[m][i]}} & slot_label[m]);
+      end
+    end
+  end
+
+  // Merges of the group
+  logic [CANDIDATES-1:0]               live;
+  logic [CANDIDATES-1:0]               effective;
+  logic [CANDIDATES-1:0]               is_minimum;
+  logic [CANDIDATES-1:0]               loser;
+  logic [CANDIDATES-1:0][LABEL_W-1:0]  loser_winner;
+
+  always_comb begin
+    for (int u = 0; u < CANDIDATES; u++) begin
+      live[u] = 1'b0;
+      is_minimum[u] = 1'b0;
+      loser_winner[u] = '0;
+      for (int m = 0; m < SLOTS; m++) begin
+        live[u] = live[u] || present[m][u];
+        is_minimum[u] = is_minimum[u] || minimum[m][u];
+        loser_winner[u] = loser_winner[u] | ({LABEL_W{in_component[m][u]}} & winner[m]);
+      end
+      effective[u] = live[u];
+      if (u < SOURCES) begin
+        effective[u] = live[u] && !matched_first[u] && !matched_second[u];
+      end
+    end
+    for (int u = 0; u < CANDIDATES; u++) begin
+      loser[u] = effective[u] && !is_minimum[u];
+      for (int v = 0; v < u; v++) begin
+        loser[u] = loser[u] && !(effective[v] && equal[v][u]);
+      end
+    end
+  end
+
+  // The two smallest losers of a set, in order
+  function automatic logic [1:0][CANDIDATES-1:0] pick_two(
+      input logic [CANDIDATES-1:0] set,
+      input logic [CANDIDATES-1:0][CANDIDATES-1:0] order);
+    logic [1:0][CANDIDATES-1:0] pick;
+    logic below_one;
+    logic below_two;
+    for (int u = 0; u < CANDIDATES; u++) begin
+      below_one = 1'b0;
+      below_two = 1'b0;
+      for (int v = 0; v < CANDIDATES; v++) begin
+        for (int w = v + 1; w < CANDIDATES; w++) begin
+          below_two = below_two || (set[v] && order[v][u] && set[w] && order[w][u]);
+        end
+        below_one = below_one || (set[v] && order[v][u]);
+      end
+      pick[0][u] = set[u] && !below_one;
+      pick[1][u] = set[u] && below_one && !below_two;
+    end
+    return pick;
+  endfunction
+
+  function automatic merge_t select_merge(
+      input logic [CANDIDATES-1:0] pick,
+      input logic [CANDIDATES-1:0][LABEL_W-1:0] losers,
+      input logic [CANDIDATES-1:0][LABEL_W-1:0] winners);
+    merge_t merge;
+    merge = '0;
+    for (int u = 0; u < CANDIDATES; u++) begin
+      merge.loser = merge.loser | ({LABEL_W{pick[u]}} & losers[u]);
+      merge.winner = merge.winner | ({LABEL_W{pick[u]}} & winners[u]);
+    end
+    return merge;
+  endfunction
+
+  logic [1:0][CANDIDATES-1:0] first_pick;
+  logic [CANDIDATES-1:0]      rest;
+
+  assign first_pick = pick_two(loser, less);
+  assign rest = loser & ~first_pick[0] & ~first_pick[1];
+
+  // Merges left for the extra cycles
+  logic [CANDIDATES-1:0]                  pending;
+  logic [CANDIDATES-1:0][LABEL_W-1:0]     pending_loser;
+  logic [CANDIDATES-1:0][LABEL_W-1:0]     pending_winner;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0]  pending_less;
+  logic [1:0][CANDIDATES-1:0]             extra_pick;
+  logic [CANDIDATES-1:0]                  pending_rest;
+
+  assign extra_pick = pick_two(pending, pending_less);
+  assign pending_rest = pending & ~extra_pick[0] & ~extra_pick[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      pending <= '0;
+    end else if (fire) begin
+      pending <= rest;
+    end else if (extra) begin
+      pending <= pending_rest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && |rest) begin
+      pending_loser <= value;
+      pending_winner <= loser_winner;
+      pending_less <= less;
+    end
+  end
+
+  // Run closures
+  // A run that reaches lane 7 is closed in the next group, which can then hold five
+  // closures when it is the last of its row; the fifth waits for one extra cycle.
+  logic                     carry_valid;
+  logic                     carry_sink;
+  logic [X_W:0]             carry_count;
+  logic [RUN_SUM_W-1:0]     carry_sum;
+  logic [X_W-1:0]           carry_xmin;
+  logic [SLOTS-1:0]         run_joined;
+  logic [SLOTS-1:0][X_W:0]  run_count;
+  logic [SLOTS-1:0][RUN_SUM_W-1:0] run_sum;
+  logic [SLOTS-1:0][X_W-1:0] run_xmin;
+  logic [SLOTS-1:0]         run_closes;
+  logic                     carry_closes;
+  closure_t                 carry_closure;
+  logic [SLOTS-1:0]         carry_slot;
+  logic                     carry_waits;
+  closure_t [SLOTS-1:0]     closure;
+  logic                     closure_pending;
+  closure_t                 closure_held;
+  logic [1:0]               lane7_slot;
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      run_joined[m] = m == 0 && group.member[0][0] && carry_valid && !carry_sink;
+      run_count[m] = (X_W+1)'(group.count[m]) + (run_joined[m] ? carry_count : '0);
+      run_sum[m] = RUN_SUM_W'(group.sum[m]) + (run_joined[m] ? carry_sum : '0);
+      run_xmin[m] = run_joined[m] ? carry_xmin : {group_pos.gx, group.first[m]};
+      run_closes[m] = group.exists[m] && !slot_sink[m]
+                   && !(group.member[m][LANES-1] && !group_pos.row_last);
+      closure[m].label = slot_label[m];
+      closure[m].count = run_count[m];
+      closure[m].ressum = run_sum[m];
+      closure[m].xmin = run_xmin[m];
+      closure[m].xmax = {group_pos.gx, group.last[m]};
+      closure[m].y = group_pos.y;
+    end
+
+    carry_closes = carry_valid && !carry_sink && !group.fg[0];
+    carry_closure.label = left_word;
+    carry_closure.count = carry_count;
+    carry_closure.ressum = carry_sum;
+    carry_closure.xmin = carry_xmin;
+    carry_closure.xmax = {group_pos.gx, 3'd0} - 1'b1;
+    carry_closure.y = group_pos.y;
+
+    carry_slot = '0;
+    carry_waits = carry_closes;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (carry_waits && !run_closes[m]) begin
+        carry_slot[m] = 1'b1;
+        carry_waits = 1'b0;
+      end
+    end
+
+    lane7_slot = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (group.member[m][LANES-1]) begin
+        lane7_slot = 2'(m);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      carry_valid <= 1'b0;
+    end else if (fire) begin
+      carry_valid <= group.fg[LANES-1] && !group_pos.row_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && group.fg[LANES-1] && !group_pos.row_last) begin
+      carry_sink <= slot_sink[lane7_slot];
+      carry_count <= run_count[lane7_slot];
+      carry_sum <= run_sum[lane7_slot];
+      carry_xmin <= run_xmin[lane7_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      closure_pending <= 1'b0;
+    end else if (fire) begin
+      closure_pending <= carry_waits;
+    end else if (extra) begin
+      closure_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && carry_waits) begin
+      closure_held <= carry_closure;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      cl_valid <= '0;
+    end else if (fire) begin
+      cl_valid <= run_closes | carry_slot;
+    end else if (extra) begin
+      cl_valid <= {3'b000, closure_pending};
+    end else begin
+      cl_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      for (int m = 0; m < SLOTS; m++) begin
+        cl[m] <= carry_slot[m] ? carry_closure : closure[m];
+      end
+    end else if (extra && closure_pending) begin
+      cl[0] <= closure_held;
+    end
+  end
+
+  // Merge pair register
+  // This pair is what the table inserts and what the next label choice must already see.
+  logic                issue_done;
+  logic [GX_W-1:0]     issue_gx;
+  logic                issue_row_odd;
+  logic                issue_frame_last;
+  logic                issue_final;
+
+  assign extra = |pending || closure_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      mg_valid <= '0;
+      issue_done <= 1'b0;
+      issue_final <= 1'b0;
+    end else if (fire) begin
+      mg_valid <= {|first_pick[1], |first_pick[0]};
+      issue_done <= ~|rest;
+      issue_final <= group_pos.frame_last && ~|rest && !carry_waits;
+    end else if (extra) begin
+      mg_valid <= {|extra_pick[1], |extra_pick[0]};
+      issue_done <= |pending && ~|pending_rest;
+      issue_final <= issue_frame_last && ~|pending_rest;
+    end else begin
+      mg_valid <= '0;
+      issue_done <= 1'b0;
+      issue_final <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      mg[0] <= select_merge(first_pick[0], value, loser_winner);
+      mg[1] <= select_merge(first_pick[1], value, loser_winner);
+      issue_gx <= group_pos.gx;
+      issue_row_odd <= group_pos.y[0];
+      issue_frame_last <= group_pos.frame_last;
+    end else if (extra) begin
+      mg[0] <= select_merge(extra_pick[0], pending_loser, pending_winner);
+      mg[1] <= select_merge(extra_pick[1], pending_loser, pending_winner);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      label_done <= 1'b0;
+    end else begin
+      label_done <= issue_final;
+    end
+  end
+
+  // Left neighbour W
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      left_word <= '0;
+    end else if (fire) begin
+      left_word <= group_pos.row_last ? '0 : lane_label[LANES-1];
+    end
+  end
+
+  // Map group
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      map_valid <= 1'b0;
+    end else begin
+      map_valid <= fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (group_lanes[i].valid) begin
+          map_group[24*i +: 24] <= {group_lanes[i].residual, cfg.pass, 1'b1,
+                                    group_lanes[i].foreground, group_lanes[i].cls, lane_label[i]};
+        end else begin
+          map_group[24*i +: 24] <= '0;
+        end
+      end
+    end
+  end
+
+  // Counters
+  logic [2:0] new_count;
+  logic [5:0] sink_lanes;
+
+  always_comb begin
+    new_count = count_slots(is_new);
+    sink_lanes = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (slot_sink[m]) begin
+        sink_lanes = sink_lanes + 6'(group.count[m]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      fresh_base <= (LABEL_W+1)'(1);
+      for (int k = 0; k < SLOTS; k++) begin
+        fresh[k] <= LABEL_W'(k + 1);
+      end
+      sink_blocks <= '0;
+      sink_used <= 1'b0;
+    end else if (fire) begin
+      if (fresh_base + (LABEL_W+1)'(new_count) > (LABEL_W+1)'(SINK_LABEL)) begin
+        fresh_base <= (LABEL_W+1)'(SINK_LABEL);
+      end else begin
+        fresh_base <= fresh_base + (LABEL_W+1)'(new_count);
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        fresh[k] <= fresh_label(fresh_base + (LABEL_W+1)'(new_count), 2'(k));
+      end
+      sink_blocks <= sink_blocks + COUNT_W'(sink_lanes);
+      sink_used <= sink_used || |slot_sink;
+    end
+  end
+
+  assign labels_used = LABEL_W'(fresh_base - 1'b1);
+
+  // Fetch of the row above
+  // Word k of a row may be read once group k of that row has been labelled; the write a
+  // cycle later reaches the read through the line memory's forwarding.
+  logic [GX_W-1:0]   fetch_gx;
+  logic [Y_W-1:0]    fetch_row;
+  logic              fetch_done;
+  logic [GX_W+1:0]   fetch_lag;
+  logic              fetch;
+  logic              read_valid;
+  logic              read_last;
+  logic [GX_W-1:0]   groups_m1;
+
+  assign groups_m1 = cfg.width_m1[X_W-1:3];
+  assign fetch = !pass_start && !fetch_done && fetch_lag != '0
+              && (queue_fill + 3'(read_valid)) <= 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      fetch_gx <= '0;
+      fetch_row <= '0;
+      fetch_done <= cfg.height_m1 == '0;
+      fetch_lag <= '0;
+    end else begin
+      if (fetch) begin
+        if (fetch_gx == groups_m1) begin
+          fetch_gx <= '0;
+          fetch_row <= fetch_row + 1'b1;
+          fetch_done <= fetch_row + 1'b1 == cfg.height_m1;
+        end else begin
+          fetch_gx <= fetch_gx + 1'b1;
+        end
+      end
+      fetch_lag <= fetch_lag + (GX_W+2)'(fire) - (GX_W+2)'(fetch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      read_last <= fetch_gx == groups_m1;
+    end
+  end
+
+  // Line memory
+  logic [LANES*LABEL_W-1:0] write_data;
+  logic [LANES*LABEL_W-1:0] read_data;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      write_data[LABEL_W*i +: LABEL_W] = map_group[24*i +: LABEL_W];
+    end
+  end
+
+  tw_linemem u_linemem (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .rd_en      (fetch),
+    .rd_addr    (fetch_gx),
+    .rd_data    (read_data),
+    .wr_en      (map_valid),
+    .wr_addr    (issue_gx),
+    .wr_data    (write_data),
+    .bist_mode  (bist_mode),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_rdata (bist_rdata)
+  );
+
+  // Active label table
+  alt u_alt (
+    .clk               (clk),
+    .rst_sync_n        (rst_sync_n),
+    .clear             (pass_start),
+    .mg_valid          (mg_valid),
+    .mg                (mg),
+    .mg_done           (issue_done),
+    .mg_gx             (issue_gx),
+    .mg_row_odd        (issue_row_odd),
+    .insert_next       (fire || extra),
+    .rd_valid          (read_valid),
+    .rd_last           (read_last),
+    .rd_data           (read_data),
+    .fire              (fire),
+    .pop               (fire && !row_zero),
+    .row_end           (group_pos.row_last),
+    .left_label        (left_label),
+    .left_mask         (left_mask),
+    .above_label       (above_label),
+    .above_mask        (above_mask),
+    .right_label       (right_label),
+    .right_mask        (right_mask),
+    .window_ready      (window_ready),
+    .window_ready_next (window_ready_next),
+    .hazard_next       (hazard_next),
+    .queue_fill        (queue_fill),
+    .overflow          (alt_overflow)
+  );
+
+  // Stall
+  // The stall is a flop, so we decide one cycle ahead whether the group then in the stage
+  // can be labelled: its merges must all be out, its window present and safe from a drop.
+  logic next_valid;
+  logic next_row_zero;
+  logic more_extra;
+
+  assign next_valid = adv ? lb_valid : group_valid;
+  assign next_row_zero = adv ? lb_pos.y == '0 : row_zero;
+  assign more_extra = fire ? (|rest || carry_waits) : (|pending_rest && extra);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      stall_label <= 1'b0;
+    end else begin
+      stall_label <= more_extra
+                  || (next_valid && !next_row_zero && !window_ready_next)
+                  || (next_valid && hazard_next);
+    end
+  end
+
+  // Invariants
+  window_present : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    !fire || row_zero || window_ready);
+
+  no_fire_while_extra : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    !(fire && extra));
+
+  left_never_loser : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    !fire || !((mg_valid[0] && left_word == mg[0].loser) || (mg_valid[1] && left_word == mg[1].loser)));
+
+  no_flush_group : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    !(adv && lb_valid && lb_pos.flush));
+
+endmodule

@@ -1,0 +1,126 @@
+// The map port register with a two-entry FIFO behind it. Map groups from the labeller and
+// records from stats are written into the FIFO, or straight into the port register when the
+// FIFO is empty and the port is free. stall_map is raised while the FIFO holds anything,
+// which leaves room for one more group after the pipeline has been told to stop.
+
+module map_out
+  import tw_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             adv,
+
+  input  logic             map_valid_in,
+  input  logic [MAP_W-1:0] map_group,
+  output logic             stall_map,
+
+  input  logic             rec_valid,
+  input  logic [MAP_W-1:0] rec_data,
+  input  logic             rec_last,
+  output logic             rec_ready,
+
+  output logic             map_valid,
+  input  logic             map_ready,
+  output logic [MAP_W-1:0] map_data,
+  output logic             map_record,
+  output logic             map_last
+);
+
+  typedef struct packed {
+    logic [MAP_W-1:0] data;
+    logic             record;
+    logic             last;
+  } transfer_t;
+
+  logic [1:0] count_q;
+  transfer_t  head_q;
+  transfer_t  tail_q;
+
+  // Sources
+  // Records follow the last map group, so a record is only taken in a cycle without a
+  // group push and while the FIFO is empty.
+  logic      map_push;
+  logic      record_push;
+  logic      write;
+  transfer_t incoming;
+
+  assign map_push = adv && map_valid_in;
+  assign rec_ready = count_q == 2'd0 && !map_push;
+  assign record_push = rec_valid && rec_ready;
+  assign write = map_push || record_push;
+
+  assign incoming.data = map_push ? map_group : rec_data;
+  assign incoming.record = !map_push;
+  assign incoming.last = !map_push && rec_last;
+
+  // FIFO
+  logic       port_free;
+  logic       pop;
+  logic       bypass;
+  logic       write_fifo;
+  logic [1:0] write_slot;
+  logic [1:0] count_next;
+
+  assign port_free = !map_valid || map_ready;
+  assign pop = port_free && count_q != 2'd0;
+  assign bypass = port_free && count_q == 2'd0;
+  assign write_fifo = write && !bypass;
+  assign write_slot = count_q - {1'b0, pop};
+  assign count_next = write_slot + {1'b0, write_fifo};
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      count_q <= 2'd0;
+    end else if (write || pop) begin
+      count_q <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_fifo && write_slot == 2'd0) begin
+      head_q <= incoming;
+    end else if (pop && count_q == 2'd2) begin
+      head_q <= tail_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_fifo && write_slot == 2'd1) begin
+      tail_q <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      stall_map <= 1'b0;
+    end else if (write || pop) begin
+      stall_map <= count_next != 2'd0;
+    end
+  end
+
+  // Port register
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      map_valid <= 1'b0;
+    end else if (port_free) begin
+      map_valid <= count_q != 2'd0 || write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      map_data <= head_q.data;
+      map_record <= head_q.record;
+      map_last <= head_q.last;
+    end else if (bypass && write) begin
+      map_data <= incoming.data;
+      map_record <= incoming.record;
+      map_last <= incoming.last;
+    end
+  end
+
+  // Invariants
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    !write_fifo || write_slot != 2'd2);
+
+endmodule

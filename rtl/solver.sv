@@ -1,0 +1,360 @@
+// Sequential cofactor solve of the least-squares normal equations.
+//
+// A 40-step program drives one 128-bit adder. A multiply step adds the multiplicand, shifted
+// left once a cycle, for every bit of the other operand, so it takes as many cycles as that
+// operand's largest width. Cofactors are built in part and are not stored: every numerator
+// term rebuilds its own. det is computed once, then each of the six parameters gets its
+// numerator in acc, followed by a restoring division (doubling the remainder against a
+// fixed shifted det) and saturation.
+module solver
+  import tw_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_sync_n,
+  input  model_t                     model,
+  input  logic                       pass_start,
+
+  // Sums from lsq
+  input  lsq_sums_t                  sums,
+  input  logic                       sums_valid,
+
+  // Result to mdl_out and pass_ctrl
+  output model_t                     result,
+  output logic                       singular,
+  output logic                       result_valid
+);
+
+  localparam int WORK_W = 128;
+  localparam int PART_W = 84;
+  localparam int DET_W = 100;
+  localparam int MPLIER_W = 42;
+  localparam int QUOTIENT_W = 25;
+  localparam int LAST_STEP = 39;
+  localparam int AXIS_FIRST_STEP = 10;
+
+  // Sum indices, in lsq_sums_t order from the least significant end
+  localparam logic [3:0] SUM_SYV = 4'd0;
+  localparam logic [3:0] SUM_SXV = 4'd1;
+  localparam logic [3:0] SUM_SV = 4'd2;
+  localparam logic [3:0] SUM_SYU = 4'd3;
+  localparam logic [3:0] SUM_SXU = 4'd4;
+  localparam logic [3:0] SUM_SU = 4'd5;
+  localparam logic [3:0] SUM_SYY = 4'd6;
+  localparam logic [3:0] SUM_SXY = 4'd7;
+  localparam logic [3:0] SUM_SXX = 4'd8;
+  localparam logic [3:0] SUM_SY = 4'd9;
+  localparam logic [3:0] SUM_SX = 4'd10;
+  localparam logic [3:0] SUM_N = 4'd11;
+
+  typedef enum logic [1:0] {
+    STEP_MULTIPLY,
+    STEP_SAVE_DET,
+    STEP_DIVIDE
+  } step_kind_t;
+
+  typedef struct packed {
+    step_kind_t kind;
+    logic to_part;
+    logic clear;
+    logic negate;
+    logic a_from_part;
+    logic [3:0] a_index;
+    logic [3:0] b_index;
+    logic [5:0] b_width;
+    logic [1:0] parameter_index;
+  } step_t;
+
+  function automatic step_t product(logic to_part, logic clear, logic negate, logic [3:0] a_index,
+                                    logic [3:0] b_index, logic [5:0] b_width);
+    return '{kind: STEP_MULTIPLY, to_part: to_part, clear: clear, negate: negate,
+             a_from_part: !to_part, a_index: a_index, b_index: b_index, b_width: b_width,
+             parameter_index: 2'd0};
+  endfunction
+
+  // Cofactor terms: part = A * B, then part -= A * B, with B the narrower operand.
+  // n needs 22 signed bits, sx and sy 31, sxx, sxy and syy 41, su and sv 32, the rest 42.
+  function automatic step_t cofactor_term(logic [1:0] row, logic [1:0] column, logic second);
+    logic [1:0] low;
+    logic [1:0] high;
+    logic [3:0] a_index;
+    logic [3:0] b_index;
+    logic [5:0] b_width;
+    low = row < column ? row : column;
+    high = row < column ? column : row;
+    case ({low, high, second})
+      5'b00_00_0: {a_index, b_index, b_width} = {SUM_SXX, SUM_SYY, 6'd41};
+      5'b00_00_1: {a_index, b_index, b_width} = {SUM_SXY, SUM_SXY, 6'd41};
+      5'b00_01_0: {a_index, b_index, b_width} = {SUM_SXY, SUM_SY, 6'd31};
+      5'b00_01_1: {a_index, b_index, b_width} = {SUM_SYY, SUM_SX, 6'd31};
+      5'b00_10_0: {a_index, b_index, b_width} = {SUM_SXY, SUM_SX, 6'd31};
+      5'b00_10_1: {a_index, b_index, b_width} = {SUM_SXX, SUM_SY, 6'd31};
+      5'b01_01_0: {a_index, b_index, b_width} = {SUM_SYY, SUM_N, 6'd22};
+      5'b01_01_1: {a_index, b_index, b_width} = {SUM_SY, SUM_SY, 6'd31};
+      5'b01_10_0: {a_index, b_index, b_width} = {SUM_SY, SUM_SX, 6'd31};
+      5'b01_10_1: {a_index, b_index, b_width} = {SUM_SXY, SUM_N, 6'd22};
+      5'b10_10_0: {a_index, b_index, b_width} = {SUM_SXX, SUM_N, 6'd22};
+      default: {a_index, b_index, b_width} = {SUM_SX, SUM_SX, 6'd31};
+    endcase
+    return product(1'b1, !second, second, a_index, b_index, b_width);
+  endfunction
+
+  // Program
+  // Steps 0 to 9 compute det = n C00 + sx C01 + sy C02. Steps 10 to 39 run once per axis:
+  // for each row k, acc = sum over j of C_kj S_j, then divide into parameter k.
+  function automatic step_t program_step(logic [5:0] step);
+    logic [5:0] offset;
+    logic [1:0] row;
+    logic [1:0] column;
+    logic [3:0] phase;
+    logic [3:0] right_index;
+    logic [5:0] right_width;
+    if (step == 6'(AXIS_FIRST_STEP - 1)) begin
+      return '{kind: STEP_SAVE_DET, default: '0};
+    end
+    if (step < 6'(AXIS_FIRST_STEP)) begin
+      column = 2'(step / 3);
+      case (step % 3)
+        6'd0: return cofactor_term(2'd0, column, 1'b0);
+        6'd1: return cofactor_term(2'd0, column, 1'b1);
+        default: begin
+          right_index = column == 2'd0 ? SUM_N : column == 2'd1 ? SUM_SX : SUM_SY;
+          right_width = column == 2'd0 ? 6'd22 : 6'd31;
+          return product(1'b0, column == 2'd0, 1'b0, 4'd0, right_index, right_width);
+        end
+      endcase
+    end
+    offset = step - 6'(AXIS_FIRST_STEP);
+    row = 2'(offset / 10);
+    phase = 4'(offset % 10);
+    if (phase == 4'd9) begin
+      return '{kind: STEP_DIVIDE, parameter_index: row, default: '0};
+    end
+    column = 2'(phase / 3);
+    case (phase % 3)
+      4'd0: return cofactor_term(row, column, 1'b0);
+      4'd1: return cofactor_term(row, column, 1'b1);
+      default: begin
+        right_index = column == 2'd0 ? SUM_SU : column == 2'd1 ? SUM_SXU : SUM_SYU;
+        right_width = column == 2'd0 ? 6'd32 : 6'd42;
+        return product(1'b0, column == 2'd0, 1'b0, 4'd0, right_index, right_width);
+      end
+    endcase
+  endfunction
+
+  // Sequencer
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_LOAD_A,
+    STATE_LOAD_B,
+    STATE_MULTIPLY,
+    STATE_DIVIDE_SETUP,
+    STATE_DIVIDE,
+    STATE_STORE,
+    STATE_DONE
+  } state_t;
+
+  state_t state;
+  logic [5:0] step;
+  logic axis;
+  logic [5:0] count;
+  step_t current;
+  logic start;
+  logic count_done;
+  logic last_step;
+
+  assign current = program_step(step);
+  assign start = state == STATE_IDLE && sums_valid;
+  assign count_done = count == '0;
+  assign last_step = step == 6'(LAST_STEP);
+
+  // Operand bus
+  // The v axis reads sv, sxv and syv, which sit three places below su, sxu and syu.
+  logic [3:0] bus_index;
+  logic signed [ACC_W-1:0] bus;
+
+  always_comb begin
+    bus_index = state == STATE_LOAD_A ? current.a_index : current.b_index;
+    if (axis && (bus_index == SUM_SU || bus_index == SUM_SXU || bus_index == SUM_SYU)) begin
+      bus_index = bus_index - 4'd3;
+    end
+  end
+
+  assign bus = sums[ACC_W*bus_index +: ACC_W];
+
+  // Datapath registers
+  logic signed [WORK_W-1:0] acc;
+  logic signed [PART_W-1:0] part;
+  logic signed [WORK_W-1:0] multiplicand;
+  logic [MPLIER_W-1:0] multiplier;
+  logic [DET_W-1:0] det;
+  logic negative;
+  logic [QUOTIENT_W-1:0] quotient;
+
+  // Shared adder
+  logic dividing;
+  logic subtract;
+  logic signed [WORK_W-1:0] addend;
+  logic signed [WORK_W-1:0] operand;
+  logic signed [WORK_W-1:0] total;
+  logic total_zero;
+  logic quotient_bit;
+
+  assign dividing = state == STATE_DIVIDE;
+  assign addend = !dividing && current.to_part ? WORK_W'(part) : acc;
+  assign subtract = dividing ? !negative : current.negate ^ count_done;
+  assign operand = subtract ? ~multiplicand : multiplicand;
+  assign total = addend + operand + WORK_W'(subtract);
+
+  // addend + multiplicand is zero exactly when every bit's carry-in is the OR of the bits
+  // below, which needs no carry chain and keeps the divide step inside the adder's delay.
+  assign total_zero = (addend ^ multiplicand) == {addend[WORK_W-2:0] | multiplicand[WORK_W-2:0], 1'b0};
+  assign quotient_bit = negative ? total[WORK_W-1] || total_zero : !total[WORK_W-1];
+
+  // Sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      state <= STATE_IDLE;
+      step <= '0;
+      axis <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (start) begin
+            state <= STATE_LOAD_A;
+            step <= '0;
+            axis <= 1'b0;
+          end
+        end
+        STATE_LOAD_A: begin
+          case (current.kind)
+            STEP_SAVE_DET: begin
+              if (acc == '0) begin
+                state <= STATE_DONE;
+              end else begin
+                step <= step + 1'b1;
+              end
+            end
+            STEP_DIVIDE: state <= STATE_DIVIDE_SETUP;
+            default: state <= STATE_LOAD_B;
+          endcase
+        end
+        STATE_LOAD_B: state <= STATE_MULTIPLY;
+        STATE_MULTIPLY: begin
+          if (count_done) begin
+            state <= STATE_LOAD_A;
+            step <= step + 1'b1;
+          end
+        end
+        STATE_DIVIDE_SETUP: state <= STATE_DIVIDE;
+        STATE_DIVIDE: begin
+          if (count_done) begin
+            state <= STATE_STORE;
+          end
+        end
+        STATE_STORE: begin
+          state <= STATE_LOAD_A;
+          if (!last_step) begin
+            step <= step + 1'b1;
+          end else if (!axis) begin
+            step <= 6'(AXIS_FIRST_STEP);
+            axis <= 1'b1;
+          end else begin
+            state <= STATE_DONE;
+          end
+        end
+        STATE_DONE: result_valid <= 1'b1;
+        default: state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+  // Datapath
+  always_ff @(posedge clk) begin
+    case (state)
+      STATE_LOAD_A: begin
+        if (current.kind == STEP_MULTIPLY) begin
+          multiplicand <= current.a_from_part ? WORK_W'(part) : WORK_W'(bus);
+          if (current.clear && current.to_part) begin
+            part <= '0;
+          end
+          if (current.clear && !current.to_part) begin
+            acc <= '0;
+          end
+        end
+        if (current.kind == STEP_SAVE_DET) begin
+          det <= acc[DET_W-1:0];
+        end
+      end
+      STATE_LOAD_B: begin
+        multiplier <= bus[MPLIER_W-1:0];
+        count <= current.b_width - 6'd1;
+      end
+      STATE_MULTIPLY: begin
+        if (multiplier[0] && current.to_part) begin
+          part <= total[PART_W-1:0];
+        end
+        if (multiplier[0] && !current.to_part) begin
+          acc <= total;
+        end
+        multiplicand <= multiplicand <<< 1;
+        multiplier <= multiplier >> 1;
+        count <= count - 6'd1;
+      end
+      STATE_DIVIDE_SETUP: begin
+        // a0 and a3 scale by 256, the gradients by 65536: compare N with det * 2^(24 - s)
+        multiplicand <= current.parameter_index == 2'd0 ? WORK_W'({det, 16'h0000})
+                                                        : WORK_W'({det, 8'h00});
+        negative <= acc[WORK_W-1];
+        count <= 6'(QUOTIENT_W - 1);
+        quotient <= '0;
+      end
+      STATE_DIVIDE: begin
+        acc <= (quotient_bit ? total : acc) <<< 1;
+        quotient <= {quotient[QUOTIENT_W-2:0], quotient_bit};
+        count <= count - 6'd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Saturation and result
+  logic [PARAM_W-1:0] saturated;
+  logic [5:0][PARAM_W-1:0] parameters;
+
+  always_comb begin
+    if (quotient[QUOTIENT_W-1:PARAM_W-1] != '0) begin
+      saturated = negative ? 24'h800000 : 24'h7fffff;
+    end else if (negative) begin
+      saturated = -quotient[PARAM_W-1:0];
+    end else begin
+      saturated = quotient[PARAM_W-1:0];
+    end
+  end
+
+  // A singular system returns the model the pass was classified against. pass_ctrl replaces
+  // that model with our result, so we copy it here while it is still the old one.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      singular <= 1'b0;
+    end else if (state == STATE_LOAD_A && current.kind == STEP_SAVE_DET && acc == '0) begin
+      singular <= 1'b1;
+      parameters <= model;
+    end else if (state == STATE_STORE) begin
+      parameters[3'(axis) * 3'd3 + 3'(current.parameter_index)] <= saturated;
+    end
+  end
+
+  assign result = parameters;
+
+  // Operand ranges
+  // Every multiplier operand fits the width its step iterates over
+  logic signed [ACC_W-1:0] bus_top;
+
+  assign bus_top = bus >>> (current.b_width - 6'd1);
+
+  operand_in_range : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    state != STATE_LOAD_B || bus_top == '0 || bus_top == '1);
+
+endmodule

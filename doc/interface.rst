@@ -59,10 +59,11 @@ Every packet on ``ring_in`` is six bytes: a header, a register address and four 
 least significant first. The header's bits 7:6 are the operation (0 read, 1 write) and bits
 5:0 the node. Node 0 is this block.
 
-A packet for another node leaves on ``ring_out`` unchanged. A packet for node 0 is answered
-by a six-byte packet on ``ring_out`` with operation 2 (response) and node 0 in the header, the
-same address, and the register's value after the access. A write to a read-only or
-unlisted address changes nothing and the response carries 0 for an unlisted address.
+A packet for another node, and every packet with operation 2 or 3, leaves on ``ring_out``
+unchanged. A read or write packet for node 0 is answered by a six-byte packet on
+``ring_out`` with operation 2 (response) and node 0 in the header, the same address, and the
+register's value after the access. A write to a read-only or unlisted address changes
+nothing and the response carries 0 for an unlisted address.
 
 The node takes one packet at a time: ``ring_in_ready`` stays low from the sixth byte until
 the last byte of the answer has left.
@@ -76,7 +77,8 @@ address  name         type  fields
 0x00     ID           RO    0x5457_0001
 0x01     COMMAND      WO    1:0 pass to start (1, 2 or 3; 0 does nothing); reads 0
 0x02     STATUS       RO    0 a command is pending (request or acknowledge high),
-                            1 the last command was aborted by a core reset
+                            1 the core acknowledged the last command with aborted
+                            set (a core reset came first)
 0x03     FRAME        RW    9:0 width minus 1, 25:16 height minus 1
 0x04     THRESH       RW    7:0 weak_thr, 15:8 strong_thr, 23:16 conf_min
 0x05     MIN_SIZE     RW    20:0 min_size
@@ -85,7 +87,8 @@ address  name         type  fields
 =======  ===========  ====  ================================================================
 
 Unlisted bits read 0. The RW registers have no reset value. A write to COMMAND while a
-command is pending is ignored, and its response shows STATUS bit 0 set.
+command is pending is ignored, and its response carries STATUS, with bit 0 set. Any other
+write to COMMAND is answered with 0. A ring reset clears STATUS bit 1.
 
 Requests that meet
 ------------------
@@ -98,6 +101,8 @@ ring command during a pass                       waits: the core acknowledges it
                                                  result accepted); STATUS bit 0 stays set
 write to a configuration register during a       allowed; the running pass uses the values
 pass                                             latched at its start
+write to a configuration register while a        allowed; the waiting command uses the
+command waits                                    values from when COMMAND was written
 closures and merges of one label in one cycle    combined in the statistics cache; the
                                                  result is the same in any order
 two updates to one bank in one cycle             served in turn by the bank schedule; the
@@ -111,6 +116,7 @@ mdl_ready low                                    the result is held; the next co
 vec_valid during pass 2 or 3, rdb_valid during   not accepted: only the stream of the
 pass 1                                           running pass is ready
 a stream group after the frame's last group      not accepted until the next pass starts
+ring command during BIST                         waits until bist_en falls
 bist_en during a pass                            the pass is abandoned and BIST takes the
                                                  memories; a pass must be started again
 ===============================================  ============================================

@@ -347,6 +347,10 @@ Each memory sits behind a wrapper that holds the BIST multiplexer and drives the
 enable only for an access. No memory is enabled while the block is idle. Read data appears
 one cycle after the address.
 
+A macro's read data holds until its next read, through writes and idle cycles, and the
+project's simulation models of the three macros behave so. The wrappers of the single-port
+memories rely on this and have no output register.
+
 Clocks and resets
 -----------------
 
@@ -377,8 +381,10 @@ A ring command crosses to the core as a four-phase level handshake. The ring sid
 command and the configuration stable and raises ``req``; the core synchronizes it, latches
 the configuration, starts the pass and raises ``ack`` together with an ``aborted`` bit; the
 ring side synchronizes ``ack``, reads ``aborted`` and lowers ``req``; the core lowers
-``ack``. The core acknowledges a start command only when no pass is running, so a command
-written during a pass waits until the pass is over.
+``ack``. The core acknowledges a start command only when no pass is running and
+``bist_en`` is low, so a command written during a pass or during BIST waits until it is
+over. The ring node copies the configuration registers when COMMAND is written and holds
+that copy until it has seen ``ack``, so ring writes after the command never reach it.
 
 =================================  =========================================================
 event                              outcome
@@ -397,13 +403,21 @@ both together                      both sides idle; no command is pending
 
 The configuration registers have no reset and must be written before the first command.
 
+STATUS bit 1 follows the ``aborted`` bit of the last acknowledge. A core reset that cuts a
+pass after the ring node has seen its acknowledge leaves bit 1 clear, and the missing map
+trailer and model result show what happened.
+
+``bist_en`` abandons a running pass in the same way as its end, but without outputs. A
+transfer already offered on ``map_valid`` or ``mdl_valid`` still completes.
+
 Clock gating
 ------------
 
-A root gate on ``clk`` is enabled while reset is held, while ``bist_en`` is high, while a
-command request is pending, while ``vec_ready`` or ``rdb_ready`` is high, while a stream
-valid has been captured, and while any unit is busy. Because ready is high only when the
-root clock runs, a group can never be accepted while the data registers have no clock.
+A root gate on ``clk`` is enabled while reset is held, while ``bist_en`` is high and for
+two cycles after it falls, while a command request is pending, while ``vec_ready`` or
+``rdb_ready`` is high, while a stream valid has been captured, and while any unit is busy.
+Because ready is high only when the root clock runs, a group can never be accepted while
+the data registers have no clock.
 ``vec_valid`` and ``rdb_valid`` are captured by always-on flops in the west strip.
 
 Unit gates follow the pass state, and register-group gates come from the load enables. The
@@ -425,3 +439,8 @@ BIST starts when ``bist_en`` rises, runs ``up(w0); up(r0,w1); up(r1,w0); down(r0
 down(r1,w0); up(r0)`` on all nine memories at once with all-zero and all-one words, and then
 raises ``bist_done``, with ``bist_fail`` set if any read missed. Both stay until ``bist_en``
 falls. The streams are not ready during BIST, and the memories' contents are lost.
+
+The address runs over the 256 words of the statistics banks, and the 128-word memories take
+part only in the lower half, so a run takes about 2,570 cycles. ``bist_fail`` rises together
+with ``bist_done``. A ``bist_en`` that is already high when reset ends starts a run, and one
+that falls before ``bist_done`` stops the run and releases the memories at the next edge.

@@ -14,7 +14,9 @@ Advance
 It is ``~(stall_kept | stall_label | stall_stats | stall_map)``, each a flop in its unit. A
 unit that raises its stall in cycle t has already taken the group of cycle t-1 and must
 hold it; it sees ``adv`` low from cycle t+1. Stages hold their registers while ``adv`` is
-low and load only valid groups while it is high.
+low and load only valid groups while it is high. ``map_out`` raises ``stall_map`` while its
+FIFO holds a transfer, and it can still take one map group in a cycle where ``stall_map``
+is high.
 
 Boundaries
 ----------
@@ -29,9 +31,11 @@ pass_start             pass_ctrl ->  one cycle at the start of a pass; units cle
 pass_active            pass_ctrl ->  a pass is running
 adv                    pass_ctrl ->  pipeline advance
 nb_valid, nb_pos,      lanes ->      one group of lane results, moved by adv
-nb_lanes[8]            nbhd          (grp_pos_t, lane_out_t)
+nb_lanes[8]            nbhd          (grp_pos_t, lane_out_t); nbhd takes the rows from
+                                     row_first, row_last and flush, not from y
 lb_valid, lb_pos,      nbhd ->       one group of row r, decided while row r+1 arrives;
-lb_lanes[8]            labeler       rows 0 to height-1 only (grp_pos_t, fg_lane_t)
+lb_lanes[8]            labeler       rows 0 to height-1 only (grp_pos_t, fg_lane_t); the
+                                     last group follows the flush row by one advance
 fit_valid,             lanes ->      fit operands, moved by adv (fit_lane_t); the fit
 fit_lanes[8]           lsq           bit already includes the kept lookup
 map_valid,             labeler ->    one map group, 192 bits, when the labeller has
@@ -51,7 +55,8 @@ sink_used              stats, mdl
 rb_mismatch            stream_in ->  sticky flag of the pass
                        stats, mdl
 rec_valid, rec_data,   stats ->      a record or the trailer (rec_last); moves when
-rec_last, rec_ready    map_out       rec_ready is high
+rec_last, rec_ready    map_out       rec_ready is high; rec_data is 192 bits, laid out as
+                                     on map_data
 kf_clear               stats ->      clears all 1,024 kept flags (one cycle, at the start
                        kept          of the resolve)
 kf_we, kf_label,       stats ->      writes one kept flag
@@ -69,6 +74,18 @@ mdl_done               mdl_out ->    the model result has been accepted (one cyc
                        pass_ctrl
 in_done                stream_in ->  the pass's last input group has been accepted
                        pass_ctrl
+bist_en                top ->        the pin after the synchronizer that also feeds
+                       mbist         pass_ctrl
+bist_mode, bist_we,    mbist ->      shared by all memory wrappers, through nbhd,
+bist_addr[7:0],        wrappers      labeler and stats; the 128-word memories take
+bist_wdata[127:0]                    bist_addr[6:0] and the low bits of bist_wdata
+bist_row_ce            mbist ->      chip enable of the line memory and the residual rows
+                       wrappers
+bist_bank_ce           mbist ->      chip enable of the four statistics banks
+                       wrappers
+linemem_rdata,         wrappers ->   bist_rdata of the line memory, the residual rows
+resrow_rdata[3],       mbist         and the banks
+eqbank_rdata[4]
 =====================  ============  ===================================================
 
 Latencies inside the front end (stream_in, lanes, kept, lsq) are free, as long as

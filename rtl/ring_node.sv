@@ -124,7 +124,11 @@ module ring_node
         end
       end
       EXECUTE: begin
-        state_next = for_this_node ? ANSWER : SEND;
+        if (for_this_node) begin
+          state_next = ANSWER;
+        end else begin
+          state_next = SEND;
+        end
       end
       ANSWER: begin
         state_next = SEND;

@@ -34,15 +34,15 @@ Passes
 The pass sequencer starts a pass on a ring command. The command names the pass (1, 2 or 3)
 and the configuration registers are latched at that moment.
 
-========  ===================  ==========================  ==================================
-pass      input                classified against           fitted over
-========  ===================  ==========================  ==================================
-1         vector stream        seed model from the ring     background blocks with a vector
-                                                            and confidence at least conf_min
-2, 3      readback             result model of the pass     blocks with confidence at least
-                                                            before                       conf_min whose readback label is 0
-                                                                                        or belongs to a dropped component
-========  ===================  ==========================  ==================================
+=====  ===============  ===========================  ==============================================
+pass   input            classified against           fitted over
+=====  ===============  ===========================  ==============================================
+1      vector stream    seed model from the ring     background blocks with a vector and confidence
+                                                     at least conf_min
+2, 3   readback         result model of the pass     blocks with confidence at least conf_min whose
+                        before                       readback label is 0 or belongs to a dropped
+                                                     component
+=====  ===============  ===========================  ==============================================
 
 A pass produces, in this order on the map port: one map group for every input group, one
 record for every label that the pass used, and one trailer. On the model port it produces
@@ -68,14 +68,14 @@ The residual is ``|mvx - px| + |mvy - py|``, saturated at 254. A block whose con
 0 has no vector, and its residual is 255. The lane computes the prediction incrementally
 along the row, which gives the same integers.
 
-=========  ==========================================  =====
-class      condition (first match)                     code
-=========  ==========================================  =====
-no vector  confidence 0                                3
-strong     residual >= strong_thr                      2
-weak       residual >= weak_thr                        1
-background otherwise                                   0
-=========  ==========================================  =====
+==========  ==========================================  =====
+class       condition (first match)                     code
+==========  ==========================================  =====
+no vector   confidence 0                                3
+strong      residual >= strong_thr                      2
+weak        residual >= weak_thr                        1
+background  otherwise                                   0
+==========  ==========================================  =====
 
 Neighbourhood
 -------------

@@ -1,7 +1,8 @@
-// The map port register with a two-entry FIFO behind it. Map groups from the labeller and
-// records from stats are written into the FIFO, or straight into the port register when the
-// FIFO is empty and the port is free. stall_map is raised while the FIFO holds anything,
-// which leaves room for one more group after the pipeline has been told to stop.
+// map_out is the map port register with a two-entry FIFO behind it. Map groups from the
+// labeller and records from stats are written into the FIFO, or straight into the port
+// register when the FIFO is empty and the port is free. stall_map is raised while the FIFO
+// holds anything, which leaves room for one more group after the pipeline has been told to
+// stop.
 
 module map_out
   import tw_pkg::*;
@@ -33,8 +34,10 @@ module map_out
   } transfer_t;
 
   logic [1:0] count_q;
-  transfer_t  head_q;
-  transfer_t  tail_q;
+  logic       read_pointer_q;
+  logic       write_pointer_q;
+  transfer_t  entry0_q;
+  transfer_t  entry1_q;
 
   // Sources
   // Records follow the last map group, so a record is only taken in a cycle without a
@@ -58,47 +61,59 @@ module map_out
   logic       pop;
   logic       bypass;
   logic       write_fifo;
-  logic [1:0] write_slot;
   logic [1:0] count_next;
 
   assign port_free = !map_valid || map_ready;
   assign pop = port_free && count_q != 2'd0;
   assign bypass = port_free && count_q == 2'd0;
   assign write_fifo = write && !bypass;
-  assign write_slot = count_q - {1'b0, pop};
-  assign count_next = write_slot + {1'b0, write_fifo};
+  assign count_next = count_q - {1'b0, pop} + {1'b0, write_fifo};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       count_q <= 2'd0;
-    end else if (write || pop) begin
+      read_pointer_q <= 1'b0;
+      write_pointer_q <= 1'b0;
+    end else if (write_fifo || pop) begin
       count_q <= count_next;
+      read_pointer_q <= read_pointer_q ^ pop;
+      write_pointer_q <= write_pointer_q ^ write_fifo;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_fifo && write_slot == 2'd0) begin
-      head_q <= incoming;
-    end else if (pop && count_q == 2'd2) begin
-      head_q <= tail_q;
+    if (write_fifo && !write_pointer_q) begin
+      entry0_q <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_fifo && write_slot == 2'd1) begin
-      tail_q <= incoming;
+    if (write_fifo && write_pointer_q) begin
+      entry1_q <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stall_map <= 1'b0;
-    end else if (write || pop) begin
+    end else if (write_fifo || pop) begin
       stall_map <= count_next != 2'd0;
     end
   end
 
   // Port register
+  transfer_t port_next;
+
+  always_comb begin
+    if (!pop) begin
+      port_next = incoming;
+    end else if (read_pointer_q) begin
+      port_next = entry1_q;
+    end else begin
+      port_next = entry0_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       map_valid <= 1'b0;
@@ -108,19 +123,15 @@ module map_out
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      map_data <= head_q.data;
-      map_record <= head_q.record;
-      map_last <= head_q.last;
-    end else if (bypass && write) begin
-      map_data <= incoming.data;
-      map_record <= incoming.record;
-      map_last <= incoming.last;
+    if (pop || (bypass && write)) begin
+      map_data <= port_next.data;
+      map_record <= port_next.record;
+      map_last <= port_next.last;
     end
   end
 
   // Invariants
   no_overflow : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !write_fifo || write_slot != 2'd2);
+    !write_fifo || pop || count_q != 2'd2);
 
 endmodule

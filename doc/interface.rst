@@ -118,5 +118,7 @@ pass 1                                           running pass is ready
 a stream group after the frame's last group      not accepted until the next pass starts
 ring command during BIST                         waits until bist_en falls
 bist_en during a pass                            the pass is abandoned and BIST takes the
-                                                 memories; a pass must be started again
+                                                 memories; a pass must be started again. A
+                                                 model result already offered stays offered
+                                                 until it is accepted
 ===============================================  ============================================

@@ -205,7 +205,9 @@ these flags. A readback block is fitted when its lane is valid, its confidence i
 and at least ``conf_min``, and its readback label is 0 or a label from 1 to 1,022 whose
 flag is 0. Label 1,023 counts as foreground in the fit, because its blocks can belong to a
 real object. A valid readback lane whose label word's pass field is not the running pass's
-number minus 1 sets the sticky ``rb_mismatch`` flag. Reset clears every flag.
+number minus 1 sets the sticky ``rb_mismatch`` flag. Reset clears every flag. In every pass a
+lane is valid by the configured frame width, and the lane valid bit of a readback label word
+is not checked.
 
 In pass 1 a block is fitted when its lane is valid, its confidence is nonzero and at least
 ``conf_min``, and its class is background.

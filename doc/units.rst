@@ -30,6 +30,11 @@ pass_start             pass_ctrl ->  one cycle at the start of a pass; units cle
                                      pass state
 pass_active            pass_ctrl ->  a pass is running
 adv                    pass_ctrl ->  pipeline advance
+in_valid, in_pos,      stream_in ->  the oldest buffered group, or a flush group, taken
+in_lanes[8]            lanes, kept   by adv (grp_pos_t, in_lane_t); a lane past the
+                                     frame width has valid 0 and label word 0
+in_pred_x, in_pred_y   stream_in ->  a0 * 256 + a1 * 8 gx + a2 * y + 32768 for the group
+                       lanes         on in_pos (and the same with a3, a4, a5), 36 bits
 nb_valid, nb_pos,      lanes ->      one group of lane results, moved by adv
 nb_lanes[8]            nbhd          (grp_pos_t, lane_out_t); nbhd takes the rows from
                                      row_first, row_last and flush, not from y
@@ -68,12 +73,12 @@ stats_done             stats ->      the trailer has been accepted by map_out (o
 sums (lsq_sums_t),     lsq ->        sums of the pass, valid from sums_valid until the
 sums_valid             solver        next pass_start
 result (model_t),      solver ->     solved model and singular flag, with result_valid
-singular,              mdl_out,
+singular,              mdl_out,      (held until the next pass_start)
 result_valid           pass_ctrl
 mdl_done               mdl_out ->    the model result has been accepted (one cycle)
                        pass_ctrl
-in_done                stream_in ->  the pass's last input group has been accepted
-                       pass_ctrl
+in_done                stream_in ->  the pass's last input group has been accepted (held
+                       pass_ctrl     until the next pass_start)
 bist_en                top ->        the pin after the synchronizer that also feeds
                        mbist         pass_ctrl
 bist_mode, bist_we,    mbist ->      shared by all memory wrappers, through nbhd,

@@ -3,8 +3,9 @@
 // All eight blocks of a group share y and the group column gx, and block x is 8 * gx + i for
 // lane i. So instead of seven products in every lane we first reduce the lanes to a few small
 // sums (count, sum of i, i*i, u, v, i*u, i*v), then multiply those by gx and y once per group,
-// and add the resulting increments into the twelve sums. The three stages run on their own
-// valid bits once a group is taken, so sums_valid rises a fixed time after the last group.
+// and add the resulting increments into the twelve sums. The lane sums, the products and the
+// accumulators run on their own valid bits once a group is taken, so sums_valid rises a
+// fixed time after the last group.
 module lsq
   import tw_pkg::*;
 (
@@ -33,7 +34,12 @@ module lsq
   localparam int SXU_W = 42;
 
   // Lane reduction
+  // Lane i weighs by i = 4 i[2] + 2 i[1] + i[0], so the weighted sums are built from the
+  // three partial sums of the lanes that have each index bit set.
   logic take;
+  logic [LANES-1:0][MV_W-1:0] u;
+  logic [LANES-1:0][MV_W-1:0] v;
+  logic [LANES-1:0] fit;
   logic [3:0] lane_count;
   logic [4:0] lane_index_sum;
   logic [7:0] lane_square_sum;
@@ -45,24 +51,46 @@ module lsq
   assign take = adv && fit_valid && !fit_pos.flush;
 
   always_comb begin
-    lane_count = '0;
-    lane_index_sum = '0;
-    lane_square_sum = '0;
-    lane_u_sum = '0;
-    lane_v_sum = '0;
-    lane_iu_sum = '0;
-    lane_iv_sum = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (fit_lanes[i].fit) begin
-        lane_count = lane_count + 4'd1;
-        lane_index_sum = lane_index_sum + 5'(i);
-        lane_square_sum = lane_square_sum + 8'(i * i);
-        lane_u_sum = lane_u_sum + 15'(fit_lanes[i].mvx);
-        lane_v_sum = lane_v_sum + 15'(fit_lanes[i].mvy);
-        lane_iu_sum = lane_iu_sum + 17'(fit_lanes[i].mvx) * 17'(i);
-        lane_iv_sum = lane_iv_sum + 17'(fit_lanes[i].mvy) * 17'(i);
-      end
+      fit[i] = fit_lanes[i].fit;
+      u[i] = fit[i] ? fit_lanes[i].mvx : '0;
+      v[i] = fit[i] ? fit_lanes[i].mvy : '0;
     end
+  end
+
+  function automatic logic signed [16:0] index_weighted(logic [LANES-1:0][MV_W-1:0] value);
+    logic signed [14:0] bit0;
+    logic signed [14:0] bit1;
+    logic signed [14:0] bit2;
+    bit0 = 15'($signed(value[1])) + 15'($signed(value[3])) + 15'($signed(value[5])) + 15'($signed(value[7]));
+    bit1 = 15'($signed(value[2])) + 15'($signed(value[3])) + 15'($signed(value[6])) + 15'($signed(value[7]));
+    bit2 = 15'($signed(value[4])) + 15'($signed(value[5])) + 15'($signed(value[6])) + 15'($signed(value[7]));
+    return 17'(bit0) + 17'(bit1) * 17'sd2 + 17'(bit2) * 17'sd4;
+  endfunction
+
+  function automatic logic signed [14:0] plain_sum(logic [LANES-1:0][MV_W-1:0] value);
+    logic signed [14:0] total;
+    total = '0;
+    for (int i = 0; i < LANES; i++) begin
+      total = total + 15'($signed(value[i]));
+    end
+    return total;
+  endfunction
+
+  always_comb begin
+    lane_count = '0;
+    lane_square_sum = '0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_count = lane_count + 4'(fit[i]);
+      lane_square_sum = lane_square_sum + (fit[i] ? 8'(i * i) : 8'd0);
+    end
+    lane_index_sum = 5'(fit[1]) + 5'(fit[3]) + 5'(fit[5]) + 5'(fit[7])
+        + (5'(fit[2]) + 5'(fit[3]) + 5'(fit[6]) + 5'(fit[7])) * 5'd2
+        + (5'(fit[4]) + 5'(fit[5]) + 5'(fit[6]) + 5'(fit[7])) * 5'd4;
+    lane_u_sum = plain_sum(u);
+    lane_v_sum = plain_sum(v);
+    lane_iu_sum = index_weighted(u);
+    lane_iv_sum = index_weighted(v);
   end
 
   // Stage 1: lane sums
@@ -102,26 +130,30 @@ module lsq
   end
 
   // Stage 2: products with gx and y
+  // Per group, with x = 8 gx + i: sum x = 8 gx n + sum i, sum x*u = 8 gx sum u + sum i*u,
+  // sum x*x = 64 gx^2 n + 16 gx sum i + sum i^2 and sum x*y = 8 y gx n + y sum i.
+  // The terms that still need a product with n are finished in the accumulators.
   logic two_valid;
   logic two_last;
-  logic [Y_W-1:0] two_y;
   logic [3:0] two_count;
-  logic [4:0] two_index_sum;
-  logic [7:0] two_square_sum;
-  logic signed [14:0] two_u_sum;
-  logic signed [14:0] two_v_sum;
-  logic signed [16:0] two_iu_sum;
-  logic signed [16:0] two_iv_sum;
-  logic [10:0] two_gx_count;
-  logic [11:0] two_gx_index;
+  logic [12:0] two_sx;
+  logic [13:0] two_sy;
   logic [13:0] two_gx_square;
-  logic [13:0] two_y_count;
-  logic [19:0] two_y_square;
+  logic [15:0] two_sxx_rest;
+  logic [16:0] two_y_gx;
   logic [14:0] two_y_index;
-  logic signed [22:0] two_gx_u;
-  logic signed [22:0] two_gx_v;
-  logic signed [25:0] two_y_u;
-  logic signed [25:0] two_y_v;
+  logic [19:0] two_y_square;
+  logic signed [14:0] two_su;
+  logic signed [25:0] two_sxu;
+  logic signed [25:0] two_syu;
+  logic signed [14:0] two_sv;
+  logic signed [25:0] two_sxv;
+  logic signed [25:0] two_syv;
+  logic signed [7:0] one_gx_signed;
+  logic signed [10:0] one_y_signed;
+
+  assign one_gx_signed = {1'b0, one_gx};
+  assign one_y_signed = {1'b0, one_y};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
@@ -134,69 +166,20 @@ module lsq
   always_ff @(posedge clk) begin
     if (one_valid) begin
       two_last <= one_last;
-      two_y <= one_y;
       two_count <= one_count;
-      two_index_sum <= one_index_sum;
-      two_square_sum <= one_square_sum;
-      two_u_sum <= one_u_sum;
-      two_v_sum <= one_v_sum;
-      two_iu_sum <= one_iu_sum;
-      two_iv_sum <= one_iv_sum;
-      two_gx_count <= 11'(one_gx) * 11'(one_count);
-      two_gx_index <= 12'(one_gx) * 12'(one_index_sum);
+      two_sx <= {10'(one_gx) * 10'(one_count), 3'b000} + 13'(one_index_sum);
+      two_sy <= 14'(one_y) * 14'(one_count);
       two_gx_square <= 14'(one_gx) * 14'(one_gx);
-      two_y_count <= 14'(one_y) * 14'(one_count);
-      two_y_square <= 20'(one_y) * 20'(one_y);
+      two_sxx_rest <= {12'(one_gx) * 12'(one_index_sum), 4'b0000} + 16'(one_square_sum);
+      two_y_gx <= 17'(one_y) * 17'(one_gx);
       two_y_index <= 15'(one_y) * 15'(one_index_sum);
-      two_gx_u <= 23'(one_u_sum) * $signed({16'h0000, one_gx});
-      two_gx_v <= 23'(one_v_sum) * $signed({16'h0000, one_gx});
-      two_y_u <= 26'(one_u_sum) * $signed({16'h0000, one_y});
-      two_y_v <= 26'(one_v_sum) * $signed({16'h0000, one_y});
-    end
-  end
-
-  // Stage 3: group increments
-  // sum x = 8 gx n + sum i, sum x*x = 64 gx^2 n + 16 gx sum i + sum i^2,
-  // sum x*y = y (8 gx n + sum i), sum x*u = 8 gx sum u + sum i*u
-  logic three_valid;
-  logic three_last;
-  logic [3:0] three_n;
-  logic [S1_W-1:0] three_sx;
-  logic [S1_W-1:0] three_sy;
-  logic [S2_W-1:0] three_sxx;
-  logic [S2_W-1:0] three_sxy;
-  logic [S2_W-1:0] three_syy;
-  logic signed [SU_W-1:0] three_su;
-  logic signed [SXU_W-1:0] three_sxu;
-  logic signed [SXU_W-1:0] three_syu;
-  logic signed [SU_W-1:0] three_sv;
-  logic signed [SXU_W-1:0] three_sxv;
-  logic signed [SXU_W-1:0] three_syv;
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n || pass_start) begin
-      three_valid <= 1'b0;
-    end else begin
-      three_valid <= two_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (two_valid) begin
-      three_last <= two_last;
-      three_n <= two_count;
-      three_sx <= S1_W'({two_gx_count, 3'b000}) + S1_W'(two_index_sum);
-      three_sy <= S1_W'(two_y_count);
-      three_sxx <= S2_W'(two_gx_square) * S2_W'(two_count) * S2_W'(64)
-          + S2_W'({two_gx_index, 4'b0000}) + S2_W'(two_square_sum);
-      three_sxy <= S2_W'(two_y) * S2_W'(two_gx_count) * S2_W'(8) + S2_W'(two_y_index);
-      three_syy <= S2_W'(two_y_square) * S2_W'(two_count);
-      three_su <= SU_W'(two_u_sum);
-      three_sxu <= SXU_W'(two_gx_u) * SXU_W'(8) + SXU_W'(two_iu_sum);
-      three_syu <= SXU_W'(two_y_u);
-      three_sv <= SU_W'(two_v_sum);
-      three_sxv <= SXU_W'(two_gx_v) * SXU_W'(8) + SXU_W'(two_iv_sum);
-      three_syv <= SXU_W'(two_y_v);
+      two_y_square <= 20'(one_y) * 20'(one_y);
+      two_su <= one_u_sum;
+      two_sxu <= 26'(one_u_sum) * 26'(one_gx_signed) * 26'sd8 + 26'(one_iu_sum);
+      two_syu <= 26'(one_u_sum) * 26'(one_y_signed);
+      two_sv <= one_v_sum;
+      two_sxv <= 26'(one_v_sum) * 26'(one_gx_signed) * 26'sd8 + 26'(one_iv_sum);
+      two_syv <= 26'(one_v_sum) * 26'(one_y_signed);
     end
   end
 
@@ -228,44 +211,44 @@ module lsq
       sum_sv <= '0;
       sum_sxv <= '0;
       sum_syv <= '0;
-    end else if (three_valid) begin
-      sum_n <= sum_n + N_W'(three_n);
-      sum_sx <= sum_sx + three_sx;
-      sum_sy <= sum_sy + three_sy;
-      sum_sxx <= sum_sxx + three_sxx;
-      sum_sxy <= sum_sxy + three_sxy;
-      sum_syy <= sum_syy + three_syy;
-      sum_su <= sum_su + three_su;
-      sum_sxu <= sum_sxu + three_sxu;
-      sum_syu <= sum_syu + three_syu;
-      sum_sv <= sum_sv + three_sv;
-      sum_sxv <= sum_sxv + three_sxv;
-      sum_syv <= sum_syv + three_syv;
+    end else if (two_valid) begin
+      sum_n <= sum_n + N_W'(two_count);
+      sum_sx <= sum_sx + S1_W'(two_sx);
+      sum_sy <= sum_sy + S1_W'(two_sy);
+      sum_sxx <= sum_sxx + S2_W'(two_gx_square) * S2_W'(two_count) * S2_W'(64) + S2_W'(two_sxx_rest);
+      sum_sxy <= sum_sxy + S2_W'(two_y_gx) * S2_W'(two_count) * S2_W'(8) + S2_W'(two_y_index);
+      sum_syy <= sum_syy + S2_W'(two_y_square) * S2_W'(two_count);
+      sum_su <= sum_su + SU_W'(two_su);
+      sum_sxu <= sum_sxu + SXU_W'(two_sxu);
+      sum_syu <= sum_syu + SXU_W'(two_syu);
+      sum_sv <= sum_sv + SU_W'(two_sv);
+      sum_sxv <= sum_sxv + SXU_W'(two_sxv);
+      sum_syv <= sum_syv + SXU_W'(two_syv);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
       sums_valid <= 1'b0;
-    end else if (three_valid && three_last) begin
+    end else if (two_valid && two_last) begin
       sums_valid <= 1'b1;
     end
   end
 
   // The registers are only as wide as the largest frame needs, and widen to 48 bits here
-  assign sums = '{
-    n: ACC_W'(sum_n),
-    sx: ACC_W'(sum_sx),
-    sy: ACC_W'(sum_sy),
-    sxx: ACC_W'(sum_sxx),
-    sxy: ACC_W'(sum_sxy),
-    syy: ACC_W'(sum_syy),
-    su: ACC_W'(sum_su),
-    sxu: ACC_W'(sum_sxu),
-    syu: ACC_W'(sum_syu),
-    sv: ACC_W'(sum_sv),
-    sxv: ACC_W'(sum_sxv),
-    syv: ACC_W'(sum_syv)
-  };
+  always_comb begin
+    sums.n = ACC_W'(sum_n);
+    sums.sx = ACC_W'(sum_sx);
+    sums.sy = ACC_W'(sum_sy);
+    sums.sxx = ACC_W'(sum_sxx);
+    sums.sxy = ACC_W'(sum_sxy);
+    sums.syy = ACC_W'(sum_syy);
+    sums.su = ACC_W'(sum_su);
+    sums.sxu = ACC_W'(sum_sxu);
+    sums.syu = ACC_W'(sum_syu);
+    sums.sv = ACC_W'(sum_sv);
+    sums.sxv = ACC_W'(sum_sxv);
+    sums.syv = ACC_W'(sum_syv);
+  end
 
 endmodule

@@ -66,9 +66,25 @@ module solver
 
   function automatic step_t product(logic to_part, logic clear, logic negate, logic [3:0] a_index,
                                     logic [3:0] b_index, logic [5:0] b_width);
-    return '{kind: STEP_MULTIPLY, to_part: to_part, clear: clear, negate: negate,
-             a_from_part: !to_part, a_index: a_index, b_index: b_index, b_width: b_width,
-             parameter_index: 2'd0};
+    step_t step;
+    step.kind = STEP_MULTIPLY;
+    step.to_part = to_part;
+    step.clear = clear;
+    step.negate = negate;
+    step.a_from_part = !to_part;
+    step.a_index = a_index;
+    step.b_index = b_index;
+    step.b_width = b_width;
+    step.parameter_index = 2'd0;
+    return step;
+  endfunction
+
+  function automatic step_t control(step_kind_t kind, logic [1:0] parameter_index);
+    step_t step;
+    step = '0;
+    step.kind = kind;
+    step.parameter_index = parameter_index;
+    return step;
   endfunction
 
   // Cofactor terms: part = A * B, then part -= A * B, with B the narrower operand.
@@ -109,7 +125,7 @@ module solver
     logic [3:0] right_index;
     logic [5:0] right_width;
     if (step == 6'(AXIS_FIRST_STEP - 1)) begin
-      return '{kind: STEP_SAVE_DET, default: '0};
+      return control(STEP_SAVE_DET, 2'd0);
     end
     if (step < 6'(AXIS_FIRST_STEP)) begin
       column = 2'(step / 3);
@@ -127,7 +143,7 @@ module solver
     row = 2'(offset / 10);
     phase = 4'(offset % 10);
     if (phase == 4'd9) begin
-      return '{kind: STEP_DIVIDE, parameter_index: row, default: '0};
+      return control(STEP_DIVIDE, row);
     end
     column = 2'(phase / 3);
     case (phase % 3)

@@ -95,14 +95,8 @@ module stream_in
   // Port word in readback layout
   logic [LANES-1:0][WORD_W-1:0] port_words;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      if (vector_pass) begin
-        port_words[i] = {16'h0000, vec_port[32*i +: 32]};
-      end else begin
-        port_words[i] = rdb_port[WORD_W*i +: WORD_W];
-      end
-    end
+  for (genvar i = 0; i < LANES; i++) begin : g_port_word
+    assign port_words[i] = vector_pass ? {16'h0000, vec_port[32*i +: 32]} : rdb_port[WORD_W*i +: WORD_W];
   end
 
   // Buffer occupancy
@@ -259,39 +253,36 @@ module stream_in
   assign head_words = skid_valid ? skid_words : port_words;
   assign in_valid = pass_active && (flushing ? !finished : port_valid || skid_valid);
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_valid[i] = !flushing && (!row_last || 3'(i) <= cfg.width_m1[2:0]);
-    end
-  end
-
   // Invalid lanes carry no readback label, so kept sees no runs there
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      in_lanes[i].mvx = head_words[i][11:0];
-      in_lanes[i].mvy = head_words[i][23:12];
-      in_lanes[i].conf = head_words[i][31:24];
-      in_lanes[i].rb_word = lane_valid[i] ? head_words[i][47:32] : '0;
-      in_lanes[i].valid = lane_valid[i];
+  for (genvar i = 0; i < LANES; i++) begin : g_in_lane
+    if (i == 0) begin : g_first
+      assign lane_valid[i] = !flushing;
+    end else begin : g_other
+      assign lane_valid[i] = !flushing && (!row_last || cfg.width_m1[2:0] >= 3'(i));
     end
+    assign in_lanes[i] = {head_words[i][11:0], head_words[i][23:12], head_words[i][31:24],
+                          lane_valid[i] ? head_words[i][47:32] : 16'h0000, lane_valid[i]};
   end
 
-  assign in_pos = '{gx: gx, y: y, row_first: gx == '0, row_last: row_last,
-                    frame_last: frame_last, flush: flushing};
+  always_comb begin
+    in_pos.gx = gx;
+    in_pos.y = y;
+    in_pos.row_first = gx == '0;
+    in_pos.row_last = row_last;
+    in_pos.frame_last = frame_last;
+    in_pos.flush = flushing;
+  end
 
   // Readback pass check
   logic [1:0] pass_before;
+  logic [LANES-1:0] lane_pass_wrong;
   logic pass_field_wrong;
 
   assign pass_before = cfg.pass - 2'd1;
+  assign pass_field_wrong = lane_pass_wrong != '0;
 
-  always_comb begin
-    pass_field_wrong = 1'b0;
-    for (int i = 0; i < LANES; i++) begin
-      if (lane_valid[i] && in_lanes[i].rb_word.pass != pass_before) begin
-        pass_field_wrong = 1'b1;
-      end
-    end
+  for (genvar i = 0; i < LANES; i++) begin : g_pass_check
+    assign lane_pass_wrong[i] = lane_valid[i] && head_words[i][47:46] != pass_before;
   end
 
   always_ff @(posedge clk) begin

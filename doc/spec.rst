@@ -157,6 +157,10 @@ count is at least ``min_size``.
 The result does not depend on the order of merges or on the table's overflow, because
 both are unions over the same sets. The resolve takes about three cycles a label.
 
+The statistics words are cleared at the start of every pass, four words a cycle in the
+cycles that the banks have free, which takes at least 256 cycles. A pass that ends sooner
+starts its resolve when the clearing is done.
+
 Records and trailer
 -------------------
 

@@ -18,6 +18,11 @@ low and load only valid groups while it is high. ``map_out`` raises ``stall_map`
 FIFO holds a transfer, and it can still take one map group in a cycle where ``stall_map``
 is high.
 
+``stats`` takes every closure and merge whose valid is high, whatever ``adv`` is, because
+the labeller issues a group's third to sixth merges while it holds ``adv`` low. After
+``stall_stats`` rises, ``stats`` still accepts one more cycle of closures and up to six
+more merges. Closures and merges that name label 0 or 1,023 are ignored.
+
 Boundaries
 ----------
 
@@ -64,8 +69,8 @@ rec_last, rec_ready    map_out       rec_ready is high; rec_data is 192 bits, la
                                      on map_data
 kf_clear               stats ->      clears all 1,024 kept flags (one cycle, at the start
                        kept          of the resolve)
-kf_we, kf_label,       stats ->      writes one kept flag
-kf_flag                kept
+kf_we, kf_label,       stats ->      writes one kept flag; after kf_clear every label is
+kf_flag                kept          written once, in ascending order
 kept_count             stats ->      kept components of the pass, valid with stats_done
                        mdl_out
 stats_done             stats ->      the trailer has been accepted by map_out (one cycle)

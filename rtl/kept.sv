@@ -29,16 +29,52 @@ module kept
   localparam int PORTS = 4;
   localparam int RUN_W = $clog2(LANES);
 
-  // Flags
-  logic [LABELS-1:0] flag;
+  // Row buffer
+  //
+  // stats writes every label once, in ascending order after kf_clear, so we gather a row of
+  // 32 flags and store it when the next row starts. Each row then has one load enable of 32
+  // flops, which the flow can put behind a clock gate. The last row stays in the buffer, and
+  // the lookups read it from there.
+  logic [4:0] buffer_row;
+  logic [31:0] buffer_flags;
+  logic buffer_pending;
+  logic row_start;
+  logic row_we;
+
+  assign row_start = !buffer_pending || kf_label[9:5] != buffer_row;
+  assign row_we = kf_we && buffer_pending && kf_label[9:5] != buffer_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      flag <= '0;
-    end else if (kf_clear) begin
-      flag <= '0;
+    if (!rst_sync_n || kf_clear) begin
+      buffer_pending <= 1'b0;
     end else if (kf_we) begin
-      flag[kf_label] <= kf_flag;
+      buffer_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kf_we) begin
+      buffer_row <= kf_label[9:5];
+      for (int index = 0; index < 32; index++) begin
+        if (kf_label[4:0] == 5'(index)) begin
+          buffer_flags[index] <= kf_flag;
+        end else if (row_start) begin
+          buffer_flags[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Flags
+  logic [LABELS/32-1:0][31:0] flag;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < LABELS / 32; row++) begin
+      if (!rst_sync_n || kf_clear) begin
+        flag[row] <= '0;
+      end else if (row_we && buffer_row == 5'(row)) begin
+        flag[row] <= buffer_flags;
+      end
     end
   end
 
@@ -126,14 +162,20 @@ module kept
   end
 
   // Four read ports
+  logic [PORTS-1:0][LABEL_W-1:0] port_label;
   logic [PORTS-1:0] port_flag;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       if (lookup_second) begin
-        port_flag[port] = flag[lookup_run_label[port + PORTS]];
+        port_label[port] = lookup_run_label[port + PORTS];
       end else begin
-        port_flag[port] = flag[lookup_run_label[port]];
+        port_label[port] = lookup_run_label[port];
+      end
+      if (buffer_pending && port_label[port][9:5] == buffer_row) begin
+        port_flag[port] = buffer_flags[port_label[port][4:0]];
+      end else begin
+        port_flag[port] = flag[port_label[port][9:5]][port_label[port][4:0]];
       end
     end
   end

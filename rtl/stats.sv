@@ -329,7 +329,6 @@ module stats
   logic res_kept;
   comp_stats_t res_stats;
   logic [LABEL_W-1:0] fold_label;
-  comp_stats_t fold_stats;
   logic [LABEL_W-1:0] res_target;
   logic [1:0] res_bank;
   logic inputs_empty;
@@ -479,7 +478,7 @@ module stats
       RES_FOLD_WAIT: begin
         if (res_done_step) begin
           fold_label <= result_parent[res_bank];
-          fold_stats <= result_stats[res_bank];
+          res_stats <= result_stats[res_bank];
           if (result_parent[res_bank] == '0 && res_label != 10'd1) begin
             res_label <= res_label - 10'd1;
           end
@@ -551,7 +550,7 @@ module stats
       if (res_state == RES_FOLD_GIVE && fold_label[1:0] == 2'(bank)) begin
         in_valid[bank] = 1'b1;
         in_address[bank] = fold_label[9:2];
-        in_stats[bank] = fold_stats;
+        in_stats[bank] = res_stats;
       end
     end
   end
@@ -616,6 +615,18 @@ module stats
     end
   end
 
+  // One kept flag per label, in ascending order
+  logic flag_step;
+
+  assign flag_step = res_state == RES_EMIT && rec_free;
+
+  always_ff @(posedge clk) begin
+    if (flag_step) begin
+      kf_label <= res_label;
+      kf_flag <= res_kept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       kf_clear <= 1'b0;
@@ -624,20 +635,13 @@ module stats
       stats_done <= 1'b0;
     end else begin
       kf_clear <= res_state == RES_DRAIN && flush && bank_idle == '1;
-      kf_we <= res_state == RES_EMIT && rec_free;
+      kf_we <= flag_step;
       stats_done <= res_state == RES_LAST && last_accepted;
       if (pass_start) begin
         kept_count <= '0;
       end else if (res_state == RES_EMIT && rec_free && res_parent == '0 && res_kept) begin
         kept_count <= kept_count + 10'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (res_state == RES_EMIT && rec_free) begin
-      kf_label <= res_label;
-      kf_flag <= res_kept;
     end
   end
 

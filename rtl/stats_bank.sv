@@ -234,7 +234,6 @@ module stats_bank
       end else begin
         s1_op <= OP_WALK;
         s1_carry <= 1'b0;
-        s1_stats <= acc_stats[evict_slot];
       end
     end
   end
@@ -256,6 +255,7 @@ module stats_bank
       s2_carry <= s1_carry;
       s2_stats <= s1_stats;
       s2_word <= ram_rdata;
+      s2_word.spare <= '0;
     end
   end
 
@@ -288,6 +288,7 @@ module stats_bank
   always_comb begin
     total = s2_carry ? combined : s2_word.stats;
     s2_wdata = s2_word;
+    s2_wdata.spare = '0;
     s2_write = 1'b0;
     case (s2_op)
       OP_EVICT: begin

@@ -33,6 +33,7 @@ module alt
   output logic [LANES-1:0]                    above_mask,
   output logic [LABEL_W-1:0]                  right_label,
   output logic                                right_mask,
+  output logic [5:0][LABEL_W-1:0]             next_window,
   output logic                                window_ready,
   output logic                                window_ready_next,
   output logic                                hazard_next,
@@ -122,14 +123,19 @@ module alt
   logic [INDEX_W:0]        count;
 
   // Drops and frees
+  // The entries of one birth group are consecutive and, when they are freed, the oldest, so
+  // the freed run starts at the head and is never longer than a group's merges (eight).
+  localparam int RUN_MAX = 8;
+
   logic [1:0]              insert_count;
   logic [INDEX_W+1:0]      fill_after;
   logic [1:0]              drop;
   logic [INDEX_W-1:0]      head_second;
   logic [ALT_ENTRIES-1:0]  drop_mask;
   logic [ALT_ENTRIES-1:0]  free_mask;
-  logic [INDEX_W:0]        free_count;
-  logic [1:0]              drop_count;
+  logic [RUN_MAX-1:0]      head_run;
+  logic [3:0]              free_run;
+  logic [3:0]              removed;
   logic [INDEX_W-1:0]      head_next;
   logic [INDEX_W:0]        count_next;
   broadcast_t              cast;
@@ -138,20 +144,28 @@ module alt
   assign fill_after = (INDEX_W+2)'(count) + (INDEX_W+2)'(insert_count);
   assign drop[0] = fill_after > (INDEX_W+2)'(ALT_ENTRIES);
   assign drop[1] = fill_after > (INDEX_W+2)'(ALT_ENTRIES + 1);
-  assign drop_count = {1'b0, drop[0]} + {1'b0, drop[1]};
   assign head_second = head + 1'b1;
 
   always_comb begin
     for (int e = 0; e < ALT_ENTRIES; e++) begin
       drop_mask[e] = (drop[0] && INDEX_W'(e) == head) || (drop[1] && INDEX_W'(e) == head_second);
-      free_mask[e] = mg_done && entry_valid[e] && !drop_mask[e]
-                  && entry_birth[e] == {mg_gx, !mg_row_odd};
+      free_mask[e] = mg_done && entry_valid[e] && entry_birth[e] == {mg_gx, !mg_row_odd};
     end
+
+    for (int i = 0; i < RUN_MAX; i++) begin
+      head_run[i] = free_mask[INDEX_W'(head + INDEX_W'(i))];
+    end
+    free_run = '0;
+    for (int i = RUN_MAX - 1; i >= 0; i--) begin
+      free_run = head_run[i] ? free_run + 1'b1 : '0;
+    end
+
+    removed = (free_run > {2'b00, drop[1], drop[0] && !drop[1]}) ? free_run
+            : {2'b00, drop[1], drop[0] && !drop[1]};
   end
 
-  assign free_count = count_ones(free_mask);
-  assign head_next = head + INDEX_W'(drop_count) + INDEX_W'(free_count);
-  assign count_next = count + (INDEX_W+1)'(insert_count) - (INDEX_W+1)'(drop_count) - free_count;
+  assign head_next = head + INDEX_W'(removed);
+  assign count_next = count + (INDEX_W+1)'(insert_count) - (INDEX_W+1)'(removed);
 
   always_comb begin
     cast.valid = mg_valid;
@@ -246,7 +260,7 @@ module alt
     assign incoming.pair[p] = refresh(found, cast);
 
     one_entry_per_loser : assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-      !rd_valid || $onehot0(match));
+      !rd_valid || (match & (match - 1'b1)) == '0);
   end
 
   always_comb begin
@@ -336,7 +350,17 @@ module alt
     right_label = queue[1].pair[0].label;
     right_mask = queue[1].valid && queue[1].mask[0] && !queue[0].last;
     window_ready = queue[0].valid && (queue[0].last || queue[1].valid);
-    window_ready_next = queue_next[0].valid && (queue_next[0].last || queue_next[1].valid);
+    window_ready_next = shifted[0].valid && (shifted[0].last || shifted[1].valid);
+  end
+
+  // Window of the next labelled group, for the compares made a cycle ahead. A word that
+  // arrives in this cycle is left out, which is why it is only ready one cycle later.
+  always_comb begin
+    next_window[0] = left_next.label;
+    for (int p = 0; p < PAIRS; p++) begin
+      next_window[1+p] = shifted[0].pair[p].label;
+    end
+    next_window[5] = shifted[1].pair[0].label;
   end
 
   always_comb begin
@@ -377,6 +401,9 @@ module alt
   assign hazard_next = insert_next && |watched_hit;
 
   // Invariants
+  free_run_at_head : assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    count_ones(free_mask) == (INDEX_W+1)'(free_run));
+
   count_matches_valid : assert property (@(posedge clk) disable iff (!rst_sync_n)
     count == count_ones(entry_valid));
 

@@ -44,6 +44,7 @@ module labeler
 
   localparam int SLOTS = LANES / 2;
   localparam int SOURCES = 7;
+  localparam int WINDOW = 6;
   localparam int CANDIDATES = 9;
   localparam int SUM_W = 11;
   localparam int RUN_SUM_W = 18;
@@ -158,6 +159,7 @@ module labeler
   logic [LANES-1:0]                 above_mask;
   logic [LABEL_W-1:0]               right_label;
   logic                             right_mask;
+  logic [WINDOW-1:0][LABEL_W-1:0]   next_window;
   logic                             window_ready;
   logic                             window_ready_next;
   logic                             hazard_next;
@@ -169,13 +171,30 @@ module labeler
   assign position_mask = row_zero ? '0 : {right_mask, above_mask, left_mask};
 
   // Candidates: W, P[-1], the four pairs of P[0..7], P[8], and the two winners of the
-  // merge pair. Sources 0 to 6 are window labels, 7 and 8 stand for the winners.
+  // merge pair. Sources 0 to 6 are labels of the group, 7 and 8 stand for the winners.
   logic [CANDIDATES-1:0][LABEL_W-1:0] value;
-  logic [SOURCES-1:0]                 is_sink;
-  logic [SOURCES-1:0]                 matched_first;
-  logic [SOURCES-1:0]                 matched_second;
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] equal;
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] less;
+
+  // The merge pair and W are kept as selections of the candidates of the group that made
+  // them (the reference), and every compare against them was made a cycle ahead, so the
+  // label choice starts from flops and ends in flops without a 10-bit compare or mux.
+  logic [CANDIDATES-1:0][LABEL_W-1:0]    reference;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] reference_equal;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] reference_less;
+  logic [1:0][CANDIDATES-1:0]            pair_loser;
+  logic [1:0][CANDIDATES-1:0]            pair_winner;
+  logic [CANDIDATES-1:0]                 left_select;
+  logic                                  left_fresh;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      mg[k].loser = '0;
+      mg[k].winner = '0;
+      for (int u = 0; u < CANDIDATES; u++) begin
+        mg[k].loser = mg[k].loser | ({LABEL_W{pair_loser[k][u]}} & reference[u]);
+        mg[k].winner = mg[k].winner | ({LABEL_W{pair_winner[k][u]}} & reference[u]);
+      end
+    end
+  end
 
   always_comb begin
     value[0] = left_word;
@@ -188,17 +207,95 @@ module labeler
     value[8] = mg[1].winner;
   end
 
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      is_sink[s] = value[s] == SINK_LABEL;
-      matched_first[s] = s != 0 && mg_valid[0] && value[s] == mg[0].loser;
-      matched_second[s] = s != 0 && mg_valid[1] && value[s] == mg[1].loser;
+  // Compares for the next cycle
+  // The window of the next labelled group comes from the table's next state; its labels
+  // are compared with each other and with the candidates that the next pair and W select.
+  logic [CANDIDATES-1:0][LABEL_W-1:0]    compare_to;
+  logic [WINDOW-1:0][CANDIDATES-1:0]     cross_equal;
+  logic [WINDOW-1:0][CANDIDATES-1:0]     cross_less;
+  logic [WINDOW-1:0][WINDOW-1:0]         window_equal;
+  logic [WINDOW-1:0][WINDOW-1:0]         window_less;
+
+  assign compare_to = fire ? value : reference;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WINDOW; w++) begin
+      for (int u = 0; u < CANDIDATES; u++) begin
+        cross_equal[w][u] <= next_window[w] == compare_to[u];
+        cross_less[w][u] <= next_window[w] < compare_to[u];
+      end
+      for (int x = 0; x < WINDOW; x++) begin
+        window_equal[w][x] <= next_window[w] == next_window[x];
+        window_less[w][x] <= next_window[w] < next_window[x];
+      end
     end
+  end
+
+  // Candidate order
+  // A fresh W is larger than every other label, because labels are handed out in order.
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] select;
+  logic [SOURCES-1:0]                    is_sink;
+  logic [SOURCES-1:0]                    matched_first;
+  logic [SOURCES-1:0]                    matched_second;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] equal;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] less;
+
+  function automatic logic is_window(input int u);
+    return u >= 1 && u <= WINDOW;
+  endfunction
+
+  always_comb begin
+    select = '0;
+    select[0] = left_select;
+    select[7] = pair_winner[0];
+    select[8] = pair_winner[1];
+
     for (int u = 0; u < CANDIDATES; u++) begin
       for (int v = 0; v < CANDIDATES; v++) begin
-        equal[u][v] = value[u] == value[v];
-        less[u][v] = value[u] < value[v];
+        equal[u][v] = 1'b0;
+        less[u][v] = 1'b0;
+        if (u == v) begin
+          equal[u][v] = 1'b1;
+        end else if (is_window(u) && is_window(v)) begin
+          equal[u][v] = window_equal[u-1][v-1];
+          less[u][v] = window_less[u-1][v-1];
+        end else if (is_window(u)) begin
+          equal[u][v] = |(select[v] & cross_equal[u-1]);
+          less[u][v] = |(select[v] & cross_less[u-1]);
+          if (v == 0 && left_fresh) begin
+            equal[u][v] = 1'b0;
+            less[u][v] = 1'b1;
+          end
+        end else if (is_window(v)) begin
+          equal[u][v] = |(select[u] & cross_equal[v-1]);
+          less[u][v] = |(select[u] & ~cross_equal[v-1] & ~cross_less[v-1]);
+          if (u == 0 && left_fresh) begin
+            equal[u][v] = 1'b0;
+            less[u][v] = 1'b0;
+          end
+        end else begin
+          for (int x = 0; x < CANDIDATES; x++) begin
+            for (int y = 0; y < CANDIDATES; y++) begin
+              equal[u][v] = equal[u][v] || (select[u][x] && select[v][y] && reference_equal[x][y]);
+              less[u][v] = less[u][v] || (select[u][x] && select[v][y] && reference_less[x][y]);
+            end
+          end
+          if (u == 0 && left_fresh) begin
+            equal[u][v] = 1'b0;
+            less[u][v] = 1'b0;
+          end
+          if (v == 0 && left_fresh) begin
+            equal[u][v] = 1'b0;
+            less[u][v] = 1'b1;
+          end
+        end
       end
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      is_sink[s] = value[s] == SINK_LABEL;
+      matched_first[s] = is_window(s) && mg_valid[0] && |(pair_loser[0] & cross_equal[s == 0 ? 0 : s-1]);
+      matched_second[s] = is_window(s) && mg_valid[1] && |(pair_loser[1] & cross_equal[s == 0 ? 0 : s-1]);
     end
   end
 
@@ -234,7 +331,7 @@ module labeler
 
   // Local components
   // A matched source keeps its own label as a candidate next to the winner that replaces
-  // it. It can never be the minimum, and it joins only what the winner would linked.
+  // it. It can never be the minimum, and it joins only what the winner would join.
   logic [SLOTS-1:0][SLOTS-1:0]           linked;
   logic [SLOTS-1:0][SLOTS-1:0]           linked_two;
   logic [SLOTS-1:0][SLOTS-1:0]           joined;
@@ -331,17 +428,19 @@ module labeler
   logic [CANDIDATES-1:0]               effective;
   logic [CANDIDATES-1:0]               is_minimum;
   logic [CANDIDATES-1:0]               loser;
-  logic [CANDIDATES-1:0][LABEL_W-1:0]  loser_winner;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] component_minimum;
 
   always_comb begin
     for (int u = 0; u < CANDIDATES; u++) begin
       live[u] = 1'b0;
       is_minimum[u] = 1'b0;
-      loser_winner[u] = '0;
+      component_minimum[u] = '0;
       for (int m = 0; m < SLOTS; m++) begin
         live[u] = live[u] || present[m][u];
         is_minimum[u] = is_minimum[u] || minimum[m][u];
-        loser_winner[u] = loser_winner[u] | ({LABEL_W{in_component[m][u]}} & winner[m]);
+        if (in_component[m][u]) begin
+          component_minimum[u] = component_minimum[u] | minimum[m];
+        end
       end
       effective[u] = live[u];
       if (u < SOURCES) begin
@@ -378,17 +477,17 @@ module labeler
     return pick;
   endfunction
 
-  function automatic merge_t select_merge(
+  function automatic logic [CANDIDATES-1:0] winner_of(
       input logic [CANDIDATES-1:0] pick,
-      input logic [CANDIDATES-1:0][LABEL_W-1:0] losers,
-      input logic [CANDIDATES-1:0][LABEL_W-1:0] winners);
-    merge_t merge;
-    merge = '0;
+      input logic [CANDIDATES-1:0][CANDIDATES-1:0] minimum_of);
+    logic [CANDIDATES-1:0] selected;
+    selected = '0;
     for (int u = 0; u < CANDIDATES; u++) begin
-      merge.loser = merge.loser | ({LABEL_W{pick[u]}} & losers[u]);
-      merge.winner = merge.winner | ({LABEL_W{pick[u]}} & winners[u]);
+      if (pick[u]) begin
+        selected = selected | minimum_of[u];
+      end
     end
-    return merge;
+    return selected;
   endfunction
 
   logic [1:0][CANDIDATES-1:0] first_pick;
@@ -399,13 +498,11 @@ module labeler
 
   // Merges left for the extra cycles
   logic [CANDIDATES-1:0]                  pending;
-  logic [CANDIDATES-1:0][LABEL_W-1:0]     pending_loser;
-  logic [CANDIDATES-1:0][LABEL_W-1:0]     pending_winner;
-  logic [CANDIDATES-1:0][CANDIDATES-1:0]  pending_less;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0]  pending_minimum;
   logic [1:0][CANDIDATES-1:0]             extra_pick;
   logic [CANDIDATES-1:0]                  pending_rest;
 
-  assign extra_pick = pick_two(pending, pending_less);
+  assign extra_pick = pick_two(pending, reference_less);
   assign pending_rest = pending & ~extra_pick[0] & ~extra_pick[1];
 
   always_ff @(posedge clk) begin
@@ -419,10 +516,8 @@ module labeler
   end
 
   always_ff @(posedge clk) begin
-    if (fire && |rest) begin
-      pending_loser <= value;
-      pending_winner <= loser_winner;
-      pending_less <= less;
+    if (fire) begin
+      pending_minimum <= component_minimum;
     end
   end
 
@@ -576,14 +671,21 @@ module labeler
 
   always_ff @(posedge clk) begin
     if (fire) begin
-      mg[0] <= select_merge(first_pick[0], value, loser_winner);
-      mg[1] <= select_merge(first_pick[1], value, loser_winner);
+      for (int k = 0; k < 2; k++) begin
+        pair_loser[k] <= first_pick[k];
+        pair_winner[k] <= winner_of(first_pick[k], component_minimum);
+      end
+      reference <= value;
+      reference_equal <= equal;
+      reference_less <= less;
       issue_gx <= group_pos.gx;
       issue_row_odd <= group_pos.y[0];
       issue_frame_last <= group_pos.frame_last;
     end else if (extra) begin
-      mg[0] <= select_merge(extra_pick[0], pending_loser, pending_winner);
-      mg[1] <= select_merge(extra_pick[1], pending_loser, pending_winner);
+      for (int k = 0; k < 2; k++) begin
+        pair_loser[k] <= extra_pick[k];
+        pair_winner[k] <= winner_of(extra_pick[k], pending_minimum);
+      end
     end
   end
 
@@ -596,11 +698,19 @@ module labeler
   end
 
   // Left neighbour W
+  logic lane7_open;
+
+  assign lane7_open = group.fg[LANES-1] && !group_pos.row_last;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
       left_word <= '0;
+      left_select <= '0;
+      left_fresh <= 1'b0;
     end else if (fire) begin
-      left_word <= group_pos.row_last ? '0 : lane_label[LANES-1];
+      left_word <= lane7_open ? lane_label[LANES-1] : '0;
+      left_select <= lane7_open && has_candidate[lane7_slot] ? minimum[lane7_slot] : '0;
+      left_fresh <= lane7_open && is_new[lane7_slot] && !slot_sink[lane7_slot];
     end
   end
 
@@ -629,6 +739,16 @@ module labeler
   // Counters
   logic [2:0] new_count;
   logic [5:0] sink_lanes;
+  logic [5:0] sink_added;
+
+  // The sink count is added a cycle late, off the label choice.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      sink_added <= '0;
+    end else begin
+      sink_added <= fire ? sink_lanes : '0;
+    end
+  end
 
   always_comb begin
     new_count = count_slots(is_new);
@@ -646,7 +766,6 @@ module labeler
       for (int k = 0; k < SLOTS; k++) begin
         fresh[k] <= LABEL_W'(k + 1);
       end
-      sink_blocks <= '0;
       sink_used <= 1'b0;
     end else if (fire) begin
       if (fresh_base + (LABEL_W+1)'(new_count) > (LABEL_W+1)'(SINK_LABEL)) begin
@@ -657,8 +776,15 @@ module labeler
       for (int k = 0; k < SLOTS; k++) begin
         fresh[k] <= fresh_label(fresh_base + (LABEL_W+1)'(new_count), 2'(k));
       end
-      sink_blocks <= sink_blocks + COUNT_W'(sink_lanes);
       sink_used <= sink_used || |slot_sink;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      sink_blocks <= '0;
+    end else if (sink_added != '0) begin
+      sink_blocks <= sink_blocks + COUNT_W'(sink_added);
     end
   end
 
@@ -677,8 +803,9 @@ module labeler
   logic [GX_W-1:0]   groups_m1;
 
   assign groups_m1 = cfg.width_m1[X_W-1:3];
+  // A word is pushed a cycle after its read, so the room must allow for no pop then.
   assign fetch = !pass_start && !fetch_done && fetch_lag != '0
-              && (queue_fill + 3'(read_valid)) <= 3'd3;
+              && (queue_fill + 3'(read_valid)) <= 3'd3 + 3'(fire && !row_zero);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
@@ -764,6 +891,7 @@ module labeler
     .above_mask        (above_mask),
     .right_label       (right_label),
     .right_mask        (right_mask),
+    .next_window       (next_window),
     .window_ready      (window_ready),
     .window_ready_next (window_ready_next),
     .hazard_next       (hazard_next),

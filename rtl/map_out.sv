@@ -40,14 +40,16 @@ module map_out
   transfer_t  entry1_q;
 
   // Sources
-  // Records follow the last map group, so a record is only taken in a cycle without a
-  // group push and while the FIFO is empty.
+  // A map group is taken whatever adv is, because the labeller sends it one cycle after
+  // the advance that labelled it, often into a cycle where the pipeline is held. Records
+  // follow the last map group, so a record is only taken in a cycle without a group push
+  // and while the FIFO is empty.
   logic      map_push;
   logic      record_push;
   logic      write;
   transfer_t incoming;
 
-  assign map_push = adv && map_valid_in;
+  assign map_push = map_valid_in;
   assign rec_ready = count_q == 2'd0 && !map_push;
   assign record_push = rec_valid && rec_ready;
   assign write = map_push || record_push;
@@ -133,5 +135,7 @@ module map_out
   // Invariants
   no_overflow : assert property (@(posedge clk) disable iff (!rst_sync_n)
     !write_fifo || pop || count_q != 2'd2);
+  group_after_advance : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    map_valid_in |-> $past(adv));
 
 endmodule

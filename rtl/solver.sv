@@ -177,6 +177,7 @@ module solver
   logic start;
   logic count_done;
   logic last_step;
+  logic solved;
 
   assign current = program_step(step);
   assign start = state == STATE_IDLE && sums_valid;
@@ -232,7 +233,7 @@ module solver
       state <= STATE_IDLE;
       step <= '0;
       axis <= 1'b0;
-      result_valid <= 1'b0;
+      solved <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -279,7 +280,7 @@ module solver
             state <= STATE_DONE;
           end
         end
-        STATE_DONE: result_valid <= 1'b1;
+        STATE_DONE: solved <= 1'b1;
         default: state <= STATE_IDLE;
       endcase
     end
@@ -363,6 +364,10 @@ module solver
   end
 
   assign result = parameters;
+
+  // We hide the last pass's result in the pass_start cycle, because pass_ctrl would take it
+  // there as the new pass's result and load it as the model under the running front end.
+  assign result_valid = solved && !pass_start;
 
   // Operand ranges
   // Every multiplier operand fits the width its step iterates over

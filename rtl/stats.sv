@@ -1,7 +1,7 @@
 // Component statistics, merge roots, resolve and records
 //
 // Closures from the labeller wait in a three-group buffer and go to their bank's engine,
-// one closure per bank a cycle, where two accumulators per bank combine them before a
+// one closure per bank a cycle, where an accumulator combines those of one label before a
 // read-modify-write. Merges wait in their own queue, and a walker follows the parent chains
 // of both labels, always from the larger one, until it reaches a root that it links under
 // the other label or finds that both already share a root. After label_done and a flush, the
@@ -316,8 +316,7 @@ module stats
     RES_PARENT_WAIT,
     RES_WRITE,
     RES_EMIT,
-    RES_TRAILER,
-    RES_LAST
+    RES_TRAILER
   } res_state_t;
 
   res_state_t res_state;
@@ -332,15 +331,13 @@ module stats
   logic [LABEL_W-1:0] res_target;
   logic [1:0] res_bank;
   logic inputs_empty;
-  logic rec_free;
+  logic rec_taken;
   logic res_done_step;
-  logic last_accepted;
 
   always_comb begin
     inputs_empty = group_count == '0 && merge_count == '0 && walk_state == WALK_IDLE;
     flush = res_state == RES_DRAIN && inputs_empty;
-    rec_free = !rec_valid || rec_ready;
-    last_accepted = rec_valid && rec_ready && rec_last;
+    rec_taken = rec_valid && rec_ready;
 
     if (res_state == RES_PARENT || res_state == RES_PARENT_WAIT) begin
       res_target = res_parent;
@@ -436,7 +433,7 @@ module stats
           end
         end
         RES_EMIT: begin
-          if (rec_free) begin
+          if (rec_taken) begin
             if (res_label == res_last_label) begin
               res_state <= RES_TRAILER;
             end else begin
@@ -445,12 +442,7 @@ module stats
           end
         end
         RES_TRAILER: begin
-          if (rec_free) begin
-            res_state <= RES_LAST;
-          end
-        end
-        RES_LAST: begin
-          if (last_accepted) begin
+          if (rec_taken) begin
             res_state <= RES_IDLE;
           end
         end
@@ -509,7 +501,7 @@ module stats
         end
       end
       RES_EMIT: begin
-        if (rec_free && res_label != res_last_label) begin
+        if (rec_taken && res_label != res_last_label) begin
           res_label <= res_label + 10'd1;
         end
       end
@@ -593,32 +585,16 @@ module stats
     trailer_word[45:44] = cfg.pass;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      rec_valid <= 1'b0;
-    end else if (pass_start) begin
-      rec_valid <= 1'b0;
-    end else if ((res_state == RES_EMIT || res_state == RES_TRAILER) && rec_free) begin
-      rec_valid <= 1'b1;
-    end else if (rec_ready) begin
-      rec_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (res_state == RES_EMIT && rec_free) begin
-      rec_data <= record_word;
-      rec_last <= 1'b0;
-    end else if (res_state == RES_TRAILER && rec_free) begin
-      rec_data <= trailer_word;
-      rec_last <= 1'b1;
-    end
-  end
+  // The record port is driven straight from the sweep registers, which hold still until
+  // map_out takes the record.
+  assign rec_valid = res_state == RES_EMIT || res_state == RES_TRAILER;
+  assign rec_last = res_state == RES_TRAILER;
+  assign rec_data = rec_last ? trailer_word : record_word;
 
   // One kept flag per label, in ascending order
   logic flag_step;
 
-  assign flag_step = res_state == RES_EMIT && rec_free;
+  assign flag_step = res_state == RES_EMIT && rec_taken;
 
   always_ff @(posedge clk) begin
     if (flag_step) begin
@@ -636,10 +612,10 @@ module stats
     end else begin
       kf_clear <= res_state == RES_DRAIN && flush && bank_idle == '1;
       kf_we <= flag_step;
-      stats_done <= res_state == RES_LAST && last_accepted;
+      stats_done <= rec_taken && rec_last;
       if (pass_start) begin
         kept_count <= '0;
-      end else if (res_state == RES_EMIT && rec_free && res_parent == '0 && res_kept) begin
+      end else if (flag_step && res_parent == '0 && res_kept) begin
         kept_count <= kept_count + 10'd1;
       end
     end

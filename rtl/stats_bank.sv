@@ -1,8 +1,8 @@
 // One statistics bank and its read-modify-write engine
 //
-// The bank holds the word of every label whose two low bits select it. Two accumulators
-// gather the closures (and, during the resolve, the folds) of one label each, and an
-// accumulator leaves through a read-modify-write when its slot is needed or at a flush.
+// The bank holds the word of every label whose two low bits select it. An accumulator
+// gathers the closures (and, during the resolve, the folds) of one label, and leaves
+// through a read-modify-write when another label needs it or at a flush.
 // Every access that reads is followed two cycles later by the write slot of the same word,
 // so two reads can be in flight, and we never read the word that the read of the cycle
 // before will write. After pass_start the engine clears its 256 words in the cycles the
@@ -133,77 +133,60 @@ module stats_bank
   comp_stats_t s2_stats;
   word_t s2_word;
 
-  // Accumulators
-  logic [1:0] acc_valid;
-  logic [1:0][7:0] acc_address;
-  comp_stats_t [1:0] acc_stats;
-  logic acc_victim;
+  // Accumulator
+  logic acc_valid;
+  logic [7:0] acc_address;
+  comp_stats_t acc_stats;
 
   // Port arbitration
+  // Only the first request in priority order is checked. It waits while its word is not yet
+  // cleared, or while the read of the cycle before will still write it, and the clear goes on
+  // meanwhile.
   logic port_free;
-  logic write_ok;
-  logic sweep_ok;
-  logic evict_ok;
-  logic walk_ok;
+  logic access_want;
+  logic access_ready;
+  logic access_go;
+  logic [7:0] access_address;
   logic write_go;
   logic sweep_go;
   logic evict_go;
   logic walk_go;
   logic read_go;
-  logic [7:0] read_address;
 
-  logic [1:0] in_hit;
-  logic [1:0] fold_hit;
-  logic intake_full;
+  logic in_hit;
+  logic fold_hit;
   logic evict_want;
-  logic evict_slot;
-  logic [1:0] take_away;
-
-  function automatic logic ready_for(logic [7:0] address);
-    logic cleared;
-    cleared = !clearing || address < clear_address[7:0];
-    return cleared && !(s1_valid && s1_address == address);
-  endfunction
+  logic take_away;
 
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      in_hit[slot] = acc_valid[slot] && acc_address[slot] == in_address;
-      fold_hit[slot] = acc_valid[slot] && acc_address[slot] == sweep_address;
-    end
+    in_hit = acc_valid && acc_address == in_address;
+    fold_hit = acc_valid && acc_address == sweep_address;
+    evict_want = acc_valid && (flush || (in_valid && !in_hit));
 
-    intake_full = in_valid && in_hit == 2'b00 && acc_valid == 2'b11;
-    evict_want = (flush && acc_valid != 2'b00) || intake_full;
-    if (flush) begin
-      evict_slot = !acc_valid[0];
+    if (write_valid) begin
+      access_address = write_address;
+    end else if (sweep_valid) begin
+      access_address = sweep_address;
+    end else if (evict_want) begin
+      access_address = acc_address;
     end else begin
-      evict_slot = acc_victim;
+      access_address = walk_address;
     end
 
     port_free = !s2_valid;
-    write_ok = port_free && write_valid && ready_for(write_address);
-    sweep_ok = port_free && sweep_valid && ready_for(sweep_address);
-    evict_ok = port_free && evict_want && ready_for(acc_address[evict_slot]);
-    walk_ok = port_free && walk_valid && ready_for(walk_address);
+    access_want = write_valid || sweep_valid || evict_want || walk_valid;
+    access_ready = (!clearing || access_address < clear_address[7:0])
+                   && !(s1_valid && s1_address == access_address);
+    access_go = port_free && access_want && access_ready;
 
-    write_go = write_ok;
-    sweep_go = sweep_ok && !write_ok;
-    evict_go = evict_ok && !write_ok && !sweep_ok;
-    walk_go = walk_ok && !write_ok && !sweep_ok && !evict_ok;
-    clear_go = port_free && clearing && !write_ok && !sweep_ok && !evict_ok && !walk_ok;
-    read_go = sweep_go || evict_go || walk_go;
+    write_go = access_go && write_valid;
+    sweep_go = access_go && !write_valid && sweep_valid;
+    evict_go = access_go && !write_valid && !sweep_valid && evict_want;
+    walk_go = access_go && !write_valid && !sweep_valid && !evict_want;
+    read_go = access_go && !write_valid;
+    clear_go = port_free && clearing && !access_go;
 
-    if (sweep_go) begin
-      read_address = sweep_address;
-    end else if (evict_go) begin
-      read_address = acc_address[evict_slot];
-    end else begin
-      read_address = walk_address;
-    end
-
-    for (int slot = 0; slot < 2; slot++) begin
-      take_away[slot] = (evict_go && evict_slot == 1'(slot))
-                        || (sweep_go && sweep_fold && fold_hit[slot]);
-    end
+    take_away = evict_go || (sweep_go && sweep_fold && fold_hit);
   end
 
   assign write_issue = write_go;
@@ -221,16 +204,15 @@ module stats_bank
 
   always_ff @(posedge clk) begin
     if (read_go) begin
-      s1_address <= read_address;
+      s1_address <= access_address;
       s1_link <= walk_link;
+      s1_stats <= acc_stats;
       if (sweep_go) begin
         s1_op <= sweep_fold ? OP_FOLD : OP_READ;
-        s1_carry <= sweep_fold && fold_hit != 2'b00;
-        s1_stats <= fold_hit[1] ? acc_stats[1] : acc_stats[0];
+        s1_carry <= sweep_fold && fold_hit;
       end else if (evict_go) begin
         s1_op <= OP_EVICT;
         s1_carry <= 1'b1;
-        s1_stats <= acc_stats[evict_slot];
       end else begin
         s1_op <= OP_WALK;
         s1_carry <= 1'b0;
@@ -261,20 +243,18 @@ module stats_bank
 
   // Shared adder: the write slot has priority over the intake
   logic combine_busy;
-  logic in_slot;
   comp_stats_t combine_a;
   comp_stats_t combine_b;
   comp_stats_t combined;
 
   assign combine_busy = s2_valid && s2_carry;
-  assign in_slot = in_hit[1] && !take_away[1];
 
   always_comb begin
     if (combine_busy) begin
       combine_a = s2_word.stats;
       combine_b = s2_stats;
     end else begin
-      combine_a = acc_stats[in_slot];
+      combine_a = acc_stats;
       combine_b = in_stats;
     end
     combined = combine(combine_a, combine_b);
@@ -289,10 +269,10 @@ module stats_bank
     total = s2_carry ? combined : s2_word.stats;
     s2_wdata = s2_word;
     s2_wdata.spare = '0;
+    s2_wdata.stats = total;
     s2_write = 1'b0;
     case (s2_op)
       OP_EVICT: begin
-        s2_wdata.stats = combined;
         s2_write = 1'b1;
       end
       OP_WALK: begin
@@ -300,7 +280,6 @@ module stats_bank
         s2_write = s2_word.parent == '0;
       end
       OP_FOLD: begin
-        s2_wdata.stats = total;
         s2_write = s2_word.parent == '0;
       end
       default: begin
@@ -333,66 +312,46 @@ module stats_bank
     if (s2_valid) begin
       ram_address = s2_address;
       ram_wdata = s2_wdata;
-    end else if (write_go) begin
-      ram_address = write_address;
-      ram_wdata = direct_word;
     end else if (clear_go) begin
       ram_address = clear_address[7:0];
       ram_wdata = direct_word;
     end else begin
-      ram_address = read_address;
+      ram_address = access_address;
       ram_wdata = direct_word;
     end
   end
 
-  // Intake: combine on a hit, load a free slot on a miss
-  logic [1:0] slot_free;
+  // Intake: combine on a hit, load on a miss once the accumulator is free
   logic combine_go;
   logic load_go;
-  logic load_slot;
 
   always_comb begin
-    slot_free = ~acc_valid | take_away;
-    combine_go = in_valid && (in_hit & ~take_away) != 2'b00 && !combine_busy;
-    load_go = in_valid && (in_hit & ~take_away) == 2'b00 && slot_free != 2'b00;
-    load_slot = !slot_free[0];
+    combine_go = in_valid && in_hit && !take_away && !combine_busy;
+    load_go = in_valid && !(in_hit && !take_away) && (!acc_valid || take_away);
     in_take = combine_go || load_go;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      acc_valid <= '0;
-      acc_victim <= 1'b0;
+      acc_valid <= 1'b0;
     end else if (pass_start) begin
-      acc_valid <= '0;
-      acc_victim <= 1'b0;
-    end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (load_go && load_slot == 1'(slot)) begin
-          acc_valid[slot] <= 1'b1;
-        end else if (take_away[slot]) begin
-          acc_valid[slot] <= 1'b0;
-        end
-      end
-      if (combine_go) begin
-        acc_victim <= !in_slot;
-      end else if (load_go) begin
-        acc_victim <= !load_slot;
-      end
+      acc_valid <= 1'b0;
+    end else if (load_go) begin
+      acc_valid <= 1'b1;
+    end else if (take_away) begin
+      acc_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (load_go && load_slot == 1'(slot)) begin
-        acc_address[slot] <= in_address;
-        acc_stats[slot] <= in_stats;
-      end else if (combine_go && in_slot == 1'(slot)) begin
-        acc_stats[slot] <= combined;
-      end
+    if (load_go) begin
+      acc_address <= in_address;
+      acc_stats <= in_stats;
+    end else if (combine_go) begin
+      acc_stats <= combined;
     end
   end
 
-  assign idle = acc_valid == 2'b00 && !s1_valid && !s2_valid && !clearing;
+  assign idle = !acc_valid && !s1_valid && !s2_valid && !clearing;
 
 endmodule

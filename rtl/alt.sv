@@ -28,12 +28,10 @@ module alt
   input  logic                                row_end,
 
   output logic [LABEL_W-1:0]                  left_label,
-  output logic                                left_mask,
   output logic [LANES/2-1:0][LABEL_W-1:0]     above_label,
-  output logic [LANES-1:0]                    above_mask,
   output logic [LABEL_W-1:0]                  right_label,
-  output logic                                right_mask,
   output logic [5:0][LABEL_W-1:0]             next_window,
+  output logic [LANES+1:0]                    next_mask,
   output logic                                window_ready,
   output logic                                window_ready_next,
   output logic                                hazard_next,
@@ -278,6 +276,7 @@ module alt
   word_t [QUEUE-1:0] queue_next;
   slot_t             left;
   slot_t             left_next;
+  logic              left_mask;
   logic              left_mask_next;
 
   always_comb begin
@@ -346,9 +345,7 @@ module alt
     for (int p = 0; p < PAIRS; p++) begin
       above_label[p] = queue[0].pair[p].label;
     end
-    above_mask = queue[0].mask;
     right_label = queue[1].pair[0].label;
-    right_mask = queue[1].valid && queue[1].mask[0] && !queue[0].last;
     window_ready = queue[0].valid && (queue[0].last || queue[1].valid);
     window_ready_next = shifted[0].valid && (shifted[0].last || shifted[1].valid);
   end
@@ -361,6 +358,8 @@ module alt
       next_window[1+p] = shifted[0].pair[p].label;
     end
     next_window[5] = shifted[1].pair[0].label;
+    next_mask = {shifted[1].valid && shifted[1].mask[0] && !shifted[0].last, shifted[0].mask,
+                 left_mask_next};
   end
 
   always_comb begin
@@ -373,6 +372,7 @@ module alt
   // Drop hazard
   // The label choice cannot see a drop in its own cycle, so we hold it for one cycle when a
   // window label of the next cycle is linked to an entry that the next insertion may drop.
+  // A word arriving now cannot be in that window, so only the shifted queue is watched.
   logic [INDEX_W-1:0] next_oldest;
   logic [INDEX_W-1:0] next_second;
   logic               may_drop_oldest;
@@ -387,9 +387,9 @@ module alt
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      watched[p] = queue_next[0].pair[p];
+      watched[p] = shifted[0].pair[p];
     end
-    watched[PAIRS] = queue_next[1].pair[0];
+    watched[PAIRS] = shifted[1].pair[0];
     watched[PAIRS+1] = left_next;
     for (int i = 0; i < PAIRS + 2; i++) begin
       watched_hit[i] = watched[i].linked

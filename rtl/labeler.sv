@@ -154,21 +154,17 @@ module labeler
   // Window of the row above, with the merge pair of this cycle still to be applied
   logic [LABEL_W-1:0]               left_word;
   logic [LABEL_W-1:0]               left_label;
-  logic                             left_mask;
   logic [SLOTS-1:0][LABEL_W-1:0]    above_label;
-  logic [LANES-1:0]                 above_mask;
   logic [LABEL_W-1:0]               right_label;
-  logic                             right_mask;
   logic [WINDOW-1:0][LABEL_W-1:0]   next_window;
+  logic [LANES+1:0]                 next_mask;
   logic                             window_ready;
   logic                             window_ready_next;
   logic                             hazard_next;
   logic [2:0]                       queue_fill;
   logic                             row_zero;
-  logic [LANES+1:0]                 position_mask;
 
   assign row_zero = group_pos.y == '0;
-  assign position_mask = row_zero ? '0 : {right_mask, above_mask, left_mask};
 
   // Candidates: W, P[-1], the four pairs of P[0..7], P[8], and the two winners of the
   // merge pair. Sources 0 to 6 are labels of the group, 7 and 8 stand for the winners.
@@ -234,7 +230,6 @@ module labeler
   // Candidate order
   // A fresh W is larger than every other label, because labels are handed out in order.
   logic [CANDIDATES-1:0][CANDIDATES-1:0] select;
-  logic [SOURCES-1:0]                    is_sink;
   logic [SOURCES-1:0]                    matched_first;
   logic [SOURCES-1:0]                    matched_second;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] equal;
@@ -293,36 +288,90 @@ module labeler
     end
 
     for (int s = 0; s < SOURCES; s++) begin
-      is_sink[s] = value[s] == SINK_LABEL;
       matched_first[s] = is_window(s) && mg_valid[0] && |(pair_loser[0] & cross_equal[s == 0 ? 0 : s-1]);
       matched_second[s] = is_window(s) && mg_valid[1] && |(pair_loser[1] & cross_equal[s == 0 ? 0 : s-1]);
     end
   end
 
   // Candidates of each segment
-  logic [SLOTS-1:0][SOURCES-1:0]     touch;
+  // Which window labels a segment touches, and how segments link through equal window
+  // labels, depends only on the next group's foreground bits and the next window, so it is
+  // prepared a cycle ahead. Links through W and the two winners are added in the cycle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  shape_t                            next_shape;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                              next_row_zero;
+  logic [LANES+1:0]                  next_position;
+  logic [SLOTS-1:0][WINDOW-1:0]      next_present;
+  logic [SLOTS-1:0]                  next_window_sink;
+  logic [WINDOW-1:0][WINDOW-1:0]     next_equal;
+  logic [SLOTS-1:0][SLOTS-1:0]       next_linked;
+  logic [SLOTS-1:0][WINDOW-1:0]      window_present;
+  logic [SLOTS-1:0]                  window_sink;
+  logic [SLOTS-1:0][SLOTS-1:0]       window_linked;
+
+  assign next_shape = (adv && lb_valid) ? shape_of(lb_lanes) : group;
+  assign next_row_zero = (adv && lb_valid) ? lb_pos.y == '0 : row_zero;
+  assign next_position = next_row_zero ? '0 : next_mask;
+
+  always_comb begin
+    for (int w = 0; w < WINDOW; w++) begin
+      for (int x = 0; x < WINDOW; x++) begin
+        next_equal[w][x] = next_window[w] == next_window[x];
+      end
+    end
+    for (int m = 0; m < SLOTS; m++) begin
+      logic [WINDOW-1:0] touched;
+      touched[0] = next_shape.reach[m][0] && next_position[0];
+      for (int p = 0; p < SLOTS; p++) begin
+        touched[1+p] = (next_shape.reach[m][2*p+1] && next_position[2*p+1])
+                    || (next_shape.reach[m][2*p+2] && next_position[2*p+2]);
+      end
+      touched[5] = next_shape.reach[m][LANES+1] && next_position[LANES+1];
+      next_window_sink[m] = 1'b0;
+      for (int w = 0; w < WINDOW; w++) begin
+        next_present[m][w] = touched[w] && next_window[w] != SINK_LABEL;
+        next_window_sink[m] = next_window_sink[m] || (touched[w] && next_window[w] == SINK_LABEL);
+      end
+    end
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int n = 0; n < SLOTS; n++) begin
+        next_linked[m][n] = m == n && next_shape.exists[m];
+        for (int w = 0; w < WINDOW; w++) begin
+          for (int x = 0; x < WINDOW; x++) begin
+            next_linked[m][n] = next_linked[m][n]
+                             || (next_present[m][w] && next_present[n][x] && next_equal[w][x]);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_present <= next_present;
+    window_sink <= next_window_sink;
+    window_linked <= next_linked;
+  end
+
   logic [SLOTS-1:0][CANDIDATES-1:0]  present;
   logic [SLOTS-1:0]                  has_candidate;
   logic [SLOTS-1:0]                  has_sink;
+  logic                              left_touched;
+  logic                              left_present;
+  logic                              left_sink;
+
+  assign left_touched = group.member[0][0] && left_word != '0;
+  assign left_sink = left_word == SINK_LABEL;
+  assign left_present = left_touched && !left_sink;
 
   always_comb begin
     for (int m = 0; m < SLOTS; m++) begin
-      touch[m][0] = m == 0 && group.member[0][0] && left_word != '0;
-      touch[m][1] = group.reach[m][0] && position_mask[0];
-      for (int p = 0; p < SLOTS; p++) begin
-        touch[m][2+p] = (group.reach[m][2*p+1] && position_mask[2*p+1])
-                     || (group.reach[m][2*p+2] && position_mask[2*p+2]);
-      end
-      touch[m][6] = group.reach[m][LANES+1] && position_mask[LANES+1];
-
       present[m] = '0;
-      has_sink[m] = 1'b0;
-      for (int s = 0; s < SOURCES; s++) begin
-        present[m][s] = touch[m][s] && !is_sink[s];
-        has_sink[m] = has_sink[m] || (touch[m][s] && is_sink[s]);
-      end
-      has_candidate[m] = |present[m];
-      for (int s = 0; s < SOURCES; s++) begin
+      present[m][0] = m == 0 && left_present;
+      present[m][WINDOW:1] = window_present[m];
+      has_sink[m] = window_sink[m] || (m == 0 && left_touched && left_sink);
+      has_candidate[m] = |present[m][WINDOW:0];
+      for (int s = 1; s < SOURCES; s++) begin
         present[m][7] = present[m][7] || (present[m][s] && matched_first[s]);
         present[m][8] = present[m][8] || (present[m][s] && matched_second[s]);
       end
@@ -332,6 +381,7 @@ module labeler
   // Local components
   // A matched source keeps its own label as a candidate next to the winner that replaces
   // it. It can never be the minimum, and it joins only what the winner would join.
+  logic [CANDIDATES-1:0][SLOTS-1:0]      reaches;
   logic [SLOTS-1:0][SLOTS-1:0]           linked;
   logic [SLOTS-1:0][SLOTS-1:0]           linked_two;
   logic [SLOTS-1:0][SLOTS-1:0]           joined;
@@ -340,12 +390,21 @@ module labeler
   logic [SLOTS-1:0][LABEL_W-1:0]         winner;
 
   always_comb begin
+    for (int u = 0; u < CANDIDATES; u++) begin
+      for (int n = 0; n < SLOTS; n++) begin
+        reaches[u][n] = 1'b0;
+        for (int v = 0; v < CANDIDATES; v++) begin
+          reaches[u][n] = reaches[u][n] || (present[n][v] && equal[u][v]);
+        end
+      end
+    end
     for (int m = 0; m < SLOTS; m++) begin
       for (int n = 0; n < SLOTS; n++) begin
-        linked[m][n] = m == n && group.exists[m];
+        linked[m][n] = window_linked[m][n];
         for (int u = 0; u < CANDIDATES; u++) begin
-          for (int v = 0; v < CANDIDATES; v++) begin
-            linked[m][n] = linked[m][n] || (present[m][u] && present[n][v] && equal[u][v]);
+          if (!is_window(u)) begin
+            linked[m][n] = linked[m][n] || (present[m][u] && reaches[u][n])
+                                        || (present[n][u] && reaches[u][m]);
           end
         end
       end
@@ -886,12 +945,10 @@ module labeler
     .pop               (fire && !row_zero),
     .row_end           (group_pos.row_last),
     .left_label        (left_label),
-    .left_mask         (left_mask),
     .above_label       (above_label),
-    .above_mask        (above_mask),
     .right_label       (right_label),
-    .right_mask        (right_mask),
     .next_window       (next_window),
+    .next_mask         (next_mask),
     .window_ready      (window_ready),
     .window_ready_next (window_ready_next),
     .hazard_next       (hazard_next),
@@ -903,11 +960,9 @@ module labeler
   // The stall is a flop, so we decide one cycle ahead whether the group then in the stage
   // can be labelled: its merges must all be out, its window present and safe from a drop.
   logic next_valid;
-  logic next_row_zero;
   logic more_extra;
 
   assign next_valid = adv ? lb_valid : group_valid;
-  assign next_row_zero = adv ? lb_pos.y == '0 : row_zero;
   assign more_extra = fire ? (|rest || carry_waits) : (|pending_rest && extra);
 
   always_ff @(posedge clk) begin
@@ -921,7 +976,7 @@ module labeler
   end
 
   // Invariants
-  window_present : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+  window_ready_at_fire : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
     !fire || row_zero || window_ready);
 
   no_fire_while_extra : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)

@@ -9,7 +9,10 @@ module map_out
 (
   input  logic             clk,
   input  logic             rst_sync_n,
+  // Unused, because map groups are taken whenever they arrive, but the top level connects it
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             adv,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic             map_valid_in,
   input  logic [MAP_W-1:0] map_group,
@@ -135,7 +138,5 @@ module map_out
   // Invariants
   no_overflow : assert property (@(posedge clk) disable iff (!rst_sync_n)
     !write_fifo || pop || count_q != 2'd2);
-  group_after_advance : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    map_valid_in |-> $past(adv));
 
 endmodule

@@ -144,7 +144,9 @@ module pass_ctrl
   assign label_seen_next = !start_pass && (label_seen || (pass_active && label_done));
   assign stats_seen_next = !start_pass && (stats_seen || (pass_active && stats_done));
   assign mdl_seen_next = !start_pass && (mdl_seen || (pass_active && mdl_done));
-  assign take_result = pass_active && result_valid && !result_seen;
+  // The solver may still show the last pass's result in the pass_start cycle, so it is
+  // not taken then.
+  assign take_result = pass_active && !pass_start && result_valid && !result_seen;
 
   // BIST abandons a running pass the same way as its end, but without outputs
   assign pass_end = pass_active && (bist_en || (stats_seen_next && mdl_seen_next));

@@ -357,8 +357,9 @@ module stats
     end
   end
 
+  // BIST takes the banks and abandons the pass, so the sweep stops at once.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_sync_n || bist_mode) begin
       res_state <= RES_IDLE;
     end else if (pass_start) begin
       res_state <= RES_PASS;

@@ -2,11 +2,11 @@
 //
 // The bank holds the word of every label whose two low bits select it. An accumulator
 // gathers the closures (and, during the resolve, the folds) of one label, and leaves
-// through a read-modify-write when another label needs it or at a flush.
-// Every access that reads is followed two cycles later by the write slot of the same word,
-// so two reads can be in flight, and we never read the word that the read of the cycle
-// before will write. After pass_start the engine clears its 256 words in the cycles the
-// port has free, and an access waits until its word has been cleared.
+// through a read-modify-write when another label needs it or at a flush. Every access that
+// reads is followed two cycles later by the write slot of the same word, so two reads can
+// be in flight, and we never read the word that the read of the cycle before will write.
+// After pass_start the engine clears its 256 words in the cycles the port has free, and an
+// access waits until its word has been cleared.
 module stats_bank
   import tw_pkg::*;
 (
@@ -139,52 +139,54 @@ module stats_bank
   comp_stats_t acc_stats;
 
   // Port arbitration
-  // Only the first request in priority order is checked. It waits while its word is not yet
-  // cleared, or while the read of the cycle before will still write it, and the clear goes on
-  // meanwhile.
   logic port_free;
-  logic access_want;
-  logic access_ready;
-  logic access_go;
-  logic [7:0] access_address;
+  logic write_ok;
+  logic sweep_ok;
+  logic evict_ok;
+  logic walk_ok;
   logic write_go;
   logic sweep_go;
   logic evict_go;
   logic walk_go;
   logic read_go;
+  logic [7:0] read_address;
 
   logic in_hit;
   logic fold_hit;
   logic evict_want;
   logic take_away;
 
+  function automatic logic ready_for(logic [7:0] address);
+    logic cleared;
+    cleared = !clearing || address < clear_address[7:0];
+    return cleared && !(s1_valid && s1_address == address);
+  endfunction
+
   always_comb begin
     in_hit = acc_valid && acc_address == in_address;
     fold_hit = acc_valid && acc_address == sweep_address;
     evict_want = acc_valid && (flush || (in_valid && !in_hit));
 
-    if (write_valid) begin
-      access_address = write_address;
-    end else if (sweep_valid) begin
-      access_address = sweep_address;
-    end else if (evict_want) begin
-      access_address = acc_address;
-    end else begin
-      access_address = walk_address;
-    end
-
     port_free = !s2_valid;
-    access_want = write_valid || sweep_valid || evict_want || walk_valid;
-    access_ready = (!clearing || access_address < clear_address[7:0])
-                   && !(s1_valid && s1_address == access_address);
-    access_go = port_free && access_want && access_ready;
+    write_ok = port_free && write_valid && ready_for(write_address);
+    sweep_ok = port_free && sweep_valid && ready_for(sweep_address);
+    evict_ok = port_free && evict_want && ready_for(acc_address);
+    walk_ok = port_free && walk_valid && ready_for(walk_address);
 
-    write_go = access_go && write_valid;
-    sweep_go = access_go && !write_valid && sweep_valid;
-    evict_go = access_go && !write_valid && !sweep_valid && evict_want;
-    walk_go = access_go && !write_valid && !sweep_valid && !evict_want;
-    read_go = access_go && !write_valid;
-    clear_go = port_free && clearing && !access_go;
+    write_go = write_ok;
+    sweep_go = sweep_ok && !write_ok;
+    evict_go = evict_ok && !write_ok && !sweep_ok;
+    walk_go = walk_ok && !write_ok && !sweep_ok && !evict_ok;
+    clear_go = port_free && clearing && !write_ok && !sweep_ok && !evict_ok && !walk_ok;
+    read_go = sweep_go || evict_go || walk_go;
+
+    if (sweep_go) begin
+      read_address = sweep_address;
+    end else if (evict_go) begin
+      read_address = acc_address;
+    end else begin
+      read_address = walk_address;
+    end
 
     take_away = evict_go || (sweep_go && sweep_fold && fold_hit);
   end
@@ -204,7 +206,7 @@ module stats_bank
 
   always_ff @(posedge clk) begin
     if (read_go) begin
-      s1_address <= access_address;
+      s1_address <= read_address;
       s1_link <= walk_link;
       s1_stats <= acc_stats;
       if (sweep_go) begin
@@ -312,11 +314,14 @@ module stats_bank
     if (s2_valid) begin
       ram_address = s2_address;
       ram_wdata = s2_wdata;
+    end else if (write_go) begin
+      ram_address = write_address;
+      ram_wdata = direct_word;
     end else if (clear_go) begin
       ram_address = clear_address[7:0];
       ram_wdata = direct_word;
     end else begin
-      ram_address = access_address;
+      ram_address = read_address;
       ram_wdata = direct_word;
     end
   end

@@ -1,0 +1,65 @@
+# Tradewind-MOS build
+
+BUILD := build/flow
+THREADS := 6
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TIMED := /usr/bin/time -f '%e s elapsed, %M kB peak'
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/common.tcl
+FLOW_SETUP := flow/platform.tcl flow/load.tcl
+
+export BUILD_DIR := $(BUILD)
+export RTL_FILES
+
+.DELETE_ON_ERROR:
+.PHONY: flow synth floorplan pdn scan place_global place images ci-flow check-floorplan clean-flow
+
+flow: place
+
+# Physical flow, one database per stage
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place_global: $(BUILD)/place_global.odb
+place: $(BUILD)/place.odb
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/platform.tcl flow/sync_reset_enable.v | $(BUILD)
+	$(TIMED) yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/picture.tcl $(FLOW_SETUP)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/scan.log flow/scan_swap.tcl
+
+$(BUILD)/place_global.odb: $(BUILD)/scan.odb flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl $(SDC) $(FLOW_SETUP)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/place_global.log flow/place_global.tcl
+
+$(BUILD)/place.odb: $(BUILD)/place_global.odb flow/place.tcl flow/picture.tcl $(SDC) $(FLOW_SETUP)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+
+# Layout pictures
+images: $(BUILD)/floorplan.png $(BUILD)/place.png
+
+$(BUILD)/%.png: $(BUILD)/%.odb flow/render.py
+	klayout -zz -r flow/render.py -rd boxes_path=$(BUILD)/$*.boxes -rd png_path=$@
+
+# Floorplan and scan targets on a placed database
+CHECK_DB ?= $(BUILD)/place.odb
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Continuous integration: the flow through global placement and its checks
+ci-flow: $(BUILD)/place_global.odb
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/place_global.odb
+
+clean-flow:
+	rm -rf $(BUILD)

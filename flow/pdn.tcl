@@ -1,0 +1,117 @@
+source flow/load.tcl
+read_db $build/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps
+# One array per rail on a 50 um pitch, VSS offset from VDD by 25 um in both axes,
+# centred on the die. The M8 and M9 straps repeat every 12.5 um, so a VDD bump sits
+# on a VDD strap and a 16 um pad of either rail covers straps of its own net.
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set bump_pitch 50.0
+set pad_size 16.0
+set strap_pitch 12.5
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set vdd_x [expr {$die_width / 2}]
+set vdd_y [expr {$die_height / 2}]
+
+# Standard cell grid
+# Rails on M1 and M2, then straps that widen toward the top. M5 to M7 also carry
+# signals, so their straps stay narrow. M8 and M9 carry the supplies alone.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+set m8_offset [expr {fmod($vdd_y - $core_bottom, $strap_pitch)}]
+set m9_offset [expr {fmod($vdd_x - $core_left, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between wide straps get explicit cut pitches, because the generated arrays
+# break the V6 and V8 spacing rules of the kit's deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grids
+# The macros' supply pins are M4 bars across their width, reached from M5 straps.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# Grid checks
+# M8 and M9 need a resistance before the power grid can be analysed.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+set floating 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "$floating supply pins are not connected"
+}
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+# Bump points for sign-off
+# Each bump feeds the M9 straps of its net that pass under its pad.
+proc strap_points {net_name first_x first_y} {
+  global block dbu die_width die_height bump_pitch pad_size
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+  set points {}
+  for {set x [expr {$first_x - floor($first_x / $bump_pitch) * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$first_y - floor($first_y / $bump_pitch) * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      foreach strap $straps {
+        lassign $strap strap_x bottom top
+        if {abs($strap_x - $x) <= $pad_size / 2 && $y >= $bottom && $y <= $top} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+        }
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "no M9 strap of $net_name lies under a bump"
+  }
+  return $points
+}
+set vdd_points [strap_points VDD $vdd_x $vdd_y]
+set vss_points [strap_points VSS [expr {$vdd_x + $bump_pitch / 2}] [expr {$vdd_y + $bump_pitch / 2}]]
+set sources [open $build/power_sources.toml w]
+puts $sources "# Generated by flow/pdn.tcl from the built grid: bumps on a $bump_pitch um pitch per rail, each feeding the M9 straps under its $pad_size um pad"
+puts $sources "\[power.sources\]"
+puts $sources "VDD = \[[join $vdd_points {, }]\]"
+puts $sources "VSS = \[[join $vss_points {, }]\]"
+close $sources
+puts "PDN: [llength $vdd_points] VDD and [llength $vss_points] VSS source points"
+
+write_db $build/pdn.odb

@@ -1,0 +1,160 @@
+# Scan chains by location
+# Chains 0 to 14 take the core clock's flops in vertical slices of the core, each
+# running up the west half of its slice and down the east half, so both ends lie on
+# the south edge beside the scan ports. Chain 15 takes the ring node's flops.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 16
+set ring_chain 15
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+# Clock source of a net, through clock gates, buffers and inverters
+proc clock_source {net} {
+  global clock_sources
+  if {[dict exists $clock_sources $net]} {
+    return [dict get $clock_sources $net]
+  }
+  set ports [$net getBTerms]
+  if {[llength $ports]} {
+    set source [[lindex $ports 0] getName]
+  } else {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set source [clock_source [[$inst findITerm CLK] getNet]]
+    } else {
+      set inputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend inputs $term
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "clock net [$net getName] passes [[$inst getMaster] getName] [$inst getName]"
+      }
+      set source [clock_source [[lindex $inputs 0] getNet]]
+    }
+  }
+  dict set clock_sources $net $source
+  return $source
+}
+
+# Flops by clock
+set clock_sources {}
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set entry [list $x $y $inst]
+  switch [clock_source [[$inst findITerm CLK] getNet]] {
+    clk { lappend core_flops $entry }
+    ring_clk { lappend ring_flops $entry }
+    default { error "[$inst getName] is clocked by neither clk nor ring_clk" }
+  }
+}
+
+# Order within a slice: up the west half, down the east half
+proc u_order {entries} {
+  set by_x [lsort -integer -index 0 $entries]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
+  set ordered {}
+  foreach entry [concat $west $east] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+set chains {}
+set core_sorted [lsort -integer -index 0 $core_flops]
+set core_chains [expr {$chain_count - 1}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $core_sorted] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $core_sorted] / $core_chains - 1}]
+  lappend chains [u_order [lrange $core_sorted $first $last]]
+}
+lappend chains [u_order $ring_flops]
+
+# Stitching
+# The scan output is the last flop gated by scan_en, so outside shift every scan
+# output stays low as in the RTL.
+set scan_enable [$block findNet scan_en]
+set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set tie_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+  if {![llength $flops]} {
+    error "scan chain $chain is empty"
+  }
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$input getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $input connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # A synchronizer's first stage takes its data from another clock or a reset port
+  set last [lindex $flops end]
+  set data [[$last findITerm D] getNet]
+  set source [driver_of $data]
+  set foreign 0
+  foreach port [$data getBTerms] {
+    if {[$port getName] in {rst_n ring_rst_n}} {
+      set foreign 1
+    }
+  }
+  if {$source ne "NULL" && [[$source getInst] findITerm CLK] ne "NULL" &&
+      [clock_source [[[$source getInst] findITerm CLK] getNet]] ne [clock_source [[$last findITerm CLK] getNet]]} {
+    set foreign 1
+  }
+  if {$foreign} {
+    error "scan chain $chain would end on [$last getName], the first stage of a synchronizer"
+  }
+
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {[$output getNet] ne "NULL"} {
+    dict set tie_nets [$output getNet] 1
+    $output disconnect
+  }
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$gate findITerm Y] connect $out_net
+  $output connect $out_net
+  puts "Scan: chain $chain has [llength $flops] flops"
+}
+
+# Tie cells that drove only the scan outputs
+foreach net [dict keys $tie_nets] {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+  foreach term [$net getITerms] {
+    odb::dbInst_destroy [$term getInst]
+  }
+  odb::dbNet_destroy $net
+}
+global_connect

@@ -372,18 +372,16 @@ module alt
   // Drop hazard
   // The label choice cannot see a drop in its own cycle, so we hold it for one cycle when a
   // window label of the next cycle is linked to an entry that the next insertion may drop.
-  // A word arriving now cannot be in that window, so only the shifted queue is watched.
-  logic [INDEX_W-1:0] next_oldest;
-  logic [INDEX_W-1:0] next_second;
-  logic               may_drop_oldest;
-  logic               may_drop_second;
+  // A word arriving now cannot be in that window, so only the shifted queue is watched. The
+  // test is kept off the free logic: the next drops lie within the ten oldest entries, and
+  // none is possible unless this cycle leaves at least 63 entries.
+  localparam int NEAR_HEAD = RUN_MAX + 2;
+
+  logic               may_drop;
   slot_t [PAIRS+1:0]  watched;
   logic [PAIRS+1:0]   watched_hit;
 
-  assign next_oldest = head_next;
-  assign next_second = head_next + 1'b1;
-  assign may_drop_oldest = count_next >= (INDEX_W+1)'(ALT_ENTRIES - 1);
-  assign may_drop_second = count_next == (INDEX_W+1)'(ALT_ENTRIES);
+  assign may_drop = fill_after >= (INDEX_W+2)'(ALT_ENTRIES - 1);
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
@@ -392,13 +390,11 @@ module alt
     watched[PAIRS] = shifted[1].pair[0];
     watched[PAIRS+1] = left_next;
     for (int i = 0; i < PAIRS + 2; i++) begin
-      watched_hit[i] = watched[i].linked
-                    && ((may_drop_oldest && watched[i].entry == next_oldest)
-                     || (may_drop_second && watched[i].entry == next_second));
+      watched_hit[i] = watched[i].linked && (watched[i].entry - head) < INDEX_W'(NEAR_HEAD);
     end
   end
 
-  assign hazard_next = insert_next && |watched_hit;
+  assign hazard_next = insert_next && may_drop && |watched_hit;
 
   // Invariants
   free_run_at_head : assert property (@(posedge clk) disable iff (!rst_sync_n || clear)

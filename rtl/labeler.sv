@@ -1,10 +1,9 @@
 // The labeller gives each foreground segment of a group the smallest label it touches in
-// the row above or on its left, joins segments that share a label, hands out new labels,
-// and issues the group's merges two a cycle. Everything that depends only on the
-// foreground bits is worked out one stage early; the label choice then compares the window
-// labels, and the merge pair of the cycle before enters it as masked candidates, so two
-// chained merges resolve in one cycle. The row above comes from u_linemem through the
-// active label table, which is fetched ahead in raster order.
+// the row above or on its left, joins segments that share a label, hands out new labels and
+// issues the group's merges two a cycle. Whatever depends only on the foreground bits and
+// the next window is prepared a cycle ahead, and the merge pair and W of the cycle before
+// enter the label choice as selections of the previous candidates, so chained merges
+// resolve in one cycle. The row above comes from u_linemem through the active label table.
 
 module labeler
   import tw_pkg::*;

@@ -63,3 +63,23 @@ ci-flow: $(BUILD)/place_global.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# The README's test command, which CI runs on a clean checkout
+SIGNOFF_CORES := 8
+
+.PHONY: ci ci-model ci-function ci-early
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) ci-early
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+ci-function:
+	signoff run signoff/tradewind.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+ci-early: $(BUILD)/place_global.odb
+	signoff run signoff/tradewind.toml --early $(BUILD)/place_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early

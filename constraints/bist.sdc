@@ -1,7 +1,7 @@
 # Memory BIST mode
 set clock_period 1000
 
-# BIST running
+# Memory BIST runs throughout this mode
 set_case_analysis 1 [get_ports bist_en]
 # Scan shift off
 set_case_analysis 0 [get_ports scan_en]

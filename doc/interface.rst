@@ -46,8 +46,8 @@ test_mode           in   1      south  test mode, opens every clock gate
 scan_in             in   16     south  scan chain inputs                           4 ns (shift)
 scan_out            out  16     south  scan chain outputs                          4 ns (shift)
 bist_en             in   1      south  run memory BIST
-bist_done           out  1      south  BIST finished
-bist_fail           out  1      south  BIST found a fault
+bist_done           out  1      south  BIST finished                               0.5 ns
+bist_fail           out  1      south  BIST found a fault                          0.5 ns
 ==================  ===  =====  =====  ==========================================  ============
 
 The ring ports are timed on ``ring_clk`` and the others on ``clk``.

@@ -313,9 +313,11 @@ choice sees the result. Both winners of a cycle's merges enter the next label ch
 masked candidates, so chained merges (7 into 5, then 5 into 3) resolve in one cycle.
 
 A run closure carries a label, its block count, residual sum, ``xmin``, ``xmax`` and row.
-A run that continues into the next group is closed there. The ``stats`` cache combines
-closures and merges of one label, so an object's rows cost one read-modify-write when its
-label leaves the cache. A read-modify-write takes two accesses of a single-port bank, and
+A run that continues into the next group is closed there, with the label of its last
+group. Blocks labelled 1,023 are in no closure: a run labelled 1,023 gets none, and a run
+whose first groups got 1,023 is closed from its first block with a real label. The
+``stats`` cache combines closures and merges of one label, so an object's rows cost one
+read-modify-write when its label leaves the cache. A read-modify-write takes two accesses of a single-port bank, and
 bank ``label[1:0]`` holds a label's word, so the four banks serve two updates a cycle.
 
 Throughput
@@ -327,6 +329,13 @@ pattern                                           rate
 any scene whose groups have at most two merges    one group a cycle
 group with three or four merges                   two cycles
 readback group with more than four label runs     one extra cycle
+last group of a row that closes five runs         one extra cycle
+table full, window label from an oldest entry     one extra cycle
+frame one to four groups wide                     up to four cycles a group,
+                                                  because the row above passes
+                                                  through the line memory and
+                                                  the table; at four groups one
+                                                  extra cycle a row
 picket fence, four separate labels a group        about one group in two
                                                   cycles, set by the banks
 end of pass                                       flush row, then about three
@@ -433,13 +442,17 @@ labeller and the active label table share one unit gate. Every gate's test enabl
 Modes
 -----
 
-=======  =======================================  ===========================================
-mode     held                                     purpose
-=======  =======================================  ===========================================
-func     scan_en 0, test_mode 0, bist_en 0        normal operation
-shift    scan_en 1, test_mode 1, clocks at 10 ns  scan shift through 16 chains
-bist     bist_en 1, scan_en 0, clk at 1.0 ns      March C- on all nine memories
-=======  =======================================  ===========================================
+=======  ====================================================  =================================
+mode     held                                                  purpose
+=======  ====================================================  =================================
+func     scan_en 0, test_mode 0, bist_en 0, scan_in 0          normal operation
+shift    scan_en 1, test_mode 1, bist_en 0, clocks at 10 ns    scan shift through 16 chains
+bist     bist_en 1, scan_en 0, test_mode 0, scan_in 0,         March C- on all nine memories
+         clk at 1.0 ns
+=======  ====================================================  =================================
+
+Outside shift each scan output is its chain's last flop gated by ``scan_en``, so it stays
+low as the RTL ties it.
 
 BIST starts when ``bist_en`` rises, runs ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
 down(r1,w0); up(r0)`` on all nine memories at once with all-zero and all-one words, and then

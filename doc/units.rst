@@ -14,9 +14,10 @@ Advance
 It is ``~(stall_kept | stall_label | stall_stats | stall_map)``, each a flop in its unit. A
 unit that raises its stall in cycle t has already taken the group of cycle t-1 and must
 hold it; it sees ``adv`` low from cycle t+1. Stages hold their registers while ``adv`` is
-low and load only valid groups while it is high. ``map_out`` raises ``stall_map`` while its
-FIFO holds a transfer, and it can still take one map group in a cycle where ``stall_map``
-is high.
+low and load only valid groups while it is high. The labeller labels a group in a cycle
+where ``adv`` is high and issues its map group, closures and first two merges in the next
+cycle whatever ``adv`` is then. ``map_out`` raises ``stall_map`` while its FIFO holds a
+transfer, and it can still take one map group in a cycle where ``stall_map`` is high.
 
 ``stats`` takes every closure and merge whose valid is high, whatever ``adv`` is, because
 the labeller issues a group's third to sixth merges while it holds ``adv`` low. After
@@ -39,7 +40,11 @@ in_valid, in_pos,      stream_in ->  the oldest buffered group, or a flush group
 in_lanes[8]            lanes, kept   by adv (grp_pos_t, in_lane_t); a lane past the
                                      frame width has valid 0 and label word 0
 in_pred_x, in_pred_y   stream_in ->  a0 * 256 + a1 * 8 gx + a2 * y + 32768 for the group
-                       lanes         on in_pos (and the same with a3, a4, a5), 36 bits
+                       lanes         on in_pos (and the same with a3, a4, a5), with the
+                                     carry into bit 16 pending: bits 15:0 and 30:16 of
+                                     the numerator without that carry, the carry in bit
+                                     31, bit 32 set when the high half without the carry
+                                     is 2^14 or more in size, bits 35:33 zero
 nb_valid, nb_pos,      lanes ->      one group of lane results, moved by adv
 nb_lanes[8]            nbhd          (grp_pos_t, lane_out_t); nbhd takes the rows from
                                      row_first, row_last and flush, not from y

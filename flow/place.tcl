@@ -5,15 +5,14 @@ set_dont_use $dont_use_cells
 source constraints/func.sdc
 
 # Port buffers
-# buffer_ports leaves out the inputs under case analysis, so each of those gets its
-# buffer next to its pin.
+# buffer_ports leaves out the inputs under case analysis, so each of those gets a
+# buffer ahead of all its loads.
 buffer_ports -buffer_cell $port_buffer
-set block [ord::get_db_block]
 foreach port [get_ports {scan_en test_mode bist_en scan_in*}] {
   set name [get_full_name $port]
-  set location [[$block findBTerm $name] getFirstPinLocation]
-  insert_buffer -net $name -buffer_cell $port_buffer -location [list \
-    [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0}]]
+  set label [string map {[ _ ] {}} $name]
+  insert_buffer -net $name -buffer_cell $port_buffer -buffer_name input_$label -net_name ${label}_buffered \
+    -load_pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
 }
 
 # Electrical repair
@@ -21,6 +20,14 @@ estimate_parasitics -placement
 repair_design
 
 # Legal placement
+# The label table's fence has served global placement. The legalizer cannot place
+# its cells inside it (DPL-0017), so it is released here and the table's cells
+# move only by their legalization distance.
+set block [ord::get_db_block]
+set region [$block findRegion label_table]
+set members [llength [[lindex [$region getGroups] 0] getInsts]]
+odb::dbRegion_destroy $region
+puts "Place: label table fence of $members cells released"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

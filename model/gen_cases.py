@@ -555,6 +555,91 @@ def case_rbbad():
     return CaseSpec(cfg, CRAFTED_SEED, words, (1, 2), craft=craft, expect=expect)
 
 
+def speckle(cfg, rng, density):
+    return np.where(rng.random((cfg.height, cfg.width)) < density, "s", ".")
+
+
+def case_column():
+    # One group a row, so every row above comes through the line memory's forwarding,
+    # and lane 7 carries labels with each of the ten bits set into the row below.
+    rng = rng_for("column")
+    cfg = tm.Config(8, 1000, weak_thr=10, strong_thr=30, conf_min=16, min_size=1)
+    kinds = speckle(cfg, rng, 0.3)
+
+    def expect(case):
+        result = case.passes[0]
+        carried = result.foreground[:-1, 7] & (result.foreground[1:, 6] | result.foreground[1:, 7])
+        label = result.labels[:-1, 7]
+        assert all(np.count_nonzero(carried & (label >> bit & 1 == 1)) >= 8 for bit in range(10))
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
+def case_stair():
+    # Each group's four pickets start one row above the last group's, so a bar under them
+    # meets ever smaller labels and leaves its old label in the row it writes. The bar's
+    # 128 merges overflow the table, and in the next bar row the oldest entries are
+    # dropped while the words that they translated wait in the labeller's window. A pair
+    # of blocks takes label 1, so the bar's losers are even.
+    cfg = tm.Config(256, 40, weak_thr=10, strong_thr=30, conf_min=16, min_size=2)
+    kinds = blank(cfg)
+    kinds[0, 0:2] = "s"
+    groups_per_row = cfg.groups_per_row
+    for group in range(groups_per_row):
+        top = groups_per_row - 1 - group
+        for lane in (1, 3, 5, 7):
+            kinds[top:groups_per_row + 1, 8 * group + lane] = "s"
+    kinds[groups_per_row + 1:groups_per_row + 4, :] = "s"
+
+    def expect(case):
+        result = case.passes[0]
+        assert result.flags["alt_overflow"]
+        stale = result.labels[groups_per_row + 2, ::8]
+        assert 2 < np.count_nonzero(stale != 2) < groups_per_row - 2
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
+def case_churn():
+    # Many more merges in the pass than the table holds, but never 64 alive at once
+    rng = rng_for("churn")
+    cfg = tm.Config(96, 128, weak_thr=10, strong_thr=30, conf_min=16, min_size=3)
+    kinds = speckle(cfg, rng, 0.38)
+
+    def expect(case):
+        result = case.passes[0]
+        assert len(result.merges) > 3 * tm.ALT_ENTRIES
+        assert not result.flags["alt_overflow"]
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
+def case_flags():
+    # Components alternate between kept (2 x 2) and dropped (one column of two) in label
+    # order, and the dropped ones move differently, so every later fit depends on each
+    # label's own kept flag.
+    cfg = tm.Config(128, 30, weak_thr=10, strong_thr=30, conf_min=16, min_size=3)
+    kinds = blank(cfg)
+    for band in range(cfg.height // 3):
+        for slot in range(cfg.width // 4):
+            x, y = 4 * slot + 1, 3 * band
+            if (slot + band) % 2 == 0:
+                kinds[y:y + 2, x:x + 2] = "k"
+            else:
+                kinds[y:y + 2, x] = "d"
+    offsets = {"k": (45, 30), "d": (70, -55)}
+
+    def expect(case):
+        first = case.passes[0]
+        kept = first.kept[1:first.labels_used + 1]
+        assert first.labels_used == 320 and np.all(kept[0::2] != kept[1::2])
+        models = [result.model for result in case.passes]
+        assert len(set(models)) == len(models)
+
+    words = crafted_words(cfg, CRAFTED_SEED, kinds, offsets)
+    return CaseSpec(cfg, CRAFTED_SEED, words, (1, 2), expect=expect)
+
+
 CASE_BUILDERS = {
     "small": case_small,
     "workload": case_workload,
@@ -569,6 +654,10 @@ CASE_BUILDERS = {
     "saturate": case_saturate,
     "bigcount": case_bigcount,
     "rbbad": case_rbbad,
+    "column": case_column,
+    "stair": case_stair,
+    "churn": case_churn,
+    "flags": case_flags,
 }
 for narrow_width in range(1, 25):
     CASE_BUILDERS[f"narrow{narrow_width}"] = lambda width=narrow_width: case_narrow(width)

@@ -94,10 +94,15 @@ module lsq
   end
 
   // Stage 1: lane sums
+  // Groups arrive in raster order, so gx^2, y^2 and y * gx follow from the group before
+  // by adds instead of multipliers.
   logic one_valid;
   logic one_last;
   logic [GX_W-1:0] one_gx;
   logic [Y_W-1:0] one_y;
+  logic [2*GX_W-1:0] one_gx_square;
+  logic [2*Y_W-1:0] one_y_square;
+  logic [GX_W+Y_W-1:0] one_y_gx;
   logic [3:0] one_count;
   logic [4:0] one_index_sum;
   logic [7:0] one_square_sum;
@@ -119,6 +124,14 @@ module lsq
       one_last <= fit_pos.frame_last;
       one_gx <= fit_pos.gx;
       one_y <= fit_pos.y;
+      if (fit_pos.row_first) begin
+        one_gx_square <= '0;
+        one_y_gx <= '0;
+        one_y_square <= fit_pos.y == '0 ? '0 : one_y_square + (2*Y_W)'({one_y, 1'b1});
+      end else begin
+        one_gx_square <= one_gx_square + (2*GX_W)'({one_gx, 1'b1});
+        one_y_gx <= one_y_gx + (GX_W+Y_W)'(one_y);
+      end
       one_count <= lane_count;
       one_index_sum <= lane_index_sum;
       one_square_sum <= lane_square_sum;
@@ -129,20 +142,17 @@ module lsq
     end
   end
 
-  // Stage 2: products with gx and y
+  // Stage 2: increments
   // Per group, with x = 8 gx + i: sum x = 8 gx n + sum i, sum x*u = 8 gx sum u + sum i*u,
   // sum x*x = 64 gx^2 n + 16 gx sum i + sum i^2 and sum x*y = 8 y gx n + y sum i.
-  // The terms that still need a product with n are finished in the accumulators.
   logic two_valid;
   logic two_last;
   logic [3:0] two_count;
   logic [12:0] two_sx;
   logic [13:0] two_sy;
-  logic [13:0] two_gx_square;
-  logic [15:0] two_sxx_rest;
-  logic [16:0] two_y_gx;
-  logic [14:0] two_y_index;
-  logic [19:0] two_y_square;
+  logic [23:0] two_sxx;
+  logic [24:0] two_sxy;
+  logic [23:0] two_syy;
   logic signed [14:0] two_su;
   logic signed [25:0] two_sxu;
   logic signed [25:0] two_syu;
@@ -169,11 +179,10 @@ module lsq
       two_count <= one_count;
       two_sx <= {10'(one_gx) * 10'(one_count), 3'b000} + 13'(one_index_sum);
       two_sy <= 14'(one_y) * 14'(one_count);
-      two_gx_square <= 14'(one_gx) * 14'(one_gx);
-      two_sxx_rest <= {12'(one_gx) * 12'(one_index_sum), 4'b0000} + 16'(one_square_sum);
-      two_y_gx <= 17'(one_y) * 17'(one_gx);
-      two_y_index <= 15'(one_y) * 15'(one_index_sum);
-      two_y_square <= 20'(one_y) * 20'(one_y);
+      two_sxx <= {18'(one_gx_square) * 18'(one_count), 6'b000000}
+          + 24'({12'(one_gx) * 12'(one_index_sum), 4'b0000}) + 24'(one_square_sum);
+      two_sxy <= {22'(one_y_gx) * 22'(one_count), 3'b000} + 25'(one_y) * 25'(one_index_sum);
+      two_syy <= 24'(one_y_square) * 24'(one_count);
       two_su <= one_u_sum;
       two_sxu <= 26'(one_u_sum) * 26'(one_gx_signed) * 26'sd8 + 26'(one_iu_sum);
       two_syu <= 26'(one_u_sum) * 26'(one_y_signed);
@@ -215,9 +224,9 @@ module lsq
       sum_n <= sum_n + N_W'(two_count);
       sum_sx <= sum_sx + S1_W'(two_sx);
       sum_sy <= sum_sy + S1_W'(two_sy);
-      sum_sxx <= sum_sxx + S2_W'(two_gx_square) * S2_W'(two_count) * S2_W'(64) + S2_W'(two_sxx_rest);
-      sum_sxy <= sum_sxy + S2_W'(two_y_gx) * S2_W'(two_count) * S2_W'(8) + S2_W'(two_y_index);
-      sum_syy <= sum_syy + S2_W'(two_y_square) * S2_W'(two_count);
+      sum_sxx <= sum_sxx + S2_W'(two_sxx);
+      sum_sxy <= sum_sxy + S2_W'(two_sxy);
+      sum_syy <= sum_syy + S2_W'(two_syy);
       sum_su <= sum_su + SU_W'(two_su);
       sum_sxu <= sum_sxu + SXU_W'(two_sxu);
       sum_syu <= sum_syu + SXU_W'(two_syu);
@@ -250,5 +259,10 @@ module lsq
     sums.sxv = ACC_W'(sum_sxv);
     sums.syv = ACC_W'(sum_syv);
   end
+
+  // Incremental products
+  squares_follow : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    one_valid |-> one_gx_square == 14'(one_gx) * 14'(one_gx) && one_y_square == 20'(one_y) * 20'(one_y)
+                  && one_y_gx == 17'(one_y) * 17'(one_gx));
 
 endmodule

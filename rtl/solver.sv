@@ -179,11 +179,6 @@ module solver
   logic last_step;
   logic solved;
 
-  assign current = program_step(step);
-  assign start = state == STATE_IDLE && sums_valid;
-  assign count_done = count == '0;
-  assign last_step = step == 6'(LAST_STEP);
-
   // Operand bus
   // The v axis reads sv, sxv and syv, which sit three places below su, sxu and syu.
   logic [3:0] bus_index;
@@ -227,11 +222,56 @@ module solver
   assign total_zero = (addend ^ multiplicand) == {addend[WORK_W-2:0] | multiplicand[WORK_W-2:0], 1'b0};
   assign quotient_bit = negative ? total[WORK_W-1] || total_zero : !total[WORK_W-1];
 
+  // The decoded step is a register, loaded with the step it is about to show
+  logic [5:0] step_next;
+
+  always_comb begin
+    step_next = step;
+    case (state)
+      STATE_IDLE: begin
+        if (start) begin
+          step_next = '0;
+        end
+      end
+      STATE_LOAD_A: begin
+        if (current.kind == STEP_SAVE_DET && acc != '0) begin
+          step_next = step + 1'b1;
+        end
+      end
+      STATE_MULTIPLY: begin
+        if (count_done) begin
+          step_next = step + 1'b1;
+        end
+      end
+      STATE_STORE: begin
+        if (!last_step) begin
+          step_next = step + 1'b1;
+        end else if (!axis) begin
+          step_next = 6'(AXIS_FIRST_STEP);
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (!rst_sync_n || pass_start) begin
+      step_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start || step_next != step) begin
+      step <= step_next;
+      current <= program_step(step_next);
+    end
+  end
+  assign start = state == STATE_IDLE && sums_valid;
+  assign count_done = count == '0;
+  assign last_step = step == 6'(LAST_STEP);
+
   // Sequencing
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
       state <= STATE_IDLE;
-      step <= '0;
       axis <= 1'b0;
       solved <= 1'b0;
     end else begin
@@ -239,7 +279,6 @@ module solver
         STATE_IDLE: begin
           if (start) begin
             state <= STATE_LOAD_A;
-            step <= '0;
             axis <= 1'b0;
           end
         end
@@ -248,8 +287,6 @@ module solver
             STEP_SAVE_DET: begin
               if (acc == '0) begin
                 state <= STATE_DONE;
-              end else begin
-                step <= step + 1'b1;
               end
             end
             STEP_DIVIDE: state <= STATE_DIVIDE_SETUP;
@@ -260,7 +297,6 @@ module solver
         STATE_MULTIPLY: begin
           if (count_done) begin
             state <= STATE_LOAD_A;
-            step <= step + 1'b1;
           end
         end
         STATE_DIVIDE_SETUP: state <= STATE_DIVIDE;
@@ -271,12 +307,9 @@ module solver
         end
         STATE_STORE: begin
           state <= STATE_LOAD_A;
-          if (!last_step) begin
-            step <= step + 1'b1;
-          end else if (!axis) begin
-            step <= 6'(AXIS_FIRST_STEP);
+          if (last_step && !axis) begin
             axis <= 1'b1;
-          end else begin
+          end else if (last_step) begin
             state <= STATE_DONE;
           end
         end
@@ -377,5 +410,7 @@ module solver
 
   operand_in_range : assert property (@(posedge clk) disable iff (!rst_sync_n)
     state != STATE_LOAD_B || bus_top == '0 || bus_top == '1);
+
+  decoded_step : assert property (@(posedge clk) disable iff (!rst_sync_n) current == program_step(step));
 
 endmodule

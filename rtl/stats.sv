@@ -70,6 +70,7 @@ module stats
   logic [BANKS-1:0] walk_valid;
   logic [BANKS-1:0] walk_issue;
   logic [BANKS-1:0] walk_done;
+  logic [BANKS-1:0][LABEL_W-1:0] bank_walk_parent;
 
   logic [BANKS-1:0] sweep_valid;
   logic sweep_fold;
@@ -119,39 +120,53 @@ module stats
 
   closure_t [GROUP_DEPTH-1:0][SLOTS-1:0] group_slot;
   logic [GROUP_DEPTH-1:0][SLOTS-1:0] group_pending;
+  logic [1:0] group_read;
+  logic [1:0] group_write;
   logic [1:0] group_count;
+  logic [1:0] group_count_next;
+  closure_t [SLOTS-1:0] head_slot;
+  logic [SLOTS-1:0] head_pending;
   logic [SLOTS-1:0] slot_taken;
   logic [SLOTS-1:0] head_left;
   logic group_push;
   logic group_pop;
-  logic [1:0] group_count_next;
+
+  function automatic logic [1:0] group_next(logic [1:0] index);
+    return (index == 2'(GROUP_DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
 
   always_comb begin
-    head_left = group_pending[0] & ~slot_taken;
-    group_pop = group_count != 2'd0 && head_left == '0;
+    head_slot = group_slot[group_read];
+    head_pending = group_pending[group_read];
+    head_left = head_pending & ~slot_taken;
+    group_pop = head_pending != '0 && head_left == '0;
     group_push = arrive_valid != '0;
     group_count_next = group_count + 2'(group_push) - 2'(group_pop);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      group_read <= '0;
+      group_write <= '0;
       group_count <= '0;
       group_pending <= '0;
     end else if (pass_start) begin
+      group_read <= '0;
+      group_write <= '0;
       group_count <= '0;
       group_pending <= '0;
     end else begin
       group_count <= group_count_next;
+      if (group_pop) begin
+        group_read <= group_next(group_read);
+      end
+      if (group_push) begin
+        group_write <= group_next(group_write);
+      end
       for (int entry = 0; entry < GROUP_DEPTH; entry++) begin
-        if (group_push && 2'(entry) == group_count - 2'(group_pop)) begin
+        if (group_push && group_write == 2'(entry)) begin
           group_pending[entry] <= arrive_valid;
-        end else if (group_pop) begin
-          if (entry < GROUP_DEPTH - 1) begin
-            group_pending[entry] <= group_pending[entry+1];
-          end else begin
-            group_pending[entry] <= '0;
-          end
-        end else if (entry == 0) begin
+        end else if (group_read == 2'(entry)) begin
           group_pending[entry] <= head_left;
         end
       end
@@ -160,13 +175,15 @@ module stats
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < GROUP_DEPTH; entry++) begin
-      if (group_push && 2'(entry) == group_count - 2'(group_pop)) begin
+      if (group_push && group_write == 2'(entry)) begin
         group_slot[entry] <= arrive;
-      end else if (group_pop && entry < GROUP_DEPTH - 1) begin
-        group_slot[entry] <= group_slot[entry+1];
       end
     end
   end
+
+  // Stall protection relies on this
+  no_group_overrun : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    group_push |-> group_count != 2'(GROUP_DEPTH) || group_pop);
 
   // Merge queue
   function automatic logic real_merge(merge_t merge);
@@ -257,7 +274,7 @@ module stats
   logic walk_load;
 
   always_comb begin
-    walk_parent = result_parent[walk_x[1:0]];
+    walk_parent = bank_walk_parent[walk_x[1:0]];
     walk_step = walk_state == WALK_WAIT && walk_done[walk_x[1:0]];
     walk_finished = walk_step && (walk_parent == '0 || walk_parent == walk_y);
     walk_load = (walk_state == WALK_IDLE || walk_finished) && merge_count != '0;
@@ -334,8 +351,85 @@ module stats
   logic rec_taken;
   logic res_done_step;
 
+  // Bank intake registers, loaded from the head group, or from the fold during the resolve
+  logic [BANKS-1:0][SLOTS-1:0] slot_pick;
+  logic [BANKS-1:0] pick_valid;
+  closure_t [BANKS-1:0] pick_closure;
+  logic [BANKS-1:0] fold_here;
+  logic [BANKS-1:0] intake_valid;
+  logic [BANKS-1:0][7:0] intake_address;
+  comp_stats_t [BANKS-1:0] intake_stats;
+  logic [BANKS-1:0] intake_ready;
+
   always_comb begin
-    inputs_empty = group_count == '0 && merge_count == '0 && walk_state == WALK_IDLE;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic found;
+
+      found = 1'b0;
+      slot_pick[bank] = '0;
+      pick_closure[bank] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (!found && head_pending[slot] && head_slot[slot].label[1:0] == 2'(bank)) begin
+          found = 1'b1;
+          slot_pick[bank][slot] = 1'b1;
+        end
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_pick[bank][slot]) begin
+          pick_closure[bank] = pick_closure[bank] | head_slot[slot];
+        end
+      end
+      pick_valid[bank] = found;
+      fold_here[bank] = res_state == RES_FOLD_GIVE && fold_label[1:0] == 2'(bank);
+      intake_ready[bank] = !intake_valid[bank] || in_take[bank];
+    end
+
+    slot_taken = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (intake_ready[bank]) begin
+        slot_taken = slot_taken | slot_pick[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      intake_valid <= '0;
+    end else if (pass_start) begin
+      intake_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (intake_ready[bank]) begin
+          intake_valid[bank] <= pick_valid[bank] || fold_here[bank];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (intake_ready[bank] && fold_here[bank]) begin
+        intake_address[bank] <= fold_label[9:2];
+        intake_stats[bank] <= res_stats;
+      end else if (intake_ready[bank] && pick_valid[bank]) begin
+        intake_address[bank] <= pick_closure[bank].label[9:2];
+        intake_stats[bank].count <= COUNT_W'(pick_closure[bank].count);
+        intake_stats[bank].ressum <= RESSUM_W'(pick_closure[bank].ressum);
+        intake_stats[bank].xmin <= pick_closure[bank].xmin;
+        intake_stats[bank].xmax <= pick_closure[bank].xmax;
+        intake_stats[bank].ymin <= pick_closure[bank].y;
+        intake_stats[bank].ymax <= pick_closure[bank].y;
+      end
+    end
+  end
+
+  assign in_valid = intake_valid;
+  assign in_address = intake_address;
+  assign in_stats = intake_stats;
+
+  always_comb begin
+    inputs_empty = group_count == '0 && intake_valid == '0 && merge_count == '0
+                   && walk_state == WALK_IDLE;
     flush = res_state == RES_DRAIN && inputs_empty;
     rec_taken = rec_valid && rec_ready;
 
@@ -349,10 +443,13 @@ module stats
     res_bank = res_target[1:0];
     res_done_step = sweep_done[res_bank];
 
+    // A fold still waiting in an intake register must reach its accumulator before the
+    // sweep reads a word, or the sweep would miss it.
     sweep_fold = res_state == RES_FOLD;
     for (int bank = 0; bank < BANKS; bank++) begin
       sweep_valid[bank] = (res_state == RES_FOLD || res_state == RES_READ
-                           || res_state == RES_PARENT) && res_bank == 2'(bank);
+                           || res_state == RES_PARENT) && res_bank == 2'(bank)
+                          && intake_valid == '0;
       write_valid[bank] = res_state == RES_WRITE && res_bank == 2'(bank);
     end
   end
@@ -396,7 +493,7 @@ module stats
           end
         end
         RES_FOLD_GIVE: begin
-          if (in_take[res_bank]) begin
+          if (intake_ready[res_bank]) begin
             if (res_label == 10'd1) begin
               res_state <= RES_READ;
             end else begin
@@ -478,7 +575,7 @@ module stats
         end
       end
       RES_FOLD_GIVE: begin
-        if (in_take[res_bank] && res_label != 10'd1) begin
+        if (intake_ready[res_bank] && res_label != 10'd1) begin
           res_label <= res_label - 10'd1;
         end
       end
@@ -510,51 +607,6 @@ module stats
         res_label <= res_label;
       end
     endcase
-  end
-
-  // Bank intake: closures during the pass, folds during the resolve
-  logic [BANKS-1:0][SLOTS-1:0] slot_pick;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic found;
-
-      found = 1'b0;
-      slot_pick[bank] = '0;
-      in_valid[bank] = 1'b0;
-      in_address[bank] = '0;
-      in_stats[bank] = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (!found && group_count != '0 && group_pending[0][slot]
-            && group_slot[0][slot].label[1:0] == 2'(bank)) begin
-          found = 1'b1;
-          slot_pick[bank][slot] = 1'b1;
-          in_valid[bank] = 1'b1;
-          in_address[bank] = group_slot[0][slot].label[9:2];
-          in_stats[bank].count = COUNT_W'(group_slot[0][slot].count);
-          in_stats[bank].ressum = RESSUM_W'(group_slot[0][slot].ressum);
-          in_stats[bank].xmin = group_slot[0][slot].xmin;
-          in_stats[bank].xmax = group_slot[0][slot].xmax;
-          in_stats[bank].ymin = group_slot[0][slot].y;
-          in_stats[bank].ymax = group_slot[0][slot].y;
-        end
-      end
-
-      if (res_state == RES_FOLD_GIVE && fold_label[1:0] == 2'(bank)) begin
-        in_valid[bank] = 1'b1;
-        in_address[bank] = fold_label[9:2];
-        in_stats[bank] = res_stats;
-      end
-    end
-  end
-
-  always_comb begin
-    slot_taken = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (in_take[bank]) begin
-        slot_taken = slot_taken | slot_pick[bank];
-      end
-    end
   end
 
   // Records, kept flags and the trailer
@@ -644,6 +696,7 @@ module stats
       .walk_link    (walk_y),
       .walk_issue   (walk_issue[bank]),
       .walk_done    (walk_done[bank]),
+      .walk_parent  (bank_walk_parent[bank]),
       .sweep_valid  (sweep_valid[bank]),
       .sweep_fold   (sweep_fold),
       .sweep_address(res_target[9:2]),

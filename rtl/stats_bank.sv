@@ -1,12 +1,12 @@
 // One statistics bank and its read-modify-write engine
 //
 // The bank holds the word of every label whose two low bits select it. An accumulator
-// gathers the closures (and, during the resolve, the folds) of one label, and leaves
-// through a read-modify-write when another label needs it or at a flush. Every access that
-// reads is followed two cycles later by the write slot of the same word, so two reads can
-// be in flight, and we never read the word that the read of the cycle before will write.
-// After pass_start the engine clears its 256 words in the cycles the port has free, and an
-// access waits until its word has been cleared.
+// gathers the closures (and, during the resolve, the folds) of one label, and leaves through
+// a read-modify-write when another label needs it or at a flush. Every access is registered
+// before it reaches the macro, so a read returns its word two cycles after it is issued and
+// its write takes the port one cycle later, and no read may touch a word that an earlier
+// read has still to write. After pass_start the engine clears its 256 words in the cycles
+// the port has free, and an access waits until its word has been cleared.
 module stats_bank
   import tw_pkg::*;
 (
@@ -27,6 +27,7 @@ module stats_bank
   input  logic [LABEL_W-1:0]   walk_link,
   output logic                 walk_issue,
   output logic                 walk_done,
+  output logic [LABEL_W-1:0]   walk_parent,
 
   // resolve steps
   input  logic                 sweep_valid,
@@ -41,7 +42,7 @@ module stats_bank
   input  logic                 write_kept,
   output logic                 write_issue,
 
-  // word of the finished walk or sweep step
+  // word of the finished sweep step
   output logic [LABEL_W-1:0]   result_parent,
   output comp_stats_t          result_stats,
   output logic [LABEL_W-1:0]   result_root,
@@ -71,6 +72,14 @@ module stats_bank
     OP_FOLD,
     OP_READ
   } op_t;
+
+  // A read in flight, and the carry register that holds the statistics it adds
+  typedef struct packed {
+    op_t op;
+    logic [7:0] address;
+    logic carry;
+    logic carry_index;
+  } access_t;
 
   localparam comp_stats_t EMPTY_STATS = '{
     count: '0,
@@ -117,33 +126,39 @@ module stats_bank
     end
   end
 
-  // Pipeline registers
-  logic s1_valid;
-  op_t s1_op;
-  logic [7:0] s1_address;
-  logic [LABEL_W-1:0] s1_link;
-  logic s1_carry;
-  comp_stats_t s1_stats;
+  // Write data register, which drives the macro
+  word_t port_word;
 
-  logic s2_valid;
-  op_t s2_op;
-  logic [7:0] s2_address;
-  logic [LABEL_W-1:0] s2_link;
-  logic s2_carry;
-  comp_stats_t s2_stats;
-  word_t s2_word;
+  assign ram_wdata = port_word;
 
-  // Accumulator
+  // Read pipeline: at the macro, on its output, registered
+  logic access_valid;
+  access_t access;
+  logic data_valid;
+  access_t data;
+  logic word_valid;
+  access_t word_access;
+  word_t word;
+
+  // Accumulator and carry registers
   logic acc_valid;
   logic [7:0] acc_address;
   comp_stats_t acc_stats;
+
+  comp_stats_t [1:0] carry_stats;
+  logic [1:0] carry_busy;
+  logic carry_pointer;
+  logic carry_free;
+
+  assign carry_free = !carry_busy[carry_pointer];
 
   // Port arbitration
   logic port_free;
   logic write_ok;
   logic sweep_ok;
-  logic evict_ok;
   logic walk_ok;
+  logic evict_room;
+  logic evict_want;
   logic write_go;
   logic sweep_go;
   logic evict_go;
@@ -153,31 +168,36 @@ module stats_bank
 
   logic in_hit;
   logic fold_hit;
-  logic evict_want;
+  logic fold_take;
   logic take_away;
+  logic away_on_miss;
 
   function automatic logic ready_for(logic [7:0] address);
     logic cleared;
     cleared = !clearing || address < clear_address[7:0];
-    return cleared && !(s1_valid && s1_address == address);
+    return cleared
+           && !(access_valid && access.address == address)
+           && !(data_valid && data.address == address);
   endfunction
 
   always_comb begin
     in_hit = acc_valid && acc_address == in_address;
     fold_hit = acc_valid && acc_address == sweep_address;
-    evict_want = acc_valid && (flush || (in_valid && !in_hit));
 
-    port_free = !s2_valid;
+    port_free = !word_valid;
     write_ok = port_free && write_valid && ready_for(write_address);
-    sweep_ok = port_free && sweep_valid && ready_for(sweep_address);
-    evict_ok = port_free && evict_want && ready_for(acc_address);
+    sweep_ok = port_free && sweep_valid && ready_for(sweep_address)
+               && (carry_free || !(sweep_fold && fold_hit));
     walk_ok = port_free && walk_valid && ready_for(walk_address);
+    evict_room = port_free && acc_valid && carry_free && ready_for(acc_address)
+                 && !write_ok && !sweep_ok;
+    evict_want = acc_valid && (flush || (in_valid && !in_hit));
 
     write_go = write_ok;
     sweep_go = sweep_ok && !write_ok;
-    evict_go = evict_ok && !write_ok && !sweep_ok;
-    walk_go = walk_ok && !write_ok && !sweep_ok && !evict_ok;
-    clear_go = port_free && clearing && !write_ok && !sweep_ok && !evict_ok && !walk_ok;
+    evict_go = evict_want && evict_room;
+    walk_go = walk_ok && !write_ok && !sweep_ok && !evict_go;
+    clear_go = port_free && clearing && !write_ok && !sweep_ok && !evict_go && !walk_ok;
     read_go = sweep_go || evict_go || walk_go;
 
     if (sweep_go) begin
@@ -188,117 +208,137 @@ module stats_bank
       read_address = walk_address;
     end
 
-    take_away = evict_go || (sweep_go && sweep_fold && fold_hit);
+    fold_take = sweep_go && sweep_fold && fold_hit;
+    take_away = evict_go || fold_take;
+    away_on_miss = fold_take || evict_room;
   end
 
   assign write_issue = write_go;
   assign sweep_issue = sweep_go;
   assign walk_issue = walk_go;
 
-  // Issue stage
+  // Carry allocation
+  always_ff @(posedge clk) begin
+    if (take_away) begin
+      carry_stats[carry_pointer] <= acc_stats;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      s1_valid <= 1'b0;
+      carry_pointer <= 1'b0;
+      carry_busy <= '0;
     end else begin
-      s1_valid <= read_go;
+      if (take_away) begin
+        carry_pointer <= !carry_pointer;
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (take_away && carry_pointer == 1'(index)) begin
+          carry_busy[index] <= 1'b1;
+        end else if (word_valid && word_access.carry && word_access.carry_index == 1'(index)) begin
+          carry_busy[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Read pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      access_valid <= 1'b0;
+      data_valid <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      access_valid <= read_go;
+      data_valid <= access_valid;
+      word_valid <= data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_go) begin
-      s1_address <= read_address;
-      s1_link <= walk_link;
-      s1_stats <= acc_stats;
+      access.address <= read_address;
+      access.carry <= take_away;
+      access.carry_index <= carry_pointer;
       if (sweep_go) begin
-        s1_op <= sweep_fold ? OP_FOLD : OP_READ;
-        s1_carry <= sweep_fold && fold_hit;
+        access.op <= sweep_fold ? OP_FOLD : OP_READ;
       end else if (evict_go) begin
-        s1_op <= OP_EVICT;
-        s1_carry <= 1'b1;
+        access.op <= OP_EVICT;
       end else begin
-        s1_op <= OP_WALK;
-        s1_carry <= 1'b0;
+        access.op <= OP_WALK;
       end
     end
   end
 
-  // Read data stage
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
+    if (access_valid) begin
+      data <= access;
     end
   end
 
+  // The macro's read data goes straight into flops, because it arrives late in the cycle.
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_op <= s1_op;
-      s2_address <= s1_address;
-      s2_link <= s1_link;
-      s2_carry <= s1_carry;
-      s2_stats <= s1_stats;
-      s2_word <= ram_rdata;
-      s2_word.spare <= '0;
+    if (data_valid) begin
+      word_access <= data;
+      word <= ram_rdata;
     end
-  end
-
-  // Shared adder: the write slot has priority over the intake
-  logic combine_busy;
-  comp_stats_t combine_a;
-  comp_stats_t combine_b;
-  comp_stats_t combined;
-
-  assign combine_busy = s2_valid && s2_carry;
-
-  always_comb begin
-    if (combine_busy) begin
-      combine_a = s2_word.stats;
-      combine_b = s2_stats;
-    end else begin
-      combine_a = acc_stats;
-      combine_b = in_stats;
-    end
-    combined = combine(combine_a, combine_b);
   end
 
   // Write slot
+  comp_stats_t word_carry;
   comp_stats_t total;
-  logic s2_write;
-  word_t s2_wdata;
+  logic word_write;
+  word_t word_wdata;
 
   always_comb begin
-    total = s2_carry ? combined : s2_word.stats;
-    s2_wdata = s2_word;
-    s2_wdata.spare = '0;
-    s2_wdata.stats = total;
-    s2_write = 1'b0;
-    case (s2_op)
+    word_carry = EMPTY_STATS;
+    if (word_access.carry) begin
+      word_carry = carry_stats[word_access.carry_index];
+    end
+    total = combine(word.stats, word_carry);
+
+    word_wdata = word;
+    word_wdata.spare = '0;
+    word_wdata.stats = total;
+    word_write = 1'b0;
+    case (word_access.op)
       OP_EVICT: begin
-        s2_write = 1'b1;
+        word_write = 1'b1;
       end
       OP_WALK: begin
-        s2_wdata.parent = s2_link;
-        s2_write = s2_word.parent == '0;
+        word_wdata.parent = walk_link;
+        word_write = word.parent == '0;
       end
       OP_FOLD: begin
-        s2_write = s2_word.parent == '0;
+        word_write = word.parent == '0;
       end
       default: begin
-        s2_write = 1'b0;
+        word_write = 1'b0;
       end
     endcase
-    s2_write = s2_write && s2_valid;
+    word_write = word_write && word_valid;
   end
 
-  assign walk_done = s2_valid && s2_op == OP_WALK;
-  assign sweep_done = s2_valid && (s2_op == OP_FOLD || s2_op == OP_READ);
-  assign result_parent = s2_word.parent;
-  assign result_stats = total;
-  assign result_root = s2_word.root;
-  assign result_kept = s2_word.kept;
+  assign walk_done = word_valid && word_access.op == OP_WALK;
+  assign walk_parent = word.parent;
 
-  // Bank port
+  // A sweep step finishes one cycle after its word stage, and its result is read from the
+  // write data register, which keeps the adder out of the resolve's paths.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sweep_done <= 1'b0;
+    end else begin
+      sweep_done <= word_valid && (word_access.op == OP_FOLD || word_access.op == OP_READ);
+    end
+  end
+
+  assign result_parent = port_word.parent;
+  assign result_stats = port_word.stats;
+  assign result_root = port_word.root;
+  assign result_kept = port_word.kept;
+
+  // Bank port registers
+  logic port_load;
   word_t direct_word;
 
   always_comb begin
@@ -308,32 +348,45 @@ module stats_bank
       direct_word.root = write_root;
       direct_word.kept = write_kept;
     end
+    port_load = word_write || read_go || write_go || clear_go;
+  end
 
-    ram_ce = s2_write || read_go || write_go || clear_go;
-    ram_we = s2_write || write_go || clear_go;
-    if (s2_valid) begin
-      ram_address = s2_address;
-      ram_wdata = s2_wdata;
-    end else if (write_go) begin
-      ram_address = write_address;
-      ram_wdata = direct_word;
-    end else if (clear_go) begin
-      ram_address = clear_address[7:0];
-      ram_wdata = direct_word;
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
     end else begin
-      ram_address = read_address;
-      ram_wdata = direct_word;
+      ram_ce <= port_load;
+      ram_we <= word_write || write_go || clear_go;
     end
   end
 
-  // Intake: combine on a hit, load on a miss once the accumulator is free
+  always_ff @(posedge clk) begin
+    if (port_load || word_valid) begin
+      if (word_valid) begin
+        ram_address <= word_access.address;
+        port_word <= word_wdata;
+      end else if (write_go) begin
+        ram_address <= write_address;
+        port_word <= direct_word;
+      end else if (clear_go) begin
+        ram_address <= clear_address[7:0];
+        port_word <= direct_word;
+      end else begin
+        ram_address <= read_address;
+      end
+    end
+  end
+
+  // Intake: combine on a hit, load on a miss once the accumulator is free. in_hit comes
+  // late, so in_take picks between outcomes prepared without it.
   logic combine_go;
   logic load_go;
 
   always_comb begin
-    combine_go = in_valid && in_hit && !take_away && !combine_busy;
-    load_go = in_valid && !(in_hit && !take_away) && (!acc_valid || take_away);
-    in_take = combine_go || load_go;
+    combine_go = in_valid && in_hit && !take_away;
+    load_go = in_valid && (in_hit ? take_away : (!acc_valid || take_away));
+    in_take = in_valid && (in_hit || !acc_valid || away_on_miss);
   end
 
   always_ff @(posedge clk) begin
@@ -353,10 +406,15 @@ module stats_bank
       acc_address <= in_address;
       acc_stats <= in_stats;
     end else if (combine_go) begin
-      acc_stats <= combined;
+      acc_stats <= combine(acc_stats, in_stats);
     end
   end
 
-  assign idle = !acc_valid && !s1_valid && !s2_valid && !clearing;
+  assign idle = !acc_valid && !access_valid && !data_valid && !word_valid && !clearing;
+
+  // A new read never meets a word still waiting for its write
+  read_after_write : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    read_go |-> !(access_valid && access.address == read_address)
+                && !(data_valid && data.address == read_address));
 
 endmodule

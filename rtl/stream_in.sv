@@ -42,8 +42,8 @@ module stream_in
   output logic                       in_valid,
   output grp_pos_t                   in_pos,
   output in_lane_t [LANES-1:0]       in_lanes,
-  output logic signed [PRED_W-1:0]   in_pred_x,
-  output logic signed [PRED_W-1:0]   in_pred_y,
+  output logic [PRED_W-1:0]          in_pred_x,
+  output logic [PRED_W-1:0]          in_pred_y,
 
   // Pass status
   output logic                       in_done,
@@ -92,11 +92,23 @@ module stream_in
     end
   end
 
+  // Per-lane selects
+  // The port and skid multiplexers span 384 bits, so each lane gets its own copy of the
+  // stream select and of skid_valid to keep every select net at 48 loads.
+  logic [LANES-1:0] vector_lane;
+  logic [LANES-1:0] skid_select;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      vector_lane <= {LANES{vector_pass}};
+    end
+  end
+
   // Port word in readback layout
   logic [LANES-1:0][WORD_W-1:0] port_words;
 
   for (genvar i = 0; i < LANES; i++) begin : g_port_word
-    assign port_words[i] = vector_pass ? {16'h0000, vec_port[32*i +: 32]} : rdb_port[WORD_W*i +: WORD_W];
+    assign port_words[i] = vector_lane[i] ? {16'h0000, vec_port[32*i +: 32]} : rdb_port[WORD_W*i +: WORD_W];
   end
 
   // Buffer occupancy
@@ -125,9 +137,11 @@ module stream_in
     if (!rst_sync_n || pass_start) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= '0;
     end else begin
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
+      skid_select <= {LANES{skid_valid_next}};
     end
   end
 
@@ -182,84 +196,155 @@ module stream_in
   end
 
   // Offering side position
+  // The flags of the offered group (row_last, last_row, frame_last and the lane valids) are
+  // registers computed for the next position on every pop, so the lanes and kept see flops.
   logic [GX_W-1:0] gx;
   logic [Y_W-1:0] y;
   logic row_last;
+  logic last_row;
   logic frame_last;
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] last_group_lanes;
+  logic [GX_W-1:0] gx_next;
+  logic [Y_W-1:0] y_next;
+  logic row_last_next;
+  logic last_row_next;
+  logic flushing_next;
+  logic [LANES-1:0] lane_valid_next;
 
-  assign row_last = gx == last_gx;
-  assign frame_last = row_last && y == cfg.height_m1 && !flushing;
+  assign frame_last = row_last && last_row && !flushing;
+
+  assign last_group_lanes[0] = 1'b1;
+
+  for (genvar i = 1; i < LANES; i++) begin : g_last_group
+    assign last_group_lanes[i] = cfg.width_m1[2:0] >= 3'(i);
+  end
+
+  always_comb begin
+    if (row_last) begin
+      gx_next = '0;
+      y_next = y + 1'b1;
+      row_last_next = last_gx == '0;
+      last_row_next = y_next == cfg.height_m1;
+    end else begin
+      gx_next = gx + 1'b1;
+      y_next = y;
+      row_last_next = gx_next == last_gx;
+      last_row_next = last_row;
+    end
+    flushing_next = flushing || frame_last;
+    lane_valid_next = flushing_next ? '0 : row_last_next ? last_group_lanes : '1;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || pass_start) begin
-      gx <= '0;
-      y <= '0;
+    if (!rst_sync_n) begin
       flushing <= 1'b0;
       finished <= 1'b0;
+      lane_valid <= '0;
+    end else if (pass_start) begin
+      flushing <= 1'b0;
+      finished <= 1'b0;
+      lane_valid <= last_gx == '0 ? last_group_lanes : '1;
     end else if (pop) begin
-      if (row_last) begin
-        gx <= '0;
-        y <= y + 1'b1;
-      end else begin
-        gx <= gx + 1'b1;
-      end
-      if (frame_last) begin
-        flushing <= 1'b1;
-      end
-      if (flushing && row_last) begin
-        finished <= 1'b1;
-      end
+      flushing <= flushing_next;
+      finished <= finished || (flushing && row_last);
+      lane_valid <= lane_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      gx <= '0;
+      y <= '0;
+      row_last <= last_gx == '0;
+      last_row <= cfg.height_m1 == '0;
+    end else if (pop) begin
+      gx <= gx_next;
+      y <= y_next;
+      row_last <= row_last_next;
+      last_row <= last_row_next;
     end
   end
 
   // Prediction numerators
-  // row_x and row_y hold a0 * 256 + 32768 + a2 * y for the current row, pred_x and pred_y
-  // add 8 * a1 for every group before this one in the row. The lanes add their own column.
-  logic signed [PRED_W-1:0] row_x;
-  logic signed [PRED_W-1:0] row_y;
-  logic signed [PRED_W-1:0] next_row_x;
-  logic signed [PRED_W-1:0] next_row_y;
-  logic signed [PRED_W-1:0] start_x;
-  logic signed [PRED_W-1:0] start_y;
+  // row and in_pred hold a0 * 256 + 32768 + a2 * y (for the next row) and that plus 8 * a1
+  // for every group before this one in the row. Each is kept as a 16-bit low half, a 20-bit
+  // high half and the carry between them that the high half has not taken yet, so no add is
+  // wider than 20 bits. The lanes take the pending carry into their own adders.
+  typedef struct packed {
+    logic [19:0] high;
+    logic carry;
+    logic [15:0] low;
+  } numerator_t;
 
-  assign next_row_x = row_x + PRED_W'(model.a2);
-  assign next_row_y = row_y + PRED_W'(model.a5);
-  assign start_x = PRED_W'($signed({model.a0, 8'h00})) + PRED_W'(32768);
-  assign start_y = PRED_W'($signed({model.a3, 8'h00})) + PRED_W'(32768);
+  function automatic numerator_t advance(numerator_t value, logic [35:0] step);
+    logic [16:0] low;
+    numerator_t result;
+    low = 17'(value.low) + 17'(step[15:0]);
+    result.low = low[15:0];
+    result.carry = low[16];
+    result.high = value.high + step[35:16] + 20'(value.carry);
+    return result;
+  endfunction
+
+  // The numerator is 2^30 or more in size, so every residual from it saturates. We look at
+  // the high half alone: where its pending carry would change the answer, the residual
+  // saturates either way.
+  function automatic logic [PRED_W-1:0] prediction_word(numerator_t value);
+    logic out_of_range;
+    out_of_range = value.high[19:14] != '0 && value.high[19:14] != '1;
+    return {3'b000, out_of_range, value.carry, value.high[14:0], value.low};
+  endfunction
+
+  numerator_t start_x;
+  numerator_t start_y;
+  numerator_t row_x;
+  numerator_t row_y;
+  numerator_t group_x;
+  numerator_t group_y;
+  logic [35:0] column_step_x;
+  logic [35:0] column_step_y;
+  logic [35:0] row_step_x;
+  logic [35:0] row_step_y;
+
+  // a0 * 256 + 32768 needs no adder: bit 15 of the sum is ~a0[7] and its carry is a0[7]
+  assign start_x = {20'($signed(model.a0[23:8])), model.a0[7], !model.a0[7], model.a0[6:0], 8'h00};
+  assign start_y = {20'($signed(model.a3[23:8])), model.a3[7], !model.a3[7], model.a3[6:0], 8'h00};
+  assign column_step_x = 36'($signed({model.a1, 3'b000}));
+  assign column_step_y = 36'($signed({model.a4, 3'b000}));
+  assign row_step_x = 36'($signed(model.a2));
+  assign row_step_y = 36'($signed(model.a5));
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      row_x <= start_x;
-      row_y <= start_y;
-      in_pred_x <= start_x;
-      in_pred_y <= start_y;
+      row_x <= advance(start_x, row_step_x);
+      row_y <= advance(start_y, row_step_y);
+      group_x <= start_x;
+      group_y <= start_y;
     end else if (pop_group) begin
       if (row_last) begin
-        row_x <= next_row_x;
-        row_y <= next_row_y;
-        in_pred_x <= next_row_x;
-        in_pred_y <= next_row_y;
+        row_x <= advance(row_x, row_step_x);
+        row_y <= advance(row_y, row_step_y);
+        group_x <= row_x;
+        group_y <= row_y;
       end else begin
-        in_pred_x <= in_pred_x + PRED_W'($signed({model.a1, 3'b000}));
-        in_pred_y <= in_pred_y + PRED_W'($signed({model.a4, 3'b000}));
+        group_x <= advance(group_x, column_step_x);
+        group_y <= advance(group_y, column_step_y);
       end
     end
   end
 
+  assign in_pred_x = prediction_word(group_x);
+  assign in_pred_y = prediction_word(group_y);
+
   // Group offered to the lanes
   logic [LANES-1:0][WORD_W-1:0] head_words;
-  logic [LANES-1:0] lane_valid;
 
-  assign head_words = skid_valid ? skid_words : port_words;
   assign in_valid = pass_active && (flushing ? !finished : port_valid || skid_valid);
 
   // Invalid lanes carry no readback label, so kept sees no runs there
   for (genvar i = 0; i < LANES; i++) begin : g_in_lane
-    if (i == 0) begin : g_first
-      assign lane_valid[i] = !flushing;
-    end else begin : g_other
-      assign lane_valid[i] = !flushing && (!row_last || cfg.width_m1[2:0] >= 3'(i));
-    end
+    assign head_words[i] = skid_select[i] ? skid_words[i] : port_words[i];
     assign in_lanes[i] = {head_words[i][11:0], head_words[i][23:12], head_words[i][31:24],
                           lane_valid[i] ? head_words[i][47:32] : 16'h0000, lane_valid[i]};
   end

@@ -697,6 +697,8 @@ module tradewind_tb;
     longint waited = 0;
     string model_state;
     bit wrong_stream = 0;
+    bit past_frame = 0;
+    int frame_taken_cycles = 0;
     while ((map_passes_done < map_goal || model_passes_done < model_goal) && waited < limit) begin
       @(negedge clk);
       waited++;
@@ -706,6 +708,15 @@ module tradewind_tb;
         wrong_stream = 1;
         fail($sformatf("case %s pass %0d: %s ready during a pass %0d", case_name, index + 1,
                        pass_number[index] == 1 ? "rdb_ready" : "vec_ready", pass_number[index]));
+      end
+
+      // No group past the frame's last; the source counts a transfer at the edge before it.
+      if (source_accepted(index) >= pass_groups[index])
+        frame_taken_cycles++;
+      if (!past_frame && rst_n && frame_taken_cycles > 1 && (pass_number[index] == 1 ? vec_ready : rdb_ready)) begin
+        past_frame = 1;
+        fail($sformatf("case %s pass %0d: %s ready after the frame's last group", case_name, index + 1,
+                       pass_number[index] == 1 ? "vec_ready" : "rdb_ready"));
       end
     end
     ok = map_passes_done >= map_goal && model_passes_done >= model_goal;
@@ -725,9 +736,9 @@ module tradewind_tb;
 
   // A hung pass is cleared with a core reset so the run can go on to its next case.
   task automatic recover();
-    abort_pass();
     @(negedge clk);
     rst_n = 1'b0;
+    abort_pass();
     #(RESET_NS);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
@@ -888,6 +899,22 @@ module tradewind_tb;
       run_case(names[i], u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
       $display("case %s: %0s", names[i], ok ? "matches" : "fails");
     end
+  endtask
+
+  task automatic test_labels();
+    string names [3] = '{"column", "churn", "flags"};
+    bit ok;
+    foreach (names[i]) begin
+      run_case(names[i], u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+      $display("case %s: %0s", names[i], ok ? "matches" : "fails");
+    end
+
+    // Gaps leave the labeller idle between neighbouring groups of a row.
+    run_case("churn", u_vector_source.RANDOM_GAPS, 40, 30, 50, ok);
+    $display("case churn under stalls: %0s", ok ? "matches" : "fails");
+
+    run_case("stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+    $display("case stair: %0s", ok ? "matches" : "fails");
   endtask
 
   task automatic test_ring();
@@ -1300,6 +1327,32 @@ module tradewind_tb;
       if (status != 0)
         fail($sformatf("resets: STATUS 0x%08x after both resets and a fresh pass, expected 0", status));
     end
+
+    // Core reset part-way along a wide row, then a pass of another width
+    load_case("preview", ok);
+    if (ok) begin
+      int target;
+      int waited = 0;
+      configure();
+      arm_pass(0, ok);
+      start_source(0, u_vector_source.NEVER_IDLE, 0);
+      ring_command(1);
+      target = row_groups * (1 + random_below(8)) + 36 + random_below(24);
+      while (u_vector_source.accepted < target && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (u_vector_source.accepted < target)
+        fail($sformatf("resets: only %0d of %0d wide groups taken before the reset", u_vector_source.accepted, target));
+      #(period_ns * random_fraction());
+      rst_n = 1'b0;
+      abort_pass();
+      #(RESET_NS);
+      rst_n = 1'b1;
+      repeat (10) @(negedge clk);
+      run_case("small", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+      $display("resets: pass after a core reset in a wide row: %0s", ok ? "matches" : "fails");
+    end
   endtask
 
   // Main sequence
@@ -1355,6 +1408,7 @@ module tradewind_tb;
       "ring": test_ring();
       "bist": test_bist();
       "errors": test_errors();
+      "labels": test_labels();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

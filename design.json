@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=ring",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=labels"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan, and later cases were found by reading the plan again. Each row gives the failing
 case, its severity, the fix that the design carries, and the test or run that covers it.
-The last column says what that test or run has shown so far, and names the run.
+The last column says what that test or run has shown so far: bench results are from the nine
+runs at commit 2d7cbe4, and layout results from the first placement, run P01 in the run
+records.
 
 First review
 ------------
@@ -28,7 +30,7 @@ First review
        about half rate, stated in the specification's Throughput table.
      - bench ``workload`` (vector_rate_permille at least 995); ``stalls`` cases
        ``fence`` (prints its own rate) and ``holes``
-     - not run yet
+     - workload 999 per mille; fence, holes and rail print their own rates
    * - O2
      - A rail of 72 pickets makes 71 merges in 18 groups; dropped table entries let a
        stale label overwrite a stored link, so one object becomes two.
@@ -36,7 +38,7 @@ First review
      - Every merge finds both roots before linking; overflow costs stall cycles only.
      - bench ``stalls`` case ``rail``, checked component by component against the
        reference model; model test of overflow against no overflow
-     - not run yet
+     - rail passes, alt_overflow set and components equal to the model's
    * - O3
      - Labels run out after 0.13% of a 50 MP pass; a later run with label 1,023 joins a
        car and every later isolated block is folded into its record.
@@ -44,20 +46,20 @@ First review
      - 1,023 is a sink that is never merged, kept or recorded, with a flag and a block
        count; noise blocks get no label when ``min_size`` is 2 or more.
      - bench ``errors`` cases ``exhaust`` and ``noise``
-     - not run yet
+     - exhaust (1,022 labels, 304 sink blocks) and noise pass
    * - O4
      - Residual rows could not carry "no vector": 0 maps as background and 255 collides
        with a saturated strong block.
      - medium
      - Residuals saturate at 254 and 255 marks no vector.
      - bench ``errors`` case ``saturate``; model test of 254 against 255
-     - not run yet
+     - saturate passes; model test passes
    * - O5
      - Later passes fitted blocks without a vector, pulling a +40 pan toward 36.
      - medium
      - The ``conf_min`` test, and confidence nonzero, apply in every pass.
      - bench ``passes`` (10% confidence-0 sky), models checked against the reference
-     - not run yet
+     - passes: all three models equal the model's
    * - L1
      - A toggle handshake repeated a command after a core reset, and a ring reset
        produced a command with reset configuration.
@@ -66,7 +68,7 @@ First review
        request seen low since its reset; configuration registers have no reset.
      - bench ``resets``: each reset alone at every ring cycle of a command, both together,
        at the minimum length
-     - not run yet
+     - resets passes
    * - L2
      - The synchronous reset missed gated flops and the handshake outputs; with
        ``bist_en`` and no traffic the memories got no clock.
@@ -75,27 +77,27 @@ First review
        ``test_mode``, handshake outputs are cleared by the asserting reset.
      - four-state reset simulation of the final netlist; bench ``resets`` (reset in
        mid-traffic) and ``bist`` (from idle)
-     - not run yet
+     - resets and bist pass; the four-state netlist simulation is not run yet
    * - L3
      - A 1,024 x 1,024 all-strong frame makes 1,048,576 blocks, which wraps a 20-bit
        count to 0.
      - medium
      - Count is 21 bits in the bank word and the record.
      - model test of the full frame; bench ``errors`` case ``bigcount``
-     - not run yet
+     - model test of 1,048,576 blocks passes; bigcount (49,152 blocks) passes
    * - L4
      - In a frame one group wide, the read of row 1 meets row 0's write at the same edge.
      - medium
      - The line memory forwards a same-address write to the read.
      - bench ``errors`` cases ``narrow1`` to ``narrow24``
-     - not run yet
+     - narrow1 to narrow24 pass
    * - L5
      - A wrong readback map puts eight labels in a group, and four lanes get no kept flag.
      - medium
      - A group with more than four label runs takes one more cycle; a wrong pass field
        sets a flag.
      - bench ``errors`` case ``rbbad``
-     - not run yet
+     - rbbad passes, rb_mismatch set
    * - B1
      - Valid capture flops beside the root gate are port registers 260 ps early, outside
        the port-skew window.
@@ -103,7 +105,7 @@ First review
      - Always-on valid flops in the west strip on a balanced leaf; 0.49 ns to the gate.
      - sign-off ``clocks`` port skew and ``slack`` in ``func``; placed timing of the root
        gate enable
-     - not run yet
+     - placed root enable path at SS met with about 700 ps to spare (first placement); sign-off clocks not run
    * - B2
      - The merge loop takes 1,320 ps in RVT, and chained merges add 190 ps.
      - high
@@ -111,25 +113,25 @@ First review
        table's region; SLVT on the loop.
      - placed timing of the loop's endpoints in every trial; bench ``stalls`` case
        ``chain``
-     - not run yet
+     - open: the loop misses by about 1,000 ps placed at SS (first placement)
    * - B3
      - Three gate levels made a 300 ps insertion delay unreachable.
      - medium
      - Budget of 500 ps; labeller and table share one unit gate.
      - clock tree report of the first routed run, latency and skew by gate level
-     - not run yet
+     - no clock tree built yet
    * - B4
      - The cell budget left out buffers, and odd lane counts broke the row memories.
      - medium
      - Buffers counted; ``LANES`` is 8 or 4.
      - first synthesis cell count in the run records, with the lane choice
-     - not run yet
+     - eight lanes kept, recorded with the first synthesis
    * - B5
      - The limits' size and throughput bars let 153,000 cells and a bubble a row pass.
      - high
      - Throughput goal 995; the placed count against 51,000 is recorded at each synthesis.
      - sign-off ``goals``; cell count in each synthesis record
-     - not run yet
+     - open: 92,000 cells synthesized against about 51,000
 
 Second review
 -------------
@@ -151,7 +153,7 @@ Second review
      - A record for every label used, with its root and kept flag; only roots carry
        statistics.
      - model test of the U shape; bench cases check every record
-     - fixed in the specification, not run yet
+     - every record checked in every case
    * - R2
      - A core reset during a ring command leaves the request high against a core that
        waits to see it low, and the crossing blocks.
@@ -159,30 +161,30 @@ Second review
      - The core acknowledges, without executing, a request found high after its reset,
        and STATUS shows it aborted.
      - bench ``resets``: core reset at every ring cycle of a command
-     - fixed in the specification, not run yet
+     - resets passes (core reset in each ring cycle of a command)
    * - R3
      - Blocks with label 1,023 count as dropped in pass 2 and pull the fit toward a car.
      - medium
      - Readback label 1,023 counts as foreground in the fit.
      - bench ``errors`` case ``exhaust`` (pass 2 model checked)
-     - fixed in the specification, not run yet
+     - exhaust pass 2 model equals the model's
    * - R4
      - The root gate closes with ``vec_ready`` high, and a group accepted at that edge is
        lost.
      - high
      - The root gate stays open while either ready is high.
      - bench ``preview`` and ``stalls`` (source gaps); sign-off ``equiv`` and ``gatesim``
-     - fixed in the specification, not run yet
+     - preview and stalls pass
    * - R5
      - With no kept component no transfer is left to carry ``map_last``.
      - medium
      - Every pass ends with one trailer that carries ``map_last``.
      - bench assertion of exactly one ``map_last`` a pass; ``noise`` case keeps nothing
-     - fixed in the specification, not run yet
+     - noise passes with its single trailer
    * - R6
      - With four lanes, a record no longer fits the 96-bit map port and the links shrink
        below the engines' widths.
      - medium
      - The links keep 256, 384 and 192 bits for either lane count.
      - the lane choice in the first synthesis record
-     - not run yet
+     - links stay full width at eight lanes

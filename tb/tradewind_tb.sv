@@ -886,6 +886,10 @@ module tradewind_tb;
       run_case(names[i], u_vector_source.RANDOM_GAPS, 30, 35, 60, ok);
       $display("case %s under stalls: %0s", names[i], ok ? "matches" : "fails");
     end
+
+    // Gaps leave the labeller idle between neighbouring groups of a row.
+    run_case("churn", u_vector_source.RANDOM_GAPS, 40, 30, 50, ok);
+    $display("case churn under stalls: %0s", ok ? "matches" : "fails");
   endtask
 
   task automatic test_errors();
@@ -895,6 +899,9 @@ module tradewind_tb;
       names.push_back($sformatf("narrow%0d", width));
     names.push_back("bigcount");
     names.push_back("rbbad");
+    names.push_back("column");
+    names.push_back("churn");
+    names.push_back("flags");
     foreach (names[i]) begin
       run_case(names[i], u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
       $display("case %s: %0s", names[i], ok ? "matches" : "fails");
@@ -902,17 +909,7 @@ module tradewind_tb;
   endtask
 
   task automatic test_labels();
-    string names [3] = '{"column", "churn", "flags"};
     bit ok;
-    foreach (names[i]) begin
-      run_case(names[i], u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
-      $display("case %s: %0s", names[i], ok ? "matches" : "fails");
-    end
-
-    // Gaps leave the labeller idle between neighbouring groups of a row.
-    run_case("churn", u_vector_source.RANDOM_GAPS, 40, 30, 50, ok);
-    $display("case churn under stalls: %0s", ok ? "matches" : "fails");
-
     run_case("stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
     $display("case stair: %0s", ok ? "matches" : "fails");
   endtask

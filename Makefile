@@ -57,9 +57,11 @@ CHECK_DB ?= $(BUILD)/place.odb
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
-# Continuous integration: the flow through global placement and its checks
-ci-flow: $(BUILD)/place_global.odb
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/place_global.odb
+# Continuous integration: the flow through placement and its checks
+# Global placement overlaps the keep-out until legalization, so the floorplan
+# check reads the legalized database.
+ci-flow: $(BUILD)/place.odb
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -187,10 +187,11 @@ foreach inst [$block getInsts] {
 }
 
 # Label table region
-# The table's registers and the labeller's window registers, with every gate whose
-# outputs reach only them, form a fence beside the keep-out. Flat synthesis keeps
-# names on registers alone, so the gates are found through the netlist.
-set table_patterns {u_labeler.u_alt.* u_labeler.left_label* u_labeler.above_label* u_labeler.right_label*}
+# The table's registers, the labeller's window and merge pair registers, and every
+# gate whose outputs reach only them, form a fence beside the keep-out. Flat
+# synthesis keeps names on registers alone, so the gates are found through the
+# netlist.
+set table_patterns {u_labeler.u_alt.* u_labeler.left_label* u_labeler.above_label* u_labeler.right_label* mg*}
 set members {}
 foreach pattern $table_patterns {
   foreach inst [get_cells $pattern] {

@@ -1,6 +1,5 @@
-// Yosys techmap: a register with a synchronous reset over its load enable
-// becomes an enabled register whose enable also opens for the reset, so the
-// group clock gate built from that enable lets the reset through.
+// Synchronous reset over a load enable, remapped so that the enable also opens for
+// the reset and the group clock gate built from it lets the reset through
 
 (* techmap_celltype = "$_SDFFE_PP0P_ $_SDFFE_PP0N_ $_SDFFE_PP1P_ $_SDFFE_PP1N_ $_SDFFE_PN0P_ $_SDFFE_PN0N_ $_SDFFE_PN1P_ $_SDFFE_PN1N_ $_SDFFE_NP0P_ $_SDFFE_NP0N_ $_SDFFE_NP1P_ $_SDFFE_NP1N_ $_SDFFE_NN0P_ $_SDFFE_NN0N_ $_SDFFE_NN1P_ $_SDFFE_NN1N_" *)
 module sync_reset_enable (C, R, E, D, Q);

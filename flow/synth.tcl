@@ -20,8 +20,8 @@ setattr -unset init
 hierarchy -check -top $top
 
 # Generic synthesis
-# Adders stay as Kogge-Stone trees and multipliers as Booth arrays, because ABC
-# alone leaves ripple carries that miss 1 ns at SS.
+# Adders become Kogge-Stone trees and multipliers Booth arrays. The kit's full-adder
+# map and the synth pass's own ABC run are left out, and ABC maps once, for delay.
 synth -flatten -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
 opt -purge
 

@@ -175,25 +175,35 @@ set top_layer [lindex $signal_layers end]
 result routing-layers [expr {$top_layer eq "M7" && ![llength $above]}] "flow top layer $top_layer, [llength $above] pins above it"
 
 # Scan chains: 16, each from scan_in[i] to scan_out[i], covering every scan flop
-proc chain_next {net} {
+# Next link of a chain: a scan input, the scan output gate or the port, searched
+# through any buffers that repair put on the way
+proc chain_next {net {depth 0}} {
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
-    set master [[$inst getMaster] getName]
     set pin [[$term getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
       return [list flop $inst [[$inst findITerm QN] getNet]]
     }
-    if {[string match BUF* $master] || ([string match AND2* $master] && [string match scan_out_gate* [$inst getName]] && $pin eq "A")} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        return [list through $inst [$output getNet]]
-      }
+    if {[string match scan_out_gate* [$inst getName]] && $pin eq "A"} {
+      return [list through $inst [[$inst findITerm Y] getNet]]
     }
   }
   foreach port [$net getBTerms] {
     if {[string match scan_out* [$port getName]]} {
       return [list port [$port getName] NULL]
+    }
+  }
+  if {$depth < 8} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set found [chain_next $output [expr {$depth + 1}]]
+      if {[lindex $found 0] ne "end"} {
+        return $found
+      }
     }
   }
   return [list end NULL NULL]

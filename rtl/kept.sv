@@ -27,28 +27,30 @@ module kept
 );
 
   localparam int PORTS = 4;
-  localparam int RUN_W = $clog2(LANES);
+  localparam int ROWS = LABELS / 32;
 
   // Row buffer
   //
   // stats writes every label once, in ascending order after kf_clear, so we gather a row of
-  // 32 flags and store it when the next row starts. Each row then has one load enable of 32
-  // flops, which the flow can put behind a clock gate. The last row stays in the buffer, and
-  // the lookups read it from there.
+  // 32 flags and copy it into the table in the cycle after each write. Each row of the table
+  // then has one load enable of 32 flops, which the flow can put behind a clock gate.
   logic [4:0] buffer_row;
   logic [31:0] buffer_flags;
   logic buffer_pending;
+  logic buffer_dirty;
   logic row_start;
-  logic row_we;
 
   assign row_start = !buffer_pending || kf_label[9:5] != buffer_row;
-  assign row_we = kf_we && buffer_pending && kf_label[9:5] != buffer_row;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || kf_clear) begin
       buffer_pending <= 1'b0;
-    end else if (kf_we) begin
-      buffer_pending <= 1'b1;
+      buffer_dirty <= 1'b0;
+    end else begin
+      buffer_dirty <= kf_we;
+      if (kf_we) begin
+        buffer_pending <= 1'b1;
+      end
     end
   end
 
@@ -66,56 +68,73 @@ module kept
   end
 
   // Flags
-  logic [LABELS/32-1:0][31:0] flag;
+  logic [ROWS-1:0][31:0] flag;
+  logic table_clear;
+  logic [31:0] row_data;
+
+  assign table_clear = !rst_sync_n || kf_clear;
+  assign row_data = table_clear ? '0 : buffer_flags;
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < LABELS / 32; row++) begin
-      if (!rst_sync_n || kf_clear) begin
-        flag[row] <= '0;
-      end else if (row_we && buffer_row == 5'(row)) begin
-        flag[row] <= buffer_flags;
+    for (int row = 0; row < ROWS; row++) begin
+      if (table_clear || (buffer_dirty && buffer_row == 5'(row))) begin
+        flag[row] <= row_data;
       end
     end
   end
 
   // Runs of the incoming group
+  //
+  // The run count is built as a thermometer code (at_least[lane][k] is set when lanes 1 to
+  // lane start k or more runs), because the minimum-area form of a binary count is a long
+  // chain of incrementers.
   logic [LANES-1:0] run_start;
-  logic [LANES-1:0][RUN_W-1:0] run_index;
+  logic [LANES-1:0][LANES-1:0] at_least;
+  logic [LANES-1:0][LANES-1:0] run_of_lane;
   logic [LANES-1:0][LABEL_W-1:0] run_label;
   logic many_runs;
 
   always_comb begin
-    logic [RUN_W-1:0] count;
-
-    count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane == 0) begin
         run_start[lane] = 1'b1;
+        at_least[lane] = LANES'(1);
       end else begin
         run_start[lane] = rb_labels[lane] != rb_labels[lane-1];
+        at_least[lane] = at_least[lane-1];
+        if (run_start[lane]) begin
+          at_least[lane] = at_least[lane] | (at_least[lane-1] << 1);
+        end
       end
-      count = count + RUN_W'(run_start[lane] && lane != 0);
-      run_index[lane] = count;
+      for (int run = 0; run < LANES; run++) begin
+        run_of_lane[lane][run] = at_least[lane][run]
+                                 && (run == LANES - 1 || !at_least[lane][(run + 1) % LANES]);
+      end
     end
 
     for (int run = 0; run < LANES; run++) begin
       run_label[run] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (run_start[lane] && run_index[lane] == RUN_W'(run)) begin
-          run_label[run] = rb_labels[lane];
+        if (run_start[lane] && run_of_lane[lane][run]) begin
+          run_label[run] = run_label[run] | rb_labels[lane];
         end
       end
     end
 
-    many_runs = run_index[LANES-1] >= RUN_W'(PORTS);
+    many_runs = at_least[LANES-1][PORTS];
   end
 
   // Lookup stage
+  //
+  // The port labels are loaded straight into their own registers, runs 0 to 3 with the
+  // group and runs 4 to 7 in the extra cycle, so no multiplexer sits in front of the table.
   logic take;
   logic lookup_valid;
   logic lookup_second;
-  logic [LANES-1:0][LABEL_W-1:0] lookup_run_label;
-  logic [LANES-1:0][RUN_W-1:0] lookup_run_index;
+  logic [PORTS-1:0][LABEL_W-1:0] port_label;
+  logic [PORTS-1:0][LABEL_W-1:0] high_label;
+  logic [LANES-1:0][PORTS-1:0] lane_port;
+  logic [LANES-1:0] lane_high;
   logic [LANES-1:0] lookup_zero;
   logic [LANES-1:0] lookup_sink;
   logic [PORTS-1:0] first_flags;
@@ -132,12 +151,20 @@ module kept
 
   always_ff @(posedge clk) begin
     if (take) begin
-      lookup_run_label <= run_label;
-      lookup_run_index <= run_index;
+      for (int port = 0; port < PORTS; port++) begin
+        port_label[port] <= run_label[port];
+        high_label[port] <= run_label[port + PORTS];
+      end
       for (int lane = 0; lane < LANES; lane++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          lane_port[lane][port] <= run_of_lane[lane][port] || run_of_lane[lane][port + PORTS];
+        end
+        lane_high[lane] <= at_least[lane][PORTS];
         lookup_zero[lane] <= rb_labels[lane] == '0;
         lookup_sink[lane] <= rb_labels[lane] == SINK_LABEL;
       end
+    end else if (stall_kept) begin
+      port_label <= high_label;
     end
   end
 
@@ -161,22 +188,25 @@ module kept
     end
   end
 
-  // Four read ports
-  logic [PORTS-1:0][LABEL_W-1:0] port_label;
+  // Four read ports, decoded to row and column selects
   logic [PORTS-1:0] port_flag;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      if (lookup_second) begin
-        port_label[port] = lookup_run_label[port + PORTS];
-      end else begin
-        port_label[port] = lookup_run_label[port];
+      logic [ROWS-1:0] row_select;
+      logic [31:0] column_select;
+      logic [ROWS-1:0] row_hit;
+
+      for (int row = 0; row < ROWS; row++) begin
+        row_select[row] = port_label[port][9:5] == 5'(row);
       end
-      if (buffer_pending && port_label[port][9:5] == buffer_row) begin
-        port_flag[port] = buffer_flags[port_label[port][4:0]];
-      end else begin
-        port_flag[port] = flag[port_label[port][9:5]][port_label[port][4:0]];
+      for (int column = 0; column < 32; column++) begin
+        column_select[column] = port_label[port][4:0] == 5'(column);
       end
+      for (int row = 0; row < ROWS; row++) begin
+        row_hit[row] = row_select[row] && (flag[row] & column_select) != '0;
+      end
+      port_flag[port] = row_hit != '0;
     end
   end
 
@@ -187,19 +217,20 @@ module kept
   end
 
   // Flags back to lanes
-  logic [LANES-1:0] run_flag;
   logic [LANES-1:0] lane_fit;
 
   always_comb begin
-    if (lookup_second) begin
-      run_flag = {port_flag, first_flags};
-    end else begin
-      run_flag = {{(LANES - PORTS){1'b0}}, port_flag};
-    end
-
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_fit[lane] = !lookup_sink[lane]
-                       && (lookup_zero[lane] || !run_flag[lookup_run_index[lane]]);
+      logic flag_now;
+      logic flag_first;
+
+      flag_now = (lane_port[lane] & port_flag) != '0;
+      flag_first = (lane_port[lane] & first_flags) != '0;
+      if (lookup_second && !lane_high[lane]) begin
+        lane_fit[lane] = !lookup_sink[lane] && (lookup_zero[lane] || !flag_first);
+      end else begin
+        lane_fit[lane] = !lookup_sink[lane] && (lookup_zero[lane] || !flag_now);
+      end
     end
   end
 

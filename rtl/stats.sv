@@ -346,7 +346,9 @@ module stats
   comp_stats_t res_stats;
   logic [LABEL_W-1:0] fold_label;
   logic [LABEL_W-1:0] res_target;
+  logic [LABEL_W-1:0] sweep_label;
   logic [1:0] res_bank;
+  logic [BANKS-1:0] result_large;
   logic inputs_empty;
   logic rec_taken;
   logic res_done_step;
@@ -442,13 +444,16 @@ module stats
     end
     res_bank = res_target[1:0];
     res_done_step = sweep_done[res_bank];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      result_large[bank] = result_stats[bank].count >= cfg.min_size;
+    end
 
     // A fold still waiting in an intake register must reach its accumulator before the
     // sweep reads a word, or the sweep would miss it.
     sweep_fold = res_state == RES_FOLD;
     for (int bank = 0; bank < BANKS; bank++) begin
       sweep_valid[bank] = (res_state == RES_FOLD || res_state == RES_READ
-                           || res_state == RES_PARENT) && res_bank == 2'(bank)
+                           || res_state == RES_PARENT) && sweep_label[1:0] == 2'(bank)
                           && intake_valid == '0;
       write_valid[bank] = res_state == RES_WRITE && res_bank == 2'(bank);
     end
@@ -564,6 +569,7 @@ module stats
     case (res_state)
       RES_DRAIN: begin
         res_label <= res_last_label;
+        sweep_label <= res_last_label;
       end
       RES_FOLD_WAIT: begin
         if (res_done_step) begin
@@ -571,27 +577,30 @@ module stats
           res_stats <= result_stats[res_bank];
           if (result_parent[res_bank] == '0 && res_label != 10'd1) begin
             res_label <= res_label - 10'd1;
+            sweep_label <= res_label - 10'd1;
           end
         end
       end
       RES_FOLD_GIVE: begin
         if (intake_ready[res_bank] && res_label != 10'd1) begin
           res_label <= res_label - 10'd1;
+          sweep_label <= res_label - 10'd1;
         end
       end
       RES_READ_WAIT: begin
         if (res_done_step) begin
           res_parent <= result_parent[res_bank];
+          sweep_label <= result_parent[res_bank];
           res_stats <= result_stats[res_bank];
           res_root <= res_label;
-          res_kept <= result_stats[res_bank].count >= cfg.min_size;
+          res_kept <= result_large[res_bank];
         end
       end
       RES_PARENT_WAIT: begin
         if (res_done_step) begin
           if (result_parent[res_bank] == '0) begin
             res_root <= res_parent;
-            res_kept <= result_stats[res_bank].count >= cfg.min_size;
+            res_kept <= result_large[res_bank];
           end else begin
             res_root <= result_root[res_bank];
             res_kept <= result_kept[res_bank];
@@ -601,6 +610,7 @@ module stats
       RES_EMIT: begin
         if (rec_taken && res_label != res_last_label) begin
           res_label <= res_label + 10'd1;
+          sweep_label <= res_label + 10'd1;
         end
       end
       default: begin
@@ -608,6 +618,12 @@ module stats
       end
     endcase
   end
+
+  // The sweep label is kept in its own register to keep the state decode off the bank
+  // ports, and it must always name the label that the state reads.
+  sweep_label_matches : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    (res_state == RES_FOLD || res_state == RES_READ || res_state == RES_PARENT)
+      |-> sweep_label == res_target);
 
   // Records, kept flags and the trailer
   logic [MAP_W-1:0] record_word;
@@ -699,7 +715,7 @@ module stats
       .walk_parent  (bank_walk_parent[bank]),
       .sweep_valid  (sweep_valid[bank]),
       .sweep_fold   (sweep_fold),
-      .sweep_address(res_target[9:2]),
+      .sweep_address(sweep_label[9:2]),
       .sweep_issue  (sweep_issue[bank]),
       .sweep_done   (sweep_done[bank]),
       .write_valid  (write_valid[bank]),

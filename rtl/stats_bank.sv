@@ -3,10 +3,10 @@
 // The bank holds the word of every label whose two low bits select it. An accumulator
 // gathers the closures (and, during the resolve, the folds) of one label, and leaves through
 // a read-modify-write when another label needs it or at a flush. Every access is registered
-// before it reaches the macro, so a read returns its word two cycles after it is issued and
-// its write takes the port one cycle later, and no read may touch a word that an earlier
-// read has still to write. After pass_start the engine clears its 256 words in the cycles
-// the port has free, and an access waits until its word has been cleared.
+// before it reaches the macro, so a write follows its read by three cycles and no read may
+// touch a word that one of the two reads before it has still to write. After pass_start the
+// engine clears its 256 words in the cycles the port has free, and an access waits until its
+// word has been cleared.
 module stats_bank
   import tw_pkg::*;
 (
@@ -73,12 +73,11 @@ module stats_bank
     OP_READ
   } op_t;
 
-  // A read in flight, and the carry register that holds the statistics it adds
+  // A read in flight, with the statistics that its write adds
   typedef struct packed {
     op_t op;
     logic [7:0] address;
-    logic carry;
-    logic carry_index;
+    comp_stats_t carry;
   } access_t;
 
   localparam comp_stats_t EMPTY_STATS = '{
@@ -140,17 +139,10 @@ module stats_bank
   access_t word_access;
   word_t word;
 
-  // Accumulator and carry registers
+  // Accumulator
   logic acc_valid;
   logic [7:0] acc_address;
   comp_stats_t acc_stats;
-
-  comp_stats_t [1:0] carry_stats;
-  logic [1:0] carry_busy;
-  logic carry_pointer;
-  logic carry_free;
-
-  assign carry_free = !carry_busy[carry_pointer];
 
   // Port arbitration
   logic port_free;
@@ -166,36 +158,53 @@ module stats_bank
   logic read_go;
   logic [7:0] read_address;
 
+  logic combine_go;
+  logic load_go;
   logic in_hit;
   logic fold_hit;
   logic fold_take;
   logic take_away;
-  logic away_on_miss;
+
+  function automatic logic in_flight(logic [7:0] address);
+    return (access_valid && access.address == address) || (data_valid && data.address == address);
+  endfunction
 
   function automatic logic ready_for(logic [7:0] address);
-    logic cleared;
-    cleared = !clearing || address < clear_address[7:0];
-    return cleared
-           && !(access_valid && access.address == address)
-           && !(data_valid && data.address == address);
+    return (!clearing || address < clear_address[7:0]) && !in_flight(address);
   endfunction
+
+  // The accumulator's word is known to be cleared one cycle late, and never in the cycle
+  // after a load, which keeps the clear pointer's compare out of the eviction decision.
+  logic acc_cleared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      acc_cleared <= 1'b0;
+    end else if (pass_start) begin
+      acc_cleared <= 1'b0;
+    end else begin
+      acc_cleared <= !load_go && acc_address < clear_address[7:0];
+    end
+  end
 
   always_comb begin
     in_hit = acc_valid && acc_address == in_address;
     fold_hit = acc_valid && acc_address == sweep_address;
 
     port_free = !word_valid;
-    write_ok = port_free && write_valid && ready_for(write_address);
-    sweep_ok = port_free && sweep_valid && ready_for(sweep_address)
-               && (carry_free || !(sweep_fold && fold_hit));
+    // The resolve starts only after the clearing, so its steps need no clear compare.
+    write_ok = port_free && write_valid && !clearing && !in_flight(write_address);
+    sweep_ok = port_free && sweep_valid && !clearing && !in_flight(sweep_address);
     walk_ok = port_free && walk_valid && ready_for(walk_address);
-    evict_room = port_free && acc_valid && carry_free && ready_for(acc_address)
-                 && !write_ok && !sweep_ok;
+    evict_room = port_free && acc_valid && (!clearing || acc_cleared) && !in_flight(acc_address);
     evict_want = acc_valid && (flush || (in_valid && !in_hit));
 
-    write_go = write_ok;
-    sweep_go = sweep_ok && !write_ok;
+    // Evictions come first, so that the intake decision needs no resolve state. They do
+    // not meet a sweep or a resolve write in practice, because sweeps wait for empty
+    // intakes and resolve writes come after the last fold.
     evict_go = evict_want && evict_room;
+    write_go = write_ok && !evict_go;
+    sweep_go = sweep_ok && !write_ok && !evict_go;
     walk_go = walk_ok && !write_ok && !sweep_ok && !evict_go;
     clear_go = port_free && clearing && !write_ok && !sweep_ok && !evict_go && !walk_ok;
     read_go = sweep_go || evict_go || walk_go;
@@ -210,37 +219,11 @@ module stats_bank
 
     fold_take = sweep_go && sweep_fold && fold_hit;
     take_away = evict_go || fold_take;
-    away_on_miss = fold_take || evict_room;
   end
 
   assign write_issue = write_go;
   assign sweep_issue = sweep_go;
   assign walk_issue = walk_go;
-
-  // Carry allocation
-  always_ff @(posedge clk) begin
-    if (take_away) begin
-      carry_stats[carry_pointer] <= acc_stats;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      carry_pointer <= 1'b0;
-      carry_busy <= '0;
-    end else begin
-      if (take_away) begin
-        carry_pointer <= !carry_pointer;
-      end
-      for (int index = 0; index < 2; index++) begin
-        if (take_away && carry_pointer == 1'(index)) begin
-          carry_busy[index] <= 1'b1;
-        end else if (word_valid && word_access.carry && word_access.carry_index == 1'(index)) begin
-          carry_busy[index] <= 1'b0;
-        end
-      end
-    end
-  end
 
   // Read pipeline
   always_ff @(posedge clk) begin
@@ -258,8 +241,7 @@ module stats_bank
   always_ff @(posedge clk) begin
     if (read_go) begin
       access.address <= read_address;
-      access.carry <= take_away;
-      access.carry_index <= carry_pointer;
+      access.carry <= take_away ? acc_stats : EMPTY_STATS;
       if (sweep_go) begin
         access.op <= sweep_fold ? OP_FOLD : OP_READ;
       end else if (evict_go) begin
@@ -285,17 +267,12 @@ module stats_bank
   end
 
   // Write slot
-  comp_stats_t word_carry;
   comp_stats_t total;
   logic word_write;
   word_t word_wdata;
 
   always_comb begin
-    word_carry = EMPTY_STATS;
-    if (word_access.carry) begin
-      word_carry = carry_stats[word_access.carry_index];
-    end
-    total = combine(word.stats, word_carry);
+    total = combine(word.stats, word_access.carry);
 
     word_wdata = word;
     word_wdata.spare = '0;
@@ -379,14 +356,12 @@ module stats_bank
   end
 
   // Intake: combine on a hit, load on a miss once the accumulator is free. in_hit comes
-  // late, so in_take picks between outcomes prepared without it.
-  logic combine_go;
-  logic load_go;
-
+  // late, so in_take is kept to a few terms. A fold that takes the accumulator away from
+  // a missing intake leaves the load to the next cycle.
   always_comb begin
     combine_go = in_valid && in_hit && !take_away;
-    load_go = in_valid && (in_hit ? take_away : (!acc_valid || take_away));
-    in_take = in_valid && (in_hit || !acc_valid || away_on_miss);
+    load_go = in_valid && (in_hit ? take_away : (!acc_valid || evict_room));
+    in_take = in_valid && (in_hit || !acc_valid || evict_room);
   end
 
   always_ff @(posedge clk) begin

@@ -62,7 +62,11 @@ set libs {}
 foreach lib $slow_libs {
   lappend libs -liberty $lib
 }
-abc -D 1000 -constr $build/abc.constr {*}$libs {*}$dont_use
+# ABC recovers area on every path up to its delay target, which stretched
+# adders to the full 1,000 ps and left nothing for wires (about 250 to 300 ps
+# at placement). The target keeps that share of the period back.
+set abc_delay_ps 700
+abc -D $abc_delay_ps -constr $build/abc.constr {*}$libs {*}$dont_use
 opt_clean -purge
 
 # Constants and netlist

@@ -9,45 +9,78 @@ From the background it fits the next affine model. A frame gets up to three pass
 block is one flat level, `tradewind`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine
 SRAM macros.
 
-The layout picture will stand here once the first placement has been made.
+<img src="runs/p02_place.png" width="280" alt="placement P02: SRAMs in blue, the keep-out hatched, the label table in red">
+
+Placement P02 (run record `runs/p02-first-legal-placement.rst`): the residual-row and line
+memories west of centre, the keep-out north-east of centre with the label table around it,
+the four statistics banks in two columns in the east half.
+
+**The design is not signed off.** It has been placed but not routed, and it misses the
+clock by about 0.9 ns at SS.
 
 ## Targets and results
 
-No figure has been measured yet; the table is filled from the run records in `runs/`.
+Figures come from the runs named in the last column. Bench figures are from commit
+0d09ee4; layout figures from run P02 (RTL of commit 2d7cbe4).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps, hold at FF | not run | |
-| throughput, busy workload | `vector_rate_permille` at least 995 | not run | |
-| placed standard cells | about 51,000 | not run | |
-| utilization | 54% | not run | |
-| outline | west and east edges 1.4 times the others | not run | |
-| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | not run | |
-| signal layers | M1 to M7 | not run | |
-| SLVT share | at most 32% of cells | not run | |
-| clock gating | at least 92% of flops behind root, unit and group gates | not run | |
-| idle power | at most 15% of full load | not run | |
-| preview power | at most 40% of full load | not run | |
-| static IR drop | 2.4% at full-load power (3% at 1.25 times) | not run | |
-| SRAMs enabled in idle | none | not run | |
-| BIST on the final netlist | passes | not run | |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -876 ps, TNS -1,509 ns after placement, before repair | P02 |
+| hold, also at FF | 10 ps uncertainty | not run (no clock tree yet) | |
+| throughput, busy workload | `vector_rate_permille` at least 995 | 999 | bench `workload` |
+| standard cells | about 51,000 | missed: 93,771 synthesized | P02 |
+| utilization | 54% | 53.4% placed | P02, `scripts/check_floorplan.tcl` |
+| outline | west and east edges 1.4 times the others | 175.50 x 245.70 um, 1.400 | P02 |
+| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | 15 x 15 um at +1.6, +31.5 um from the centre, 0 cells, M1 to M4 obstructed | P02 |
+| signal layers | M1 to M7 | flow top layer M7; not routed | P02 |
+| SLVT share | at most 32% of cells | 13.6% synthesized | P02 |
+| clock gating | at least 92% of flops behind root, unit and group gates | not measured | |
+| idle power | at most 15% of full load | not measured | |
+| preview power | at most 40% of full load | not measured | |
+| static IR drop | 2.4% at full-load power (3% at 1.25 times) | not measured | |
+| SRAMs enabled in idle | none | not measured | |
+| BIST on the final netlist | passes | passes on RTL (bench `bist`); no final netlist yet | |
 
 ## Status
 
-Open: everything from synthesis on. The RTL, the reference model and the bench are being
-brought up.
+Closed:
+- Specification, interface and unit documents; the review table with every finding's test.
+- Bit-exact reference model with its own tests, and 41 generated bench cases.
+- The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
+  ten bench runs; sign-off `design`, `bench` and `coverage` pass.
+- Constraints for `func`, `shift` and `bist`; sign-off's early check (`sdc`,
+  `constrained`, `exceptions`, taps) passes on the placed database.
+- Flow from synthesis to legal placement, with the floorplan, the power grid to M9 with
+  bump sources, scan swap and 16 chains, and the project's floorplan check.
+
+Open:
+- Timing. The merge loop of the labeller and the active label table misses by about
+  760 ps placed; it is about 28 gate levels at 961 ps in SLVT before wires. stats, solver
+  and lsq also miss (see run P02). Timing repair has not been run.
+- Size: 93,771 cells against about 51,000 (run S01 lists each unit against the plan).
+- Mutants: 24 of 30 caught against 26 (`signoff/pending`).
+- Clock tree, routing, GDS, the whole sign-off run, power, IR, gate-level BIST, the scan
+  shift simulation and the four-state reset simulation have not been run.
+- The resolve takes 13 to 17 cycles a label in the unit bench, against about three in the
+  specification's Throughput table.
+
+RTL freeze has not been declared.
 
 ## Using the repository
 
 Tools that the project needs: the machine's `signoff` command (sign-off), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and
-pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+`read_slang`, OpenROAD, OpenSTA, Verilator, KLayout, Python 3 with NumPy and pytest, and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 The test command, which CI runs:
 
     make ci
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off.
+It runs the model's tests and checks that the generated cases are current, sign-off's
+`lock`, `design`, `bench`, `coverage` and `mutants`, the flow through legal placement with
+`scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. It takes
+about 45 minutes, over the 20-minute aim, mostly in global placement. `make place` builds
+the layout so far; each stage writes its database under `build/flow/`.
 
 | folder | contents |
 |---|---|
@@ -56,8 +89,10 @@ The test command, which CI runs:
 | `tb/` | the top-level testbench |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
+| `tests/unit/` | unit benches |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis and layout scripts, one per stage |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, units, review table |
 | `runs/` | run table and run records |

@@ -85,3 +85,11 @@ ci-function:
 
 ci-early: $(BUILD)/place_global.odb
 	signoff run signoff/tradewind.toml --early $(BUILD)/place_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# Clock gating and SLVT shares, and the four-state reset simulation
+.PHONY: check-gating reset-xsim
+check-gating:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(BUILD)/check_gating.log scripts/check_gating.tcl
+
+reset-xsim:
+	CHECK_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/reset_xsim scripts/reset_xsim.sh

@@ -130,6 +130,15 @@ module map_out
   always_ff @(posedge clk) begin
     if (pop || (bypass && write)) begin
       map_data <= port_next.data;
+    end
+  end
+
+  // The flags are control outputs, so they leave reset known even with no transfer
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      map_record <= 1'b0;
+      map_last <= 1'b0;
+    end else if (pop || (bypass && write)) begin
       map_record <= port_next.record;
       map_last <= port_next.last;
     end

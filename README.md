@@ -9,32 +9,32 @@ From the background it fits the next affine model. A frame gets up to three pass
 block is one flat level, `tradewind`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine
 SRAM macros.
 
-<img src="runs/p02_place.png" width="280" alt="placement P02: SRAMs in blue, the keep-out hatched, the label table in red">
+<img src="runs/p04_place.png" width="280" alt="placement P04: SRAMs in blue, the keep-out hatched, the label table in red">
 
-Placement P02 (run record `runs/p02-first-legal-placement.rst`): the residual-row and line
+Placement P04 (run record `runs/p04-timing-rtl.rst`): the residual-row and line
 memories west of centre, the keep-out north-east of centre with the label table around it,
 the four statistics banks in two columns in the east half.
 
 **The design is not signed off.** It has been placed but not routed, and it misses the
-clock by about 0.9 ns at SS.
+clock by about 0.7 ns at SS, all of it in the labeller's merge loop.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench figures are from commit
-0d09ee4; layout figures from run P02 (RTL of commit 2d7cbe4).
+a10e4b4; layout figures from run P04 (RTL of commit a10e4b4).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -876 ps, TNS -1,509 ns after placement, before repair | P02 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -718 ps, TNS -593 ns after placement, before repair | P04 |
 | hold, also at FF | 10 ps uncertainty | not run (no clock tree yet) | |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 | bench `workload` |
-| standard cells | about 51,000 | missed: 93,771 synthesized | P02 |
-| utilization | 54% | 53.4% placed | P02, `scripts/check_floorplan.tcl` |
-| outline | west and east edges 1.4 times the others | 175.50 x 245.70 um, 1.400 | P02 |
-| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | 15 x 15 um at +1.6, +31.5 um from the centre, 0 cells, M1 to M4 obstructed | P02 |
-| signal layers | M1 to M7 | flow top layer M7; not routed | P02 |
-| SLVT share | at most 32% of cells | 13.6% synthesized | P02 |
-| clock gating | at least 92% of flops behind root, unit and group gates | not measured | |
+| standard cells | about 51,000 | missed: 90,076 synthesized | P04 |
+| utilization | 54% | 53.3% placed | P04, `scripts/check_floorplan.tcl` |
+| outline | west and east edges 1.4 times the others | 175.50 x 245.70 um, 1.400 | P04 |
+| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | 15 x 15 um at +1.6, +31.5 um from the centre, 0 cells, M1 to M4 obstructed | P04 |
+| signal layers | M1 to M7 | flow top layer M7; not routed | P04 |
+| SLVT share | at most 32% of cells | 8.3% placed | P04, `scripts/check_gating.tcl` |
+| clock gating | at least 92% of flops behind root, unit and group gates | missed: 89.9% | P04, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | not measured | |
 | preview power | at most 40% of full load | not measured | |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | not measured | |
@@ -55,12 +55,18 @@ Closed:
 
 Open:
 - Timing. The merge loop of the labeller and the active label table misses by about
-  760 ps placed; it is about 28 gate levels at 961 ps in SLVT before wires. stats, solver
-  and lsq also miss (see run P02). Timing repair has not been run.
-- Size: 93,771 cells against about 51,000 (run S01 lists each unit against the plan).
-- Mutants: 24 of 30 caught against 26 (`signoff/pending`).
-- Clock tree, routing, GDS, the whole sign-off run, power, IR, gate-level BIST, the scan
-  shift simulation and the four-state reset simulation have not been run.
+  720 ps placed; it is about 28 gate levels at 961 ps in SLVT before wires, and needs a
+  new structure. The other units miss by 95 to 290 ps before repair (run P04). Timing
+  repair has not been run.
+- Size: 90,076 cells against about 51,000 (run S01 lists each unit against the plan).
+- Mutants: 23 of 30 caught against 26 in the last draw (`signoff/pending`).
+- Clock gating: 89.9% of flops behind three gate levels against 92%; the ring domain
+  and the labeller's and stats' every-cycle registers are the gap.
+- The four-state reset simulation found `map_last` and `map_record` unknown after reset
+  on the P02 netlist; the RTL is fixed (commit a10e4b4) and the check has not been run
+  again.
+- Clock tree, routing, GDS, the whole sign-off run, power, IR, gate-level BIST and the
+  scan shift simulation have not been run.
 - The resolve takes 13 to 17 cycles a label in the unit bench, against about three in the
   specification's Throughput table.
 
@@ -78,8 +84,8 @@ The test command, which CI runs:
 
 It runs the model's tests and checks that the generated cases are current, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through legal placement with
-`scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. It takes
-about 45 minutes, over the 20-minute aim, mostly in global placement. `make place` builds
+`scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. It took
+29 minutes on this machine, over the 20-minute aim, mostly in global placement. `make place` builds
 the layout so far; each stage writes its database under `build/flow/`.
 
 | folder | contents |

@@ -39,24 +39,24 @@ Placed timing, func mode at SS, ideal clocks, no timing repair yet:
    Startpoint: vec_ready$_DFF_PN0_
    Endpoint: u_cg_root.u_icg (clock gating-check)      745.6   slack (MET)
 
-=================  =========  ========  =========
-unit               endpoints  worst ps  failing
-=================  =========  ========  =========
-label table        2,146      -876      1,179
-labeller and table 3,259      -876      1,670
-stats              2,942      -656      1,248
-solver             530        -494      375
-lsq                389        -379      164
-lanes              1,473      -263      140
-kept               1,182      -182      82
-nbhd               177        -166      26
-stream_in          1,068      -108      12
-map_out            392        +55       0
-mbist              18         +71       0
-mdl_out            12         +177      0
-pass_ctrl          14         +412      0
-ring_node          279        +778      0
-=================  =========  ========  =========
+===================  =========  ========  =========
+unit                 endpoints  worst ps  failing
+===================  =========  ========  =========
+label table          2,146      -876      1,179
+labeller and table   3,259      -876      1,670
+stats                2,942      -656      1,248
+solver               530        -494      375
+lsq                  389        -379      164
+lanes                1,473      -263      140
+kept                 1,182      -182      82
+nbhd                 177        -166      26
+stream_in            1,068      -108      12
+map_out              392        +55       0
+mbist                18         +71       0
+mdl_out              12         +177      0
+pass_ctrl            14         +412      0
+ring_node            279        +778      0
+===================  =========  ========  =========
 
 Endpoints are counted by register name. Registers that synthesis named after a
 top-level net (``sums``, ``mg``, ``cmd_cfg``) fall in no row.

@@ -1,6 +1,7 @@
 # Tradewind-MOS build
 
 BUILD := build/flow
+STAMPS = $(BUILD)/stamps
 THREADS := 6
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIMED := /usr/bin/time -f '%e s elapsed, %M kB peak'
@@ -25,31 +26,51 @@ scan: $(BUILD)/scan.odb
 place_global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb
 
-$(BUILD):
+$(BUILD) $(STAMPS):
 	mkdir -p $@
 
-$(BUILD)/synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/platform.tcl flow/sync_reset_enable.v | $(BUILD)
+# Content stamps
+# A stage runs again when the content of its scripts or sources changes, not
+# their dates, so a new checkout next to an old build folder rebuilds nothing.
+# Databases that a stage reads from the one before are compared by date.
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(STAMPS)/$(1).md5: FORCE | $(STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/synth.tcl flow/platform.tcl flow/sync_reset_enable.v))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/picture.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,scan,flow/scan_swap.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl $(SDC) $(FLOW_SETUP)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/picture.tcl $(SDC) $(FLOW_SETUP)))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.md5 | $(BUILD)
 	$(TIMED) yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/picture.tcl $(FLOW_SETUP)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
 
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(STAMPS)/scan.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/scan.log flow/scan_swap.tcl
 
-$(BUILD)/place_global.odb: $(BUILD)/scan.odb flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl $(SDC) $(FLOW_SETUP)
+$(BUILD)/place_global.odb: $(BUILD)/scan.odb $(STAMPS)/place_global.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/place_global.log flow/place_global.tcl
 
-$(BUILD)/place.odb: $(BUILD)/place_global.odb flow/place.tcl flow/picture.tcl $(SDC) $(FLOW_SETUP)
+$(BUILD)/place.odb: $(BUILD)/place_global.odb $(STAMPS)/place.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
 # Layout pictures
 images: $(BUILD)/floorplan.png $(BUILD)/place.png
 
-$(BUILD)/%.png: $(BUILD)/%.odb flow/render.py
+$(BUILD)/%.png: $(BUILD)/%.odb
 	klayout -zz -r flow/render.py -rd boxes_path=$(BUILD)/$*.boxes -rd png_path=$@
 
 # Floorplan and scan targets on a placed database
@@ -93,3 +114,14 @@ check-gating:
 
 reset-xsim:
 	CHECK_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/reset_xsim scripts/reset_xsim.sh
+
+# Timing of one unit alone at SS with ideal wires: make unit-timing UNIT=labeler
+UNIT ?= labeler
+UNIT_DIR = build/unit/$(UNIT)
+.PHONY: unit-timing
+unit-timing:
+	mkdir -p $(UNIT_DIR)
+	UNIT=$(UNIT) UNIT_DIR=$(UNIT_DIR) yosys -q -c flow/unit/synth.tcl -l $(UNIT_DIR)/synth.log
+	UNIT=$(UNIT) UNIT_DIR=$(UNIT_DIR) sta -no_init -no_splash -exit flow/unit/sta.tcl > $(UNIT_DIR)/sta.log
+	grep -m1 'slack' $(UNIT_DIR)/worst.txt
+	grep -E 'Number of cells|Chip area' $(UNIT_DIR)/stat.txt | tail -2

@@ -66,7 +66,9 @@ register's value after the access. A write to a read-only or unlisted address ch
 nothing and the response carries 0 for an unlisted address.
 
 The node takes one packet at a time: ``ring_in_ready`` stays low from the sixth byte until
-the last byte of the answer has left.
+the last byte of the answer has left. Between packets ``ring_in_ready`` rises only after
+``ring_in_valid`` has been seen, because the ring clock is gated while the node is idle, so
+the first byte offered to an idle node is taken at the third rising edge of ``ring_clk``.
 
 Registers
 ---------

@@ -436,8 +436,18 @@ the data registers have no clock.
 ``vec_valid`` and ``rdb_valid`` are captured by always-on flops in the west strip.
 
 Unit gates follow the pass state, and register-group gates come from the load enables. The
-labeller and the active label table share one unit gate. Every gate's test enable is
-``test_mode``. At least 92% of flops sit behind all three levels.
+labeller and the active label table share one unit gate. The pass sequencer's configuration
+and model registers have a unit gate that opens only on a command, a unit's done pulse or a
+result to take.
+
+The ring node has the same three levels on ``ring_clk``. ``ring_in_valid`` is captured by an
+always-on flop, and the ring root gate opens while either of its two unit gates is open. The
+packet gate opens for a captured valid, while ``ring_in_ready`` or ``ring_out_valid`` is high,
+during a packet and during reset. The register gate opens during reset, while a command
+executes and when the command state changes, so it stays shut while a command waits for its
+acknowledge. The reset and handshake synchronizers run on the free ring clock.
+
+Every gate's test enable is ``test_mode``. At least 92% of flops sit behind all three levels.
 
 Modes
 -----

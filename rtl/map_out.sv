@@ -119,10 +119,11 @@ module map_out
     end
   end
 
+  // Loads only when the offer can change
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       map_valid <= 1'b0;
-    end else if (port_free) begin
+    end else if (port_free && (map_valid || count_q != 2'd0 || write)) begin
       map_valid <= count_q != 2'd0 || write;
     end
   end

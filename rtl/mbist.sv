@@ -44,7 +44,7 @@ module mbist (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bist_en_prev_q <= 1'b0;
-    end else begin
+    end else if (bist_en != bist_en_prev_q) begin
       bist_en_prev_q <= bist_en;
     end
   end

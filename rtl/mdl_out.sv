@@ -66,7 +66,7 @@ module mdl_out
       mdl_valid <= 1'b0;
     end else if (send) begin
       mdl_valid <= 1'b1;
-    end else if (mdl_ready) begin
+    end else if (mdl_valid && mdl_ready) begin
       mdl_valid <= 1'b0;
     end
   end
@@ -76,7 +76,7 @@ module mdl_out
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       mdl_done <= 1'b0;
-    end else begin
+    end else if (mdl_done || (mdl_valid && mdl_ready)) begin
       mdl_done <= mdl_valid && mdl_ready && sent && !pass_start;
     end
   end

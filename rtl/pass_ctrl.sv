@@ -10,6 +10,7 @@ module pass_ctrl
   input  logic clk,
   input  logic root_clk,
   input  logic rst_sync_n,
+  input  logic test_mode,
   input  logic bist_en,
   input  logic bist_done,
 
@@ -129,6 +130,22 @@ module pass_ctrl
     end
   end
 
+  // Sequence unit gate
+  // The progress flags, the configuration and the model have their own gate, because they
+  // make up most of this unit's flops and change only a few times a frame.
+  logic progress_step;
+  logic sequence_en;
+  logic sequence_clk;
+
+  assign sequence_en = in_reset || progress_step;
+
+  tw_clock_gate u_cg_sequence (
+    .clk    (root_clk),
+    .en     (sequence_en),
+    .test_en(test_mode),
+    .gclk   (sequence_clk)
+  );
+
   // Pass progress
   logic pass_end;
   logic pass_active_next;
@@ -152,7 +169,13 @@ module pass_ctrl
   assign pass_end = pass_active && (bist_en || (stats_seen_next && mdl_seen_next));
   assign pass_active_next = !in_reset && (start_pass || (pass_active && !pass_end));
 
-  always_ff @(posedge root_clk) begin
+  // The progress flags move only on a start, the cycle after it, and a unit's done pulse or
+  // BIST during a pass. A pass cannot end on any other edge, because both seen flags are
+  // cleared at its start and the second one to rise ends it.
+  assign progress_step = start_pass || pass_start
+      || (pass_active && (bist_en || label_done || stats_done || mdl_done || take_result));
+
+  always_ff @(posedge sequence_clk) begin
     if (in_reset) begin
       pass_active <= 1'b0;
       pass_start <= 1'b0;
@@ -160,7 +183,7 @@ module pass_ctrl
       stats_seen <= 1'b0;
       mdl_seen <= 1'b0;
       result_seen <= 1'b0;
-    end else begin
+    end else if (progress_step) begin
       pass_active <= pass_active_next;
       pass_start <= start_pass;
       label_seen <= label_seen_next;
@@ -171,13 +194,13 @@ module pass_ctrl
   end
 
   // Configuration and model
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (start_pass) begin
       cfg <= command_cfg;
     end
   end
 
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (in_reset) begin
       model <= '0;
     end else if (start_pass && command_cfg.pass == 2'd1) begin
@@ -270,5 +293,9 @@ module pass_ctrl
     !pass_start || (pass_active && cmd_ack && !cmd_aborted));
   no_start_for_stale_request : assert property (@(posedge root_clk) disable iff (in_reset)
     !(start_pass && !request_low_seen));
+  progress_step_complete : assert property (@(posedge root_clk) disable iff (in_reset)
+    progress_step || (pass_active_next == pass_active && !start_pass && !pass_start
+      && label_seen_next == label_seen && stats_seen_next == stats_seen
+      && mdl_seen_next == mdl_seen && !take_result));
 
 endmodule

@@ -1,13 +1,16 @@
 // Node 0 of the register ring. We take in one six-byte packet at a time and either send it
 // on unchanged or execute the register access and send the response in its place. A write
 // to COMMAND copies the configuration into a shadow set and raises cmd_req until the core's
-// acknowledge has been seen, so later ring writes never reach a command in flight.
+// acknowledge has been seen, so later ring writes never reach a command in flight. The node
+// runs on its own root gate, which opens for reset, a captured ring_in_valid, an offer on
+// either port, a packet in progress and each step of the command handshake.
 
 module ring_node
   import tw_pkg::*;
 (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic test_mode,
 
   // Register ring
   input  logic ring_in_valid,
@@ -55,11 +58,53 @@ module ring_node
 
   // Ring reset
   logic rst_sync_n;
+  logic in_reset;
 
   tw_reset_sync u_reset_sync (
     .clk       (ring_clk),
     .arst_n    (ring_rst_n),
     .rst_sync_n(rst_sync_n)
+  );
+
+  assign in_reset = !rst_sync_n;
+
+  // Always-on valid capture
+  // Only this flop and the synchronizers see every ring edge. ring_in_ready is low while
+  // the root gate is closed, so a byte offered to an idle node wakes it through this flop
+  // and is taken on the second edge after the one that captured it.
+  logic in_valid_seen;
+
+  always_ff @(posedge ring_clk) begin
+    in_valid_seen <= ring_in_valid;
+  end
+
+  // Clock gates
+  logic root_en;
+  logic packet_en;
+  logic register_en;
+  logic root_clk;
+  logic packet_clk;
+  logic register_clk;
+
+  tw_clock_gate u_cg_root (
+    .clk    (ring_clk),
+    .en     (root_en),
+    .test_en(test_mode),
+    .gclk   (root_clk)
+  );
+
+  tw_clock_gate u_cg_packet (
+    .clk    (root_clk),
+    .en     (packet_en),
+    .test_en(test_mode),
+    .gclk   (packet_clk)
+  );
+
+  tw_clock_gate u_cg_register (
+    .clk    (root_clk),
+    .en     (register_en),
+    .test_en(test_mode),
+    .gclk   (register_clk)
   );
 
   // Acknowledge crossing
@@ -96,6 +141,8 @@ module ring_node
   logic accept_in;
   logic accept_out;
   logic last_out;
+  logic packet_step;
+  logic ready_next;
 
   assign accept_in = ring_in_valid & ring_in_ready;
   assign accept_out = ring_out_valid & ring_out_ready;
@@ -146,34 +193,38 @@ module ring_node
 
   assign receive_count_next = last_out ? 3'd0 : receive_count + {2'd0, accept_in};
 
-  always_ff @(posedge ring_clk) begin
+  // The sequence registers change only on a transfer, on the byte after one, and in the
+  // two states that always move on.
+  assign packet_step = accept_in || in_byte_valid || accept_out || state == EXECUTE || state == ANSWER;
+
+  always_ff @(posedge packet_clk) begin
     if (!rst_sync_n) begin
       state <= RECEIVE;
       receive_count <= 3'd0;
       send_count <= 3'd0;
       in_byte_valid <= 1'b0;
-    end else begin
+    end else if (packet_step) begin
       state <= state_next;
       receive_count <= receive_count_next;
       in_byte_valid <= accept_in;
-      if (last_out) begin
-        send_count <= 3'd0;
-      end else if (accept_out) begin
-        send_count <= send_count + 3'd1;
-      end
+      send_count <= last_out ? 3'd0 : send_count + {2'd0, accept_out};
     end
   end
 
   // Port flops, cleared as soon as reset asserts
-  always_ff @(posedge ring_clk or negedge rst_sync_n) begin
+  // Between packets ready waits for a valid, so it is never high while the gate is closed.
+  assign ready_next = state_next == RECEIVE && receive_count_next != 3'd6
+      && (receive_count_next != 3'd0 || ring_in_valid);
+
+  always_ff @(posedge packet_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       ring_in_ready <= 1'b0;
     end else begin
-      ring_in_ready <= state_next == RECEIVE && receive_count_next != 3'd6;
+      ring_in_ready <= ready_next;
     end
   end
 
-  always_ff @(posedge ring_clk or negedge rst_sync_n) begin
+  always_ff @(posedge packet_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       ring_out_valid <= 1'b0;
     end else begin
@@ -181,7 +232,7 @@ module ring_node
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge packet_clk) begin
     if (accept_in) begin
       in_byte <= ring_in_data;
     end
@@ -196,14 +247,14 @@ module ring_node
   logic [COUNT_W-1:0] min_size;
   logic [5:0][PARAM_W-1:0] seed;
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge register_clk) begin
     if (write_access && address == ADDR_FRAME) begin
       width_m1 <= write_data[9:0];
       height_m1 <= write_data[25:16];
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge register_clk) begin
     if (write_access && address == ADDR_THRESH) begin
       weak_thr <= write_data[7:0];
       strong_thr <= write_data[15:8];
@@ -211,14 +262,14 @@ module ring_node
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge register_clk) begin
     if (write_access && address == ADDR_MIN_SIZE) begin
       min_size <= write_data[COUNT_W-1:0];
     end
   end
 
   for (genvar param = 0; param < 6; param++) begin : g_seed
-    always_ff @(posedge ring_clk) begin
+    always_ff @(posedge register_clk) begin
       if (write_access && address == ADDR_MODEL_A0 + 8'(param)) begin
         seed[param] <= write_data[PARAM_W-1:0];
       end
@@ -233,6 +284,7 @@ module ring_node
   logic command_take;
   logic command_refused;
   logic last_aborted;
+  logic command_step;
 
   assign command_pending = command_state != COMMAND_IDLE || ack_sync;
   assign command_write = write_access && address == ADDR_COMMAND;
@@ -268,21 +320,18 @@ module ring_node
     endcase
   end
 
-  always_ff @(posedge ring_clk) begin
+  // cmd_req and last_aborted follow the state, so all three load only when it moves
+  assign command_step = command_next != command_state;
+
+  always_ff @(posedge register_clk) begin
     if (!rst_sync_n) begin
       command_state <= COMMAND_IDLE;
       cmd_req <= 1'b0;
-    end else begin
+      last_aborted <= 1'b0;
+    end else if (command_step) begin
       command_state <= command_next;
       cmd_req <= command_next == COMMAND_REQUEST || command_next == COMMAND_ACKED;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (!rst_sync_n) begin
-      last_aborted <= 1'b0;
-    end else if (command_state == COMMAND_ACKED) begin
-      last_aborted <= aborted_sync;
+      last_aborted <= command_state == COMMAND_ACKED ? aborted_sync : last_aborted;
     end
   end
 
@@ -293,7 +342,7 @@ module ring_node
   pass_cfg_t shadow_cfg;
   logic [5:0][PARAM_W-1:0] shadow_seed;
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge register_clk) begin
     if (command_take) begin
       shadow_cfg.pass <= write_data[1:0];
       shadow_cfg.width_m1 <= width_m1;
@@ -314,7 +363,7 @@ module ring_node
 
   assign status = {30'd0, last_aborted, cmd_req || ack_sync};
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge register_clk) begin
     if (state == EXECUTE) begin
       command_refused <= command_write && command_pending;
     end
@@ -340,7 +389,7 @@ module ring_node
   // Packet buffer
   // Bytes enter at the top and leave from the bottom, so ring_out_data comes straight from
   // a flop.
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge packet_clk) begin
     if (in_byte_valid) begin
       packet <= {in_byte, packet[47:8]};
     end else if (state == ANSWER) begin
@@ -352,10 +401,22 @@ module ring_node
 
   assign ring_out_data = packet[7:0];
 
+  // Gate enables
+  // The packet unit runs while a byte is offered or on offer and until a packet is over.
+  // The register unit takes ring writes, which happen only in EXECUTE, and the steps of the
+  // command handshake, which wait on ack_sync from the always-on synchronizer.
+  assign packet_en = in_reset || in_valid_seen || ring_in_ready || ring_out_valid
+      || state != RECEIVE || receive_count != 3'd0 || in_byte_valid;
+  assign register_en = in_reset || state == EXECUTE || command_step;
+  assign root_en = packet_en || register_en;
+
   // Invariants
   request_held_until_ack : assert property (@(posedge ring_clk) disable iff (!rst_sync_n)
     command_state != COMMAND_ACKED || cmd_req);
   one_packet_at_a_time : assert property (@(posedge ring_clk) disable iff (!rst_sync_n)
     !(ring_in_ready && ring_out_valid));
+  packet_step_complete : assert property (@(posedge ring_clk) disable iff (!rst_sync_n)
+    packet_step || (state_next == state && receive_count_next == receive_count && !accept_in
+      && !in_byte_valid && !accept_out));
 
 endmodule

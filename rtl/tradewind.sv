@@ -107,6 +107,7 @@ module tradewind
     .clk           (clk),
     .root_clk      (root_clk),
     .rst_sync_n    (rst_sync_n),
+    .test_mode     (test_mode),
     .bist_en       (bist_en),
     .bist_done     (bist_done),
     .cmd_req       (cmd_req),
@@ -213,6 +214,7 @@ module tradewind
   ring_node u_ring_node (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
+    .test_mode     (test_mode),
     .ring_in_valid (ring_in_valid),
     .ring_in_ready (ring_in_ready),
     .ring_in_data  (ring_in_data),

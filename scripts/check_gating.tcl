@@ -1,5 +1,16 @@
 # Clock gating share and SLVT share on a placed database: CHECK_DB=build/flow/place.odb openroad -exit scripts/check_gating.tcl
-read_db $::env(CHECK_DB)
+# or on a synthesized netlist: CHECK_NETLIST=build/flow/synth.v openroad -exit scripts/check_gating.tcl
+if {[info exists ::env(CHECK_NETLIST)]} {
+  source flow/platform.tcl
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $::env(CHECK_NETLIST)
+  link_design tradewind
+} else {
+  read_db $::env(CHECK_DB)
+}
 
 set block [ord::get_db_block]
 set gating_limit 92.0
@@ -42,7 +53,7 @@ proc clock_source {net {depth 0}} {
       set result [clock_source [[$inst findITerm CLK] getNet] [expr {$depth + 1}]]
       if {[lindex $result 0] eq "port"} {
         set gate group
-        regexp {^(u_cg_[a-z]+)} [$inst getName] -> gate
+        regexp {^((?:u_[a-z_]+\.)?u_cg_[a-z]+)} [$inst getName] -> gate
         lset result 2 [concat [lindex $result 2] $gate]
       }
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && [llength $inputs] == 1} {
@@ -69,6 +80,8 @@ set flops 0
 set gated 0
 set untraced {}
 set short [dict create]
+set domain_flops [dict create]
+set domain_gated [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master]} continue
@@ -78,8 +91,10 @@ foreach inst [$block getInsts] {
     lappend untraced "[$inst getName]: $source"
     continue
   }
+  dict incr domain_flops $source
   if {[llength $gates] >= 3} {
     incr gated
+    dict incr domain_gated $source
   } else {
     dict incr short [list [unit_of [$inst getName]] $source [join [concat $gates {{}}] " > "]flop]
   }
@@ -93,6 +108,13 @@ foreach key [lsort [dict keys $short]] {
 }
 foreach line [lrange $untraced 0 9] {
   puts "  untraced $line"
+}
+
+puts "Flops behind three gate levels, by clock domain"
+foreach source [lsort [dict keys $domain_flops]] {
+  set total [dict get $domain_flops $source]
+  set behind [expr {[dict exists $domain_gated $source] ? [dict get $domain_gated $source] : 0}]
+  puts [format "  %-9s %6d of %6d  %6.2f%%" $source $behind $total [expr {100.0 * $behind / $total}]]
 }
 
 # Threshold voltage mix of standard cells

@@ -83,7 +83,7 @@ module ctrl_tb;
   logic mbist_en;
 
   ring_node u_ring (
-    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .test_mode(1'b0),
     .ring_in_valid(ring_in_valid), .ring_in_ready(ring_in_ready), .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid), .ring_out_ready(ring_out_ready), .ring_out_data(ring_out_data),
     .cmd_req(cmd_req), .cmd_cfg(cmd_cfg), .cmd_ack(cmd_ack), .cmd_aborted(cmd_aborted)
@@ -108,7 +108,8 @@ module ctrl_tb;
   tw_clock_gate u_mbist_gate (.clk(root_clk), .en(mbist_en), .test_en(1'b0), .gclk(mbist_clk));
 
   pass_ctrl u_ctrl (
-    .clk(clk), .root_clk(root_clk), .rst_sync_n(rst_sync_n), .bist_en(bist_en), .bist_done(bist_done),
+    .clk(clk), .root_clk(root_clk), .rst_sync_n(rst_sync_n), .test_mode(1'b0), .bist_en(bist_en),
+    .bist_done(bist_done),
     .cmd_req(cmd_req), .cmd_cfg(cmd_cfg), .cmd_ack(cmd_ack), .cmd_aborted(cmd_aborted),
     .cfg(cfg), .model(model), .pass_start(pass_start), .pass_active(pass_active), .adv(adv),
     .stall_kept(stall_kept), .stall_label(stall_label), .stall_stats(stall_stats), .stall_map(stall_map),
@@ -405,6 +406,27 @@ module ctrl_tb;
     front_edge_seen = 1'b0;
   end
 
+  // A ring offer that is high must see the next edge on the packet clock
+  logic ring_offer_before_edge;
+  logic packet_edge_seen;
+  int ring_edges = 0;
+  int ring_root_edges = 0;
+
+  always @(posedge ring_clk) begin
+    ring_offer_before_edge <= ring_in_ready || ring_out_valid;
+    ring_edges++;
+  end
+
+  always @(posedge u_ring.root_clk) ring_root_edges++;
+  always @(posedge u_ring.packet_clk) packet_edge_seen = 1'b1;
+
+  always @(negedge ring_clk) begin
+    if (ring_offer_before_edge === 1'b1 && !packet_edge_seen) begin
+      fail("a ring offer was high at an edge that the ring gates blocked");
+    end
+    packet_edge_seen = 1'b0;
+  end
+
   // Ring host
   logic in_transfer;
   logic out_transfer;
@@ -637,6 +659,9 @@ module ctrl_tb;
       fail($sformatf("%s: enables %b while idle", what,
                      {root_en, front_en, nbhd_en, label_en, stats_en, solver_en, out_en, mbist_en}));
     end
+    if (u_ring.root_en !== 1'b0) begin
+      fail($sformatf("%s: ring root gate open while idle", what));
+    end
   endtask
 
   task automatic check_start_counts(input string what);
@@ -660,6 +685,9 @@ module ctrl_tb;
     if (ring && ring_in_ready !== 1'b0) fail("ring_in_ready not cleared as ring reset asserted");
     if (ring && ring_out_valid !== 1'b0) fail("ring_out_valid not cleared as ring reset asserted");
     #(length - 0.05);
+    if (ring && {u_ring.root_en, u_ring.packet_en, u_ring.register_en} !== 3'b111) begin
+      fail("ring clock enables not all high during ring reset");
+    end
     if (core) begin
       if ({root_en, front_en, nbhd_en, label_en, stats_en, solver_en, out_en, mbist_en} !== 8'hFF) begin
         fail("clock enables not all high during core reset");
@@ -843,6 +871,9 @@ module ctrl_tb;
     if (answer !== 32'd1) fail($sformatf("command while pending answered %h", answer));
     access(2'd0, 8'h02, 32'd0, answer);
     if (answer !== 32'd1) fail("status does not show the waiting command");
+    repeat (3) @(posedge ring_clk);
+    #0.2;
+    if (u_ring.root_en !== 1'b0) fail("ring root gate open while a command waits for its acknowledge");
     write_register(8'h04, {8'd0, thresholds});
     begin
       int earlier;
@@ -1002,6 +1033,7 @@ module ctrl_tb;
     $display("outcomes: executed %0d aborted %0d lost %0d, core resets %0d, passes %0d", outcome_executed,
              outcome_aborted, outcome_lost, core_resets, pass_starts);
     $display("stream transfers %0d", free_transfers);
+    $display("ring root gate open on %0d of %0d ring edges", ring_root_edges, ring_edges);
     if (free_transfers == 0) fail("no stream transfer happened");
     if (free_transfers != front_transfers) begin
       fail($sformatf("%0d stream transfers at the port, %0d taken", free_transfers, front_transfers));

@@ -17,6 +17,9 @@ module alt
   input  logic                                mg_done,
   input  logic [GX_W-1:0]                     mg_gx,
   input  logic                                mg_row_odd,
+  input  logic [GX_W-1:0]                     mg_gx_next,
+  input  logic                                mg_row_odd_next,
+  input  logic                                mg_load,
   input  logic                                insert_next,
 
   input  logic                                rd_valid,
@@ -116,50 +119,88 @@ module alt
   logic [LABEL_W-1:0]      entry_loser [ALT_ENTRIES];
   logic [LABEL_W-1:0]      entry_winner [ALT_ENTRIES];
   logic [GX_W:0]           entry_birth [ALT_ENTRIES];
+  logic [LABEL_W-1:0]      winner_after [ALT_ENTRIES];
   logic [INDEX_W-1:0]      head;
+  logic [ALT_ENTRIES-1:0]  head_hot;
   logic [INDEX_W-1:0]      tail;
   logic [INDEX_W:0]        count;
 
   // Drops and frees
   // The entries of one birth group are consecutive and, when they are freed, the oldest, so
   // the freed run starts at the head and is never longer than a group's merges (eight).
+  // Each entry's birth is compared with the group to be freed a cycle ahead (free_ready),
+  // and the head is kept one-hot as well, so the run and the count start from flops.
   localparam int RUN_MAX = 8;
 
   logic [1:0]              insert_count;
   logic [INDEX_W+1:0]      fill_after;
   logic [1:0]              drop;
   logic [INDEX_W-1:0]      head_second;
+  logic [ALT_ENTRIES-1:0]  head_second_hot;
   logic [ALT_ENTRIES-1:0]  drop_mask;
+  logic [ALT_ENTRIES-1:0]  free_ready;
   logic [ALT_ENTRIES-1:0]  free_mask;
   logic [RUN_MAX-1:0]      head_run;
-  logic [3:0]              free_run;
+  logic [RUN_MAX-1:0]      removed_run;
   logic [3:0]              removed;
   logic [INDEX_W-1:0]      head_next;
+  logic [ALT_ENTRIES-1:0]  head_hot_next;
   logic [INDEX_W:0]        count_next;
+  logic [GX_W:0]           free_target_next;
+  logic                    insert_ready;
   broadcast_t              cast;
+
+  function automatic logic [ALT_ENTRIES-1:0] rotate(input logic [ALT_ENTRIES-1:0] bits,
+                                                    input int amount);
+    return (bits << amount) | (bits >> (ALT_ENTRIES - amount));
+  endfunction
 
   assign insert_count = {1'b0, mg_valid[0]} + {1'b0, mg_valid[1]};
   assign fill_after = (INDEX_W+2)'(count) + (INDEX_W+2)'(insert_count);
   assign drop[0] = fill_after > (INDEX_W+2)'(ALT_ENTRIES);
   assign drop[1] = fill_after > (INDEX_W+2)'(ALT_ENTRIES + 1);
   assign head_second = head + 1'b1;
+  assign head_second_hot = rotate(head_hot, 1);
+
+  assign free_target_next = {mg_gx_next, !mg_row_odd_next};
+  assign insert_ready = {mg_gx, mg_row_odd} == free_target_next;
+
+  always_ff @(posedge clk) begin
+    if (mg_load) begin
+      for (int e = 0; e < ALT_ENTRIES; e++) begin
+        if ((mg_valid[0] && INDEX_W'(e) == cast.insert_entry[0])
+            || (mg_valid[1] && INDEX_W'(e) == cast.insert_entry[1])) begin
+          free_ready[e] <= insert_ready;
+        end else begin
+          free_ready[e] <= entry_birth[e] == free_target_next;
+        end
+      end
+    end
+  end
 
   always_comb begin
-    for (int e = 0; e < ALT_ENTRIES; e++) begin
-      drop_mask[e] = (drop[0] && INDEX_W'(e) == head) || (drop[1] && INDEX_W'(e) == head_second);
-      free_mask[e] = mg_done && entry_valid[e] && entry_birth[e] == {mg_gx, !mg_row_odd};
-    end
+    drop_mask = ({ALT_ENTRIES{drop[0]}} & head_hot) | ({ALT_ENTRIES{drop[1]}} & head_second_hot);
+    free_mask = {ALT_ENTRIES{mg_done}} & entry_valid & free_ready;
 
     for (int i = 0; i < RUN_MAX; i++) begin
-      head_run[i] = free_mask[INDEX_W'(head + INDEX_W'(i))];
-    end
-    free_run = '0;
-    for (int i = RUN_MAX - 1; i >= 0; i--) begin
-      free_run = head_run[i] ? free_run + 1'b1 : '0;
+      head_run[i] = |(free_mask & rotate(head_hot, i));
     end
 
-    removed = (free_run > {2'b00, drop[1], drop[0] && !drop[1]}) ? free_run
-            : {2'b00, drop[1], drop[0] && !drop[1]};
+    // Both runs start at the head, so the longer one is their OR.
+    removed_run = head_run | {{(RUN_MAX-2){1'b0}}, drop[1], drop[0]};
+    removed = '0;
+    for (int i = 0; i < RUN_MAX; i++) begin
+      if (removed_run[i] && (i == RUN_MAX - 1 || !removed_run[i+1])) begin
+        removed = removed | 4'(i + 1);
+      end
+    end
+
+    head_hot_next = '0;
+    for (int i = 0; i <= RUN_MAX; i++) begin
+      if (removed == 4'(i)) begin
+        head_hot_next = head_hot_next | rotate(head_hot, i);
+      end
+    end
   end
 
   assign head_next = head + INDEX_W'(removed);
@@ -171,29 +212,38 @@ module alt
     cast.drop = drop;
     cast.drop_entry[0] = head;
     cast.drop_entry[1] = head_second;
-    cast.drop_loser[0] = entry_loser[head];
-    cast.drop_loser[1] = entry_loser[head_second];
+    cast.drop_loser = '0;
+    for (int e = 0; e < ALT_ENTRIES; e++) begin
+      cast.drop_loser[0] = cast.drop_loser[0] | ({LABEL_W{head_hot[e]}} & entry_loser[e]);
+      cast.drop_loser[1] = cast.drop_loser[1] | ({LABEL_W{head_second_hot[e]}} & entry_loser[e]);
+    end
     cast.insert_entry[0] = tail;
     cast.insert_entry[1] = tail + 1'b1;
   end
 
   // Table update
+  // Nothing moves without a merge or a finished group, so the whole table state shares
+  // that load enable.
+  logic [ALT_ENTRIES-1:0] insert_mask;
+
+  always_comb begin
+    for (int e = 0; e < ALT_ENTRIES; e++) begin
+      insert_mask[e] = (mg_valid[0] && INDEX_W'(e) == cast.insert_entry[0])
+                    || (mg_valid[1] && INDEX_W'(e) == cast.insert_entry[1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n || clear) begin
       entry_valid <= '0;
       head <= '0;
+      head_hot <= ALT_ENTRIES'(1);
       tail <= '0;
       count <= '0;
-    end else begin
-      for (int e = 0; e < ALT_ENTRIES; e++) begin
-        if ((mg_valid[0] && INDEX_W'(e) == cast.insert_entry[0])
-            || (mg_valid[1] && INDEX_W'(e) == cast.insert_entry[1])) begin
-          entry_valid[e] <= 1'b1;
-        end else if (drop_mask[e] || free_mask[e]) begin
-          entry_valid[e] <= 1'b0;
-        end
-      end
+    end else if (|mg_valid || mg_done) begin
+      entry_valid <= (entry_valid & ~drop_mask & ~free_mask) | insert_mask;
       head <= head_next;
+      head_hot <= head_hot_next;
       tail <= tail + INDEX_W'(insert_count);
       count <= count_next;
     end
@@ -209,10 +259,8 @@ module alt
         entry_loser[e] <= mg[1].loser;
         entry_winner[e] <= mg[1].winner;
         entry_birth[e] <= {mg_gx, mg_row_odd};
-      end else if (mg_valid[0] && entry_winner[e] == mg[0].loser) begin
-        entry_winner[e] <= mg[0].winner;
-      end else if (mg_valid[1] && entry_winner[e] == mg[1].loser) begin
-        entry_winner[e] <= mg[1].winner;
+      end else if (|mg_valid) begin
+        entry_winner[e] <= winner_after[e];
       end
     end
   end
@@ -233,29 +281,63 @@ module alt
 
   assign read_label = rd_data;
 
+  // The merge pair of this cycle is applied to the found entry through the winner that the
+  // entry takes in this cycle, and to an unmatched label by its own compare with the losers,
+  // so neither waits for the lookup.
+  always_comb begin
+    for (int e = 0; e < ALT_ENTRIES; e++) begin
+      if (mg_valid[0] && entry_winner[e] == mg[0].loser) begin
+        winner_after[e] = mg[0].winner;
+      end else if (mg_valid[1] && entry_winner[e] == mg[1].loser) begin
+        winner_after[e] = mg[1].winner;
+      end else begin
+        winner_after[e] = entry_winner[e];
+      end
+    end
+  end
+
   for (genvar p = 0; p < PAIRS; p++) begin : g_lookup
     logic [LABEL_W-1:0]      raw;
     logic [ALT_ENTRIES-1:0]  match;
     logic [LABEL_W-1:0]      winner;
     logic [INDEX_W-1:0]      index;
+    logic [1:0]              raw_loser;
     slot_t                   found;
+    slot_t                   unmatched;
 
     assign raw = read_label[2*p] | read_label[2*p+1];
+    assign raw_loser[0] = mg_valid[0] && raw == mg[0].loser;
+    assign raw_loser[1] = mg_valid[1] && raw == mg[1].loser;
 
     always_comb begin
       winner = '0;
       index = '0;
       for (int e = 0; e < ALT_ENTRIES; e++) begin
         match[e] = entry_valid[e] && !drop_mask[e] && entry_loser[e] == raw;
-        winner = winner | ({LABEL_W{match[e]}} & entry_winner[e]);
+        winner = winner | ({LABEL_W{match[e]}} & winner_after[e]);
         index = index | ({INDEX_W{match[e]}} & INDEX_W'(e));
       end
-      found.label = (|match) ? winner : raw;
-      found.linked = |match;
+
+      if (raw_loser[0]) begin
+        unmatched.label = mg[0].winner;
+        unmatched.linked = 1'b1;
+        unmatched.entry = cast.insert_entry[0];
+      end else if (raw_loser[1]) begin
+        unmatched.label = mg[1].winner;
+        unmatched.linked = 1'b1;
+        unmatched.entry = cast.insert_entry[1];
+      end else begin
+        unmatched.label = raw;
+        unmatched.linked = 1'b0;
+        unmatched.entry = '0;
+      end
+
+      found.label = winner;
+      found.linked = 1'b1;
       found.entry = index;
     end
 
-    assign incoming.pair[p] = refresh(found, cast);
+    assign incoming.pair[p] = (|match) ? found : unmatched;
 
     one_entry_per_loser : assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
       !rd_valid || (match & (match - 1'b1)) == '0);
@@ -271,7 +353,7 @@ module alt
 
   // Window queue
   word_t [QUEUE-1:0] queue;
-  word_t [QUEUE-1:0] refreshed;
+  word_t [QUEUE-1:0] moved;
   word_t [QUEUE-1:0] shifted;
   word_t [QUEUE-1:0] queue_next;
   slot_t             left;
@@ -280,18 +362,16 @@ module alt
   logic              left_mask_next;
 
   always_comb begin
-    for (int i = 0; i < QUEUE; i++) begin
-      refreshed[i] = refresh_word(queue[i], cast);
-    end
-
+    // Shift before the refresh, so the late merge pair meets only the refresh.
     for (int i = 0; i < QUEUE; i++) begin
       if (!pop) begin
-        shifted[i] = refreshed[i];
+        moved[i] = queue[i];
       end else if (i < QUEUE - 1) begin
-        shifted[i] = refreshed[i+1];
+        moved[i] = queue[i+1];
       end else begin
-        shifted[i] = '0;
+        moved[i] = '0;
       end
+      shifted[i] = refresh_word(moved[i], cast);
     end
 
     queue_next = shifted;
@@ -302,20 +382,28 @@ module alt
     end
   end
 
+  // A word changes only by a shift, an arrival or a merge pair, and drops come with a pair.
+  logic queue_move;
+
+  assign queue_move = pop || rd_valid || |mg_valid;
+
   // The left label is lane 7 of the word that leaves the queue, or 0 at a row start.
+  slot_t left_moved;
+
   always_comb begin
     if (fire) begin
       if (pop && !row_end) begin
-        left_next = refreshed[0].pair[PAIRS-1];
-        left_mask_next = refreshed[0].mask[LANES-1];
+        left_moved = queue[0].pair[PAIRS-1];
+        left_mask_next = queue[0].mask[LANES-1];
       end else begin
-        left_next = '0;
+        left_moved = '0;
         left_mask_next = 1'b0;
       end
     end else begin
-      left_next = refresh(left, cast);
+      left_moved = left;
       left_mask_next = left_mask;
     end
+    left_next = refresh(left_moved, cast);
   end
 
   always_ff @(posedge clk) begin
@@ -328,14 +416,16 @@ module alt
     end else begin
       for (int i = 0; i < QUEUE; i++) begin
         queue[i].valid <= queue_next[i].valid;
-        if (queue_next[i].valid) begin
+        if (queue_next[i].valid && queue_move) begin
           queue[i].last <= queue_next[i].last;
           queue[i].mask <= queue_next[i].mask;
           queue[i].pair <= queue_next[i].pair;
         end
       end
-      left <= left_next;
-      left_mask <= left_mask_next;
+      if (fire || |mg_valid) begin
+        left <= left_next;
+        left_mask <= left_mask_next;
+      end
     end
   end
 
@@ -397,8 +487,23 @@ module alt
   assign hazard_next = insert_next && may_drop && |watched_hit;
 
   // Invariants
+  logic [ALT_ENTRIES-1:0] free_expected;
+
+  always_comb begin
+    for (int e = 0; e < ALT_ENTRIES; e++) begin
+      free_expected[e] = entry_valid[e] && entry_birth[e] == {mg_gx, !mg_row_odd};
+    end
+  end
+
   free_run_at_head : assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
-    count_ones(free_mask) == (INDEX_W+1)'(free_run));
+    count_ones(free_mask) == count_ones(ALT_ENTRIES'(head_run))
+    && (head_run & (head_run + 1'b1)) == '0);
+
+  free_ready_current : assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
+    !mg_done || (entry_valid & free_ready) == free_expected);
+
+  head_hot_matches : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    head_hot == ALT_ENTRIES'(1) << head);
 
   count_matches_valid : assert property (@(posedge clk) disable iff (!rst_sync_n)
     count == count_ones(entry_valid));

@@ -115,8 +115,17 @@ module labeler
     return total;
   endfunction
 
+  function automatic logic [3:0] count_lanes(input logic [LANES-1:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int i = 0; i < LANES; i++) begin
+      total = total + 4'(bits[i]);
+    end
+    return total;
+  endfunction
+
   function automatic logic [LABEL_W-1:0] fresh_label(input logic [LABEL_W:0] base,
-                                                      input logic [1:0] offset);
+                                                      input logic [2:0] offset);
     logic [LABEL_W:0] label;
     label = base + (LABEL_W+1)'(offset);
     return (label > (LABEL_W+1)'(LAST_FRESH)) ? SINK_LABEL : label[LABEL_W-1:0];
@@ -131,8 +140,10 @@ module labeler
   shape_t                group;
   logic                  fire;
   logic                  extra;
+  logic                  next_valid;
 
   assign fire = adv && group_valid;
+  assign next_valid = adv ? lb_valid : group_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
@@ -213,15 +224,19 @@ module labeler
 
   assign compare_to = fire ? value : reference;
 
+  // The compares are used only by a label choice, so they load only for a group that can
+  // be labelled in the next cycle.
   always_ff @(posedge clk) begin
-    for (int w = 0; w < WINDOW; w++) begin
-      for (int u = 0; u < CANDIDATES; u++) begin
-        cross_equal[w][u] <= next_window[w] == compare_to[u];
-        cross_less[w][u] <= next_window[w] < compare_to[u];
-      end
-      for (int x = 0; x < WINDOW; x++) begin
-        window_equal[w][x] <= next_window[w] == next_window[x];
-        window_less[w][x] <= next_window[w] < next_window[x];
+    if (next_valid) begin
+      for (int w = 0; w < WINDOW; w++) begin
+        for (int u = 0; u < CANDIDATES; u++) begin
+          cross_equal[w][u] <= next_window[w] == compare_to[u];
+          cross_less[w][u] <= next_window[w] < compare_to[u];
+        end
+        for (int x = 0; x < WINDOW; x++) begin
+          window_equal[w][x] <= next_window[w] == next_window[x];
+          window_less[w][x] <= next_window[w] < next_window[x];
+        end
       end
     end
   end
@@ -347,9 +362,11 @@ module labeler
   end
 
   always_ff @(posedge clk) begin
-    window_present <= next_present;
-    window_sink <= next_window_sink;
-    window_linked <= next_linked;
+    if (next_valid) begin
+      window_present <= next_present;
+      window_sink <= next_window_sink;
+      window_linked <= next_linked;
+    end
   end
 
   logic [SLOTS-1:0][CANDIDATES-1:0]  present;
@@ -548,11 +565,26 @@ module labeler
     return selected;
   endfunction
 
+  // How many merges a set holds, as at least one, two and three
+  function automatic logic [2:0] at_least(input logic [CANDIDATES-1:0] set);
+    logic [2:0] seen;
+    seen = '0;
+    for (int u = 0; u < CANDIDATES; u++) begin
+      seen[2] = seen[2] || (seen[1] && set[u]);
+      seen[1] = seen[1] || (seen[0] && set[u]);
+      seen[0] = seen[0] || set[u];
+    end
+    return seen;
+  endfunction
+
+  // The valids and the done flags count the losers instead of waiting for the picks.
   logic [1:0][CANDIDATES-1:0] first_pick;
   logic [CANDIDATES-1:0]      rest;
+  logic [2:0]                 loser_count;
 
   assign first_pick = pick_two(loser, less);
   assign rest = loser & ~first_pick[0] & ~first_pick[1];
+  assign loser_count = at_least(loser);
 
   // Merges left for the extra cycles
   logic [CANDIDATES-1:0]                  pending;
@@ -560,8 +592,11 @@ module labeler
   logic [1:0][CANDIDATES-1:0]             extra_pick;
   logic [CANDIDATES-1:0]                  pending_rest;
 
+  logic [2:0]                             pending_count;
+
   assign extra_pick = pick_two(pending, reference_less);
   assign pending_rest = pending & ~extra_pick[0] & ~extra_pick[1];
+  assign pending_count = at_least(pending);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
@@ -713,13 +748,13 @@ module labeler
       issue_done <= 1'b0;
       issue_final <= 1'b0;
     end else if (fire) begin
-      mg_valid <= {|first_pick[1], |first_pick[0]};
-      issue_done <= ~|rest;
-      issue_final <= group_pos.frame_last && ~|rest && !carry_waits;
+      mg_valid <= loser_count[1:0];
+      issue_done <= !loser_count[2];
+      issue_final <= group_pos.frame_last && !loser_count[2] && !carry_waits;
     end else if (extra) begin
-      mg_valid <= {|extra_pick[1], |extra_pick[0]};
-      issue_done <= |pending && ~|pending_rest;
-      issue_final <= issue_frame_last && ~|pending_rest;
+      mg_valid <= pending_count[1:0];
+      issue_done <= pending_count[0] && !pending_count[2];
+      issue_final <= issue_frame_last && !pending_count[2];
     end else begin
       mg_valid <= '0;
       issue_done <= 1'b0;
@@ -795,25 +830,22 @@ module labeler
   end
 
   // Counters
-  logic [2:0] new_count;
-  logic [5:0] sink_lanes;
-  logic [5:0] sink_added;
-
-  // The sink count is added a cycle late, off the label choice.
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n || pass_start) begin
-      sink_added <= '0;
-    end else begin
-      sink_added <= fire ? sink_lanes : '0;
-    end
-  end
+  // Every label that the next base can start from is prepared from the base flop, so the
+  // group's new count only selects among them.
+  logic [2:0]                         new_count;
+  logic [2*SLOTS-1:0][LABEL_W-1:0]    fresh_ahead;
+  logic [LANES-1:0]                   sink_lanes;
+  logic [LANES-1:0]                   sink_mask;
 
   always_comb begin
     new_count = count_slots(is_new);
-    sink_lanes = '0;
-    for (int m = 0; m < SLOTS; m++) begin
-      if (slot_sink[m]) begin
-        sink_lanes = sink_lanes + 6'(group.count[m]);
+    for (int c = 0; c < 2 * SLOTS; c++) begin
+      fresh_ahead[c] = fresh_label(fresh_base, 3'(c));
+    end
+    for (int i = 0; i < LANES; i++) begin
+      sink_lanes[i] = 1'b0;
+      for (int m = 0; m < SLOTS; m++) begin
+        sink_lanes[i] = sink_lanes[i] || (group.member[m][i] && slot_sink[m]);
       end
     end
   end
@@ -826,23 +858,32 @@ module labeler
       end
       sink_used <= 1'b0;
     end else if (fire) begin
-      if (fresh_base + (LABEL_W+1)'(new_count) > (LABEL_W+1)'(SINK_LABEL)) begin
-        fresh_base <= (LABEL_W+1)'(SINK_LABEL);
-      end else begin
-        fresh_base <= fresh_base + (LABEL_W+1)'(new_count);
-      end
-      for (int k = 0; k < SLOTS; k++) begin
-        fresh[k] <= fresh_label(fresh_base + (LABEL_W+1)'(new_count), 2'(k));
+      for (int n = 0; n <= SLOTS; n++) begin
+        if (new_count == 3'(n)) begin
+          fresh_base <= {1'b0, fresh_ahead[n]};
+          for (int k = 0; k < SLOTS; k++) begin
+            fresh[k] <= fresh_ahead[n+k];
+          end
+        end
       end
       sink_used <= sink_used || |slot_sink;
+    end
+  end
+
+  // The sink lanes are counted a cycle late, off the label choice.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      sink_mask <= '0;
+    end else if (fire || sink_mask != '0) begin
+      sink_mask <= fire ? sink_lanes : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
       sink_blocks <= '0;
-    end else if (sink_added != '0) begin
-      sink_blocks <= sink_blocks + COUNT_W'(sink_added);
+    end else if (sink_mask != '0) begin
+      sink_blocks <= sink_blocks + COUNT_W'(count_lanes(sink_mask));
     end
   end
 
@@ -881,7 +922,9 @@ module labeler
           fetch_gx <= fetch_gx + 1'b1;
         end
       end
-      fetch_lag <= fetch_lag + (GX_W+2)'(fire) - (GX_W+2)'(fetch);
+      if (fire != fetch) begin
+        fetch_lag <= fetch_lag + (GX_W+2)'(fire) - (GX_W+2)'(fetch);
+      end
     end
   end
 
@@ -936,6 +979,9 @@ module labeler
     .mg_done           (issue_done),
     .mg_gx             (issue_gx),
     .mg_row_odd        (issue_row_odd),
+    .mg_gx_next        (fire ? group_pos.gx : issue_gx),
+    .mg_row_odd_next   (fire ? group_pos.y[0] : issue_row_odd),
+    .mg_load           (fire || |mg_valid),
     .insert_next       (fire || extra),
     .rd_valid          (read_valid),
     .rd_last           (read_last),
@@ -958,11 +1004,9 @@ module labeler
   // Stall
   // The stall is a flop, so we decide one cycle ahead whether the group then in the stage
   // can be labelled: its merges must all be out, its window present and safe from a drop.
-  logic next_valid;
   logic more_extra;
 
-  assign next_valid = adv ? lb_valid : group_valid;
-  assign more_extra = fire ? (|rest || carry_waits) : (|pending_rest && extra);
+  assign more_extra = fire ? (loser_count[2] || carry_waits) : pending_count[2];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
@@ -977,6 +1021,10 @@ module labeler
   // Invariants
   window_ready_at_fire : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
     !fire || row_zero || window_ready);
+
+  picks_match_count : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    (!fire || ({|rest, |first_pick[1], |first_pick[0]} == loser_count))
+    && (!extra || ({|pending_rest, |extra_pick[1], |extra_pick[0]} == pending_count)));
 
   no_fire_while_extra : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
     !(fire && extra));

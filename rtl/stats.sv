@@ -71,6 +71,7 @@ module stats
   logic [BANKS-1:0] walk_issue;
   logic [BANKS-1:0] walk_done;
   logic [BANKS-1:0][LABEL_W-1:0] bank_walk_parent;
+  logic [BANKS-1:0] bank_walk_end;
 
   logic [BANKS-1:0] sweep_valid;
   logic sweep_fold;
@@ -83,6 +84,7 @@ module stats
   comp_stats_t [BANKS-1:0] result_stats;
   logic [BANKS-1:0][LABEL_W-1:0] result_root;
   logic [BANKS-1:0] result_kept;
+  logic [BANKS-1:0] result_large;
   logic [BANKS-1:0] bank_idle;
 
   // Closure buffer
@@ -120,6 +122,9 @@ module stats
 
   closure_t [GROUP_DEPTH-1:0][SLOTS-1:0] group_slot;
   logic [GROUP_DEPTH-1:0][SLOTS-1:0] group_pending;
+  logic [GROUP_DEPTH-1:0][SLOTS-1:0][SLOTS-1:0] group_same_bank;
+  logic [SLOTS-1:0][SLOTS-1:0] arrive_same_bank;
+  logic [SLOTS-1:0][SLOTS-1:0] head_same_bank;
   logic [1:0] group_read;
   logic [1:0] group_write;
   logic [1:0] group_count;
@@ -128,20 +133,42 @@ module stats
   logic [SLOTS-1:0] head_pending;
   logic [SLOTS-1:0] slot_taken;
   logic [SLOTS-1:0] head_left;
+  logic [BANKS-1:0] intake_ready;
   logic group_push;
   logic group_pop;
+  logic [1:0] group_count_pushed;
 
   function automatic logic [1:0] group_next(logic [1:0] index);
     return (index == 2'(GROUP_DEPTH - 1)) ? 2'd0 : index + 2'd1;
   endfunction
 
+  // The head leaves when no two of its closures share a bank and every bank that it names
+  // can take one. This is the same as every closure being taken, written flat because the
+  // stall decision waits for it.
+  logic [BANKS-1:0] head_banks;
+  logic head_shares_bank;
+
   always_comb begin
     head_slot = group_slot[group_read];
     head_pending = group_pending[group_read];
     head_left = head_pending & ~slot_taken;
-    group_pop = head_pending != '0 && head_left == '0;
+    head_banks = '0;
+    head_shares_bank = 1'b0;
+    head_same_bank = group_same_bank[group_read];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (head_pending[slot]) begin
+        head_banks[head_slot[slot].label[1:0]] = 1'b1;
+      end
+      for (int other = 0; other < slot; other++) begin
+        if (head_pending[slot] && head_pending[other] && head_same_bank[slot][other]) begin
+          head_shares_bank = 1'b1;
+        end
+      end
+    end
+    group_pop = head_pending != '0 && !head_shares_bank && (head_banks & ~intake_ready) == '0;
     group_push = arrive_valid != '0;
-    group_count_next = group_count + 2'(group_push) - 2'(group_pop);
+    group_count_pushed = group_count + 2'(group_push);
+    group_count_next = group_pop ? group_count_pushed - 2'd1 : group_count_pushed;
   end
 
   always_ff @(posedge clk) begin
@@ -173,10 +200,21 @@ module stats
     end
   end
 
+  // Bank pairs of a group, found on entry
+  always_comb begin
+    arrive_same_bank = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int other = 0; other < slot; other++) begin
+        arrive_same_bank[slot][other] = cl[slot].label[1:0] == cl[other].label[1:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < GROUP_DEPTH; entry++) begin
       if (group_push && group_write == 2'(entry)) begin
         group_slot[entry] <= arrive;
+        group_same_bank[entry] <= arrive_same_bank;
       end
     end
   end
@@ -209,11 +247,22 @@ module stats
     return sum[3:0];
   endfunction
 
+  // Entries are stored larger label first, which is the one the walker reads first
+  function automatic merge_t larger_first(merge_t merge);
+    merge_t ordered;
+    ordered = merge;
+    if (merge.winner > merge.loser) begin
+      ordered.loser = merge.winner;
+      ordered.winner = merge.loser;
+    end
+    return ordered;
+  endfunction
+
   always_comb begin
     merge_arrive[0] = mg_valid[0] && real_merge(mg[0]);
     merge_arrive[1] = mg_valid[1] && real_merge(mg[1]);
-    merge_first = merge_arrive[0] ? mg[0] : mg[1];
-    merge_second = mg[1];
+    merge_first = larger_first(merge_arrive[0] ? mg[0] : mg[1]);
+    merge_second = larger_first(mg[1]);
     merge_count_next = merge_count + 4'(merge_arrive[0]) + 4'(merge_arrive[1])
                        - 4'(merge_take);
   end
@@ -236,12 +285,17 @@ module stats
     end
   end
 
+  logic [3:0] merge_write_second;
+
+  assign merge_write_second = merge_next(merge_write, 4'd1);
+
   always_ff @(posedge clk) begin
-    if (merge_arrive != 2'b00) begin
-      merge_entry[merge_write] <= merge_first;
-    end
-    if (merge_arrive == 2'b11) begin
-      merge_entry[merge_next(merge_write, 4'd1)] <= merge_second;
+    for (int entry = 0; entry < MERGE_DEPTH; entry++) begin
+      if (merge_arrive != 2'b00 && merge_write == 4'(entry)) begin
+        merge_entry[entry] <= merge_first;
+      end else if (merge_arrive == 2'b11 && merge_write_second == 4'(entry)) begin
+        merge_entry[entry] <= merge_second;
+      end
     end
   end
 
@@ -254,7 +308,8 @@ module stats
     if (!rst_sync_n) begin
       stall_stats <= 1'b0;
     end else begin
-      stall_stats <= group_count_next >= 2'd2 || merge_count_next >= 4'd3;
+      stall_stats <= (group_pop ? group_count_pushed == 2'd3 : group_count_pushed >= 2'd2)
+                     || merge_count_next >= 4'd3;
     end
   end
 
@@ -276,7 +331,7 @@ module stats
   always_comb begin
     walk_parent = bank_walk_parent[walk_x[1:0]];
     walk_step = walk_state == WALK_WAIT && walk_done[walk_x[1:0]];
-    walk_finished = walk_step && (walk_parent == '0 || walk_parent == walk_y);
+    walk_finished = walk_step && bank_walk_end[walk_x[1:0]];
     walk_load = (walk_state == WALK_IDLE || walk_finished) && merge_count != '0;
     merge_take = walk_load;
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -305,10 +360,6 @@ module stats
     if (walk_load) begin
       walk_x <= merge_entry[merge_read].loser;
       walk_y <= merge_entry[merge_read].winner;
-      if (merge_entry[merge_read].winner > merge_entry[merge_read].loser) begin
-        walk_x <= merge_entry[merge_read].winner;
-        walk_y <= merge_entry[merge_read].loser;
-      end
     end else if (walk_step && !walk_finished) begin
       if (walk_parent > walk_y) begin
         walk_x <= walk_parent;
@@ -348,7 +399,6 @@ module stats
   logic [LABEL_W-1:0] res_target;
   logic [LABEL_W-1:0] sweep_label;
   logic [1:0] res_bank;
-  logic [BANKS-1:0] result_large;
   logic inputs_empty;
   logic rec_taken;
   logic res_done_step;
@@ -361,7 +411,6 @@ module stats
   logic [BANKS-1:0] intake_valid;
   logic [BANKS-1:0][7:0] intake_address;
   comp_stats_t [BANKS-1:0] intake_stats;
-  logic [BANKS-1:0] intake_ready;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -444,10 +493,6 @@ module stats
     end
     res_bank = res_target[1:0];
     res_done_step = sweep_done[res_bank];
-    for (int bank = 0; bank < BANKS; bank++) begin
-      result_large[bank] = result_stats[bank].count >= cfg.min_size;
-    end
-
     // A fold still waiting in an intake register must reach its accumulator before the
     // sweep reads a word, or the sweep would miss it.
     sweep_fold = res_state == RES_FOLD;
@@ -556,11 +601,15 @@ module stats
     end
   end
 
-  // Pass totals, taken when the labeller finishes
+  // Pass totals, taken when the labeller finishes, and the kept threshold less 2^11 for the
+  // banks' compare on a count that still owes a carry
+  logic [COUNT_W:0] min_size_low;
+
   always_ff @(posedge clk) begin
     if (res_state == RES_PASS && label_done) begin
       res_last_label <= labels_used;
       res_sink_blocks <= sink_blocks;
+      min_size_low <= {1'b0, cfg.min_size} - (COUNT_W+1)'(2048);
     end
   end
 
@@ -713,6 +762,7 @@ module stats
       .walk_issue   (walk_issue[bank]),
       .walk_done    (walk_done[bank]),
       .walk_parent  (bank_walk_parent[bank]),
+      .walk_end     (bank_walk_end[bank]),
       .sweep_valid  (sweep_valid[bank]),
       .sweep_fold   (sweep_fold),
       .sweep_address(sweep_label[9:2]),
@@ -728,6 +778,9 @@ module stats
       .result_stats (result_stats[bank]),
       .result_root  (result_root[bank]),
       .result_kept  (result_kept[bank]),
+      .result_large (result_large[bank]),
+      .min_size     (cfg.min_size),
+      .min_size_low (min_size_low),
       .idle         (bank_idle[bank]),
       .ram_ce       (ram_ce[bank]),
       .ram_we       (ram_we[bank]),

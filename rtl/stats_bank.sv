@@ -6,7 +6,8 @@
 // before it reaches the macro, so a write follows its read by three cycles and no read may
 // touch a word that one of the two reads before it has still to write. After pass_start the
 // engine clears its 256 words in the cycles the port has free, and an access waits until its
-// word has been cleared.
+// word has been cleared. The count and residual sum are added in two halves, and the carry
+// between them waits in the word until the next add, so no adder spans a whole field.
 module stats_bank
   import tw_pkg::*;
 (
@@ -28,6 +29,7 @@ module stats_bank
   output logic                 walk_issue,
   output logic                 walk_done,
   output logic [LABEL_W-1:0]   walk_parent,
+  output logic                 walk_end,
 
   // resolve steps
   input  logic                 sweep_valid,
@@ -47,6 +49,11 @@ module stats_bank
   output comp_stats_t          result_stats,
   output logic [LABEL_W-1:0]   result_root,
   output logic                 result_kept,
+  output logic                 result_large,
+
+  // kept threshold, and the threshold less 2^11 with its sign
+  input  logic [COUNT_W-1:0]   min_size,
+  input  logic [COUNT_W:0]     min_size_low,
 
   output logic                 idle,
 
@@ -58,8 +65,18 @@ module stats_bank
   input  logic [127:0]         ram_rdata
 );
 
+  // Carries still owed to the upper halves of count and residual sum
   typedef struct packed {
-    logic [17:0] spare;
+    logic count;
+    logic ressum;
+  } owed_t;
+
+  localparam int COUNT_LOW = 11;
+  localparam int RESSUM_LOW = 17;
+
+  typedef struct packed {
+    logic [15:0] spare;
+    owed_t owed;
     logic kept;
     logic [LABEL_W-1:0] root;
     comp_stats_t stats;
@@ -91,20 +108,49 @@ module stats_bank
 
   localparam word_t EMPTY_WORD = '{
     spare: '0,
+    owed: '0,
     kept: 1'b0,
     root: '0,
     stats: EMPTY_STATS,
     parent: '0
   };
 
-  function automatic comp_stats_t combine(comp_stats_t a, comp_stats_t b);
+  typedef struct packed {
+    owed_t owed;
+    comp_stats_t stats;
+  } owing_stats_t;
+
+  // a owes owed_in and b owes nothing; the sum comes back with its own carries owed
+  function automatic owing_stats_t combine(comp_stats_t a, owed_t owed_in, comp_stats_t b);
     comp_stats_t sum;
-    sum.count = a.count + b.count;
-    sum.ressum = a.ressum + b.ressum;
+    owed_t owed_out;
+    logic [COUNT_LOW:0] count_low;
+    logic [RESSUM_LOW:0] ressum_low;
+    count_low = {1'b0, a.count[COUNT_LOW-1:0]} + {1'b0, b.count[COUNT_LOW-1:0]};
+    ressum_low = {1'b0, a.ressum[RESSUM_LOW-1:0]} + {1'b0, b.ressum[RESSUM_LOW-1:0]};
+    sum.count[COUNT_LOW-1:0] = count_low[COUNT_LOW-1:0];
+    sum.count[COUNT_W-1:COUNT_LOW] = a.count[COUNT_W-1:COUNT_LOW] + b.count[COUNT_W-1:COUNT_LOW]
+                                     + (COUNT_W-COUNT_LOW)'(owed_in.count);
+    sum.ressum[RESSUM_LOW-1:0] = ressum_low[RESSUM_LOW-1:0];
+    sum.ressum[RESSUM_W-1:RESSUM_LOW] = a.ressum[RESSUM_W-1:RESSUM_LOW]
+                                        + b.ressum[RESSUM_W-1:RESSUM_LOW]
+                                        + (RESSUM_W-RESSUM_LOW)'(owed_in.ressum);
+    owed_out.count = count_low[COUNT_LOW];
+    owed_out.ressum = ressum_low[RESSUM_LOW];
     sum.xmin = (b.xmin < a.xmin) ? b.xmin : a.xmin;
     sum.xmax = (b.xmax > a.xmax) ? b.xmax : a.xmax;
     sum.ymin = (b.ymin < a.ymin) ? b.ymin : a.ymin;
     sum.ymax = (b.ymax > a.ymax) ? b.ymax : a.ymax;
+    return '{owed: owed_out, stats: sum};
+  endfunction
+
+  function automatic comp_stats_t settle(comp_stats_t a, owed_t owed);
+    comp_stats_t sum;
+    sum = a;
+    sum.count[COUNT_W-1:COUNT_LOW] = a.count[COUNT_W-1:COUNT_LOW]
+                                     + (COUNT_W-COUNT_LOW)'(owed.count);
+    sum.ressum[RESSUM_W-1:RESSUM_LOW] = a.ressum[RESSUM_W-1:RESSUM_LOW]
+                                        + (RESSUM_W-RESSUM_LOW)'(owed.ressum);
     return sum;
   endfunction
 
@@ -143,6 +189,7 @@ module stats_bank
   logic acc_valid;
   logic [7:0] acc_address;
   comp_stats_t acc_stats;
+  owed_t acc_owed;
 
   // Port arbitration
   logic port_free;
@@ -160,6 +207,7 @@ module stats_bank
 
   logic combine_go;
   logic load_go;
+  owing_stats_t acc_sum;
   logic in_hit;
   logic fold_hit;
   logic fold_take;
@@ -169,21 +217,23 @@ module stats_bank
     return (access_valid && access.address == address) || (data_valid && data.address == address);
   endfunction
 
-  function automatic logic ready_for(logic [7:0] address);
-    return (!clearing || address < clear_address[7:0]) && !in_flight(address);
-  endfunction
-
   // The accumulator's word is known to be cleared one cycle late, and never in the cycle
   // after a load, which keeps the clear pointer's compare out of the eviction decision.
+  // The walk's word is tested the same way, and walk_valid stays high only while its
+  // address holds, so a walk step waits one more cycle while the clearing runs.
   logic acc_cleared;
+  logic walk_cleared;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       acc_cleared <= 1'b0;
+      walk_cleared <= 1'b0;
     end else if (pass_start) begin
       acc_cleared <= 1'b0;
+      walk_cleared <= 1'b0;
     end else begin
       acc_cleared <= !load_go && acc_address < clear_address[7:0];
+      walk_cleared <= walk_valid && walk_address < clear_address[7:0];
     end
   end
 
@@ -195,7 +245,7 @@ module stats_bank
     // The resolve starts only after the clearing, so its steps need no clear compare.
     write_ok = port_free && write_valid && !clearing && !in_flight(write_address);
     sweep_ok = port_free && sweep_valid && !clearing && !in_flight(sweep_address);
-    walk_ok = port_free && walk_valid && ready_for(walk_address);
+    walk_ok = port_free && walk_valid && (!clearing || walk_cleared) && !in_flight(walk_address);
     evict_room = port_free && acc_valid && (!clearing || acc_cleared) && !in_flight(acc_address);
     evict_want = acc_valid && (flush || (in_valid && !in_hit));
 
@@ -241,7 +291,7 @@ module stats_bank
   always_ff @(posedge clk) begin
     if (read_go) begin
       access.address <= read_address;
-      access.carry <= take_away ? acc_stats : EMPTY_STATS;
+      access.carry <= take_away ? settle(acc_stats, acc_owed) : EMPTY_STATS;
       if (sweep_go) begin
         access.op <= sweep_fold ? OP_FOLD : OP_READ;
       end else if (evict_go) begin
@@ -267,16 +317,17 @@ module stats_bank
   end
 
   // Write slot
-  comp_stats_t total;
+  owing_stats_t total;
   logic word_write;
   word_t word_wdata;
 
   always_comb begin
-    total = combine(word.stats, word_access.carry);
+    total = combine(word.stats, word.owed, word_access.carry);
 
     word_wdata = word;
     word_wdata.spare = '0;
-    word_wdata.stats = total;
+    word_wdata.stats = total.stats;
+    word_wdata.owed = total.owed;
     word_write = 1'b0;
     case (word_access.op)
       OP_EVICT: begin
@@ -298,6 +349,7 @@ module stats_bank
 
   assign walk_done = word_valid && word_access.op == OP_WALK;
   assign walk_parent = word.parent;
+  assign walk_end = word.parent == '0 || word.parent == walk_link;
 
   // A sweep step finishes one cycle after its word stage, and its result is read from the
   // write data register, which keeps the adder out of the resolve's paths.
@@ -309,10 +361,30 @@ module stats_bank
     end
   end
 
+  // A read's owed carries are settled by its write slot, but a fold that took the
+  // accumulator can still owe one.
   assign result_parent = port_word.parent;
-  assign result_stats = port_word.stats;
+  assign result_stats = settle(port_word.stats, port_word.owed);
   assign result_root = port_word.root;
   assign result_kept = port_word.kept;
+
+  // The kept compare is made on the word register, beside the write slot, so the resolve
+  // reads a flag. Only plain reads use it, and they carry nothing.
+  logic large_test;
+
+  always_comb begin
+    if (word.owed.count) begin
+      large_test = min_size_low[COUNT_W] || word.stats.count >= min_size_low[COUNT_W-1:0];
+    end else begin
+      large_test = word.stats.count >= min_size;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      result_large <= large_test;
+    end
+  end
 
   // Bank port registers
   logic port_load;
@@ -356,12 +428,13 @@ module stats_bank
   end
 
   // Intake: combine on a hit, load on a miss once the accumulator is free. in_hit comes
-  // late, so in_take is kept to a few terms. A fold that takes the accumulator away from
-  // a missing intake leaves the load to the next cycle.
+  // late, so in_take is kept to a few terms. An intake never meets a sweep or a flush,
+  // because both wait for empty intakes, so the selects leave take_away out.
   always_comb begin
-    combine_go = in_valid && in_hit && !take_away;
-    load_go = in_valid && (in_hit ? take_away : (!acc_valid || evict_room));
+    combine_go = in_valid && in_hit;
+    load_go = in_valid && !in_hit && (!acc_valid || evict_room);
     in_take = in_valid && (in_hit || !acc_valid || evict_room);
+    acc_sum = combine(acc_stats, acc_owed, in_stats);
   end
 
   always_ff @(posedge clk) begin
@@ -380,12 +453,17 @@ module stats_bank
     if (load_go) begin
       acc_address <= in_address;
       acc_stats <= in_stats;
+      acc_owed <= '0;
     end else if (combine_go) begin
-      acc_stats <= combine(acc_stats, in_stats);
+      acc_stats <= acc_sum.stats;
+      acc_owed <= acc_sum.owed;
     end
   end
 
   assign idle = !acc_valid && !access_valid && !data_valid && !word_valid && !clearing;
+
+  intake_alone : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    in_valid |-> !sweep_go && !flush && !(in_hit && take_away));
 
   // A new read never meets a word still waiting for its write
   read_after_write : assert property (@(posedge clk) disable iff (!rst_sync_n)

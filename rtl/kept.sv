@@ -92,6 +92,10 @@ module kept
   logic [LANES-1:0][LANES-1:0] at_least;
   logic [LANES-1:0][LANES-1:0] run_of_lane;
   logic [LANES-1:0][LABEL_W-1:0] run_label;
+  logic [LANES-1:0][31:0] lane_row;
+  logic [LANES-1:0][31:0] lane_column;
+  logic [PORTS-1:0][31:0] run_row;
+  logic [PORTS-1:0][31:0] run_column;
   logic many_runs;
 
   always_comb begin
@@ -112,11 +116,28 @@ module kept
       end
     end
 
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_row[lane] = 32'(1) << rb_labels[lane][9:5];
+      lane_column[lane] = 32'(1) << rb_labels[lane][4:0];
+    end
+
     for (int run = 0; run < LANES; run++) begin
       run_label[run] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (run_start[lane] && run_of_lane[lane][run]) begin
           run_label[run] = run_label[run] | rb_labels[lane];
+        end
+      end
+    end
+
+    // A run that does not exist selects no flag, which reads like label 0
+    for (int run = 0; run < PORTS; run++) begin
+      run_row[run] = '0;
+      run_column[run] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (run_start[lane] && run_of_lane[lane][run]) begin
+          run_row[run] = run_row[run] | lane_row[lane];
+          run_column[run] = run_column[run] | lane_column[lane];
         end
       end
     end
@@ -128,10 +149,12 @@ module kept
   //
   // The port labels are loaded straight into their own registers, runs 0 to 3 with the
   // group and runs 4 to 7 in the extra cycle, so no multiplexer sits in front of the table.
+  // They are held as one-hot row and column selects, so no decoder sits there either.
   logic take;
   logic lookup_valid;
   logic lookup_second;
-  logic [PORTS-1:0][LABEL_W-1:0] port_label;
+  logic [PORTS-1:0][31:0] port_row;
+  logic [PORTS-1:0][31:0] port_column;
   logic [PORTS-1:0][LABEL_W-1:0] high_label;
   logic [LANES-1:0][PORTS-1:0] lane_port;
   logic [LANES-1:0] lane_high;
@@ -152,7 +175,8 @@ module kept
   always_ff @(posedge clk) begin
     if (take) begin
       for (int port = 0; port < PORTS; port++) begin
-        port_label[port] <= run_label[port];
+        port_row[port] <= run_row[port];
+        port_column[port] <= run_column[port];
         high_label[port] <= run_label[port + PORTS];
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -164,7 +188,10 @@ module kept
         lookup_sink[lane] <= rb_labels[lane] == SINK_LABEL;
       end
     end else if (stall_kept) begin
-      port_label <= high_label;
+      for (int port = 0; port < PORTS; port++) begin
+        port_row[port] <= 32'(1) << high_label[port][9:5];
+        port_column[port] <= 32'(1) << high_label[port][4:0];
+      end
     end
   end
 
@@ -188,23 +215,15 @@ module kept
     end
   end
 
-  // Four read ports, decoded to row and column selects
+  // Four read ports
   logic [PORTS-1:0] port_flag;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      logic [ROWS-1:0] row_select;
-      logic [31:0] column_select;
       logic [ROWS-1:0] row_hit;
 
       for (int row = 0; row < ROWS; row++) begin
-        row_select[row] = port_label[port][9:5] == 5'(row);
-      end
-      for (int column = 0; column < 32; column++) begin
-        column_select[column] = port_label[port][4:0] == 5'(column);
-      end
-      for (int row = 0; row < ROWS; row++) begin
-        row_hit[row] = row_select[row] && (flag[row] & column_select) != '0;
+        row_hit[row] = port_row[port][row] && (flag[row] & port_column[port]) != '0;
       end
       port_flag[port] = row_hit != '0;
     end

@@ -1,11 +1,11 @@
 // Sequential cofactor solve of the least-squares normal equations.
 //
-// A 40-step program drives one 128-bit adder. A multiply step adds the multiplicand, shifted
-// left once a cycle, for every bit of the other operand, so it takes as many cycles as that
-// operand's largest width. Cofactors are built in part and are not stored: every numerator
-// term rebuilds its own. det is computed once, then each of the six parameters gets its
-// numerator in acc, followed by a restoring division (doubling the remainder against a
-// fixed shifted det) and saturation.
+// A 40-step program drives one 128-bit accumulator that adds in 8-bit slices and carries
+// between slices a cycle later. A multiply step adds the multiplicand, shifted left once a
+// cycle, for every bit of the other operand, and then settles the pending carries. det is
+// computed once, then each of the six parameters gets its numerator in acc, followed by a
+// restoring division (doubling the remainder against a fixed shifted det) and saturation.
+// Cofactors are not stored: every numerator term rebuilds its own.
 module solver
   import tw_pkg::*;
 (
@@ -25,7 +25,7 @@ module solver
 );
 
   localparam int WORK_W = 128;
-  localparam int PART_W = 84;
+  localparam int HALF_W = WORK_W / 2;
   localparam int DET_W = 100;
   localparam int MPLIER_W = 42;
   localparam int QUOTIENT_W = 25;
@@ -57,7 +57,6 @@ module solver
     logic to_part;
     logic clear;
     logic negate;
-    logic a_from_part;
     logic [3:0] a_index;
     logic [3:0] b_index;
     logic [5:0] b_width;
@@ -71,7 +70,6 @@ module solver
     step.to_part = to_part;
     step.clear = clear;
     step.negate = negate;
-    step.a_from_part = !to_part;
     step.a_index = a_index;
     step.b_index = b_index;
     step.b_width = b_width;
@@ -157,14 +155,31 @@ module solver
     endcase
   endfunction
 
+  // The program as a table, so the decode of a step is a plain multiplexer
+  typedef step_t [LAST_STEP:0] program_t;
+
+  function automatic program_t build_program();
+    program_t table_steps;
+    for (int index = 0; index <= LAST_STEP; index++) begin
+      table_steps[index] = program_step(6'(index));
+    end
+    return table_steps;
+  endfunction
+
+  localparam program_t PROGRAM = build_program();
+
   // Sequencer
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
+    STATE_DECODE,
     STATE_LOAD_A,
     STATE_LOAD_B,
     STATE_MULTIPLY,
+    STATE_FLUSH,
     STATE_DIVIDE_SETUP,
-    STATE_DIVIDE,
+    STATE_DIVIDE_ADD,
+    STATE_DIVIDE_FLUSH,
+    STATE_DIVIDE_DECIDE,
     STATE_STORE,
     STATE_DONE
   } state_t;
@@ -194,35 +209,69 @@ module solver
   assign bus = sums[ACC_W*bus_index +: ACC_W];
 
   // Datapath registers
+  // acc is the one accumulator. A cofactor is built in acc while the running numerator
+  // waits in spare, and the product step then takes the cofactor as its multiplicand and
+  // gets the numerator back. operand holds the multiplicand already complemented when it is
+  // subtracted, so no control signal fans out into the adder.
   logic signed [WORK_W-1:0] acc;
-  logic signed [PART_W-1:0] part;
-  logic signed [WORK_W-1:0] multiplicand;
+  logic signed [WORK_W-1:0] spare;
+  logic signed [WORK_W-1:0] operand;
+  logic inverted;
   logic [MPLIER_W-1:0] multiplier;
   logic [DET_W-1:0] det;
   logic negative;
+  logic zero_sum;
   logic [QUOTIENT_W-1:0] quotient;
 
-  // Shared adder
-  logic dividing;
-  logic subtract;
-  logic signed [WORK_W-1:0] addend;
-  logic signed [WORK_W-1:0] operand;
-  logic signed [WORK_W-1:0] total;
-  logic total_zero;
-  logic quotient_bit;
+  // Sliced adder
+  // The accumulator adds in 8-bit slices, and the carry out of each slice is held in a
+  // flop and added in the next cycle. acc plus the pending carries is the exact sum, and
+  // flush cycles add only the pending carries until none is left.
+  localparam int SLICE_W = 8;
+  localparam int SLICES = WORK_W / SLICE_W;
 
-  assign dividing = state == STATE_DIVIDE;
-  assign addend = !dividing && current.to_part ? WORK_W'(part) : acc;
-  assign subtract = dividing ? !negative : current.negate ^ count_done;
-  assign operand = subtract ? ~multiplicand : multiplicand;
-  assign total = addend + operand + WORK_W'(subtract);
+  logic [SLICES-1:0] pending;
+  logic [SLICES-1:0] carry_in;
+  logic [SLICES-1:0] sum_carry;
+  logic [SLICES-1:0] flush_carry;
+  logic [WORK_W-1:0] sum;
+  logic [WORK_W-1:0] flushed;
+  logic settled;
 
-  // addend + multiplicand is zero exactly when every bit's carry-in is the OR of the bits
-  // below, which needs no carry chain and keeps the divide step inside the adder's delay.
-  assign total_zero = (addend ^ multiplicand) == {addend[WORK_W-2:0] | multiplicand[WORK_W-2:0], 1'b0};
-  assign quotient_bit = negative ? total[WORK_W-1] || total_zero : !total[WORK_W-1];
+  always_comb begin
+    carry_in = {pending[SLICES-1:1], inverted};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [SLICE_W+1:0] wide;
+      logic [SLICE_W:0] bumped;
+      // The carry enters as a low bit of both operands, so each slice is one adder
+      wide = {1'b0, acc[slice*SLICE_W +: SLICE_W], 1'b1}
+             + {1'b0, operand[slice*SLICE_W +: SLICE_W], carry_in[slice]};
+      sum[slice*SLICE_W +: SLICE_W] = wide[SLICE_W:1];
+      sum_carry[slice] = wide[SLICE_W+1];
+      bumped = {1'b0, acc[slice*SLICE_W +: SLICE_W]} + (SLICE_W+1)'(slice == 0 ? 1'b0 : pending[slice]);
+      flushed[slice*SLICE_W +: SLICE_W] = bumped[SLICE_W-1:0];
+      flush_carry[slice] = bumped[SLICE_W];
+    end
+  end
 
-  // The decoded step is a register, loaded with the step it is about to show
+  assign settled = pending == '0;
+
+  // The multiplicand as it stands, and as it will stand after the next shift
+  logic signed [WORK_W-1:0] multiplicand;
+  logic signed [WORK_W-1:0] shifted;
+  logic shifted_inverted;
+
+  assign multiplicand = inverted ? ~operand : operand;
+  assign shifted = multiplicand <<< 1;
+  assign shifted_inverted = current.negate ^ (count == 6'd1);
+
+  // acc + multiplicand is zero exactly when every bit's carry-in is the OR of the bits
+  // below, which needs no carry chain.
+  logic sum_zero;
+
+  assign sum_zero = (acc ^ multiplicand) == {acc[WORK_W-2:0] | multiplicand[WORK_W-2:0], 1'b0};
+
+  // The decoded step is a register, loaded from the step in a cycle of its own
   logic [5:0] step_next;
 
   always_comb begin
@@ -234,12 +283,13 @@ module solver
         end
       end
       STATE_LOAD_A: begin
-        if (current.kind == STEP_SAVE_DET && acc != '0) begin
+        // A zero det ends the solve, so the step moves on without looking at acc
+        if (current.kind == STEP_SAVE_DET) begin
           step_next = step + 1'b1;
         end
       end
-      STATE_MULTIPLY: begin
-        if (count_done) begin
+      STATE_FLUSH: begin
+        if (settled) begin
           step_next = step + 1'b1;
         end
       end
@@ -261,9 +311,15 @@ module solver
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start || step_next != step) begin
       step <= step_next;
-      current <= program_step(step_next);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_DECODE) begin
+      current <= PROGRAM[step];
+    end
+  end
+
   assign start = state == STATE_IDLE && sums_valid;
   assign count_done = count == '0;
   assign last_step = step == 6'(LAST_STEP);
@@ -278,17 +334,14 @@ module solver
       case (state)
         STATE_IDLE: begin
           if (start) begin
-            state <= STATE_LOAD_A;
+            state <= STATE_DECODE;
             axis <= 1'b0;
           end
         end
+        STATE_DECODE: state <= STATE_LOAD_A;
         STATE_LOAD_A: begin
           case (current.kind)
-            STEP_SAVE_DET: begin
-              if (acc == '0) begin
-                state <= STATE_DONE;
-              end
-            end
+            STEP_SAVE_DET: state <= acc == '0 ? STATE_DONE : STATE_DECODE;
             STEP_DIVIDE: state <= STATE_DIVIDE_SETUP;
             default: state <= STATE_LOAD_B;
           endcase
@@ -296,17 +349,24 @@ module solver
         STATE_LOAD_B: state <= STATE_MULTIPLY;
         STATE_MULTIPLY: begin
           if (count_done) begin
-            state <= STATE_LOAD_A;
+            state <= STATE_FLUSH;
           end
         end
-        STATE_DIVIDE_SETUP: state <= STATE_DIVIDE;
-        STATE_DIVIDE: begin
-          if (count_done) begin
-            state <= STATE_STORE;
+        STATE_FLUSH: begin
+          if (settled) begin
+            state <= STATE_DECODE;
           end
         end
+        STATE_DIVIDE_SETUP: state <= STATE_DIVIDE_ADD;
+        STATE_DIVIDE_ADD: state <= STATE_DIVIDE_FLUSH;
+        STATE_DIVIDE_FLUSH: begin
+          if (settled) begin
+            state <= STATE_DIVIDE_DECIDE;
+          end
+        end
+        STATE_DIVIDE_DECIDE: state <= count_done ? STATE_STORE : STATE_DIVIDE_ADD;
         STATE_STORE: begin
-          state <= STATE_LOAD_A;
+          state <= STATE_DECODE;
           if (last_step && !axis) begin
             axis <= 1'b1;
           end else if (last_step) begin
@@ -320,17 +380,38 @@ module solver
   end
 
   // Datapath
+  // A divide step saves acc in spare, adds the shifted det and settles the sum, and then
+  // keeps the sum or takes spare back, so the sign never drives the remainder multiplexer
+  // in the cycle that computes it.
+  logic quotient_bit;
+
+  assign quotient_bit = negative ? acc[WORK_W-1] || zero_sum : !acc[WORK_W-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || pass_start) begin
+      pending <= '0;
+    end else if (state == STATE_MULTIPLY && multiplier[0] || state == STATE_DIVIDE_ADD) begin
+      pending <= {sum_carry[SLICES-2:0], 1'b0};
+    end else if (state == STATE_FLUSH || state == STATE_DIVIDE_FLUSH) begin
+      pending <= {flush_carry[SLICES-2:0], 1'b0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       STATE_LOAD_A: begin
-        if (current.kind == STEP_MULTIPLY) begin
-          multiplicand <= current.a_from_part ? WORK_W'(part) : WORK_W'(bus);
-          if (current.clear && current.to_part) begin
-            part <= '0;
-          end
-          if (current.clear && !current.to_part) begin
+        if (current.kind == STEP_MULTIPLY && current.to_part) begin
+          operand <= current.negate ? ~WORK_W'(bus) : WORK_W'(bus);
+          inverted <= current.negate;
+          if (current.clear) begin
+            spare <= acc;
             acc <= '0;
           end
+        end
+        if (current.kind == STEP_MULTIPLY && !current.to_part) begin
+          operand <= acc;
+          inverted <= 1'b0;
+          acc <= current.clear ? '0 : spare;
         end
         if (current.kind == STEP_SAVE_DET) begin
           det <= acc[DET_W-1:0];
@@ -341,26 +422,33 @@ module solver
         count <= current.b_width - 6'd1;
       end
       STATE_MULTIPLY: begin
-        if (multiplier[0] && current.to_part) begin
-          part <= total[PART_W-1:0];
+        if (multiplier[0]) begin
+          acc <= sum;
         end
-        if (multiplier[0] && !current.to_part) begin
-          acc <= total;
-        end
-        multiplicand <= multiplicand <<< 1;
+        operand <= shifted_inverted ? ~shifted : shifted;
+        inverted <= shifted_inverted;
         multiplier <= multiplier >> 1;
         count <= count - 6'd1;
       end
+      STATE_FLUSH, STATE_DIVIDE_FLUSH: begin
+        acc <= flushed;
+      end
       STATE_DIVIDE_SETUP: begin
         // a0 and a3 scale by 256, the gradients by 65536: compare N with det * 2^(24 - s)
-        multiplicand <= current.parameter_index == 2'd0 ? WORK_W'({det, 16'h0000})
-                                                        : WORK_W'({det, 8'h00});
+        operand <= (current.parameter_index == 2'd0 ? WORK_W'({det, 16'h0000}) : WORK_W'({det, 8'h00}))
+                   ^ {WORK_W{!acc[WORK_W-1]}};
+        inverted <= !acc[WORK_W-1];
         negative <= acc[WORK_W-1];
         count <= 6'(QUOTIENT_W - 1);
         quotient <= '0;
       end
-      STATE_DIVIDE: begin
-        acc <= (quotient_bit ? total : acc) <<< 1;
+      STATE_DIVIDE_ADD: begin
+        spare <= acc;
+        zero_sum <= sum_zero;
+        acc <= sum;
+      end
+      STATE_DIVIDE_DECIDE: begin
+        acc <= (quotient_bit ? acc : spare) <<< 1;
         quotient <= {quotient[QUOTIENT_W-2:0], quotient_bit};
         count <= count - 6'd1;
       end
@@ -411,6 +499,9 @@ module solver
   operand_in_range : assert property (@(posedge clk) disable iff (!rst_sync_n)
     state != STATE_LOAD_B || bus_top == '0 || bus_top == '1);
 
-  decoded_step : assert property (@(posedge clk) disable iff (!rst_sync_n) current == program_step(step));
+  decoded_step : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    state inside {STATE_LOAD_A, STATE_LOAD_B, STATE_MULTIPLY, STATE_FLUSH, STATE_DIVIDE_SETUP, STATE_DIVIDE_ADD,
+                  STATE_DIVIDE_FLUSH, STATE_DIVIDE_DECIDE, STATE_STORE}
+    |-> current == program_step(step));
 
 endmodule

@@ -188,3 +188,62 @@ Second review
      - The links keep 256, 384 and 192 bits for either lane count.
      - the lane choice in the first synthesis record
      - links stay full width at eight lanes
+
+Review of the later changes
+---------------------------
+
+The ring-domain gating, the pass sequencer's unit gate and the timing changes to the table,
+stats, solver and kept were reviewed on paper against the requirements and the plan. The
+review also worked cases that did not fail, among them a ring wake from idle, back-to-back
+packets, a ring reset of four edges and each step of the command handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R7
+     - One stats walker links one merge at a time in four cycles, five while the banks
+       clear. A row of 32 groups with two merges each (two-block bars every fourth
+       column, then a full rail) takes about 315 cycles, so the Throughput table's one
+       group a cycle does not hold for merge-dense rows.
+     - medium
+     - Open. Keeping a walk in flight per bank, and starting the clear check at the
+       walk's load, would lift the rate.
+     - bench ``stalls`` prints ``rail_rate_permille``, which has no limit yet
+     - rail 338 permille, workload 999
+   * - R8
+     - The resolve takes about 11 cycles for a root and 19 for a merged label, so 1,022
+       labels take about 15,300 cycles against about 3,100 in the specification.
+     - medium
+     - Open. A pipelined sweep, one read a cycle across the four banks with forwarding
+       of folds in flight, would reach three to four cycles a label.
+     - stats unit bench (resolve cycles a label)
+     - 12.7 to 20.5 cycles a label
+   * - R9
+     - The one-cycle merge loop of the labeller and the table misses the clock: the unit
+       read -45 ps with ideal wires after the first changes, and placement costs several
+       hundred picoseconds more on it.
+     - high
+     - The label choice is being restructured; see the run records for the placed loop.
+     - unit timing of the labeller, placed timing of the loop's endpoints
+     - see runs/
+   * - R10
+     - The solve takes a data-dependent 2,800 to 6,000 cycles, and the bound is stated
+       nowhere.
+     - low
+     - The specification states the bound.
+     - bench ``passes``; the solver's own test systems
+     - up to about 4,100 cycles seen
+   * - R11
+     - A ring master that raises ``ring_in_valid`` only after it sees ``ring_in_ready``
+       hangs, because the gated node raises ready only after a valid.
+     - low
+     - The interface states that a source never waits for ready before it raises valid.
+     - the interface document
+     - stated

@@ -8,7 +8,8 @@ Ports
 -----
 
 Every link is valid/ready: a transfer happens at a rising edge of ``clk`` where both are
-high. A source must hold valid and data until the transfer. Every port is driven or received
+high. A source must hold valid and data until the transfer, and it never waits for ready
+before it raises valid, because the block raises some readies only after it sees a valid. Every port is driven or received
 through one buffer next to its pin, and the first and last registers sit in strips along the
 port's edge.
 

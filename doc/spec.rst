@@ -155,7 +155,8 @@ counts and residual sums and the union of their boxes. A component is kept when 
 count is at least ``min_size``.
 
 The result does not depend on the order of merges or on the table's overflow, because
-both are unions over the same sets. The resolve takes about three cycles a label.
+both are unions over the same sets. The resolve takes 11 cycles for each root and about 19
+for each merged label.
 
 The statistics words are cleared at the start of every pass, four words a cycle in the
 cycles that the banks have free, which takes at least 256 cycles. A pass that ends sooner
@@ -338,9 +339,15 @@ frame one to four groups wide                     up to four cycles a group,
                                                   extra cycle a row
 picket fence, four separate labels a group        about one group in two
                                                   cycles, set by the banks
-end of pass                                       flush row, then about three
-                                                  cycles a label for resolve
-                                                  and records
+rows where most groups merge                      about four cycles a merge,
+                                                  five while the banks clear,
+                                                  set by the stats walker
+end of pass                                       flush row, then 11 cycles for
+                                                  each root and about 19 for
+                                                  each merged label, for
+                                                  resolve and records
+fit solve at the end of the pass                  2,800 to 6,000 cycles,
+                                                  depending on the sums
 ================================================  ==========================
 
 Memories

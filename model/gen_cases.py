@@ -663,7 +663,120 @@ for narrow_width in range(1, 25):
     CASE_BUILDERS[f"narrow{narrow_width}"] = lambda width=narrow_width: case_narrow(width)
 
 
+# Cases built from whole runs of the model, because pass 2 reads back what pass 1 gave
+def case_runs():
+    # Pass 1 leaves kept and dropped labels in random order. Pass 2 reads them back in
+    # groups of up to eight runs, every run's label drawn at random, and only the blocks
+    # that the fit must skip move off the camera, so each lookup shows in the model.
+    rng = rng_for("runs")
+    cfg = tm.Config(62, 96, weak_thr=10, strong_thr=30, conf_min=16, min_size=3)
+    kinds = blank(cfg)
+    for band in range(cfg.height // 3):
+        for slot in range(cfg.width // 4):
+            x, y = 4 * slot + 1, 3 * band
+            if rng.random() < 0.5:
+                kinds[y:y + 2, x:x + 2] = "k"
+            else:
+                kinds[y:y + 2, x] = "d"
+    words = crafted_words(cfg, CRAFTED_SEED, kinds, {"k": (45, 30), "d": (70, -55)})
+    groups = tm.groups_from_arrays(cfg, words, 4)
+
+    first = tm.run_case(cfg, CRAFTED_SEED, groups, (1,)).passes[0]
+    used = np.arange(1, first.labels_used + 1)
+    kept_labels = used[first.kept[used]]
+    dropped_labels = used[~first.kept[used]]
+    px, py = tm.predict(CRAFTED_SEED, cfg.columns, cfg.height)
+
+    def pick():
+        draw = rng.random()
+        if draw < 0.4:
+            return int(rng.choice(kept_labels))
+        if draw < 0.8:
+            return int(rng.choice(dropped_labels))
+        if draw < 0.95:
+            return 0
+        return tm.LABELS - 1
+
+    def craft(pass_no, groups):
+        if pass_no != 2:
+            return groups
+        crafted = []
+        for index, group in enumerate(groups):
+            y, gx = divmod(index, cfg.groups_per_row)
+            runs = int(rng.integers(1, 9))
+            cuts = np.sort(rng.choice(np.arange(1, 8), runs - 1, replace=False))
+            starts = set(int(cut) for cut in cuts)
+            lanes = tm.unpack_lanes(group, 48)
+            label = -1
+            for lane in range(tm.LANES):
+                if lane == 0 or lane in starts:
+                    previous = label
+                    while label == previous:
+                        label = pick()
+                x = 8 * gx + lane
+                fitted = label == 0 or (label != tm.LABELS - 1 and not first.kept[label])
+                du, dv = (int(rng.integers(-3, 4)), int(rng.integers(-3, 4))) if fitted else (60, -45)
+                vector = tm.vector_lane(int(px[y, x]) + du, int(py[y, x]) + dv, 200)
+                word = (lanes[lane] >> 32) & 0xFFFF
+                word = (word & ~0x3FF) | label
+                lanes[lane] = vector | (word << 32)
+            crafted.append(tm.pack_lanes(lanes, 48))
+        return crafted
+
+    case = tm.run_case(cfg, CRAFTED_SEED, groups, (1, 2), craft=craft)
+    second = case.passes[1]
+    assert first.kept_count > 20 and len(dropped_labels) > 20
+    assert not second.flags["rb_mismatch"] and not second.singular
+    return case
+
+
+def case_even_stair():
+    # The stair of the labels run with its pickets on the even lanes, so the labels that
+    # the table translates and later drops also sit in the first lane pair of a group.
+    cfg = tm.Config(256, 44, weak_thr=10, strong_thr=30, conf_min=16, min_size=2)
+    kinds = blank(cfg)
+    groups_per_row = cfg.groups_per_row
+    for group in range(groups_per_row):
+        top = groups_per_row - 1 - group
+        for lane in (0, 2, 4, 6):
+            kinds[top:groups_per_row + 1, 8 * group + lane] = "s"
+    kinds[groups_per_row + 1:groups_per_row + 4, :] = "s"
+    words = crafted_words(cfg, CRAFTED_SEED, kinds)
+    groups = tm.groups_from_arrays(cfg, words, 4)
+    case = tm.run_case(cfg, CRAFTED_SEED, groups, (1,))
+    result = case.passes[0]
+    assert result.flags["alt_overflow"] and len(result.merges) > 2 * tm.ALT_ENTRIES
+    return case
+
+
+def case_sink_speckle():
+    # Pickets use up the labels, and the speckle below them then forms segments of every
+    # shape in every slot of a group, all of them labelled with the sink.
+    rng = rng_for("sink_speckle")
+    cfg = tm.Config(256, 48, weak_thr=10, strong_thr=30, conf_min=16, min_size=2)
+    kinds = blank(cfg)
+    for band in range(8):
+        kinds[3 * band:3 * band + 2, 0::2] = "s"
+    kinds[25:, :] = np.where(rng.random((cfg.height - 25, cfg.width)) < 0.4, "s", ".")
+    words = crafted_words(cfg, CRAFTED_SEED, kinds)
+    groups = tm.groups_from_arrays(cfg, words, 4)
+    case = tm.run_case(cfg, CRAFTED_SEED, groups, (1,))
+    result = case.passes[0]
+    assert result.labels_used == tm.LABELS - 2 and result.flags["sink_used"]
+    assert result.sink_blocks > 1000
+    return case
+
+
+CASE_RUNNERS = {
+    "runs": case_runs,
+    "even_stair": case_even_stair,
+    "sink_speckle": case_sink_speckle,
+}
+
+
 def build(name):
+    if name in CASE_RUNNERS:
+        return CASE_RUNNERS[name]()
     spec = CASE_BUILDERS[name]()
     groups = tm.groups_from_arrays(spec.cfg, spec.words, 4)
     case = tm.run_case(spec.cfg, spec.seed, groups, spec.passes, craft=spec.craft)
@@ -677,8 +790,8 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
 
-    names = args.names or list(CASE_BUILDERS)
-    unknown = [name for name in names if name not in CASE_BUILDERS]
+    names = args.names or list(CASE_BUILDERS) + list(CASE_RUNNERS)
+    unknown = [name for name in names if name not in CASE_BUILDERS and name not in CASE_RUNNERS]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
 

@@ -869,6 +869,10 @@ module tradewind_tb;
   task automatic test_passes();
     bit ok;
     run_case("passes", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+
+    // Readback groups of up to eight label runs, each run's kept flag seen in the fit
+    run_case("runs", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+    $display("case runs: %0s", ok ? "matches" : "fails");
   endtask
 
   task automatic test_stalls();
@@ -912,6 +916,10 @@ module tradewind_tb;
     bit ok;
     run_case("stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
     $display("case stair: %0s", ok ? "matches" : "fails");
+    run_case("even_stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+    $display("case even_stair: %0s", ok ? "matches" : "fails");
+    run_case("sink_speckle", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+    $display("case sink_speckle: %0s", ok ? "matches" : "fails");
   endtask
 
   task automatic test_ring();
@@ -1115,7 +1123,67 @@ module tradewind_tb;
       expect_quiet(200, "bist after a pass was abandoned");
       run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
       expect_quiet(100, "bist after the last pass");
+
+      // BIST stopped part-way, then a pass and a whole run. Each stop point comes in two
+      // neighbouring cycles, so one of them cuts a read of a read-then-write element.
+      for (int stop = 0; stop < 4; stop++)
+        bist_stopped(300 + 517 * (stop / 2) + stop % 2);
+
+      // bist_en held through a core reset starts a run when the reset ends
+      bist_through_reset(0);
+      bist_through_reset(1200 + random_below(800));
+      run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
+      expect_quiet(100, "bist after a run through a core reset");
     end
+  endtask
+
+  // Run BIST to its end and expect a clean result
+  task automatic bist_complete(input string when);
+    int waited = 0;
+    while (!bist_done && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+      if (bist_fail && !bist_done)
+        fail($sformatf("%s: bist_fail high before bist_done", when));
+    end
+    if (!bist_done || bist_fail)
+      fail($sformatf("%s: bist_done %0d bist_fail %0d after %0d cycles", when, bist_done, bist_fail, waited));
+    repeat (5) @(negedge clk);
+    bist_en = 1'b0;
+    repeat (10) @(negedge clk);
+    if (bist_done || bist_fail)
+      fail($sformatf("%s: bist_done %0d bist_fail %0d ten cycles after bist_en fell", when, bist_done, bist_fail));
+  endtask
+
+  task automatic bist_stopped(input int cycles);
+    string when;
+    bit ok;
+    when = $sformatf("bist: stopped after %0d cycles", cycles);
+    bist_en = 1'b1;
+    repeat (cycles) @(negedge clk);
+    bist_en = 1'b0;
+    repeat (3) @(negedge clk);
+    if (bist_done || bist_fail)
+      fail($sformatf("%s: bist_done %0d bist_fail %0d", when, bist_done, bist_fail));
+
+    // The memories are released, and a later run starts clean.
+    run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
+    bist_en = 1'b1;
+    bist_complete({when, ", then a pass and a whole run"});
+  endtask
+
+  task automatic bist_through_reset(input int cycles);
+    string when;
+    when = $sformatf("bist: core reset %0d cycles into BIST", cycles);
+    bist_en = 1'b1;
+    repeat (cycles) @(negedge clk);
+    #(period_ns * random_fraction());
+    rst_n = 1'b0;
+    #(RESET_NS);
+    if (bist_done || bist_fail)
+      fail($sformatf("%s: bist_done %0d bist_fail %0d in reset", when, bist_done, bist_fail));
+    rst_n = 1'b1;
+    bist_complete(when);
   endtask
 
   // Core reset in one stage of a pass, then a fresh pass at once

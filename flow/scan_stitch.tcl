@@ -134,9 +134,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   set output [$block findBTerm "scan_out\[$chain\]"]
+  # Synthesis names the tie net after the port it drove. When the net keeps other
+  # loads it is renamed, or the written netlist would give the port two drivers.
   if {[$output getNet] ne "NULL"} {
-    dict set tie_nets [$output getNet] 1
+    set tie_net [$output getNet]
+    dict set tie_nets $tie_net 1
     $output disconnect
+    if {[$tie_net getName] eq [$output getName]} {
+      $tie_net rename "scan_out_tie_$chain"
+    }
   }
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   $gate setLocation {*}[$last getLocation]

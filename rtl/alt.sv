@@ -302,7 +302,6 @@ module alt
     logic [LABEL_W-1:0]      winner;
     logic [INDEX_W-1:0]      index;
     logic [1:0]              raw_loser;
-    slot_t                   found;
     slot_t                   unmatched;
 
     assign raw = read_label[2*p] | read_label[2*p+1];
@@ -331,13 +330,15 @@ module alt
         unmatched.linked = 1'b0;
         unmatched.entry = '0;
       end
-
-      found.label = winner;
-      found.linked = 1'b1;
-      found.entry = index;
     end
 
-    assign incoming.pair[p] = (|match) ? found : unmatched;
+    // The unmatched label joins as one more term of the lookup's OR, to keep the late
+    // read data off a separate select.
+    always_comb begin
+      incoming.pair[p].label = winner | ({LABEL_W{~|match}} & unmatched.label);
+      incoming.pair[p].linked = |match || unmatched.linked;
+      incoming.pair[p].entry = index | ({INDEX_W{~|match}} & unmatched.entry);
+    end
 
     one_entry_per_loser : assert property (@(posedge clk) disable iff (!rst_sync_n || clear)
       !rd_valid || (match & (match - 1'b1)) == '0);

@@ -222,7 +222,17 @@ module labeler
   logic [WINDOW-1:0][WINDOW-1:0]         window_equal;
   logic [WINDOW-1:0][WINDOW-1:0]         window_less;
 
+  logic [WINDOW-1:0][CANDIDATES-1:0]     next_cross_equal;
+
   assign compare_to = fire ? value : reference;
+
+  always_comb begin
+    for (int w = 0; w < WINDOW; w++) begin
+      for (int u = 0; u < CANDIDATES; u++) begin
+        next_cross_equal[w][u] = next_window[w] == compare_to[u];
+      end
+    end
+  end
 
   // The compares are used only by a label choice, so they load only for a group that can
   // be labelled in the next cycle.
@@ -230,7 +240,7 @@ module labeler
     if (next_valid) begin
       for (int w = 0; w < WINDOW; w++) begin
         for (int u = 0; u < CANDIDATES; u++) begin
-          cross_equal[w][u] <= next_window[w] == compare_to[u];
+          cross_equal[w][u] <= next_cross_equal[w][u];
           cross_less[w][u] <= next_window[w] < compare_to[u];
         end
         for (int x = 0; x < WINDOW; x++) begin
@@ -323,6 +333,8 @@ module labeler
   logic [SLOTS-1:0][WINDOW-1:0]      window_present;
   logic [SLOTS-1:0]                  window_sink;
   logic [SLOTS-1:0][SLOTS-1:0]       window_linked;
+  logic [SLOTS-1:0][CANDIDATES-1:0]  next_touch;
+  logic [SLOTS-1:0][CANDIDATES-1:0]  window_touch;
 
   assign next_shape = (adv && lb_valid) ? shape_of(lb_lanes) : group;
   assign next_row_zero = (adv && lb_valid) ? lb_pos.y == '0 : row_zero;
@@ -348,6 +360,15 @@ module labeler
         next_window_sink[m] = next_window_sink[m] || (touched[w] && next_window[w] == SINK_LABEL);
       end
     end
+    // which candidates of the group before meet a window label of each segment
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int u = 0; u < CANDIDATES; u++) begin
+        next_touch[m][u] = 1'b0;
+        for (int w = 0; w < WINDOW; w++) begin
+          next_touch[m][u] = next_touch[m][u] || (next_present[m][w] && next_cross_equal[w][u]);
+        end
+      end
+    end
     for (int m = 0; m < SLOTS; m++) begin
       for (int n = 0; n < SLOTS; n++) begin
         next_linked[m][n] = m == n && next_shape.exists[m];
@@ -366,6 +387,7 @@ module labeler
       window_present <= next_present;
       window_sink <= next_window_sink;
       window_linked <= next_linked;
+      window_touch <= next_touch;
     end
   end
 
@@ -387,79 +409,92 @@ module labeler
       present[m][WINDOW:1] = window_present[m];
       has_sink[m] = window_sink[m] || (m == 0 && left_touched && left_sink);
       has_candidate[m] = |present[m][WINDOW:0];
-      for (int s = 1; s < SOURCES; s++) begin
-        present[m][7] = present[m][7] || (present[m][s] && matched_first[s]);
-        present[m][8] = present[m][8] || (present[m][s] && matched_second[s]);
-      end
+      present[m][7] = mg_valid[0] && |(pair_loser[0] & window_touch[m]);
+      present[m][8] = mg_valid[1] && |(pair_loser[1] & window_touch[m]);
     end
   end
 
   // Local components
   // A matched source keeps its own label as a candidate next to the winner that replaces
   // it. It can never be the minimum, and it joins only what the winner would join.
-  logic [CANDIDATES-1:0][SLOTS-1:0]      reaches;
+  // Segments link through equal window labels (prepared a cycle ahead), through W, and
+  // through the two winners: every segment that holds a winner's label, replaced or
+  // original, joins every other such segment, and both sets join when the winners are equal.
+  logic [1:0][SLOTS-1:0]                 holds_winner;
+  logic                                  winners_equal;
+  logic [SLOTS-1:0]                      holds_left;
   logic [SLOTS-1:0][SLOTS-1:0]           linked;
-  logic [SLOTS-1:0][SLOTS-1:0]           linked_two;
   logic [SLOTS-1:0][SLOTS-1:0]           joined;
+  logic [SLOTS-1:0][CANDIDATES-1:0]      holds_less;
+  logic [SLOTS-1:0][CANDIDATES-1:0]      below;
   logic [SLOTS-1:0][CANDIDATES-1:0]      in_component;
   logic [SLOTS-1:0][CANDIDATES-1:0]      minimum;
   logic [SLOTS-1:0][LABEL_W-1:0]         winner;
 
+  // W and both winners are minima of components of the group before, and those components
+  // share no label, so two of them are equal exactly when their selections meet.
+  assign winners_equal = |(pair_winner[0] & pair_winner[1]);
+
   always_comb begin
-    for (int u = 0; u < CANDIDATES; u++) begin
-      for (int n = 0; n < SLOTS; n++) begin
-        reaches[u][n] = 1'b0;
-        for (int v = 0; v < CANDIDATES; v++) begin
-          reaches[u][n] = reaches[u][n] || (present[n][v] && equal[u][v]);
-        end
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int k = 0; k < 2; k++) begin
+        holds_winner[k][m] = mg_valid[k] && (|(pair_loser[k] & window_touch[m])
+                                          || |(pair_winner[k] & window_touch[m])
+                                          || (present[m][0] && |(pair_winner[k] & left_select)));
       end
+      holds_left[m] = !left_fresh && |(left_select & window_touch[m]);
     end
+
     for (int m = 0; m < SLOTS; m++) begin
       for (int n = 0; n < SLOTS; n++) begin
-        linked[m][n] = window_linked[m][n];
-        for (int u = 0; u < CANDIDATES; u++) begin
-          if (!is_window(u)) begin
-            linked[m][n] = linked[m][n] || (present[m][u] && reaches[u][n])
-                                        || (present[n][u] && reaches[u][m]);
+        linked[m][n] = window_linked[m][n]
+                    || (holds_winner[0][m] && holds_winner[0][n])
+                    || (holds_winner[1][m] && holds_winner[1][n])
+                    || (winners_equal && holds_winner[0][m] && holds_winner[1][n])
+                    || (winners_equal && holds_winner[1][m] && holds_winner[0][n])
+                    || (present[m][0] && holds_left[n])
+                    || (present[n][0] && holds_left[m]);
+      end
+    end
+
+    // closure over four slots: paths of up to three links
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int n = 0; n < SLOTS; n++) begin
+        joined[m][n] = linked[m][n];
+        if (m != n) begin
+          for (int k = 0; k < SLOTS; k++) begin
+            if (k != m && k != n) begin
+              joined[m][n] = joined[m][n] || (linked[m][k] && linked[k][n]);
+              for (int l = 0; l < SLOTS; l++) begin
+                if (l != m && l != n && l != k) begin
+                  joined[m][n] = joined[m][n] || (linked[m][k] && linked[k][l] && linked[l][n]);
+                end
+              end
+            end
           end
         end
       end
     end
 
-    for (int m = 0; m < SLOTS; m++) begin
-      for (int n = 0; n < SLOTS; n++) begin
-        linked_two[m][n] = 1'b0;
-        for (int k = 0; k < SLOTS; k++) begin
-          linked_two[m][n] = linked_two[m][n] || (linked[m][k] && linked[k][n]);
+    // a component's minimum is every candidate of it with nothing smaller in it
+    for (int n = 0; n < SLOTS; n++) begin
+      for (int u = 0; u < CANDIDATES; u++) begin
+        holds_less[n][u] = 1'b0;
+        for (int v = 0; v < CANDIDATES; v++) begin
+          holds_less[n][u] = holds_less[n][u] || (present[n][v] && less[v][u]);
         end
       end
     end
-
-    for (int m = 0; m < SLOTS; m++) begin
-      for (int n = 0; n < SLOTS; n++) begin
-        joined[m][n] = 1'b0;
-        for (int k = 0; k < SLOTS; k++) begin
-          joined[m][n] = joined[m][n] || (linked_two[m][k] && linked_two[k][n]);
-        end
-      end
-    end
-
-    for (int m = 0; m < SLOTS; m++) begin
-      in_component[m] = '0;
-      for (int n = 0; n < SLOTS; n++) begin
-        if (joined[m][n]) begin
-          in_component[m] = in_component[m] | present[n];
-        end
-      end
-    end
-
     for (int m = 0; m < SLOTS; m++) begin
       winner[m] = '0;
       for (int u = 0; u < CANDIDATES; u++) begin
-        minimum[m][u] = in_component[m][u];
-        for (int v = 0; v < CANDIDATES; v++) begin
-          minimum[m][u] = minimum[m][u] && !(in_component[m][v] && less[v][u]);
+        in_component[m][u] = 1'b0;
+        below[m][u] = 1'b0;
+        for (int n = 0; n < SLOTS; n++) begin
+          in_component[m][u] = in_component[m][u] || (joined[m][n] && present[n][u]);
+          below[m][u] = below[m][u] || (joined[m][n] && holds_less[n][u]);
         end
+        minimum[m][u] = in_component[m][u] && !below[m][u];
         winner[m] = winner[m] | ({LABEL_W{minimum[m][u]}} & value[u]);
       end
     end
@@ -499,21 +534,23 @@ module labeler
   end
 
   // Merges of the group
+  // Every slot of a component sees the same candidates, so the slots that hold a candidate
+  // stand for its component.
   logic [CANDIDATES-1:0]               live;
   logic [CANDIDATES-1:0]               effective;
-  logic [CANDIDATES-1:0]               is_minimum;
+  logic [CANDIDATES-1:0]               beaten;
   logic [CANDIDATES-1:0]               loser;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] component_minimum;
 
   always_comb begin
     for (int u = 0; u < CANDIDATES; u++) begin
       live[u] = 1'b0;
-      is_minimum[u] = 1'b0;
+      beaten[u] = 1'b0;
       component_minimum[u] = '0;
       for (int m = 0; m < SLOTS; m++) begin
         live[u] = live[u] || present[m][u];
-        is_minimum[u] = is_minimum[u] || minimum[m][u];
-        if (in_component[m][u]) begin
+        beaten[u] = beaten[u] || (present[m][u] && below[m][u]);
+        if (present[m][u]) begin
           component_minimum[u] = component_minimum[u] | minimum[m];
         end
       end
@@ -523,7 +560,7 @@ module labeler
       end
     end
     for (int u = 0; u < CANDIDATES; u++) begin
-      loser[u] = effective[u] && !is_minimum[u];
+      loser[u] = effective[u] && beaten[u];
       for (int v = 0; v < u; v++) begin
         loser[u] = loser[u] && !(effective[v] && equal[v][u]);
       end
@@ -1031,6 +1068,14 @@ module labeler
 
   left_never_loser : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
     !fire || !((mg_valid[0] && left_word == mg[0].loser) || (mg_valid[1] && left_word == mg[1].loser)));
+
+  winners_meet_when_equal : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    !fire || !mg_valid[1] || winners_equal == equal[7][8]);
+
+  left_meets_winner_when_equal : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
+    !fire || !left_present
+    || ((!mg_valid[0] || |(pair_winner[0] & left_select) == equal[7][0])
+        && (!mg_valid[1] || |(pair_winner[1] & left_select) == equal[8][0])));
 
   no_flush_group : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
     !(adv && lb_valid && lb_pos.flush));

@@ -115,6 +115,26 @@ check-gating:
 reset-xsim:
 	CHECK_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/reset_xsim scripts/reset_xsim.sh
 
+# Scan shift, SRAM enables in idle, power ratios and hot spot on a netlist.
+# With SRAM_BENCH empty the idle check runs on the RTL. The power check's bench
+# carries the enable monitors, so SRAM_BENCH=$(CHECKS_DIR)/power/obj/bench
+# runs it on that netlist. SPEF empty estimates parasitics from placement.
+CHECKS_DIR ?= build/checks
+SRAM_BENCH ?=
+SPEF ?=
+.PHONY: scan-shift sram-idle power-ratio hot-spot
+scan-shift:
+	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/scan_shift scripts/scan_shift.sh
+
+sram-idle:
+	BENCH=$(SRAM_BENCH) OUT_DIR=$(CHECKS_DIR)/sram_idle scripts/sram_idle.sh
+
+power-ratio:
+	CHECK_DB=$(CHECK_DB) SPEF=$(SPEF) OUT_DIR=$(CHECKS_DIR)/power scripts/power_ratio.sh
+
+hot-spot:
+	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/power scripts/hot_spot.sh
+
 # Timing of one unit alone at SS with ideal wires: make unit-timing UNIT=labeler
 UNIT ?= labeler
 UNIT_DIR = build/unit/$(UNIT)

@@ -19,7 +19,7 @@ if [ -z "$netlist" ]; then
   netlist=$out/tradewind.v
   echo "read_db $database" > "$out/write_netlist.tcl"
   echo "write_verilog $netlist" >> "$out/write_netlist.tcl"
-  openroad -no_init -no_splash -threads 1 -exit -log "$out/write_netlist.log" "$out/write_netlist.tcl" > /dev/null \
+  openroad -no_init -no_splash -threads 1 -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
     || fail "write_verilog failed, see $out/write_netlist.log"
 fi
 [ -f "$netlist" ] || fail "no netlist $netlist"

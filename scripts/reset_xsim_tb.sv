@@ -120,6 +120,7 @@ module reset_xsim_tb;
         $display("%0s unknown in %0d of %0d cycles", names[index], unknown[index], CHECK_CYCLES);
       end
     end
+    $display("FIGURE reset_unknown_cycles %0d", unknown_cycles);
     if (unknown_cycles == 0) begin
       $display("reset_xsim: PASS (no control output unknown in %0d cycles after reset)", CHECK_CYCLES);
     end else begin

@@ -92,11 +92,8 @@ module stream_in
     end
   end
 
-  // Per-lane selects
-  // The port and skid multiplexers span 384 bits, so each lane gets its own copy of the
-  // stream select and of skid_valid to keep every select net at 48 loads.
+  // Per-lane stream select
   logic [LANES-1:0] vector_lane;
-  logic [LANES-1:0] skid_select;
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
@@ -137,11 +134,9 @@ module stream_in
     if (!rst_sync_n || pass_start) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
-      skid_select <= '0;
     end else begin
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
-      skid_select <= {LANES{skid_valid_next}};
     end
   end
 
@@ -344,7 +339,7 @@ module stream_in
 
   // Invalid lanes carry no readback label, so kept sees no runs there
   for (genvar i = 0; i < LANES; i++) begin : g_in_lane
-    assign head_words[i] = skid_select[i] ? skid_words[i] : port_words[i];
+    assign head_words[i] = skid_valid ? skid_words[i] : port_words[i];
     assign in_lanes[i] = {head_words[i][11:0], head_words[i][23:12], head_words[i][31:24],
                           lane_valid[i] ? head_words[i][47:32] : 16'h0000, lane_valid[i]};
   end
@@ -383,5 +378,7 @@ module stream_in
     !(accept && port_valid && skid_valid && !pop_group));
   no_early_group : assert property (@(posedge clk) disable iff (!rst_sync_n)
     !(pop_group && !(port_valid || skid_valid)));
+  skid_behind_port : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    skid_valid |-> port_valid);
 
 endmodule

@@ -1,6 +1,6 @@
 // Component statistics, merge roots, resolve and records
 //
-// Closures from the labeller wait in a three-group buffer and go to their bank's engine,
+// Closures from the labeller wait in a four-group buffer and go to their bank's engine,
 // one closure per bank a cycle, where an accumulator combines those of one label before a
 // read-modify-write. Merges wait in their own queue, and a walker follows the parent chains
 // of both labels, always from the larger one, until it reaches a root that it links under
@@ -57,7 +57,7 @@ module stats
 
   localparam int BANKS = 4;
   localparam int SLOTS = 4;
-  localparam int GROUP_DEPTH = 3;
+  localparam int GROUP_DEPTH = 4;
   localparam int MERGE_DEPTH = 10;
 
   // Bank engine connections
@@ -127,8 +127,8 @@ module stats
   logic [SLOTS-1:0][SLOTS-1:0] head_same_bank;
   logic [1:0] group_read;
   logic [1:0] group_write;
-  logic [1:0] group_count;
-  logic [1:0] group_count_next;
+  logic [2:0] group_count;
+  logic [2:0] group_count_next;
   closure_t [SLOTS-1:0] head_slot;
   logic [SLOTS-1:0] head_pending;
   logic [SLOTS-1:0] slot_taken;
@@ -136,7 +136,7 @@ module stats
   logic [BANKS-1:0] intake_ready;
   logic group_push;
   logic group_pop;
-  logic [1:0] group_count_pushed;
+  logic [2:0] group_count_pushed;
 
   function automatic logic [1:0] group_next(logic [1:0] index);
     return (index == 2'(GROUP_DEPTH - 1)) ? 2'd0 : index + 2'd1;
@@ -167,8 +167,8 @@ module stats
     end
     group_pop = head_pending != '0 && !head_shares_bank && (head_banks & ~intake_ready) == '0;
     group_push = arrive_valid != '0;
-    group_count_pushed = group_count + 2'(group_push);
-    group_count_next = group_pop ? group_count_pushed - 2'd1 : group_count_pushed;
+    group_count_pushed = group_count + 3'(group_push);
+    group_count_next = group_pop ? group_count_pushed - 3'd1 : group_count_pushed;
   end
 
   always_ff @(posedge clk) begin
@@ -221,7 +221,7 @@ module stats
 
   // Stall protection relies on this
   no_group_overrun : assert property (@(posedge clk) disable iff (!rst_sync_n || pass_start)
-    group_push |-> group_count != 2'(GROUP_DEPTH) || group_pop);
+    group_push |-> group_count != 3'(GROUP_DEPTH) || group_pop);
 
   // Merge queue
   function automatic logic real_merge(merge_t merge);
@@ -302,13 +302,14 @@ module stats
   // Stall
   //
   // adv falls in the cycle after stall_stats is set, so one more closure group can arrive,
-  // and a labeller group still holding merges can issue six more. The limits below keep
-  // room for both.
+  // and a labeller group still holding merges can issue six more. That group can also be
+  // followed by the labeller's extra cycle with its carried closure, which ignores the stall,
+  // so the closure buffer holds two groups beyond the stall threshold.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stall_stats <= 1'b0;
     end else begin
-      stall_stats <= (group_pop ? group_count_pushed == 2'd3 : group_count_pushed >= 2'd2)
+      stall_stats <= (group_pop ? group_count_pushed >= 3'd3 : group_count_pushed >= 3'd2)
                      || merge_count_next >= 4'd3;
     end
   end

@@ -14,7 +14,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --time
   rtl/tw_pkg.sv rtl/kept.sv tests/unit/kept_tb.sv > $out/build_kept.log 2>&1 \
   || { tail -40 $out/build_kept.log; exit 1; }
 
-for run in "1 random" "2 random" "3 random" "1 fence" "1 holes" "1 busy"; do
+for run in "1 random" "2 random" "3 random" "1 fence" "1 stair" "1 holes" "1 busy"; do
   set -- $run
   python3 tests/unit/stats_cases.py $1 $2 $out/cases_$2_$1.txt
   $out/stats/Vstats_tb +cases=$out/cases_$2_$1.txt | tee $out/run_$2_$1.log

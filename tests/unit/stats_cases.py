@@ -146,6 +146,55 @@ def fence_case(rng, rows):
     return c
 
 
+def stair_case(rng, width_groups=32, shift=1, bar_rows=3, lead=0):
+    # Pickets on lanes 1, 3, 5 and 7 of every group, group g starting a row later than group
+    # g + 1 and all of them standing on a bar. A group closes its pickets on lanes 1, 3 and
+    # 5 and the lane 7 picket carried from the group before. The last group of a row also
+    # closes its own lane 7, so the carried closure comes fifth, in the labeller's extra
+    # cycle, just as a burst of groups has filled the banks.
+    c = Case("stair", 2)
+    label_of = {}
+    groups_top = [(width_groups - 1 - g + shift) % width_groups for g in range(width_groups)]
+
+    def picket(g, k, y):
+        if (g, k) not in label_of:
+            label_of[(g, k)] = len(label_of) + 1
+        x = g * 8 + 2 * k + 1
+        return (label_of[(g, k)], 1, rng.randint(0, 254), x, x, y)
+
+    def standing(g, y):
+        return 0 <= g < width_groups and groups_top[g] <= y
+
+    # background groups ahead of the stair move its bursts against the end of the bank clear
+    c.groups = [([], [])] * lead
+
+    for y in range(width_groups + 1):
+        for g in range(width_groups):
+            cls = []
+            if standing(g, y):
+                cls += [picket(g, k, y) for k in range(3)]
+                if g == width_groups - 1:
+                    cls.append(picket(g, 3, y))
+            if standing(g - 1, y):
+                cls.append(picket(g - 1, 3, y))
+            c.groups.append((cls, []))
+
+    # the first bar row merges every picket into the bar, four merges a group
+    bar_label = len(label_of) + 1
+    c.labels_used = bar_label
+    for y in range(width_groups + 1, width_groups + 1 + bar_rows):
+        for g in range(width_groups):
+            cls = []
+            mgs = []
+            if y == width_groups + 1:
+                mgs = [(bar_label, label_of[(g, k)]) for k in range(4)]
+            if g == width_groups - 1:
+                cls.append((bar_label, 8 * width_groups, rng.randint(0, 254 * 8 * width_groups),
+                            0, 8 * width_groups - 1, y))
+            c.groups.append((cls, mgs))
+    return c
+
+
 def holes_case(rng, rows):
     # FFFBFFFB: one label, two closures a group in one bank
     c = Case("holes", 2)
@@ -231,6 +280,11 @@ def main():
         cases.append(big_case(rng))
     elif which == "fence":
         cases.append(fence_case(rng, 16))
+    elif which == "stair":
+        for lead in range(0, 64, 4):
+            cases.append(stair_case(rng, lead=lead))
+        cases.append(stair_case(rng, width_groups=29, shift=0))
+        cases.append(stair_case(rng, width_groups=2, shift=0))
     elif which == "holes":
         cases.append(holes_case(rng, 16))
     elif which == "busy":

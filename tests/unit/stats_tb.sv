@@ -146,11 +146,33 @@ module stats_tb;
   int cl_pointer;
   int mg_pointer;
   int merges_left;
+  bit extra_closure;
+  closure_t held_closure;
   bit stall_label;
   bit stall_other;
   bit running;
   bit done_sent;
   bit adv_seen;
+
+  // A fifth closure of a group is the labeller's carried run that found no free slot. It
+  // goes out alone in slot 0 in the extra cycle that follows, whatever the stall says.
+  task automatic issue_closure(int slot);
+    closure_t item;
+    item.label = LABEL_W'(cl_data[cl_pointer]);
+    item.count = 11'(cl_data[cl_pointer+1]);
+    item.ressum = 18'(cl_data[cl_pointer+2]);
+    item.xmin = 10'(cl_data[cl_pointer+3]);
+    item.xmax = 10'(cl_data[cl_pointer+4]);
+    item.y = 10'(cl_data[cl_pointer+5]);
+    cl_pointer += 6;
+    if (slot < 4) begin
+      cl_valid[slot] = 1'b1;
+      cl[slot] = item;
+    end else begin
+      held_closure = item;
+      extra_closure = 1'b1;
+    end
+  endtask
 
   task automatic issue_merges(int count);
     for (int k = 0; k < 2; k++) begin
@@ -245,6 +267,7 @@ module stats_tb;
       cl_pointer = 0;
       mg_pointer = 0;
       merges_left = 0;
+      extra_closure = 1'b0;
       stall_label = 1'b0;
       stall_other = 1'b0;
       running = 1'b1;
@@ -307,7 +330,12 @@ module stats_tb;
         label_done = 1'b0;
         rec_ready = ($urandom % 100) >= rdy_low;
         stall_other = ($urandom % 100) < stall_pct;
-        if (merges_left > 0) begin
+        if (merges_left > 0 || extra_closure) begin
+          if (extra_closure) begin
+            cl_valid[0] = 1'b1;
+            cl[0] = held_closure;
+            extra_closure = 1'b0;
+          end
           issue_merges(merges_left);
           merges_left -= (merges_left > 2) ? 2 : merges_left;
           stall_label = merges_left > 0;
@@ -316,18 +344,11 @@ module stats_tb;
             if (first_issue < 0) first_issue = cycle;
             last_issue = cycle;
             for (int k = 0; k < group_ncl[next_group]; k++) begin
-              cl_valid[k] = 1'b1;
-              cl[k].label = LABEL_W'(cl_data[cl_pointer]);
-              cl[k].count = 11'(cl_data[cl_pointer+1]);
-              cl[k].ressum = 18'(cl_data[cl_pointer+2]);
-              cl[k].xmin = 10'(cl_data[cl_pointer+3]);
-              cl[k].xmax = 10'(cl_data[cl_pointer+4]);
-              cl[k].y = 10'(cl_data[cl_pointer+5]);
-              cl_pointer += 6;
+              issue_closure(k);
             end
             issue_merges(group_nmg[next_group]);
             merges_left = (group_nmg[next_group] > 2) ? group_nmg[next_group] - 2 : 0;
-            stall_label = merges_left > 0;
+            stall_label = merges_left > 0 || extra_closure;
             next_group++;
           end else if (!done_sent) begin
             label_done = 1'b1;

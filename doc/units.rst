@@ -21,8 +21,10 @@ transfer, and it can still take one map group in a cycle where ``stall_map`` is 
 
 ``stats`` takes every closure and merge whose valid is high, whatever ``adv`` is, because
 the labeller issues a group's third to sixth merges while it holds ``adv`` low. After
-``stall_stats`` rises, ``stats`` still accepts one more cycle of closures and up to six
-more merges. Closures and merges that name label 0 or 1,023 are ignored.
+``stall_stats`` rises, ``stats`` still accepts two more cycles of closures and up to six
+more merges. The second is the run carried in from lane 7, which the labeller sends alone
+in an extra cycle when the last group of a row closes four runs of its own, so the closure
+buffer holds four groups. Closures and merges that name label 0 or 1,023 are ignored.
 
 Boundaries
 ----------

@@ -600,6 +600,25 @@ def case_stair():
     return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
 
 
+def case_wrap_stair():
+    # The stair shifted by one row, so the first group's pickets start in row 0 and the
+    # last group of a row closes four runs while the run from lane 7 of the group before
+    # is still open. That carried closure comes in an extra cycle after the stats stall.
+    cfg = tm.Config(256, 44, weak_thr=10, strong_thr=30, conf_min=16, min_size=2)
+    kinds = blank(cfg)
+    groups_per_row = cfg.groups_per_row
+    for group in range(groups_per_row):
+        top = (groups_per_row - group) % groups_per_row
+        for lane in (1, 3, 5, 7):
+            kinds[top:groups_per_row + 1, 8 * group + lane] = "s"
+    kinds[groups_per_row + 1:groups_per_row + 4, :] = "s"
+
+    def expect(case):
+        assert case.passes[0].flags["alt_overflow"]
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
 def case_churn():
     # Many more merges in the pass than the table holds, but never 64 alive at once
     rng = rng_for("churn")
@@ -658,6 +677,7 @@ CASE_BUILDERS = {
     "stair": case_stair,
     "churn": case_churn,
     "flags": case_flags,
+    "wrap_stair": case_wrap_stair,
 }
 for narrow_width in range(1, 25):
     CASE_BUILDERS[f"narrow{narrow_width}"] = lambda width=narrow_width: case_narrow(width)

@@ -920,6 +920,8 @@ module tradewind_tb;
     $display("case even_stair: %0s", ok ? "matches" : "fails");
     run_case("sink_speckle", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
     $display("case sink_speckle: %0s", ok ? "matches" : "fails");
+    run_case("wrap_stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+    $display("case wrap_stair: %0s", ok ? "matches" : "fails");
   endtask
 
   task automatic test_ring();

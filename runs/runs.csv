@@ -3,3 +3,5 @@ p01,place_global,-808,-1420,not run,130 tiles (0.11%) estimated,not routed,21927
 p02,place,-876,-1509,not run,186 tiles (0.14%) estimated,not routed,22050 (53.4%)
 p03,place,-934,-667,not run,not measured,not routed,22059 (52.6%)
 p04,place,-718,-593,not run,not measured,not routed,22003 (53.3%)
+p05,place,-289,-225,not run,not measured,not routed,22614 (53%)
+p06,place (repair),-472,-351,not run,not measured,not routed,22551 (52%)

@@ -9,14 +9,15 @@ TIMED := /usr/bin/time -f '%e s elapsed, %M kB peak'
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/common.tcl
 FLOW_SETUP := flow/platform.tcl flow/load.tcl
+CORNER_SETUP := flow/platform.tcl flow/corners.tcl flow/constraints.tcl flow/reports.tcl
 
 export BUILD_DIR := $(BUILD)
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn scan place_global place images ci-flow check-floorplan clean-flow
+.PHONY: flow synth floorplan pdn scan place_global place cts route_global route finish gds images ci-flow check-floorplan clean-flow
 
-flow: place
+flow: gds
 
 # Physical flow, one database per stage
 synth: $(BUILD)/synth.v
@@ -25,6 +26,11 @@ pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place_global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route_global: $(BUILD)/route_global.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 $(BUILD) $(STAMPS):
 	mkdir -p $@
@@ -46,8 +52,13 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/synth.tcl flow/p
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/picture.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,scan,flow/scan_swap.tcl $(FLOW_SETUP)))
-$(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl $(SDC) $(FLOW_SETUP)))
-$(eval $(call content_stamp,place,flow/place.tcl flow/picture.tcl $(SDC) $(FLOW_SETUP)))
+$(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl flow/constraints.tcl $(SDC) $(FLOW_SETUP)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/picture.tcl flow/constraints.tcl flow/reports.tcl $(SDC) $(FLOW_SETUP)))
+$(eval $(call content_stamp,cts,flow/cts.tcl $(SDC) $(CORNER_SETUP)))
+$(eval $(call content_stamp,route_global,flow/route_global.tcl flow/picture.tcl $(SDC) $(CORNER_SETUP)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/platform.tcl))
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/picture.tcl $(SDC) $(CORNER_SETUP)))
+$(eval $(call content_stamp,gds,flow/gds.py))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.md5 | $(BUILD)
 	$(TIMED) yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log
@@ -66,6 +77,27 @@ $(BUILD)/place_global.odb: $(BUILD)/scan.odb $(STAMPS)/place_global.md5
 
 $(BUILD)/place.odb: $(BUILD)/place_global.odb $(STAMPS)/place.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(STAMPS)/cts.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+$(BUILD)/route_global.odb: $(BUILD)/cts.odb $(STAMPS)/route_global.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/route_global.log flow/route_global.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route_global.odb $(STAMPS)/route.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+# The final database comes with its DEF, netlist and extracted parasitics
+$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/finish.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
+	$(TIMED) klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/final.def -rd gds_path=$@ > $(BUILD)/gds.log 2>&1
+
+# Bump points for sign-off, committed beside its configuration
+.PHONY: power-sources
+power-sources: $(BUILD)/pdn.odb
+	cp $(BUILD)/power_sources.toml signoff/tradewind.power.toml
 
 # Layout pictures
 images: $(BUILD)/floorplan.png $(BUILD)/place.png

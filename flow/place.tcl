@@ -2,7 +2,10 @@ source flow/load.tcl
 read_db $build/place_global.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-source constraints/func.sdc
+source flow/constraints.tcl
+source flow/reports.tcl
+read_constraints constraints/func.sdc
+check_constraints
 
 # Port buffers
 # buffer_ports leaves out the inputs under case analysis, so each of those gets a
@@ -16,18 +19,38 @@ foreach port [get_ports {scan_en test_mode bist_en scan_in*}] {
 }
 
 # Electrical repair
+# The functional SDC holds the test enables constant, and repair leaves a constant
+# net alone, which left one port buffer driving every scan flop's SE pin. They
+# are freed for this repair so that they get buffer trees, and held again after.
+unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 estimate_parasitics -placement
 repair_design
+read_constraints constraints/func.sdc
 
 # Legal placement
-# The label table's fence has served global placement. The legalizer cannot place
-# its cells inside it (DPL-0017), so it is released here and the table's cells
-# move only by their legalization distance.
+# The fences of the label table and the labeller have served global placement.
+# The legalizer cannot place their cells inside them (DPL-0017), so they are
+# released here and their cells move only by their legalization distance.
 set block [ord::get_db_block]
-set region [$block findRegion label_table]
-set members [llength [[lindex [$region getGroups] 0] getInsts]]
-odb::dbRegion_destroy $region
-puts "Place: label table fence of $members cells released"
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set members [llength [[lindex [$region getGroups] 0] getInsts]]
+  odb::dbRegion_destroy $region
+  puts "Place: $name fence of $members cells released"
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Timing before repair
+report_design_area
+report_summary "placement before repair"
+
+# Setup repair at SS
+# Clocks are still ideal here, so the repair aims at the data paths alone and the
+# tree stage repairs again once latencies are known.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -35,9 +58,7 @@ estimate_parasitics -placement
 
 # Reports at SS
 report_design_area
-report_tns
-report_wns
-report_worst_slack -max
+report_summary "placement after repair"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 

@@ -1,4 +1,4 @@
-include = "signoff/tradewind.limits.toml"
+include = ["signoff/tradewind.limits.toml", "signoff/tradewind.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -16,7 +16,22 @@ sdc = ["constraints/bist.sdc"]
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/place.odb"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# The bump points that the grid stage finds on its M9 straps. The configuration
+# must read from a clean checkout, so a copy stands beside it and is held to the
+# built one.
+[[rebuilt]]
+committed = "signoff/tradewind.power.toml"
+built = "build/flow/power_sources.toml"
+
+# Scan chains are stitched into the RTL's scan ports during placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, so the synthesized netlist has neither"
 
 [[macro]]
 name = "fakeregfile_128x64"

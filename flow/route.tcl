@@ -1,0 +1,16 @@
+source flow/platform.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $threads
+read_db $build/route_global.odb
+
+# Detailed route
+lassign $signal_layers bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Antennas after the final wires
+set antenna_count [check_antennas -report_file $build/route_antennas.rpt]
+puts "Route: $antenna_count nets break an antenna rule"
+
+report_design_area
+write_db $build/route.odb

@@ -1,0 +1,61 @@
+source flow/corners.tcl
+source flow/constraints.tcl
+source flow/reports.tcl
+read_db $build/cts.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+check_constraints
+
+# Routing layers
+# Signals stay on M2 to M7 and the tree on M4 to M7. M8 and M9 carry the grid alone.
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
+
+# Global route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/route_global_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_summary "global route, before repair"
+report_units "global route, before repair" min
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_global_congestion_design.rpt
+estimate_parasitics -global_routing
+# Bounded as after the tree
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_global_congestion_timing.rpt
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this finds nothing unless the
+# LEF changes. It runs to keep the step in the flow.
+set antenna_count [check_antennas -report_file $build/route_global_antennas.rpt]
+if {$antenna_count} {
+  repair_antennas -iterations 3 -ratio_margin 30 -jumper_only
+  check_placement -verbose
+  set antenna_count [check_antennas -report_file $build/route_global_antennas.rpt]
+}
+puts "Global route: $antenna_count nets break an antenna rule"
+
+# Reports at SS and FF
+estimate_parasitics -global_routing
+report_design_area
+report_tree_levels "global route"
+report_clock_skew
+report_summary "global route, after repair"
+report_units "global route, after repair" min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+source flow/picture.tcl
+write_picture_boxes $build/route_global.boxes
+write_db $build/route_global.odb

@@ -373,6 +373,52 @@ A macro's read data holds until its next read, through writes and idle cycles, a
 project's simulation models of the three macros behave so. The wrappers of the single-port
 memories rely on this and have no output register.
 
+Floorplan
+---------
+
+Data flows west to east, and the floorplan follows it. The input registers of both
+streams sit in a strip along the west edge, with the lanes and ``lsq`` east of them. The three residual-row memories stand in a column west of the centre with
+their pins facing west toward the lanes and ``nbhd``, and the two line memories stand back
+to back with them, pins facing east. Between the line memories and the statistics banks
+lies the label table's zone, 2.4 keep-outs (36 um) wide, which holds the keep-out and the
+table's fence. The four banks stand in two columns in the east half with their pins facing
+west, each column with a channel of rows in front of it, and the map and model output
+registers sit along the east edge. The ring node lies along the north edge.
+
+The core is sized from the synthesized netlist (figures of commit 26b6ca9):
+
+=====================================  ============
+item                                   area (um2)
+=====================================  ============
+standard cells, as synthesized         13,303
+growth of every flop into its scan     1,172
+flop
+timing repair, a tenth of the above    1,448
+a buffer at each port                  78
+nine SRAM macros                       7,263
+total to place                         23,264
+=====================================  ============
+
+At 54% utilization, with 0.22% of the rows taken by taps, the core needs 43,260 um2. With
+the west and east edges 1.4 times the others and a margin of eight rows (2.16 um) on every
+side, the die is 179.55 x 251.37 um and the core 175.23 x 247.05 um. The width is a
+multiple of 1.35 um, so that 1.4 times it is a whole number of rows.
+
+The keep-out is 15 x 15 um with no cells and M1 to M4 obstructed. It stands in the label
+table's zone, its bottom edge a tenth of the core height above the centre and its east
+edge 10.5 um from the inner bank column, which leaves a channel for the banks' pins. Its
+centre lies 3.6 um east and 32.2 um north of the core centre. The table's registers, the
+labeller's window and merge pair registers, and the gates that feed only them, are placed
+in a fence around the keep-out at 65% density during global placement, because the merge
+loop broadcasts over the whole table. A channel of 14 um of rows is kept beside every
+macro, so that each row gets its taps, and each macro has a halo of 1.08 um for the hold
+buffers that its inputs need.
+
+The power grid runs from rails on M1 and M2 through straps on M5, M6 and M7 to straps of
+1.6 um on M8 and M9 every 12.5 um, which carry no signals. Bumps stand on a 50 um pitch for
+each rail, the VSS array offset by 25 um in both axes, and each bump feeds the straps
+under its 16 um pad. Signals route on M2 to M7.
+
 Clocks and resets
 -----------------
 

@@ -1,6 +1,8 @@
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
-set_thread_count $threads
+# Detailed routing runs alone at the end of the flow and takes most of its time,
+# so it gets twice the threads of the other stages.
+set_thread_count [expr {2 * $threads}]
 read_db $build/route_global.odb
 
 # Detailed route

@@ -6,3 +6,4 @@ p04,place,-718,-593,not run,not measured,not routed,22003 (53.3%)
 p05,place,-289,-225,not run,not measured,not routed,22614 (53%)
 p06,place (repair),-472,-351,not run,not measured,not routed,22551 (52%)
 p07,place (repair),-97,-47,not run,not measured,not routed,22933 (53%)
+p09,place (repair),-349,-318,not run,not measured,not routed,22933 (52%)

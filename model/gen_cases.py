@@ -659,6 +659,39 @@ def case_flags():
     return CaseSpec(cfg, CRAFTED_SEED, words, (1, 2), expect=expect)
 
 
+def case_bridges():
+    # Bands of nine bridges. A bridge starts with a short run and a bar six groups long in
+    # one row. In the next row one run joins the two, and another touches the far end of
+    # the bar, where the bar's label must still translate to the short run's. The bands
+    # move one group left every seven bands, so the merge made 64 merges after a bridge's
+    # lies one group to its left, in a row of the other parity, and reuses its table entry.
+    cfg = tm.Config(1024, 45, weak_thr=10, strong_thr=30, conf_min=16, min_size=2)
+    kinds = blank(cfg)
+    for band in range(cfg.height // 3):
+        top = 3 * band
+        base = 64 - (8 * band) // 7
+        for bridge in range(9):
+            x = 8 * (base + 7 * bridge)
+            kinds[top, x:x + 2] = "s"
+            kinds[top, x + 4:x + 52] = "s"
+            kinds[top + 1, x + 1:x + 4] = "s"
+            kinds[top + 1, x + 50] = "s"
+
+    def expect(case):
+        result = case.passes[0]
+        assert len(result.merges) == 9 * (cfg.height // 3)
+        assert not result.flags["alt_overflow"]
+        for band in range(cfg.height // 3):
+            base = 64 - (8 * band) // 7
+            for bridge in range(9):
+                x = 8 * (base + 7 * bridge)
+                bar = result.labels[3 * band, x + 50]
+                joined = result.labels[3 * band + 1, x + 1]
+                assert bar > joined > 0 and result.labels[3 * band + 1, x + 50] == joined
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
 CASE_BUILDERS = {
     "small": case_small,
     "workload": case_workload,
@@ -678,6 +711,7 @@ CASE_BUILDERS = {
     "churn": case_churn,
     "flags": case_flags,
     "wrap_stair": case_wrap_stair,
+    "bridges": case_bridges,
 }
 for narrow_width in range(1, 25):
     CASE_BUILDERS[f"narrow{narrow_width}"] = lambda width=narrow_width: case_narrow(width)

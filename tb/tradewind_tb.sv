@@ -922,6 +922,8 @@ module tradewind_tb;
     $display("case sink_speckle: %0s", ok ? "matches" : "fails");
     run_case("wrap_stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
     $display("case wrap_stair: %0s", ok ? "matches" : "fails");
+    run_case("bridges", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+    $display("case bridges: %0s", ok ? "matches" : "fails");
   endtask
 
   task automatic test_ring();

@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn scan place_global place cts route_global route finish gds images ci-flow check-floorplan clean-flow
+.PHONY: flow synth floorplan pdn scan place_global place cts route_global route eco finish gds images ci-flow check-floorplan clean-flow
 
 flow: gds
 
@@ -29,6 +29,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -57,6 +58,8 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/picture.tcl flow/constrain
 $(eval $(call content_stamp,cts,flow/cts.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,route_global,flow/route_global.tcl flow/picture.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,route,flow/route.tcl flow/platform.tcl))
+$(eval $(call content_stamp,extract,flow/extract.tcl flow/platform.tcl))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,finish,flow/finish.tcl flow/picture.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 
@@ -87,8 +90,15 @@ $(BUILD)/route_global.odb: $(BUILD)/cts.odb $(STAMPS)/route_global.md5
 $(BUILD)/route.odb: $(BUILD)/route_global.odb $(STAMPS)/route.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
+# Timing ECO on the routed database, with its own extraction
+$(BUILD)/route.spef: $(BUILD)/route.odb $(STAMPS)/extract.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(STAMPS)/eco.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
 # The final database comes with its DEF, netlist and extracted parasitics
-$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/finish.md5
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5

@@ -1,0 +1,109 @@
+source flow/corners.tcl
+source flow/constraints.tcl
+source flow/reports.tcl
+read_db $build/route.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+read_spef -corner ss $build/route.spef
+read_spef -corner ff $build/route.spef
+report_summary "routed, before the ECO"
+report_units "routed, before the ECO" min
+
+set block [ord::get_db_block]
+
+# Cells and connections before the ECO
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set old_nets [$net getName] [net_pins $net]
+}
+
+# Repair on extracted parasitics
+# Only the cells that the repair adds or resizes may move, so every other cell
+# is locked while they are legalised.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Hold in scan shift, as after the tree
+unset_case_analysis [get_ports scan_in*]
+read_constraints constraints/shift.sdc
+repair_timing -hold -hold_margin 5 -verbose
+read_constraints constraints/func.sdc
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or whose cells moved or were resized
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set cells_changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name] || [lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr cells_changed
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $cells_changed cells added or resized, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# Detailed route of the touched nets, with the threads of the route stage
+set_thread_count [expr {2 * $threads}]
+lassign $signal_layers bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set antenna_count [check_antennas -report_file $build/eco_antennas.rpt]
+puts "ECO: $antenna_count nets break an antenna rule"
+
+report_design_area
+write_db $build/eco.odb

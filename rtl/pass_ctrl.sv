@@ -160,9 +160,10 @@ module pass_ctrl
 
   assign label_seen_next = !start_pass && (label_seen || (pass_active && label_done));
   assign stats_seen_next = !start_pass && (stats_seen || (pass_active && stats_done));
-  assign mdl_seen_next = !start_pass && (mdl_seen || (pass_active && mdl_done));
-  // The solver may still show the last pass's result in the pass_start cycle, so it is
-  // not taken then.
+  // A result that BIST left offered can be accepted in the cycle that starts the next
+  // pass, and its done pulse then shows in the pass_start cycle. Neither that pulse nor
+  // the solver's last result, which it may still show then, belongs to the new pass.
+  assign mdl_seen_next = !start_pass && (mdl_seen || (pass_active && !pass_start && mdl_done));
   assign take_result = pass_active && !pass_start && result_valid && !result_seen;
 
   // BIST abandons a running pass the same way as its end, but without outputs

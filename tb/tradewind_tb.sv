@@ -1128,6 +1128,10 @@ module tradewind_tb;
       run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
       expect_quiet(100, "bist after the last pass");
 
+      // A result held across BIST, taken in each cycle around the next pass's start
+      held_result_sweep();
+      expect_quiet(100, "bist after the held results");
+
       // BIST stopped part-way, then a pass and a whole run. Each stop point comes in two
       // neighbouring cycles, so one of them cuts a read of a read-then-write element.
       for (int stop = 0; stop < 4; stop++)
@@ -1188,6 +1192,199 @@ module tradewind_tb;
       fail($sformatf("%s: bist_done %0d bist_fail %0d in reset", when, bist_done, bist_fail));
     rst_n = 1'b1;
     bist_complete(when);
+  endtask
+
+  // Model result held across BIST
+
+  longint model_taken_cycle = -1;
+  always @(posedge clk)
+    if (rst_n && mdl_valid && mdl_ready)
+      model_taken_cycle = cycle;
+
+  bit start_barred = 0;
+  string start_barred_when = "";
+  always @(negedge clk)
+    if (start_barred && rst_n && (vec_ready || rdb_ready)) begin
+      start_barred = 0;
+      fail($sformatf("%s: command C started before pass B's model result was taken", start_barred_when));
+    end
+
+  // Pass A is held at its model result and abandoned by BIST, then pass B is commanded and
+  // A's result is taken at an offset from B's first ready edge, or 20 cycles after it when
+  // the start latency is still being measured. Offsets count rising edges of clk. The
+  // sweep covers the edge that starts B, three edges before its first ready edge.
+  task automatic held_result_across_bist(input bit measure, input int offset, inout longint latency,
+                                         output longint taken_offset);
+    string when;
+    bit ok;
+    int waited;
+    longint limit = pass_limit(0, u_vector_source.NEVER_IDLE);
+    longint sent_cycle = -1;
+    longint ready_cycle = -1;
+    logic [159:0] held;
+    when = measure ? "bist: held result taken during the next pass"
+                   : $sformatf("bist: held result taken %0d cycles from the next pass's first ready edge", offset);
+    taken_offset = 1000;
+
+    // Pass A up to its model result
+    arm_pass(0, ok);
+    model_armed = 0;
+    model_discard = 1;
+    model_hold = 1;
+    start_source(0, u_vector_source.NEVER_IDLE, 0);
+    ring_command(1);
+    waited = 0;
+    while (!mdl_valid && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!mdl_valid) begin
+      fail($sformatf("%s: pass A offered no model result in %0d cycles", when, limit));
+      recover();
+      model_hold = 0;
+      model_discard = 0;
+      return;
+    end
+    held = mdl_data;
+    if (held !== model_expected)
+      fail($sformatf("%s: pass A result 0x%040h, expected 0x%040h", when, held, model_expected));
+
+    // BIST abandons A with its result on offer
+    repeat (random_below(8)) @(negedge clk);
+    bist_en = 1'b1;
+    abort_pass();
+    map_discard = 1;
+    waited = 0;
+    while (!bist_done && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!bist_done || bist_fail)
+      fail($sformatf("%s: bist_done %0d bist_fail %0d after %0d cycles", when, bist_done, bist_fail, waited));
+    bist_en = 1'b0;
+    repeat (10) @(negedge clk);
+    map_discard = 0;
+    if (!mdl_valid || mdl_data !== held)
+      fail($sformatf("%s: after BIST mdl_valid %0d with data 0x%040h, expected A's result still offered",
+                     when, mdl_valid, mdl_data));
+
+    // Pass B, with A's result taken near its start
+    arm_pass(0, ok);
+    model_armed = 0;
+    model_taken_cycle = -1;
+    start_source(0, u_vector_source.NEVER_IDLE, 0);
+    fork
+      begin
+        @(posedge ring_clk);
+        sent_cycle = cycle;
+        ring_command(1);
+      end
+      begin
+        waited = 0;
+        while (sent_cycle < 0)
+          @(posedge clk);
+        while (!vec_ready && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        ready_cycle = vec_ready ? cycle : -2;
+      end
+      begin
+        longint release_cycle;
+        while (sent_cycle < 0)
+          @(posedge clk);
+        if (measure) begin
+          while (ready_cycle == -1)
+            @(posedge clk);
+          repeat (19) @(posedge clk);
+        end else begin
+          release_cycle = sent_cycle + latency + offset - 1;
+          while (cycle < release_cycle)
+            @(posedge clk);
+        end
+        model_hold = 0;
+        @(posedge clk);
+        model_hold = 1;
+      end
+    join
+
+    if (ready_cycle < 0) begin
+      fail($sformatf("%s: vec_ready of pass B never rose", when));
+    end else begin
+      if (measure)
+        latency = ready_cycle - sent_cycle;
+      else if (ready_cycle - sent_cycle != latency)
+        $display("%s: pass B started %0d cycles after its command, not %0d", when, ready_cycle - sent_cycle, latency);
+      if (model_taken_cycle < 0)
+        fail($sformatf("%s: A's result was not taken", when));
+      else
+        taken_offset = model_taken_cycle - ready_cycle;
+    end
+
+    // B's trailer and its own result, which is held
+    waited = 0;
+    while ((map_passes_done < map_goal || !mdl_valid) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (map_passes_done < map_goal)
+      fail($sformatf("%s: pass B sent %0d of %0d map transfers", when, map_index, map_count));
+    if (!mdl_valid)
+      fail($sformatf("%s: pass B offered no model result of its own", when));
+    else if (mdl_data !== model_expected)
+      fail($sformatf("%s: pass B result 0x%040h, expected 0x%040h", when, mdl_data, model_expected));
+
+    // Command C must wait for B's result
+    abort_pass();
+    arm_pass(0, ok);
+    model_armed = 0;
+    start_source(0, u_vector_source.NEVER_IDLE, 0);
+    start_barred_when = when;
+    start_barred = 1;
+    ring_command(1);
+    ring_expect(REG_STATUS, 32'h1, {when, ", command C waiting"});
+    repeat (2 * latency + 100) @(negedge clk);
+    start_barred = 0;
+    model_hold = 0;
+    waited = 0;
+    while (mdl_valid && waited < 10) begin
+      @(negedge clk);
+      waited++;
+    end
+    model_discard = 0;
+    model_armed = 1;
+    wait_pass(0, limit, ok);
+    abort_pass();
+  endtask
+
+  task automatic held_result_sweep();
+    localparam int FIRST = -5;
+    localparam int LAST = 0;
+    bit covered [FIRST:LAST];
+    longint latency = 0;
+    longint taken;
+    int tries = 0;
+    int missing;
+    held_result_across_bist(1, 0, latency, taken);
+    $display("bist: pass B's first ready edge comes %0d cycles after its command", latency);
+    foreach (covered[i])
+      covered[i] = 0;
+    do begin
+      missing = 0;
+      for (int offset = FIRST; offset <= LAST; offset++)
+        if (!covered[offset]) begin
+          missing++;
+          held_result_across_bist(0, offset, latency, taken);
+          if (taken >= FIRST && taken <= LAST)
+            covered[int'(taken)] = 1;
+        end
+      tries++;
+    end while (missing > 0 && tries < 3);
+    for (int offset = FIRST; offset <= LAST; offset++)
+      if (!covered[offset])
+        fail($sformatf("bist: no run took the held result %0d cycles from the next pass's first ready edge", offset));
+      else
+        $display("bist: held result taken %0d cycles from pass B's first ready edge", offset);
   endtask
 
   // Core reset in one stage of a pass, then a fresh pass at once

@@ -23,7 +23,8 @@ netlist=${NETLIST:-$out/tradewind.v}
 [ -f "$netlist" ] || fail "no netlist $netlist"
 
 # LVT and SLVT cells are simulated as their RVT twins, which the kit models alone
-sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$out/tradewind_rvt.v"
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$out/tradewind_rvt_zero.v"
+python3 scripts/flop_delay.py "$out/tradewind_rvt_zero.v" "$out/tradewind_rvt.v" || fail "no flop outputs to delay"
 
 # Build and run
 iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb -I "$out" \

@@ -100,8 +100,8 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 # Detailed route of the touched nets, with the threads of the route stage
 set_thread_count [expr {2 * $threads}]
 lassign $signal_layers bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set antenna_count [check_antennas -report_file $build/eco_antennas.rpt]
 puts "ECO: $antenna_count nets break an antenna rule"
 

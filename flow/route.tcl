@@ -7,8 +7,8 @@ read_db $build/route_global.odb
 
 # Detailed route
 lassign $signal_layers bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Antennas after the final wires
 set antenna_count [check_antennas -report_file $build/route_antennas.rpt]

@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan, and later cases were found by reading the plan again. Each row gives the failing
 case, its severity, the fix that the design carries, and the test or run that covers it.
-The last column says what that test or run has shown so far: bench results are from the nine
-runs at commit 2d7cbe4, and layout results from the first placement, run P01 in the run
-records.
+The last column says what that test or run has shown so far. Bench results are from the ten
+runs at commit 5c9b29a, and layout results from run P08 in the run records, the first
+routed run.
 
 First review
 ------------
@@ -77,7 +77,8 @@ First review
        ``test_mode``, handshake outputs are cleared by the asserting reset.
      - four-state reset simulation of the final netlist; bench ``resets`` (reset in
        mid-traffic) and ``bist`` (from idle)
-     - resets and bist pass; the four-state netlist simulation is not run yet
+     - resets and bist pass; the four-state simulation passes on P08's tree-stage
+       netlist (no control output unknown in 200 cycles after reset)
    * - L3
      - A 1,024 x 1,024 all-strong frame makes 1,048,576 blocks, which wraps a 20-bit
        count to 0.
@@ -105,7 +106,8 @@ First review
      - Always-on valid flops in the west strip on a balanced leaf; 0.49 ns to the gate.
      - sign-off ``clocks`` port skew and ``slack`` in ``func``; placed timing of the root
        gate enable
-     - placed root enable path at SS met with about 700 ps to spare (first placement); sign-off clocks not run
+     - P08: the root gate's enable path meets with 107 ps to spare after the tree and
+       104 ps at global route; sign-off ``clocks``: not run yet (no routed database)
    * - B2
      - The merge loop takes 1,320 ps in RVT, and chained merges add 190 ps.
      - high
@@ -113,13 +115,17 @@ First review
        table's region; SLVT on the loop.
      - placed timing of the loop's endpoints in every trial; bench ``stalls`` case
        ``chain``
-     - open: the loop misses by about 1,000 ps placed at SS (first placement)
+     - open: P08 placed after repair -69 ps (table), -61 ps (labeller), chain passes;
+       after the tree -187 ps (labeller), at global route -431 ps (table); bench ``chain``
+       passes
    * - B3
      - Three gate levels made a 300 ps insertion delay unreachable.
      - medium
      - Budget of 500 ps; labeller and table share one unit gate.
      - clock tree report of the first routed run, latency and skew by gate level
-     - no clock tree built yet
+     - P08 tree at SS: root gate clock pin 143 ps, unit gates 233 to 433 ps, group
+       gates 379 to 518 ps, registers 510 to 659 ps (mean 553, skew 149), over the
+       500 ps budget by 53 ps; the table is in ``runs/p08-first-route.rst``
    * - B4
      - The cell budget left out buffers, and odd lane counts broke the row memories.
      - medium
@@ -131,7 +137,7 @@ First review
      - high
      - Throughput goal 995; the placed count against 51,000 is recorded at each synthesis.
      - sign-off ``goals``; cell count in each synthesis record
-     - open: 92,000 cells synthesized against about 51,000
+     - open: 97,448 cells synthesized for P08 against about 51,000; the workload's ``vector_rate_permille`` is 999 against the goal of 995
 
 Second review
 -------------
@@ -232,7 +238,8 @@ packets, a ring reset of four edges and each step of the command handshake.
      - high
      - The label choice is being restructured; see the run records for the placed loop.
      - unit timing of the labeller, placed timing of the loop's endpoints
-     - see runs/
+     - open: P08 placed -69 ps after repair, -431 ps at global route (run records P05 to
+       P09)
    * - R10
      - The solve takes a data-dependent 2,800 to 6,000 cycles, and the bound is stated
        nowhere.
@@ -247,3 +254,15 @@ packets, a ring reset of four edges and each step of the command handshake.
      - The interface states that a source never waits for ready before it raises valid.
      - the interface document
      - stated
+   * - R12
+     - A model result that BIST left offered, accepted on the edge that starts the next
+       pass, counted as that pass's result. The pass then ended without its own result,
+       and the command after it started while that result was held. The case was found
+       while looking for a test for a surviving mutant of ``mdl_seen``.
+     - medium
+     - The done pulse of a result is ignored in the cycle after a pass starts (commit
+       5c9b29a).
+     - bench ``bist``: the held result is accepted from five cycles before to the cycle
+       of the next pass's first ready edge
+     - failed on the previous pass sequencer at the start edge only, passes now; the P08
+       layout still holds the previous RTL

@@ -1,0 +1,117 @@
+P08: the first routed run
+=========================
+
+P08 takes the RTL of commit 26b6ca9 through the committed flow of commit 38226f7 to GDS,
+at six threads a stage and twelve in detailed routing. It was built twice, in the
+previous session up to global routing and again from an empty build folder in this one,
+and both builds gave the same synthesis (97,448 cells) and the same placed slack. Every
+figure below is from the second build.
+
+Synthesis and placement
+-----------------------
+
+=====================================  ===================
+synthesized cells                      97,448 (16,098 flops, 365 clock gates, 8,852 buffers)
+standard-cell and macro area           13,303 um2 and 7,086 um2
+die and core                           179.55 x 251.37 um, 175.23 x 247.05 um
+placed utilization                     52%
+placed WNS before and after repair     -223 ps, -69 ps (TNS -27 ns)
+=====================================  ===================
+
+After repair the worst paths start at the line memory's read data and end in the
+table's queue (-69 ps), the labeller's window (-61), the stats engines (-58) and
+top-level control (-56). The merge loop's paths are all within 70 ps, so placed timing
+misses the 5% bar of -50 ps by 19 ps.
+
+Clock tree
+----------
+
+The tree is built with SLVT buffers, clock wires estimated on M5, and the SRAM clock
+pins on copies of their nearest leaf buffers. Rise arrival at SS after the tree's repair
+(``report_tree_levels`` in the tree stage's log):
+
+==============================  ======  =====  =====  =====  =====  ======
+pins                            count   min    mean   max    skew   local
+==============================  ======  =====  =====  =====  =====  ======
+root gate clock pin             1       143    143    143    0
+unit gate clock pins            8       233    316    433    200
+group gate clock pins           339     379    473    518    139
+registers on the free clock     10      645    646    646    1
+registers behind the root gate  10      602    602    602    0      0
+registers behind unit gates     298     558    574    647    89     85
+registers behind group gates    15,280  510    553    659    149    53
+all core registers              15,598  510    553    659    149
+SRAM clock pins                 9       576    611    658    82
+ring clock registers            500     400    407    439    39
+==============================  ======  =====  =====  =====  =====  ======
+
+The mean insertion of 553 ps is 53 ps over the 500 ps budget of review finding B3, and
+the skew of 149 ps is the tree's largest cost. The tree builder splits every gated net
+into a tree for its clock gates and another for its registers ("Clock net stats_clk for
+macros has 83 sinks", "stats_clk_regs for registers has 82 sinks"), and balances the two
+only by its estimate of each gate's insertion. The unit gates' clock pins already spread
+over 200 ps. The worst path after the tree is a register-to-register path inside the
+labeller that loses 204 ps to skew alone (source clock 659 ps, capture 454 ps with OCV)::
+
+   stall_map -> u_labeler.window_linked[8]   -186.6 ps (VIOLATED)
+
+A second tree stage with ``-balance_levels`` was started on the same placement. The
+option is obsolete in this OpenROAD ("CTS-0132 -balance_levels is obsolete") and built
+the same tree to the picosecond, so that run was stopped.
+
+=====================================  ===================
+after the tree, before repair          WNS -184 ps, hold -115 ps (8,471 endpoints)
+after setup and hold repair            WNS -187 ps, TNS -122 ns, hold -58 ps
+hold buffers                           17,109
+area after the tree                    24,929 um2, 58%
+=====================================  ===================
+
+Global route
+------------
+
+Signals route on M2 to M7 with an adjustment of 0.25, the tree on M4 to M7. Global
+routing ends with no overflow (31.7% of the resources used, 1,291,004 um of wire).
+
+=====================================  ===================
+before repair                          WNS -341 ps, TNS -252 ns, hold -135 ps
+after repair                           WNS -431 ps, TNS -309 ns, hold -123 ps
+hold buffers added                     782
+area                                   25,282 um2, 58%
+=====================================  ===================
+
+The repair at global route made setup worse by 90 ps. Its electrical repair inserted 908
+buffers in 448 nets (444 slew and 12 capacitance violations, 31 long wires), and the
+incremental placement that follows each repair moves neighbours of the table and the
+labeller. The tree also reads worse on global-route parasitics than on placement
+estimates: the latest register behind a group gate arrives at 785 ps against 662 ps on
+the same database with placement parasitics, and the local skew under one group gate
+rises from 53 to 131 ps, so a leaf net of the tree is routed far longer than estimated.
+The worst endpoints after repair are in the table (-431 ps), stats (-351), labeller
+(-339) and top-level control (-290). Hold at FF is left at -123 ps on the read data of
+stats bank 0 (port_word flops), which the ECO stage repairs on extracted parasitics.
+
+The first detailed route stopped at once on its layer options::
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+Commit 9c430eb sets the layers with ``set_routing_layers`` and the stage was run again
+from the saved global-route database.
+
+Detailed route
+--------------
+
+Detailed routing runs at twelve threads. Its first pass left 73,894 violations, most of
+them on M2 (19,725 end-of-line keep-out, 6,705 shorts, 6,305 to recheck) and M3, and the
+session held 43 GB of the machine's 47 GB, so nothing else that needs memory could run
+beside it. The repair buffers of the tree stage (17,109 for hold) fill the rows that the
+router needs on M2.
+
+What the run shows
+------------------
+
+The tree is now the largest cost. Before the next full run, the gated nets should get
+one balanced tree for gates and registers together (the builder's own split leaves the
+unit gates 200 ps apart), or our own trunk to the unit and group gates with the
+registers' trees below it, and fewer hold buffers should follow from the lower skew.
+The repair at global route should be limited to hold and the electrical fixes, because
+its setup passes moved the table's neighbours and lost 90 ps.

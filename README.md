@@ -9,74 +9,93 @@ From the background it fits the next affine model. A frame gets up to three pass
 block is one flat level, `tradewind`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine
 SRAM macros.
 
-<img src="runs/p04_place.png" width="280" alt="placement P04: SRAMs in blue, the keep-out hatched, the label table in red">
+<img src="runs/p08_route_global.png" width="280" alt="run P08 at global route: SRAMs in blue, the keep-out hatched, the label table in red">
 
-Placement P04 (run record `runs/p04-timing-rtl.rst`): the residual-row and line
-memories west of centre, the keep-out north-east of centre with the label table around it,
-the four statistics banks in two columns in the east half.
+Run P08 at global route (run record `runs/p08-first-route.rst`): the line and
+residual-row memories west of centre, the keep-out north-east of centre inside the label
+table's region, the four statistics banks in two columns in the east half. Grey cells
+belong to no unit by name, which in the flat netlist means every gate and buffer that is
+not a flop.
 
-**The design is not signed off.** It has been placed but not routed, and it misses the
-clock by about 0.7 ns at SS, all of it in the labeller's merge loop.
+**The design is not signed off.** It has been taken through the clock tree and global routing
+(run P08, no overflow) and misses the clock by 431 ps at SS on global-route parasitics.
+Detailed routing of P08 was started and had not converged when this README was written,
+so there is no GDS, and the whole sign-off run has not been made.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Bench figures are from commit
-a10e4b4; layout figures from run P04 (RTL of commit a10e4b4).
+Bench figures are from commit 5c9b29a. Layout figures are from run P08, the RTL of
+commit 26b6ca9 through the flow of commit 38226f7 with the route-stage fix of commit
+9c430eb (run record `runs/p08-first-route.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -718 ps, TNS -593 ns after placement, before repair | P04 |
-| hold, also at FF | 10 ps uncertainty | not run (no clock tree yet) | |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -69 ps placed after repair (bar -50 ps); -187 ps after the tree; -431 ps, TNS -309 ns at global route | P08 |
+| hold, also at FF | 10 ps uncertainty | missed: -123 ps at global route, on stats bank 0's read data, after 17,891 hold buffers | P08 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 | bench `workload` |
-| standard cells | about 51,000 | missed: 90,076 synthesized | P04 |
-| utilization | 54% | 53.3% placed | P04, `scripts/check_floorplan.tcl` |
-| outline | west and east edges 1.4 times the others | 175.50 x 245.70 um, 1.400 | P04 |
-| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | 15 x 15 um at +1.6, +31.5 um from the centre, 0 cells, M1 to M4 obstructed | P04 |
-| signal layers | M1 to M7 | flow top layer M7; not routed | P04 |
-| SLVT share | at most 32% of cells | 8.3% placed | P04, `scripts/check_gating.tcl` |
-| clock gating | at least 92% of flops behind root, unit and group gates | missed: 89.9% | P04, `scripts/check_gating.tcl` |
-| idle power | at most 15% of full load | not measured | |
-| preview power | at most 40% of full load | not measured | |
+| standard cells | about 51,000 | missed: 97,448 synthesized (sign-off `size` counts 97,439 and passes its ceiling of 153,000); 103,744 placed, then 17,891 hold buffers | P08 |
+| utilization | 54% | 52% placed, 58% after the tree and hold repair | P08 |
+| outline | west and east edges 1.4 times the others | die 179.55 x 251.37 um, core 175.23 x 247.05 um, 1.400 | P08 |
+| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +3.6, +32.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl` in CI) | CI on 5c9b29a |
+| signal layers | M1 to M7 | global route on M2 to M7, the tree on M4 to M7 | P08 |
+| SLVT share | at most 32% of cells | 12.1% placed | P08, `scripts/check_gating.tcl` |
+| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P08, `scripts/check_gating.tcl` |
+| idle power | at most 15% of full load | not measured on P08; 1.5% estimated on an earlier placed netlist (commit ea814ab) | |
+| preview power | at most 40% of full load | not measured on P08; 37.7% estimated on the same netlist | |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | not measured | |
-| SRAMs enabled in idle | none | not measured | |
-| BIST on the final netlist | passes | passes on RTL (bench `bist`); no final netlist yet | |
+| SRAMs enabled in idle | none | none on the RTL (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | commit 9c430eb |
+| BIST on the final netlist | passes | passes on the RTL (bench `bist`); no final netlist yet | |
 
 ## Status
 
 Closed:
-- Specification, interface and unit documents; the review table with every finding's test.
-- Bit-exact reference model with its own tests, and 41 generated bench cases.
+- Specification, interface and unit documents; the review table with every finding's
+  test or run and what it has shown (rows O1 to B5 and R1 to R12).
+- Bit-exact reference model with its own tests, and 46 generated bench cases.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
-  ten bench runs; sign-off `design`, `bench` and `coverage` pass.
+  ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.2%, branches 97.8%) and
+  `mutants` (26 of 30, control logic 16 of 20) pass on commit 5c9b29a, in CI's fresh clone.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check (`sdc`,
-  `constrained`, `exceptions`, taps) passes on the placed database.
-- Flow from synthesis to legal placement, with the floorplan, the power grid to M9 with
-  bump sources, scan swap and 16 chains, and the project's floorplan check.
+  `constrained`, `exceptions`, taps) passes on the placed database in CI.
+- Flow through global routing with no overflow: floorplan, grid to M9 with bump sources,
+  scan swap and 16 chains, placement and repair, a clock tree through three gate levels
+  with its latency and skew reported by level, repair at SS and FF, global route.
+- The project's own checks on P08: clock gating 97.96% and SLVT 12.1% (placed), the
+  four-state reset simulation and the scan shift of all 16 chains (tree-stage netlist),
+  and no SRAM enabled in the idle window (RTL). Each was seen to fail on a bad input.
 
 Open:
-- Timing. The merge loop of the labeller and the active label table misses by about
-  720 ps placed; it is about 28 gate levels at 961 ps in SLVT before wires, and needs a
-  new structure. The other units miss by 95 to 290 ps before repair (run P04). Timing
-  repair has not been run.
-- Size: 90,076 cells against about 51,000 (run S01 lists each unit against the plan).
-- Mutants: 23 of 30 caught against 26 in the last draw (`signoff/pending`).
-- Clock gating: 89.9% of flops behind three gate levels against 92%; the ring domain
-  and the labeller's and stats' every-cycle registers are the gap.
-- The four-state reset simulation found `map_last` and `map_record` unknown after reset
-  on the P02 netlist; the RTL is fixed (commit a10e4b4) and the check has not been run
-  again.
-- Clock tree, routing, GDS, the whole sign-off run, power, IR, gate-level BIST and the
-  scan shift simulation have not been run.
-- The resolve takes 13 to 17 cycles a label in the unit bench, against about three in the
-  specification's Throughput table.
+- Timing. Placed timing misses the -50 ps bar by 19 ps, in the table, the labeller and
+  stats. The clock tree costs far more: the tree builder gives each gated clock net one
+  tree for its clock gates and another for its registers and balances them only by
+  estimate, so registers spread over 149 ps after the tree and 265 ps on global-route
+  parasitics. The repair at global route then lost 90 ps more (run record P08).
+- Detailed routing, the timing ECO stage (`make eco`, written and not yet run), finish,
+  the GDS and the whole sign-off run in `func`, `shift` and `bist`; with them DRC, LVS,
+  IR drop, power, equivalence, crossings and gate-level simulation of the final netlist.
+- Idle and preview power on the routed design, and the hot spot at the keep-out, which
+  missed by 10.7 um on an earlier placement (`signoff/pending`).
+- Size: 97,448 cells synthesized against about 51,000.
+- Throughput of merge-dense rows and of the resolve (review rows R7 and R8).
+- Four mutants survive the draw (26 of 30 caught, the bar); two are argued equivalent in
+  practice and one only adds SRAM reads while idle, which the project's idle check covers.
+- CI takes 43 minutes against an aim of 20.
 
-RTL freeze has not been declared.
+## RTL freeze
+
+RTL freeze is declared at commit 5c9b29a. Its synthesis gives 97,526 cells, 13,310 um2 of
+standard cells and 7,086 um2 of SRAM macros. With the growth for scan and repair that the
+specification's Floorplan section allows, 54% utilization gives a core of
+175.23 x 247.05 um and a die of 179.55 x 251.37 um, the outline of run P08. From here an
+RTL change needs a reason from a report, a review or a failing test. The P08 layout holds
+the RTL of commit 26b6ca9, which differs from the frozen RTL only in the pass
+sequencer's fix of review row R12.
 
 ## Using the repository
 
 Tools that the project needs: the machine's `signoff` command (sign-off), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, KLayout, Python 3 with NumPy and pytest, and
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
+and pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 The test command, which CI runs:
 
@@ -85,8 +104,19 @@ The test command, which CI runs:
 It runs the model's tests and checks that the generated cases are current, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through legal placement with
 `scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. It took
-29 minutes on this machine, over the 20-minute aim, mostly in global placement. `make place` builds
-the layout so far; each stage writes its database under `build/flow/`.
+43 minutes in a fresh clone with an empty HOME on commit 5c9b29a, over the 20-minute aim,
+mostly in global placement (27 minutes) and mutants (6 minutes).
+
+`make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
+detailed placement, clock tree, global route, detailed route, the timing ECO, finish and
+the GDS, each stage with its database under `build/flow/`. A stage runs again when the
+content of its scripts or sources changes. The whole sign-off run is
+
+    signoff run signoff/tradewind.toml -j 8
+
+and the project's own checks are make targets: `check-floorplan`, `check-gating`,
+`reset-xsim`, `scan-shift`, `sram-idle`, `power-ratio` and `hot-spot`, each with
+`CHECK_DB=build/flow/final.odb` for the final database.
 
 | folder | contents |
 |---|---|

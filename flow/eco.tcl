@@ -97,8 +97,7 @@ dict for {name net} $touched {
 puts "ECO: $cells_changed cells added or resized, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
-# Detailed route of the touched nets, with the threads of the route stage
-set_thread_count [expr {2 * $threads}]
+# Detailed route of the touched nets
 lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -1,8 +1,8 @@
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
-# Detailed routing runs alone at the end of the flow and takes most of its time,
-# so it gets twice the threads of the other stages.
-set_thread_count [expr {2 * $threads}]
+# Twelve threads held 43 GB of the machine's 47 in P08's route, so detailed
+# routing keeps the threads of the other stages.
+set_thread_count $threads
 read_db $build/route_global.odb
 
 # Detailed route

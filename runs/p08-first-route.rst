@@ -100,11 +100,22 @@ from the saved global-route database.
 Detailed route
 --------------
 
-Detailed routing runs at twelve threads. Its first pass left 73,894 violations, most of
-them on M2 (19,725 end-of-line keep-out, 6,705 shorts, 6,305 to recheck) and M3, and the
-session held 43 GB of the machine's 47 GB, so nothing else that needs memory could run
-beside it. The repair buffers of the tree stage (17,109 for hold) fill the rows that the
-router needs on M2.
+Detailed routing ran at twelve threads. Its first pass took 33 minutes and left 73,894
+violations, most of them on M2 (19,725 end-of-line keep-out, 6,705 shorts, 6,305 to
+recheck) and M3::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   3684      0   1566      0    892
+   Metal Spacing      194      0   1957      0   5009      0   1168
+   Short                0      1   6705    339   3024     64   1446
+   eolKeepOut           0      0  19725      0   5125      0   4341
+
+The second pass was at 60% with 47,563 after 29 minutes, and the router held 43 GB of
+the machine's 47 GB, so nothing else that needs memory could run beside it. At that
+rate the route would not have ended within the session, and it was stopped there. There
+is no routed database, GDS or sign-off run from P08. The hold buffers of the tree stage
+(17,109) fill the rows whose M2 the router needs, and twelve threads cost more memory
+than the machine can spare for a second job; the next route runs at six.
 
 What the run shows
 ------------------

@@ -7,4 +7,4 @@ p05,place,-289,-225,not run,not measured,not routed,22614 (53%)
 p06,place (repair),-472,-351,not run,not measured,not routed,22551 (52%)
 p07,place (repair),-97,-47,not run,not measured,not routed,22933 (53%)
 p09,place (repair),-349,-318,not run,not measured,not routed,22933 (52%)
-p08,route_global (repair),-431,-309,-123 ps (FF),0,detailed route not finished,25282 (58%)
+p08,route_global (repair),-431,-309,-123 ps (FF),0,"73,894 after the first pass; stopped in the second",25282 (58%)

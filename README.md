@@ -19,8 +19,9 @@ not a flop.
 
 **The design is not signed off.** It has been taken through the clock tree and global routing
 (run P08, no overflow) and misses the clock by 431 ps at SS on global-route parasitics.
-Detailed routing of P08 was started and had not converged when this README was written,
-so there is no GDS, and the whole sign-off run has not been made.
+Its detailed route was stopped in the second pass, at 47,563 violations, because it
+could not end within the session, so there is no GDS, and the whole sign-off run has not
+been made.
 
 ## Targets and results
 
@@ -70,7 +71,8 @@ Open:
   tree for its clock gates and another for its registers and balances them only by
   estimate, so registers spread over 149 ps after the tree and 265 ps on global-route
   parasitics. The repair at global route then lost 90 ps more (run record P08).
-- Detailed routing, the timing ECO stage (`make eco`, written and not yet run), finish,
+- Detailed routing (P08's stopped in its second pass, after 62 minutes at twelve threads
+  and 43 GB), the timing ECO stage (`make eco`, written and not yet run), finish,
   the GDS and the whole sign-off run in `func`, `shift` and `bist`; with them DRC, LVS,
   IR drop, power, equivalence, crossings and gate-level simulation of the final netlist.
 - Idle and preview power on the routed design, and the hot spot at the keep-out, which

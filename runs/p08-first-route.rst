@@ -117,6 +117,53 @@ is no routed database, GDS or sign-off run from P08. The hold buffers of the tre
 (17,109) fill the rows whose M2 the router needs, and twelve threads cost more memory
 than the machine can spare for a second job; the next route runs at six.
 
+The project's own checks
+------------------------
+
+With no final netlist, the checks ran on the latest database that P08 wrote, the tree
+stage's (placement parasitics), and the gating check on the placed one.
+
+==========================  ======================================================  ======
+check                       result                                                  verdict
+==========================  ======================================================  ======
+clock gating, SLVT          97.96% of flops behind three gate levels, 12.08% SLVT   pass
+four-state reset            no control output unknown in 200 cycles after reset     pass
+scan shift                  16 of 16 chains shift 256 bits (longest 1,040 flops)    pass
+SRAM enables in idle        none from 5,972 to 7,973 ns (RTL)                       pass
+power at TT                 idle 3.4%, preview 45.2% of full load (28.1 mW)         fail
+hot spot                    hottest window 61.8 um from the keep-out                fail
+==========================  ======================================================  ======
+
+The scan shift first lost about half the bits of 5 chains on this netlist, because the
+kit's zero-delay models race behind the tree in Icarus. With a delay of one time unit on
+every flop output (commit 232e7e4) all 16 chains shift, and a copy of the netlist with
+one SI pin tied low fails with 15 of 16. The preview ratio was 37.7% on a placed netlist
+without the tree. The tree now takes 7.3 of the preview's 12.7 mW of standard-cell
+power, against 13.0 of 28.1 mW at full load. The hot spot moved to the west input
+registers and their tree (0.93 mW in one window, against 0.33 mW in the hottest window
+that touches the keep-out).
+
+Where the late registers come from
+----------------------------------
+
+Two probes on the tree-stage database looked for the cause of the 149 ps skew. The first
+held every tree cell in place through the tree stage's repair (a copy of the stage with
+the buffers, loads and gates set FIRM) and the second only measured how far they moved
+without that. Only 98 of the 4,308 tree cells moved, by at most 4.2 um, so legalisation
+does not explain the late registers, and the FIRM copy was stopped.
+
+The latest registers (659 ps) are the map output's counters and ``stall_map``. Their
+path runs through the root gate, four delay buffers that the builder added to balance the
+unit gates, the output unit gate (ICGx2, 103 ps slew) and then a group gate that is an
+ICGx1 driving 10.3 fF at 160 ps of slew::
+
+   u_cg_out.u_icg/GCLK (ICGx2_ASAP7_75t_R)   12.9 fF  103.1 ps slew   58.7 ps
+   _172921_/GCLK (ICGx1_ASAP7_75t_R)          10.3 fF  160.1 ps slew   87.1 ps
+   clkbuf_0__091593_/Y (BUFx16f)              18.5 fF   28.6 ps slew   38.4 ps
+
+Every group gate is the smallest ICG, because synthesis maps them so and the flow keeps
+``ICG*`` out of repair, so nothing sizes a gate to the wire that the tree hangs on it.
+
 What the run shows
 ------------------
 

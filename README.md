@@ -41,8 +41,8 @@ commit 26b6ca9 through the flow of commit 38226f7 with the route-stage fix of co
 | signal layers | M1 to M7 | global route on M2 to M7, the tree on M4 to M7 | P08 |
 | SLVT share | at most 32% of cells | 12.1% placed | P08, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P08, `scripts/check_gating.tcl` |
-| idle power | at most 15% of full load | not measured on P08; 1.5% estimated on an earlier placed netlist (commit ea814ab) | |
-| preview power | at most 40% of full load | not measured on P08; 37.7% estimated on the same netlist | |
+| idle power | at most 15% of full load | 3.4% at TT on P08's tree-stage netlist (estimate, placement parasitics; not the routed design) | P08, `scripts/power_ratio.sh` |
+| preview power | at most 40% of full load | missed: 45.2% on the same netlist (estimate); the clock tree is 7.3 of its 12.7 mW | P08, `scripts/power_ratio.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | not measured | |
 | SRAMs enabled in idle | none | none on the RTL (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | commit 9c430eb |
 | BIST on the final netlist | passes | passes on the RTL (bench `bist`); no final netlist yet | |
@@ -62,8 +62,9 @@ Closed:
   scan swap and 16 chains, placement and repair, a clock tree through three gate levels
   with its latency and skew reported by level, repair at SS and FF, global route.
 - The project's own checks on P08: clock gating 97.96% and SLVT 12.1% (placed), the
-  four-state reset simulation and the scan shift of all 16 chains (tree-stage netlist),
-  and no SRAM enabled in the idle window (RTL). Each was seen to fail on a bad input.
+  four-state reset simulation, the scan shift of all 16 chains and idle power at 3.4%
+  (tree-stage netlist), and no SRAM enabled in the idle window (RTL). Each check was
+  seen to fail on a bad input.
 
 Open:
 - Timing. Placed timing misses the -50 ps bar by 19 ps, in the table, the labeller and
@@ -75,8 +76,10 @@ Open:
   and 43 GB), the timing ECO stage (`make eco`, written and not yet run), finish,
   the GDS and the whole sign-off run in `func`, `shift` and `bist`; with them DRC, LVS,
   IR drop, power, equivalence, crossings and gate-level simulation of the final netlist.
-- Idle and preview power on the routed design, and the hot spot at the keep-out, which
-  missed by 10.7 um on an earlier placement (`signoff/pending`).
+- Preview power: 45.2% of full load against 40% on P08's tree-stage netlist (estimate),
+  up from 37.7% before the tree. Power has not been measured on a routed design.
+- The hot spot: the hottest window lies 61.8 um from the keep-out on the same netlist,
+  over the west input registers and their tree (`signoff/pending`).
 - Size: 97,448 cells synthesized against about 51,000.
 - Throughput of merge-dense rows and of the resolve (review rows R7 and R8).
 - Four mutants survive the draw (26 of 30 caught, the bar); two are argued equivalent in

@@ -70,8 +70,9 @@ Open:
 - Timing. Placed timing misses the -50 ps bar by 19 ps, in the table, the labeller and
   stats. The clock tree costs far more: the tree builder gives each gated clock net one
   tree for its clock gates and another for its registers and balances them only by
-  estimate, so registers spread over 149 ps after the tree and 265 ps on global-route
-  parasitics. The repair at global route then lost 90 ps more (run record P08).
+  estimate, and every group gate is an ICGx1 that the flow keeps out of repair, so
+  registers spread over 149 ps after the tree and 265 ps on global-route parasitics.
+  The repair at global route then lost 90 ps more (run record P08).
 - Detailed routing (P08's stopped in its second pass, after 62 minutes at twelve threads
   and 43 GB), the timing ECO stage (`make eco`, written and not yet run), finish,
   the GDS and the whole sign-off run in `func`, `shift` and `bist`; with them DRC, LVS,
@@ -82,8 +83,13 @@ Open:
   over the west input registers and their tree (`signoff/pending`).
 - Size: 97,448 cells synthesized against about 51,000.
 - Throughput of merge-dense rows and of the resolve (review rows R7 and R8).
-- Four mutants survive the draw (26 of 30 caught, the bar); two are argued equivalent in
-  practice and one only adds SRAM reads while idle, which the project's idle check covers.
+- Four mutants survive the draw (26 of 30 caught, the bar): a labeller candidate compare
+  that we argue needs a table drop, which clears the merge pair; the banks' write_ok
+  compare, which no resolve write reaches with an access in flight; `mdl_seen` stuck
+  low in the pass sequencer, not yet analysed since the R12 fix; and a bank chip enable
+  stuck high, which only adds SRAM reads while idle and shows at no port. A bench watcher of the SRAM enables caught
+  that one, but sign-off's design check refuses a bench that reaches inside the design,
+  and the project's idle check has not been run on that mutant.
 - CI takes 43 minutes against an aim of 20.
 
 ## RTL freeze

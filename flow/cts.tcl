@@ -25,6 +25,17 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
 
+# Group clock gates
+# Synthesis maps every group gate to ICGx1, which drove its first tree buffer at
+# 160 ps of slew in P08, and repair never sizes a clock gate. ICGx3 took 47 ps off
+# the worst slack after the tree's repair and 1,700 hold buffers.
+set group_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $group_gate
+  }
+}
+
 # Clock tree
 # The tree routes on M4 and above, and the platform's clock wire estimate of 51 ohm
 # per um is far above M5's 19, so clock wires are estimated on M5. The tree takes

@@ -164,6 +164,26 @@ ICGx1 driving 10.3 fF at 160 ps of slew::
 Every group gate is the smallest ICG, because synthesis maps them so and the flow keeps
 ``ICG*`` out of repair, so nothing sizes a gate to the wire that the tree hangs on it.
 
+A third copy of the tree stage (P08e, on the same placement) swapped all 353 ICGx1 group
+gates for ICGx3 before the tree was built, and changed nothing else:
+
+=================================  ===========  ===========
+after the tree's repair, SS        P08          P08e
+=================================  ===========  ===========
+mean register insertion            553 ps       542 ps
+register skew                      149 ps       131 ps
+latest register                    659 ps       629 ps
+WNS, TNS                           -187 ps,     -140 ps,
+                                   -122 ns      -102 ns
+hold buffers                       17,109       15,441
+area                               24,929 um2   24,816 um2
+=================================  ===========  ===========
+
+Before repair the gain was 12 ps (WNS -172 against -184), and it grew through the repair
+because fewer hold buffers were needed. The swap is in the tree stage from commit
+90046c2. The unit gates' clock pins still spread over 199 ps, so the split into gate
+and register trees remains the larger cost.
+
 What the run shows
 ------------------
 

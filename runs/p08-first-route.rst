@@ -79,10 +79,13 @@ hold buffers added                     782
 area                                   25,282 um2, 58%
 =====================================  ===================
 
-The repair at global route made setup worse by 90 ps. Its electrical repair inserted 908
-buffers in 448 nets (444 slew and 12 capacitance violations, 31 long wires), and the
-incremental placement that follows each repair moves neighbours of the table and the
-labeller. The tree also reads worse on global-route parasitics than on placement
+The repair at global route made setup worse by 90 ps. Its electrical repair is small
+(96 slew violations, 166 buffers in 96 nets, 6 cells resized, cells moved 1,261 um in
+total and at most 20 um), yet a copy of the stage that stops after it (P08g, on the same
+tree) reads -512 ps there, against -343 before it, most of it in the table (-512) and
+the labeller (-397). The setup repair that follows won back 80 ps of that. So the loss
+comes with the electrical repair and the incremental route of the nets that it touched,
+not with the setup repair, and which of the two it is has not been separated yet. The tree also reads worse on global-route parasitics than on placement
 estimates: the latest register behind a group gate arrives at 785 ps against 662 ps on
 the same database with placement parasitics, and the local skew under one group gate
 rises from 53 to 131 ps, so a leaf net of the tree is routed far longer than estimated.
@@ -191,5 +194,6 @@ The tree is now the largest cost. Before the next full run, the gated nets shoul
 one balanced tree for gates and registers together (the builder's own split leaves the
 unit gates 200 ps apart), or our own trunk to the unit and group gates with the
 registers' trees below it, and fewer hold buffers should follow from the lower skew.
-The repair at global route should be limited to hold and the electrical fixes, because
-its setup passes moved the table's neighbours and lost 90 ps.
+At global route the electrical repair and its incremental route cost 170 ps in the table,
+so the table's nets should leave the tree stage free of slew violations, or be kept out
+of that repair, and the next run should look at which rerouted nets grew.

@@ -125,7 +125,8 @@ First review
      - clock tree report of the first routed run, latency and skew by gate level
      - P08 tree at SS: root gate clock pin 143 ps, unit gates 233 to 433 ps, group
        gates 379 to 518 ps, registers 510 to 659 ps (mean 553, skew 149), over the
-       500 ps budget by 53 ps; the table is in ``runs/p08-first-route.rst``
+       500 ps budget by 53 ps; with ICGx3 group gates (P08e) mean 542 ps, skew 131 ps;
+       the tables are in ``runs/p08-first-route.rst``
    * - B4
      - The cell budget left out buffers, and odd lane counts broke the row memories.
      - medium

@@ -1,8 +1,9 @@
 P08: the first routed run
 =========================
 
-P08 takes the RTL of commit 26b6ca9 through the committed flow of commit 38226f7 to GDS,
-at six threads a stage and twelve in detailed routing. It was built twice, in the
+P08 takes the RTL of commit 26b6ca9 through the committed flow of commit 38226f7, at six
+threads a stage and twelve in detailed routing. It reached the second pass of detailed
+routing. It was built twice, in the
 previous session up to global routing and again from an empty build folder in this one,
 and both builds gave the same synthesis (97,448 cells) and the same placed slack. Every
 figure below is from the second build.
@@ -81,17 +82,19 @@ area                                   25,282 um2, 58%
 
 The repair at global route made setup worse by 90 ps. Its electrical repair is small
 (96 slew violations, 166 buffers in 96 nets, 6 cells resized, cells moved 1,261 um in
-total and at most 20 um), yet a copy of the stage that stops after it (P08g, on the same
-tree) reads -512 ps there, against -343 before it, most of it in the table (-512) and
+total and at most 20 um), yet a copy of the stage that stops after it (P08g, on a rebuild of
+the same tree that read -343 ps before repair against P08's -341) reads -512 ps there, most of it in the table (-512) and
 the labeller (-397). The setup repair that follows won back 80 ps of that. So the loss
 comes with the electrical repair and the incremental route of the nets that it touched,
-not with the setup repair, and which of the two it is has not been separated yet. The tree also reads worse on global-route parasitics than on placement
-estimates: the latest register behind a group gate arrives at 785 ps against 662 ps on
+not with the setup repair, and which of the two it is has not been separated yet.
+
+The tree also reads worse on global-route parasitics than on placement estimates: the latest register behind a group gate arrives at 785 ps against 662 ps on
 the same database with placement parasitics, and the local skew under one group gate
 rises from 53 to 131 ps, so a leaf net of the tree is routed far longer than estimated.
 The worst endpoints after repair are in the table (-431 ps), stats (-351), labeller
 (-339) and top-level control (-290). Hold at FF is left at -123 ps on the read data of
-stats bank 0 (port_word flops), which the ECO stage repairs on extracted parasitics.
+stats bank 0 (port_word flops), which the ECO stage is written to repair on extracted
+parasitics. That stage has not run yet.
 
 The first detailed route stopped at once on its layer options::
 
@@ -116,9 +119,10 @@ recheck) and M3::
 The second pass was at 60% with 47,563 after 29 minutes, and the router held 43 GB of
 the machine's 47 GB, so nothing else that needs memory could run beside it. At that
 rate the route would not have ended within the session, and it was stopped there. There
-is no routed database, GDS or sign-off run from P08. The hold buffers of the tree stage
-(17,109) fill the rows whose M2 the router needs, and twelve threads cost more memory
-than the machine can spare for a second job; the next route runs at six.
+is no routed database, GDS or sign-off run from P08. We take the tree stage's 17,109
+hold buffers to be the main load on M2, though that has not been measured. Twelve
+threads cost more memory than the machine can spare for a second job, so the next route
+runs at six.
 
 The project's own checks
 ------------------------

@@ -3,9 +3,8 @@ P08: the first routed run
 
 P08 takes the RTL of commit 26b6ca9 through the committed flow of commit 38226f7, at six
 threads a stage and twelve in detailed routing. It reached the second pass of detailed
-routing. It was built twice, in the
-previous session up to global routing and again from an empty build folder in this one,
-and both builds gave the same synthesis (97,448 cells) and the same placed slack. Every
+routing. It was built twice from the same commits, first up to global
+routing and then again from an empty build folder, and both builds gave the same synthesis (97,448 cells) and the same placed slack. Every
 figure below is from the second build.
 
 Synthesis and placement
@@ -118,7 +117,7 @@ recheck) and M3::
 
 The second pass was at 60% with 47,563 after 29 minutes, and the router held 43 GB of
 the machine's 47 GB, so nothing else that needs memory could run beside it. At that
-rate the route would not have ended within the session, and it was stopped there. There
+rate the route would not have ended in the time available, and it was stopped there. There
 is no routed database, GDS or sign-off run from P08. We take the tree stage's 17,109
 hold buffers to be the main load on M2, though that has not been measured. Twelve
 threads cost more memory than the machine can spare for a second job, so the next route

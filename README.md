@@ -20,7 +20,7 @@ not a flop.
 **The design is not signed off.** It has been taken through the clock tree and global routing
 (run P08, no overflow) and misses the clock by 431 ps at SS on global-route parasitics.
 Its detailed route was stopped in the second pass, at 47,563 violations, because it
-could not end within the session, so there is no GDS, and the whole sign-off run has not
+could not end in the time available, so there is no GDS, and the whole sign-off run has not
 been made.
 
 ## Targets and results

@@ -121,8 +121,9 @@ It runs the model's tests and checks that the generated cases are current, sign-
 mostly in global placement (27 minutes) and mutants (6 minutes).
 
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
-detailed placement, clock tree, global route, detailed route, the timing ECO, finish and
-the GDS, each stage with its database under `build/flow/`. A stage runs again when the
+detailed placement, clock tree, global route, detailed route, finish and the GDS, each
+stage with its database under `build/flow/`. `make eco` runs the timing ECO on the routed
+database; it has not been run yet and is not in the chain. A stage runs again when the
 content of its scripts or sources changes. The whole sign-off run is
 
     signoff run signoff/tradewind.toml -j 8

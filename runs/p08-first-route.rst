@@ -83,9 +83,24 @@ The repair at global route made setup worse by 90 ps. Its electrical repair is s
 (96 slew violations, 166 buffers in 96 nets, 6 cells resized, cells moved 1,261 um in
 total and at most 20 um), yet a copy of the stage that stops after it (P08g, on a rebuild of
 the same tree that read -343 ps before repair against P08's -341) reads -512 ps there, most of it in the table (-512) and
-the labeller (-397). The setup repair that follows won back 80 ps of that. So the loss
-comes with the electrical repair and the incremental route of the nets that it touched,
-not with the setup repair, and which of the two it is has not been separated yet.
+the labeller (-397). The setup repair that follows won back 80 ps of that. A second copy
+timed the design between the electrical repair and its legalisation:
+
+==============================================  ===========
+global-route parasitics, SS                     WNS
+==============================================  ===========
+before repair                                   -343 ps
+after ``repair_design``                         -282 ps
+after ``detailed_placement`` and the
+incremental global route                        -512 ps
+after the setup repair (P08)                    -431 ps
+==============================================  ===========
+
+So the electrical repair itself gains 61 ps, and the loss of 230 ps comes in the
+legalisation that follows it (at most 20 um of movement) and the incremental route of
+the nets that it touched. Total wire length hardly moves (1,291,004 against
+1,291,081 um), so a few critical nets must have grown, and the next run should name
+them.
 
 The tree also reads worse on global-route parasitics than on placement estimates: the latest register behind a group gate arrives at 785 ps against 662 ps on
 the same database with placement parasitics, and the local skew under one group gate
@@ -197,6 +212,6 @@ The tree is now the largest cost. Before the next full run, the gated nets shoul
 one balanced tree for gates and registers together (the builder's own split leaves the
 unit gates 200 ps apart), or our own trunk to the unit and group gates with the
 registers' trees below it, and fewer hold buffers should follow from the lower skew.
-At global route the electrical repair and its incremental route cost 170 ps in the table,
-so the table's nets should leave the tree stage free of slew violations, or be kept out
-of that repair, and the next run should look at which rerouted nets grew.
+At global route the legalisation and incremental route after the electrical repair cost
+230 ps, mostly in the table, so the next run should find the nets that grew there and
+keep the table's cells from moving in that step.

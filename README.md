@@ -72,7 +72,7 @@ Open:
   tree for its clock gates and another for its registers and balances them only by
   estimate, and every group gate is an ICGx1 that the flow keeps out of repair, so
   registers spread over 149 ps after the tree and 265 ps on global-route parasitics.
-  The electrical repair at global route and its incremental route then cost 170 ps in the table, of which the setup repair won back 80 (run record P08). Group gates at
+  At global route the legalisation and incremental route after the electrical repair then cost 230 ps, mostly in the table, of which the setup repair won back 80 (run record P08). Group gates at
   ICGx3, in the tree stage from commit 90046c2, gave -140 ps after the tree's repair
   against -187 on the same placement (P08e); no run has gone further with them.
 - Detailed routing (P08's stopped in its second pass, after 62 minutes at twelve threads

@@ -8,10 +8,16 @@ read_constraints constraints/func.sdc
 
 # Filler
 # Every empty site gets a decap or filler cell, so that the wells run unbroken
-# from tap to tap.
+# from tap to tap. The filler takes the threshold implant of its neighbours, so
+# each of the three flavours is offered (with RVT alone, DPL-0050 stops on SLVT).
 set block [ord::get_db_block]
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach flavour {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -97,3 +97,30 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["cmd_req", "cmd_ack", "cmd_aborted"]
+reason = "the command handshake's request, acknowledge and aborted levels, each through a two-flop synchroniser in the receiving domain (specification, Command handshake)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchroniser in its own domain (specification, Clocks and resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cmd_cfg"]
+reason = "the command's configuration and seed are held by the ring node from a ring cycle before cmd_req rises until it has seen the acknowledge, and the core loads them only on a pass start, which follows from the synchronised cmd_req (specification, Command handshake)"
+
+# Inputs that the core never reads
+[[allow]]
+what = "unread_input"
+names = ["vec_last", "rdb_last"]
+reason = "the core counts groups from the configured size, and the last flags are carried for the source's benefit only (specification, Frames and groups)"
+
+[[allow]]
+what = "unread_input"
+names = ["rdb_data[42]", "rdb_data[43]", "rdb_data[44]", "rdb_data[45]", "rdb_data[90]", "rdb_data[91]", "rdb_data[92]", "rdb_data[93]", "rdb_data[138]", "rdb_data[139]", "rdb_data[140]", "rdb_data[141]", "rdb_data[186]", "rdb_data[187]", "rdb_data[188]", "rdb_data[189]", "rdb_data[234]", "rdb_data[235]", "rdb_data[236]", "rdb_data[237]", "rdb_data[282]", "rdb_data[283]", "rdb_data[284]", "rdb_data[285]", "rdb_data[330]", "rdb_data[331]", "rdb_data[332]", "rdb_data[333]", "rdb_data[378]", "rdb_data[379]", "rdb_data[380]", "rdb_data[381]"]
+reason = "bits 10 to 13 of each readback label word (class, foreground and lane valid) are not used: passes 2 and 3 read only the label and pass fields, and a lane's validity comes from the frame width (specification, Kept flags)"

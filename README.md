@@ -85,13 +85,17 @@ Open:
   over the west input registers and their tree (`signoff/pending`).
 - Size: 97,448 cells synthesized against about 51,000.
 - Throughput of merge-dense rows and of the resolve (review rows R7 and R8).
-- Four mutants survive the draw (26 of 30 caught, the bar): a labeller candidate compare
-  that we argue needs a table drop, which clears the merge pair; the banks' write_ok
-  compare, which no resolve write reaches with an access in flight; `mdl_seen` stuck
-  low in the pass sequencer, not yet analysed since the R12 fix; and a bank chip enable
-  stuck high, which only adds SRAM reads while idle and shows at no port. A bench watcher of the SRAM enables caught
-  that one, but sign-off's design check refuses a bench that reaches inside the design,
-  and the project's idle check has not been run on that mutant.
+- Four mutants survive the draw (26 of 30 caught, the bar). A labeller candidate compare
+  that we argue needs a table drop, which clears the merge pair, and the banks' write_ok
+  compare, which no resolve write reaches with an access in flight, are argued only.
+  `mdl_seen` stuck low in the pass sequencer changes nothing at the ports: with the R12 fix
+  a model done pulse can set it only on the edge that ends the pass, because the statistics
+  done pulse of the same pass has always been taken by then. A scratch proof of that
+  invariant (the sequencer and the model output with free neighbours, SymbiYosys at depth
+  24) held, and failed on the code before the fix. It is not in the repository. A bank chip
+  enable stuck high only adds SRAM reads while idle. The bench cannot see it, but the
+  project's idle check fails on it (1 of 11 enables active in the idle window) and passes on
+  the RTL.
 - CI takes 43 minutes against an aim of 20.
 
 ## RTL freeze

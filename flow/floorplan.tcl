@@ -244,7 +244,10 @@ foreach inst [dict keys $members] {
 }
 set region_left [expr {$zone_left + $halo}]
 set region_right [expr {$inner_left - $halo}]
-set region_height [expr {($table_area / 0.65 + $keepout_size * $keepout_size) / ($region_right - $region_left)}]
+# The region is filled to 55%. At 65% (P08) the table's bins reached 70 to 99%
+# once the tree and hold buffers joined them, and detailed routing broke there.
+set table_fill 0.55
+set region_height [expr {($table_area / $table_fill + $keepout_size * $keepout_size) / ($region_right - $region_left)}]
 if {$region_height > $core_height} {
   error [format "label table needs a region %.1f um tall" $region_height]
 }

@@ -6,7 +6,11 @@ source flow/constraints.tcl
 read_constraints constraints/func.sdc
 
 # Pins by connectivity
-set density 0.60
+# The target density is 0.50, near the cells' share of the rows (45%), so that the
+# cells spread over the core. At 0.60 (P08) they packed to 60% and left a fifth of
+# the rows empty, and the tree, hold and repair buffers then took the packed bins
+# to 80-99%, where detailed routing broke.
+set density 0.50
 global_placement -skip_io -density $density
 source flow/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5

@@ -1,8 +1,8 @@
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
-# Twelve threads held 43 GB of the machine's 47 in P08's route, so detailed
-# routing keeps the threads of the other stages.
-set_thread_count $threads
+# Detailed routing runs on eight threads. Twelve held 43 GB of the machine's 47 in
+# P08's route, whose packed placement left 74,000 violations after the first pass.
+set_thread_count 8
 read_db $build/route_global.odb
 
 # Detailed route

@@ -8,7 +8,12 @@ read_db $build/route_global.odb
 # Detailed route
 lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# ROUTE_PASSES bounds the router's passes (64 by default). P10a's first pass left
+# 63,062 violations and its second was no faster, so a run that must end in a set
+# time takes fewer and keeps what they leave.
+set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $passes
 
 # Antennas after the final wires
 set antenna_count [check_antennas -report_file $build/route_antennas.rpt]

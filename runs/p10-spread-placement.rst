@@ -1,0 +1,101 @@
+P10: a spread placement, and the first complete route
+======================================================
+
+P10 takes the frozen RTL of commit 5c9b29a through the flow of commit 1d7bd99, at six
+threads a stage and eight in detailed routing. Two variants left the same synthesis
+(97,526 cells) and floorplan. The floorplan change is shared: the label table's fence is
+filled to 55% instead of 65%, which makes it 33.8 x 172.5 um for 22,393 cells.
+
+Why the placement changed
+-------------------------
+
+P08's detailed route broke down on the lowest layers (74,000 violations after the first
+pass, most on M2). We measured the standard-cell density in 10 um bins of P08's databases
+(cell area over row area, a scratch script). Global placement had packed the cells to its
+0.60 target and left about a fifth of the rows nearly empty. The tree, hold and repair
+buffers then joined the packed bins.
+
+=================  ======  ======  ======  ======  ======  ======  ======
+bins at density    <10%    40-50   50-60   60-70   70-80   80-90   90-100
+=================  ======  ======  ======  ======  ======  ======  ======
+P08 global place   56      27      171     40      18      5       2
+P08 global route   55      13      59      89      46      42      21
+P10a global place  8       192     80      24      7       0       0
+P10a tree          8       80      127     76      22      10      1
+=================  ======  ======  ======  ======  ======  ======  ======
+
+The cells are 46.6% of the free rows (GPL-0019), so P10a sets the target density to
+0.50. P10b kept 0.60 and added one site of padding on each side of every cell in global
+and detailed placement (55.4% of the rows with the padding).
+
+=====================================  ============  ============  ============
+                                       P08           P10a          P10b
+=====================================  ============  ============  ============
+placed WNS before and after repair     -223, -69     -183, -97     -457, -119
+WNS and hold after the tree's repair   -187, -58     -160, -46     -221, -62
+hold buffers in the tree stage         17,109        13,980        13,896
+global route, extra iterations         13            13            over 33
+global route WNS before, after repair  -341, -431    -337, -330    stopped
+wirelength at global route             1,291,004 um  1,359,899 um
+=====================================  ============  ============  ============
+
+P10b's global route still had overflow after 33 of its 50 extra iterations, and its
+slack was the worst of the three, so it was stopped and P10a went on. Spreading cost
+28 ps of placed slack (-97 ps against -69, so the placement misses the -50 ps bar by
+more than before) and 5% more wire, but after the tree and at global route it is
+better than P08, because less is legalised into packed bins.
+
+Clock tree at global route (``report_tree_levels``, rise arrival at SS, ps):
+
+==============================  ======  =====  =====  =====  =====  ======
+pins                            count   min    mean   max    skew   local
+==============================  ======  =====  =====  =====  =====  ======
+root gate clock pin             1       146    146    146    0
+unit gate clock pins            8       240    370    490    251
+group gate clock pins           339     455    554    604    150
+registers behind unit gates     298     619    640    712    93     70
+registers behind group gates    15,280  582    626    707    124    120
+all core registers              15,598  582    626    712    130
+SRAM clock pins                 9       640    672    753    113
+ring clock registers            500     394    402    431    37
+==============================  ======  =====  =====  =====  =====  ======
+
+After the tree's repair the mean was 607 ps and the skew 133 ps. Review finding B3's
+budget of 500 ps is missed by 107 to 126 ps.
+
+Worst units at global route after repair:
+
+==================  =========  ========  =======  =======
+unit                endpoints  worst ps  failing  TNS ns
+==================  =========  ========  =======  =======
+u_labeler.u_alt     4,548      -329.7    841      -89.2
+u_labeler           2,434      -314.2    485      -80.4
+top                 4,526      -288.6    536      -48.9
+u_stats             9,521      -238.3    646      -58.7
+u_kept              2,816      -216.0    281      -32.4
+==================  =========  ========  =======  =======
+
+Detailed route
+--------------
+
+The first attempt routed with the router's default of 64 passes. Its first pass took
+44 minutes and held 37 GB, and ended with 63,062 violations against P08's 73,894:
+
+==============  =====  =====  =====  =====  =====
+type            M2     M3     V3     M4     M5
+==============  =====  =====  =====  =====  =====
+eolKeepOut      18210  3811          3042   448
+Short           5461   2381   55     975    614
+Recheck         6167   4192          1680   584
+Metal Spacing   1661   4195          856    468
+EOL             3413   1160          595    90
+CutSpcTbl                     877
+==============  =====  =====  =====  =====  =====
+
+So the spread placement took only a sixth off the violations, and density was not
+their main cause. The second pass ran no faster than the first (20% in 12 minutes), so
+the run could not end within the session, and it was stopped. The route was then run
+again with ``ROUTE_PASSES=1``, to keep the first pass's violations in the database and
+get a complete, dirty route for finish, the GDS and the whole sign-off run. The router
+counts that bound as its last pass index, so it runs a second pass as well. That pass
+was under way when this record was first written.

@@ -11,4 +11,4 @@ p08,route_global (repair),-431,-309,-123 ps (FF),0,"73,894 after the first pass;
 p08e,cts (repair),-140,-102,-56 ps,not routed,not routed,24816 (57%)
 p08g,route_global (electrical repair only),-512,-348,-170 ps (FF),not read,not routed,not read
 p10a,route_global (repair),-330,-325,-23 ps (FF),0,"63,062 after the first pass",25027 (58%)
-p10b,route_global (stopped in its extra iterations),-221 (tree),-123 (tree),-62 ps (tree),overflow after 33 iterations,not routed,24889 (57%)
+p10b,route_global (stopped in its extra iterations),-221 (tree),-187 (tree),-62 ps (tree),overflow after 33 iterations,not routed,24889 (57%)

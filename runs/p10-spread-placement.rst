@@ -97,5 +97,30 @@ their main cause. The second pass ran no faster than the first (20% in 12 minute
 the run could not end within the session, and it was stopped. The route was then run
 again with ``ROUTE_PASSES=1``, to keep the first pass's violations in the database and
 get a complete, dirty route for finish, the GDS and the whole sign-off run. The router
-counts that bound as its last pass index, so it runs a second pass as well. That pass
-was under way when this record was first written.
+counts that bound as its last pass index, so it ran a second pass as well. The second
+pass took 64 minutes and brought the violations from 63,062 to 17,626 (peak 43 GB, the
+16 GB swap file unused), so the route does converge, at about a quarter a pass:
+
+==============  =====  =====  =====  =====  =====
+type            M2     M3     V3     M4     M5
+==============  =====  =====  =====  =====  =====
+eolKeepOut      4710   1676          1540   452
+Short           1184   932    12     466    131
+Metal Spacing   380    1995          272    89
+EOL             1042   516           293    82
+CutSpcTbl                     494
+==============  =====  =====  =====  =====  =====
+
+The routed database was written with no antenna violation (the kit's LEF has no antenna
+rules). Finish and the GDS were started on it when the session had under an hour left.
+The whole sign-off run, the project's own checks on the routed netlist and the ECO stage
+have not been run on it.
+
+What is open
+------------
+
+- The route needs its remaining passes. At the second pass's rate, four to six more
+  passes of under an hour each should bring it near zero. A cause of the many M2
+  end-of-line violations has not been found; density is ruled out.
+- Slack is -330 ps at global route, mostly in the table and the labeller.
+- The placed slack (-97 ps) misses issue 2's bar of -50 ps by more than P08 did.

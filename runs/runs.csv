@@ -10,5 +10,5 @@ p09,place (repair),-349,-318,not run,not measured,not routed,22933 (52%)
 p08,route_global (repair),-431,-309,-123 ps (FF),0,"73,894 after the first pass; stopped in the second",25282 (58%)
 p08e,cts (repair),-140,-102,-56 ps,not routed,not routed,24816 (57%)
 p08g,route_global (electrical repair only),-512,-348,-170 ps (FF),not read,not routed,not read
-p10a,route_global (repair),-330,-325,-23 ps (FF),0,"63,062 after the first pass",25027 (58%)
+p10a,route (two passes),-330 (global route),-325 (global route),-23 ps (FF),0,"17,626 after two passes (63,062 after the first)",25027 (58%)
 p10b,route_global (stopped in its extra iterations),-221 (tree),-187 (tree),-62 ps (tree),overflow after 33 iterations,not routed,24889 (57%)

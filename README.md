@@ -9,36 +9,38 @@ From the background it fits the next affine model. A frame gets up to three pass
 block is one flat level, `tradewind`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine
 SRAM macros.
 
-<img src="runs/p08_route_global.png" width="280" alt="run P08 at global route: SRAMs in blue, the keep-out hatched, the label table in red">
+<img src="runs/p10_final.png" width="280" alt="run P10a after detailed routing and filler: SRAMs in blue, the keep-out hatched, the label table in red">
 
-Run P08 at global route (run record `runs/p08-first-route.rst`): the line and
+Run P10a after detailed routing (run record `runs/p10-spread-placement.rst`): the line and
 residual-row memories west of centre, the keep-out north-east of centre inside the label
 table's region, the four statistics banks in two columns in the east half. Grey cells
 belong to no unit by name, which in the flat netlist means every gate and buffer that is
 not a flop.
 
-**The design is not signed off.** It has been taken through the clock tree and global routing
-(run P08, no overflow) and misses the clock by 431 ps at SS on global-route parasitics.
-Its detailed route was stopped in the second pass, at 47,563 violations, because it
-could not end in the time available, so there is no GDS, and the whole sign-off run has not
-been made.
+**The design is not signed off.** Run P10a (the frozen RTL of commit 5c9b29a through the
+flow of commit 1d7bd99) is the first to reach a routed database, a final database with
+filler, and a GDS. Its detailed route was bounded to two passes to fit the session and
+still holds 17,626 violations (63,062 after the first pass). On the flow's own extraction
+of that route it misses the clock by 405 ps at SS (TNS -347 ns), with hold at -5 ps. The
+whole sign-off run was started on it at the end of the session; its outcome is recorded
+below only if it finished before the session's end.
 
 ## Targets and results
 
-Bench figures are from commit 5c9b29a. Layout figures are from run P08, the RTL of
-commit 26b6ca9 through the flow of commit 38226f7 with the route-stage fix of commit
-9c430eb (run record `runs/p08-first-route.rst`).
+Bench figures are from commit 5c9b29a. Layout figures are from run P10a, the RTL of
+commit 5c9b29a through the flow of commit 1d7bd99 (run record
+`runs/p10-spread-placement.rst`), unless the run column names P08 (`runs/p08-first-route.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -69 ps placed after repair (bar -50 ps); -187 ps after the tree; -431 ps, TNS -309 ns at global route | P08 |
-| hold, also at FF | 10 ps uncertainty | missed: -123 ps at global route, on stats bank 0's read data, after 17,891 hold buffers | P08 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -97 ps placed after repair (bar -50 ps); -160 ps after the tree; -330 ps at global route; -405 ps, TNS -347 ns routed (flow's extraction, route with violations) | P10a |
+| hold, also at FF | 10 ps uncertainty | missed: -5 ps routed (flow's extraction), after 13,980 hold buffers in the tree stage | P10a |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 | bench `workload` |
-| standard cells | about 51,000 | missed: 97,448 synthesized (sign-off `size` counts 97,439 and passes its ceiling of 153,000); 103,744 placed, then 17,891 hold buffers | P08 |
-| utilization | 54% | 52% placed, 58% after the tree and hold repair | P08 |
+| standard cells | about 51,000 | missed: 97,526 synthesized (sign-off `size` passes its ceiling); about 14,000 hold buffers added in the tree stage | P10a |
+| utilization | 54% | 53% placed, 58% after the tree, hold repair and global route | P10a |
 | outline | west and east edges 1.4 times the others | die 179.55 x 251.37 um, core 175.23 x 247.05 um, 1.400 | P08 |
 | keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +3.6, +32.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl` in CI) | CI on 5c9b29a |
-| signal layers | M1 to M7 | global route on M2 to M7, the tree on M4 to M7 | P08 |
+| signal layers | M1 to M7 | routed on M2 to M7, the tree on M4 to M7 | P10a |
 | SLVT share | at most 32% of cells | 12.1% placed | P08, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P08, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.4% at TT on P08's tree-stage netlist (estimate, placement parasitics; not the routed design) | P08, `scripts/power_ratio.sh` |

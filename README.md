@@ -63,12 +63,13 @@ Closed:
 - Flow through global routing with no overflow: floorplan, grid to M9 with bump sources,
   scan swap and 16 chains, placement and repair, a clock tree through three gate levels
   with its latency and skew reported by level, repair at SS and FF, global route.
-- The project's own checks on P08: clock gating 97.96% and SLVT 12.1% (placed), the
-  four-state reset simulation, the scan shift of all 16 chains and idle power at 3.4%
-  (tree-stage netlist), and no SRAM enabled in the idle window (RTL). Each check was
-  seen to fail on a bad input.
-
-Open:
+- The project's own checks on P10a's routed database (the final one adds only filler and
+  decaps): clock gating 97.96% and SLVT 16.3% pass; the four-state reset simulation passes
+  (no control output unknown); the scan shift passes on all 16 chains (longest 1,040
+  flops). The floorplan check fails on utilization (57.8% of the core against 54%, listed
+  in `signoff/pending`) and on its own scan-chain trace, which follows only buffers and
+  stops at the cells that hold repair put on chains 4 and 13. The shift simulation shows
+  those chains work, so the trace is a weakness of the check, not yet mended.
 - Timing. Placed timing misses the -50 ps bar by 19 ps, in the table, the labeller and
   stats. The clock tree costs far more: the tree builder gives each gated clock net one
   tree for its clock gates and another for its registers and balances them only by

@@ -124,3 +124,31 @@ What is open
   end-of-line violations has not been found; density is ruled out.
 - Slack is -330 ps at global route, mostly in the table and the labeller.
 - The placed slack (-97 ps) misses issue 2's bar of -50 ps by more than P08 did.
+
+Whole sign-off run (partial)
+----------------------------
+
+``signoff run signoff/tradewind.toml --record -j 10`` was started on P10a's final
+database and GDS at 14:30, with the route's 17,626 violations still in it. These checks
+had ended when this record was written (the rest were still running):
+
+=============  ======  ==========================================================
+check          result  report line
+=============  ======  ==========================================================
+lock           pass    2 of 2
+design, bench  pass    14 of 14 each
+coverage       pass    3 of 3
+size           pass    2 of 2
+equiv          pass    6 of 6, compared with scan_en = 0
+structure      pass    7 of 7, 34 listed unread inputs
+crossings      pass    7 of 7
+placement      pass    4 of 4
+grid           pass    7 of 7
+parasitics     pass    3 of 3
+lvs            fail    722 shorts, among them VDD to VSS, from the route's violations
+electrical     fail    9 of 19; slew at SS on 376 pins, the worst the asynchronous
+                       reset's SETN pins at 3.86 ns against 0.32
+=============  ======  ==========================================================
+
+The reset slew is a finding of its own: the asynchronous clear of the handshake flops
+(``map_valid``, the lanes' reset flops) is one net that no stage has buffered.

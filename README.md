@@ -22,8 +22,11 @@ flow of commit 1d7bd99) is the first to reach a routed database, a final databas
 filler, and a GDS. Its detailed route was bounded to two passes to fit the session and
 still holds 17,626 violations (63,062 after the first pass). On the flow's own extraction
 of that route it misses the clock by 405 ps at SS (TNS -347 ns), with hold at -5 ps. The
-whole sign-off run was started on it at the end of the session; its outcome is recorded
-below only if it finished before the session's end.
+whole sign-off run was started on it at the end of the session. Of the checks that ended
+before the session did, lock, design, bench, coverage, size, equiv, structure, crossings,
+placement, grid and parasitics pass, and lvs (722 shorts from the route) and electrical
+(slew, worst on the unbuffered asynchronous reset net at 3.86 ns) fail. Both are in
+`signoff/pending`. The rest of that run's checks are not recorded.
 
 ## Targets and results
 

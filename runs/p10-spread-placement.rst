@@ -148,6 +148,14 @@ parasitics     pass    3 of 3
 lvs            fail    722 shorts, among them VDD to VSS, from the route's violations
 electrical     fail    9 of 19; slew at SS on 376 pins, the worst the asynchronous
                        reset's SETN pins at 3.86 ns against 0.32
+macros         pass    15 of 15
+power          pass    4 of 4, activity from 1,804 to 10,002 ns of the workload
+gatesim        pass    20 of 20, the synthesised and final netlists, bist included
+mutants        pass    2 of 2
+drc            fail    3 of 15; M4 bends (84) and M4 spacing (100) near (94, 127) um
+                       among others, from the route's violations
+ir             fail    VDD 6.51% (45.6 mV at a clock delay buffer, 65.3, 92.1 um) and
+                       VSS 2.70%, against 2.4%
 =============  ======  ==========================================================
 
 The reset slew is a finding of its own: the asynchronous clear of the handshake flops

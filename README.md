@@ -24,9 +24,10 @@ still holds 17,626 violations (63,062 after the first pass). On the flow's own e
 of that route it misses the clock by 405 ps at SS (TNS -347 ns), with hold at -5 ps. The
 whole sign-off run was started on it at the end of the session. Of the checks that ended
 before the session did, lock, design, bench, coverage, size, equiv, structure, crossings,
-placement, grid and parasitics pass, and lvs (722 shorts from the route) and electrical
-(slew, worst on the unbuffered asynchronous reset net at 3.86 ns) fail. Both are in
-`signoff/pending`. The rest of that run's checks are not recorded.
+placement, grid, parasitics, macros, power, mutants and gatesim (bist included, on the
+final netlist) pass. lvs (722 shorts from the route), electrical (slew, worst on the
+unbuffered asynchronous reset net at 3.86 ns), drc (from the route's violations) and ir
+(VDD drop 6.51% against 2.4%) fail, and are in `signoff/pending`. The rest of that run's checks are not recorded.
 
 ## Targets and results
 
@@ -48,9 +49,9 @@ commit 5c9b29a through the flow of commit 1d7bd99 (run record
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P08, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.4% at TT on P08's tree-stage netlist (estimate, placement parasitics; not the routed design) | P08, `scripts/power_ratio.sh` |
 | preview power | at most 40% of full load | missed: 45.2% on the same netlist (estimate); the clock tree is 7.3 of its 12.7 mW | P08, `scripts/power_ratio.sh` |
-| static IR drop | 2.4% at full-load power (3% at 1.25 times) | not measured | |
+| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 6.51%, VSS 2.70% (sign-off `ir`) | P10a |
 | SRAMs enabled in idle | none | none on the RTL (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | commit 9c430eb |
-| BIST on the final netlist | passes | passes on the RTL (bench `bist`); no final netlist yet | |
+| BIST on the final netlist | passes | passes in sign-off `gatesim` on the final netlist | P10a |
 
 ## Status
 

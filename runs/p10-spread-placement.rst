@@ -156,7 +156,12 @@ drc            fail    3 of 15; M4 bends (84) and M4 spacing (100) near (94, 127
                        among others, from the route's violations
 ir             fail    VDD 6.51% (45.6 mV at a clock delay buffer, 65.3, 92.1 um) and
                        VSS 2.70%, against 2.4%
+rtl            fail    13,937 of 14,828 registers differ from the RTL, while equiv and
+                       gatesim pass; not analysed yet
 =============  ======  ==========================================================
+
+The timing checks (corners, slack, clocks, sdc, constrained, exceptions), routing,
+goals and record had not ended when the session closed, and are not recorded.
 
 The reset slew is a finding of its own: the asynchronous clear of the handshake flops
 (``map_valid``, the lanes' reset flops) is one net that no stage has buffered.

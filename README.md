@@ -27,7 +27,9 @@ before the session did, lock, design, bench, coverage, size, equiv, structure, c
 placement, grid, parasitics, macros, power, mutants and gatesim (bist included, on the
 final netlist) pass. lvs (722 shorts from the route), electrical (slew, worst on the
 unbuffered asynchronous reset net at 3.86 ns), drc (from the route's violations) and ir
-(VDD drop 6.51% against 2.4%) fail, and are in `signoff/pending`. The rest of that run's checks are not recorded.
+(VDD drop 6.51% against 2.4%) and rtl (13,937 registers differ from the RTL, not yet
+analysed, while equiv and gatesim pass) fail, and are in `signoff/pending`. The timing
+checks, routing and record had not ended. The rest of that run's checks are not recorded.
 
 ## Targets and results
 

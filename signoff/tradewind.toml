@@ -26,12 +26,17 @@ gds = "build/flow/final.gds"
 committed = "signoff/tradewind.power.toml"
 built = "build/flow/power_sources.toml"
 
-# Scan chains are stitched into the RTL's scan ports during placement
+# Scan chains are stitched into the RTL's scan ports during placement.
+# Synthesis also joins test_mode into the test enable of every group clock gate
+# that it infers from a load enable (flow/synth.tcl), a test point the RTL lacks:
+# with test_mode high those registers load every cycle. The RTL comparison is made
+# in functional mode with test_mode low; shift is tested by the project's scan
+# shift simulation.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, so the synthesized netlist has neither"
+reason = "scan flops are swapped in and stitched after synthesis, so the synthesized netlist has neither; synthesis joins test_mode into the test enable of the group clock gates it infers"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -135,7 +135,9 @@ estimate_parasitics -placement
 # final sweep over every endpoint is left out, and placement's repair carries the
 # bulk of the setup work.
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15 -verbose
+set_dont_use $hold_cells
 
 # Hold in scan shift
 # The functional SDC holds scan_en low, which leaves the chains' shift paths out
@@ -144,7 +146,9 @@ unset_case_analysis [get_ports scan_in*]
 read_constraints constraints/shift.sdc
 estimate_parasitics -placement
 report_worst_slack -min
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15 -verbose
+set_dont_use $hold_cells
 read_constraints constraints/func.sdc
 check_constraints
 

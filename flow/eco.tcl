@@ -39,12 +39,16 @@ foreach net [$block getNets] {
 # is locked while they are legalised.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -verbose
+set_dont_use $hold_cells
 
 # Hold in scan shift, as after the tree
 unset_case_analysis [get_ports scan_in*]
 read_constraints constraints/shift.sdc
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -verbose
+set_dont_use $hold_cells
 read_constraints constraints/func.sdc
 
 set locked {}

@@ -7,6 +7,16 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_verilog $build/synth.v
 link_design tradewind
 
+# Tie cells
+# Synthesis maps every constant to one tie cell of each kind (hilomap -singleton).
+# In P10a the tie-high cell drove 17 set pins and the SRAMs' write masks across
+# the core, with a slew of 3.86 ns at SS against 0.32. Each load gets its own tie
+# cell here, and placement puts it beside the load.
+foreach {cell pin} [concat $tie_high $tie_low] {
+  set lib_cell [lindex [get_lib_cells $cell] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$pin
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -141,10 +151,10 @@ place_column [lrange $eqbanks 2 3] $outer_left $column_bottom R0
 
 # Keep-out and label table zone
 # The zone between the line memories and the inner bank column holds the label
-# table around the keep-out. It is 2.4 keep-outs wide, which keeps the table's
-# fence about a hundred microns tall.
+# table, which ends at the keep-out's north edge. It is 3.0 keep-outs wide, so
+# that the table beside the keep-out keeps 14 um of rows on either side of it.
 set keepout_size 15.0
-set zone_width [expr {2.4 * $keepout_size}]
+set zone_width [expr {3.0 * $keepout_size}]
 set zone_left [expr {$inner_left - $zone_width}]
 if {abs($zone_left - $centre_x) > 0.15 * $core_width} {
   error [format "line memories would stand %.1f um from the centre" [expr {$zone_left - $centre_x}]]
@@ -244,15 +254,21 @@ foreach inst [dict keys $members] {
 }
 set region_left [expr {$zone_left + $halo}]
 set region_right [expr {$inner_left - $halo}]
-# The region is filled to 55%. At 65% (P08) the table's bins reached 70 to 99%
+# The region is filled to 48%. At 65% (P08) the table's bins reached 70 to 99%
 # once the tree and hold buffers joined them, and detailed routing broke there.
-set table_fill 0.55
+# At 55% (P10a) the region ran 86 um above and below the keep-out, and the traffic
+# between its halves passed the keep-out in two strips of 9 um on M1 to M4: 7,000
+# of the 17,626 violations left after two routing passes lay in the 15 x 25 um
+# under the keep-out, where the table's read multiplexers sat at 57% of the area.
+# The region now ends at the keep-out's north edge, with the table beside the
+# keep-out to the west, east and south and no traffic across it.
+set table_fill 0.48
 set region_height [expr {($table_area / $table_fill + $keepout_size * $keepout_size) / ($region_right - $region_left)}]
-if {$region_height > $core_height} {
-  error [format "label table needs a region %.1f um tall" $region_height]
+set region_top [snap $keepout_top $row_height]
+if {$region_height > $region_top - $core_bottom} {
+  error [format "label table needs a region %.1f um tall below the keep-out's north edge" $region_height]
 }
-set region_bottom [snap [expr {max($core_bottom, ($keepout_bottom + $keepout_top - $region_height) / 2)}] $row_height]
-set region_top [snap [expr {min($core_bottom + $core_height, $region_bottom + $region_height)}] $row_height]
+set region_bottom [snap [expr {$region_top - $region_height}] $row_height]
 set region [odb::dbRegion_create $block label_table]
 odb::dbBox_create $region [um $region_left] [um $region_bottom] [um $region_right] [um $region_top]
 $region setRegionType EXCLUSIVE

@@ -38,6 +38,9 @@ foreach vt $vt_tags {
 # Cells kept out of mapping and repair. DFFHQx4 has no scan twin, and the
 # platform bars the smallest drive strengths to ease routing.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Hold repair alone may use the kit's delay cells, which the xp pattern above bars:
+# one HB4xp67 stands for about three BUFx2 (P10a took 13,980 hold buffers).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -30,7 +30,9 @@ global_route -end_incremental -congestion_report_file $build/route_global_conges
 estimate_parasitics -global_routing
 # Bounded as after the tree
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_congestion_timing.rpt

@@ -176,7 +176,8 @@ result routing-layers [expr {$top_layer eq "M7" && ![llength $above]}] "flow top
 
 # Scan chains: 16, each from scan_in[i] to scan_out[i], covering every scan flop
 # Next link of a chain: a scan input, the scan output gate or the port, searched
-# through any buffers that repair put on the way
+# through any buffers, delay cells and inverters that repair put on the way (hold
+# repair strings up to a dozen on a shift path)
 proc chain_next {net {depth 0}} {
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
@@ -194,10 +195,10 @@ proc chain_next {net {depth 0}} {
       return [list port [$port getName] NULL]
     }
   }
-  if {$depth < 8} {
+  if {$depth < 24} {
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![$term isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
       set found [chain_next $output [expr {$depth + 1}]]

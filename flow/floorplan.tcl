@@ -16,6 +16,14 @@ foreach {cell pin} [concat $tie_high $tie_low] {
   set lib_cell [lindex [get_lib_cells $cell] 0]
   repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$pin
 }
+# The new tie cells stand next to their loads, which are not placed yet, so they
+# are left for global placement (placed at the origin, the grid check found
+# their rails unconnected).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -193,6 +193,34 @@ foreach name {M1 M2 M3 M4} {
 
 # Rows and taps
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min
+# The grid's M1 rails stop at the keep-out's obstruction, which also takes the rails
+# on its north and south edges. Rows under the keep-out and the one row beyond it on
+# either side are cut at its west and east edges, so no cell or tap stands on a
+# missing rail (P11's first try put a tap there, PSM-0069).
+set cut_bottom [um [expr {$keepout_bottom - $row_height}]]
+set cut_top [um [expr {$keepout_top + $row_height}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $cut_bottom || [$box yMin] >= $cut_top ||
+      [$box xMax] <= [um $keepout_left] || [$box xMin] >= [um $keepout_right]} continue
+  set site [$row getSite]
+  set step [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {([um $keepout_left] - $row_left) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_w $site $row_left $row_y $orient HORIZONTAL $west_sites $step
+  }
+  set east_left [expr {$row_left + (([um $keepout_right] - $row_left + $step - 1) / $step) * $step}]
+  set east_sites [expr {($row_right - $east_left) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_e $site $east_left $row_y $orient HORIZONTAL $east_sites $step
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min
 foreach inst [$block getInsts] {

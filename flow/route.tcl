@@ -3,7 +3,9 @@ set build $::env(BUILD_DIR)
 # Detailed routing runs on eight threads. Twelve held 43 GB of the machine's 47 in
 # P08's route, whose packed placement left 74,000 violations after the first pass.
 set_thread_count 8
-read_db $build/route_global.odb
+# ROUTE_INPUT continues from a routed database (make route-more): the router keeps
+# its wires and works on the violations that they hold.
+read_db [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$build/route_global.odb"}]
 
 # Detailed route
 lassign $signal_layers bottom_layer top_layer

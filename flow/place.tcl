@@ -18,6 +18,15 @@ foreach port [get_ports {scan_en test_mode bist_en scan_in*}] {
     -load_pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
 }
 
+# The scan outputs are constant under the functional case analysis, so buffer_ports
+# leaves them to the scan_en gate (sign-off's port_buffers failed on all 16 in P10a).
+# Each gets a buffer between its gate and the port.
+foreach port [get_ports scan_out*] {
+  set label [string map {[ _ ] {}} [get_full_name $port]]
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name output_$label -net_name ${label}_unbuffered
+}
+
 # Electrical repair
 # The functional SDC holds the test enables constant, and repair leaves a constant
 # net alone, which left one port buffer driving every scan flop's SE pin. They

@@ -159,8 +159,8 @@ place_column [lrange $eqbanks 2 3] $outer_left $column_bottom R0
 
 # Keep-out and label table zone
 # The zone between the line memories and the inner bank column holds the label
-# table, which ends at the keep-out's north edge. It is 3.0 keep-outs wide, so
-# that the table beside the keep-out keeps 14 um of rows on either side of it.
+# table around the keep-out. It is 3.0 keep-outs wide, so that the table keeps a
+# band of 23 um west of the keep-out.
 set keepout_size 15.0
 set zone_width [expr {3.0 * $keepout_size}]
 set zone_left [expr {$inner_left - $zone_width}]
@@ -181,7 +181,14 @@ place_column $resrows $resrow_left $resrow_bottom R0
 
 # Keep-out
 # No cells and no wires on M1 to M4, north-east of the centre inside the zone.
-set keepout_left [snap [expr {$zone_left + ($zone_width - $keepout_size) / 2}] $site_width]
+# It stands at the zone's east side, with a lane of 5 um of rows to the inner
+# bank column, whose pins face west on M4, so that the table's traffic between its
+# north and south halves passes it in one wide band to the west.
+set bank_lane 5.0
+set keepout_left [snap [expr {$inner_left - $halo - $bank_lane - $keepout_size}] $site_width]
+if {$keepout_left <= $centre_x} {
+  error [format "the keep-out would start %.1f um west of the centre" [expr {$centre_x - $keepout_left}]]
+}
 set keepout_bottom [snap [expr {$centre_y + 0.1 * $core_height}] $row_height]
 set keepout_right [expr {$keepout_left + $keepout_size}]
 set keepout_top [expr {$keepout_bottom + $keepout_size}]
@@ -192,7 +199,12 @@ foreach name {M1 M2 M3 M4} {
 }
 
 # Rows and taps
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min
+# Rows stop two halos north and south of a macro. The grid's M5 straps end about
+# 1.6 um short of a macro's edge, so at one halo the last row's outer rail was fed
+# only along M1 and M2: in P10a that put VDD's worst static drop, 45.6 mV against
+# 19 elsewhere, in the rows south of the line memory and residual row macros.
+set row_halo_y [expr {2 * $halo}]
+cut_rows -halo_width_x $halo -halo_width_y $row_halo_y -row_min_width $row_min
 # The grid's M1 rails stop at the keep-out's obstruction, which also takes the rails
 # on its north and south edges. Rows under the keep-out and the one row beyond it on
 # either side are cut at its west and east edges, so no cell or tap stands on a
@@ -222,7 +234,7 @@ foreach row [$block getRows] {
   }
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min
+  -halo_width_x $halo -halo_width_y $row_halo_y -row_min_width $row_min
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tap_cell} continue
   set box [$inst getBBox]
@@ -290,21 +302,22 @@ foreach inst [dict keys $members] {
 }
 set region_left [expr {$zone_left + $halo}]
 set region_right [expr {$inner_left - $halo}]
-# The region is filled to 48%. At 65% (P08) the table's bins reached 70 to 99%
+# The region is filled to 50%. At 65% (P08) the table's bins reached 70 to 99%
 # once the tree and hold buffers joined them, and detailed routing broke there.
-# At 55% (P10a) the region ran 86 um above and below the keep-out, and the traffic
-# between its halves passed the keep-out in two strips of 9 um on M1 to M4: 7,000
-# of the 17,626 violations left after two routing passes lay in the 15 x 25 um
-# under the keep-out, where the table's read multiplexers sat at 57% of the area.
-# The region now ends at the keep-out's north edge, with the table beside the
-# keep-out to the west, east and south and no traffic across it.
-set table_fill 0.48
+# At 55% (P10a, zone 2.4 keep-outs wide, keep-out in its middle) the traffic
+# between the region's halves passed the keep-out in two strips of 9 um on M1 to
+# M4: 7,000 of the 17,626 violations left after two routing passes lay in the
+# 15 x 25 um under the keep-out, where the table's read multiplexers sat at 57% of
+# the area. A region that ended at the keep-out's north edge (P11) kept the traffic
+# off it but put half the table south of the line memories: placed slack fell from
+# -97 to -362 ps. The region is centred on the keep-out again.
+set table_fill 0.50
 set region_height [expr {($table_area / $table_fill + $keepout_size * $keepout_size) / ($region_right - $region_left)}]
-set region_top [snap $keepout_top $row_height]
-if {$region_height > $region_top - $core_bottom} {
-  error [format "label table needs a region %.1f um tall below the keep-out's north edge" $region_height]
+if {$region_height > $core_height} {
+  error [format "label table needs a region %.1f um tall" $region_height]
 }
-set region_bottom [snap [expr {$region_top - $region_height}] $row_height]
+set region_bottom [snap [expr {max($core_bottom, ($keepout_bottom + $keepout_top - $region_height) / 2)}] $row_height]
+set region_top [snap [expr {min($core_bottom + $core_height, $region_bottom + $region_height)}] $row_height]
 set region [odb::dbRegion_create $block label_table]
 odb::dbBox_create $region [um $region_left] [um $region_bottom] [um $region_right] [um $region_top]
 $region setRegionType EXCLUSIVE

@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
 plan, and later cases were found by reading the plan again. Each row gives the failing
 case, its severity, the fix that the design carries, and the test or run that covers it.
 The last column says what that test or run has shown so far. Bench results are from the ten
-runs at commit 5c9b29a, and layout results from run P08 in the run records, the first
-routed run.
+runs at commit 5c9b29a, layout results from runs P08 and P10a in the run records, and
+sign-off results from the whole sign-off run on P10a's final database (run record P10,
+``runs/signoff.csv``).
 
 First review
 ------------
@@ -107,7 +108,9 @@ First review
      - sign-off ``clocks`` port skew and ``slack`` in ``func``; placed timing of the root
        gate enable
      - P08: the root gate's enable path meets with 107 ps to spare after the tree and
-       104 ps at global route; sign-off ``clocks``: not run yet (no routed database)
+       104 ps at global route. Whole sign-off run on P10a: ``clocks`` fails port skew,
+       78 ps against 50 at SS, on ``u_pass_ctrl.vec_valid_seen`` (2 of 979 port
+       registers), so the valid flops are not yet on a balanced leaf
    * - B2
      - The merge loop takes 1,320 ps in RVT, and chained merges add 190 ps.
      - high
@@ -126,7 +129,8 @@ First review
      - P08 tree at SS: root gate clock pin 143 ps, unit gates 233 to 433 ps, group
        gates 379 to 518 ps, registers 510 to 659 ps (mean 553, skew 149), over the
        500 ps budget by 53 ps; with ICGx3 group gates (P08e) mean 542 ps, skew 131 ps;
-       the tables are in ``runs/p08-first-route.rst``
+       the tables are in ``runs/p08-first-route.rst``. P10a routed (flow extraction):
+       mean 580 ps, skew 141 ps, still over the budget (run record P10)
    * - B4
      - The cell budget left out buffers, and odd lane counts broke the row memories.
      - medium
@@ -138,7 +142,8 @@ First review
      - high
      - Throughput goal 995; the placed count against 51,000 is recorded at each synthesis.
      - sign-off ``goals``; cell count in each synthesis record
-     - open: 97,448 cells synthesized for P08 against about 51,000; the workload's ``vector_rate_permille`` is 999 against the goal of 995
+     - open: 97,517 cells synthesized for P10a against about 51,000. Sign-off ``goals``
+       passes in the whole run on P10a: ``vector_rate_permille`` 999 against 995
 
 Second review
 -------------

@@ -125,43 +125,72 @@ What is open
 - Slack is -330 ps at global route, mostly in the table and the labeller.
 - The placed slack (-97 ps) misses issue 2's bar of -50 ps by more than P08 did.
 
-Whole sign-off run (partial)
-----------------------------
+Whole sign-off run
+------------------
 
-``signoff run signoff/tradewind.toml --record -j 10`` was started on P10a's final
-database and GDS at 14:30, with the route's 17,626 violations still in it. These checks
-had ended when this record was written (the rest were still running):
+The first whole run (``--record -j 10``, started at 14:30 of the P10 session) was cut off
+by the session's end. It was run again, whole, in the next session:
+``signoff run signoff/tradewind.toml --record -j 8`` at commit 78e113b, on P10a's final
+database and GDS (the route's 17,626 violations still in it), in all three modes at SS, TT
+and FF. It took 55 minutes and wrote ``runs/signoff.csv``. Its verdict line:
+``SIGNOFF FAIL tradewind (not signed off): 21 passed; failed: rtl, routing, ir, drc, lvs,
+slack, clocks, electrical``.
 
 =============  ======  ==========================================================
 check          result  report line
 =============  ======  ==========================================================
-lock           pass    2 of 2
+lock, rebuilt  pass    2 of 2, 1 of 1
 design, bench  pass    14 of 14 each
 coverage       pass    3 of 3
 size           pass    2 of 2
-equiv          pass    6 of 6, compared with scan_en = 0
+equiv          pass    6 of 6, compared with scan_en = 0 and test_mode = 0
 structure      pass    7 of 7, 34 listed unread inputs
 crossings      pass    7 of 7
 placement      pass    4 of 4
 grid           pass    7 of 7
 parasitics     pass    3 of 3
-lvs            fail    722 shorts, among them VDD to VSS, from the route's violations
-electrical     fail    9 of 19; slew at SS on 376 pins, the worst the asynchronous
-                       reset's SETN pins at 3.86 ns against 0.32
+corners        pass    14 of 14
 macros         pass    15 of 15
 power          pass    4 of 4, activity from 1,804 to 10,002 ns of the workload
 gatesim        pass    20 of 20, the synthesised and final netlists, bist included
-mutants        pass    2 of 2
-drc            fail    3 of 15; M4 bends (84) and M4 spacing (100) near (94, 127) um
-                       among others, from the route's violations
-ir             fail    VDD 6.51% (45.6 mV at a clock delay buffer, 65.3, 92.1 um) and
-                       VSS 2.70%, against 2.4%
-rtl            fail    13,937 of 14,828 registers differ from the RTL, while equiv and
-                       gatesim pass; not analysed yet
+mutants        pass    2 of 2 (survivors 3, 7, 19 and 28, as listed in the README)
+sdc            pass    33 of 33
+constrained    pass    26 of 26
+exceptions     pass    3 of 3
+goals          pass    1 of 1
+lvs            fail    6 of 7: 722 shorts, among them VDD to VSS, from the route
+electrical     fail    9 of 19: slew on 376 pins at SS, worst 3.86 ns against 0.32 on
+                       set pins; port_buffers: the 16 scan outputs have no buffer
+slack          fail    61 of 72: setup -405 ps at SS (3,351 endpoints, -338 ns), from
+                       the upper line memory to the table's queue; hold -58 ps at SS
+                       in shift from scan_in[0]; -21 ps at FF in func from rdb_valid
+clocks         fail    15 of 24: port skew 78 ps against 50 (2 of 979 port
+                       registers); clock slew at TT 190 ps against 60 (117 pins)
+ir             fail    VDD 6.51% (45.6 mV at a clock delay buffer, 65.3, 92.1 um),
+                       VSS 2.70% (at the upper line memory), against 2.4%
+drc            fail    3 of 15: M4 bends (84), M4 spacing (100 and 256), V4 spacing
+                       (81) and others, near (94, 130) um south of the keep-out
+routing        fail    3 of 38: the router's violations (cut spacing on V3 494 and
+                       V4 377, cut shorts and the rest)
+rtl            fail    5 of 6: 1,257 of 16,791 registers differ, mostly the table's
+                       queue and entry registers; 768 unmatched by name
 =============  ======  ==========================================================
 
-The timing checks (corners, slack, clocks, sdc, constrained, exceptions), routing,
-goals and record had not ended when the session closed, and are not recorded.
+Two findings came from reading the failures:
 
-The reset slew is a finding of its own: the asynchronous clear of the handshake flops
-(``map_valid``, the lanes' reset flops) is one net that no stage has buffered.
+- The 3.86 ns slew is not on a reset net. ``hilomap -singleton`` in synthesis maps every
+  constant to one tie cell of each kind, and the one tie-high cell drove the set pins of
+  17 flops and the SRAMs' write masks across the core. The flow from commit 1f2aae4 runs
+  ``repair_tie_fanout`` in the floorplan stage.
+- rtl had failed on 13,937 registers in the first, partial run because the group clock
+  gates that synthesis infers take test_mode as their test enable, a test point the RTL
+  lacks: with test_mode high the gated registers load every cycle. Holding test_mode low
+  in ``[[inserted]]`` (commit 78e113b) left the 1,257 above, which have not been analysed.
+
+A trial ``--only ir`` run with two strap points for each VDD bump instead of one (the
+VDD bumps moved 6.25 um east, so that each pad covers two VDD straps) read 6.20% on VDD:
+the bumps are not the cause. Drop by 20 um bin shows the grid at 4 to 19 mV everywhere
+except the rows just south of the line memory and residual row macros (44 to 46 mV).
+There the last row's outer rail lies beyond the end of the core's M5 straps at the
+macros' halo and is fed along M1 and M2 from 18 um away. The floorplan from commit
+c2f5a64 stops rows two halos from a macro's north and south edges.

@@ -66,41 +66,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order within a slice: up the west half, down the east half, one clock gate's
-# flops after another
+# Order within a slice: up the west half, down the east half, and within each
+# window of 24 flops along that path, one clock gate's flops after another
 # Neighbours under different gates sit on different branches of the tree, whose
 # arrivals spread by up to 140 ps (P10a), so the shift path between them missed
 # hold: 5,596 of P10a's scan inputs took 13,500 hold buffers, 11% of its cells.
-# Each gate's flops in the slice therefore follow one another, in the order of the
-# path, and the gates come in the order of their flops' mean place on the path.
+# Grouping a gate's flops over the whole slice (P11) made long scan wires on the
+# flops' only outputs: 618 slew violations before placement's repair against 8,
+# and placed slack of -843 ps against -183. The window keeps each link within a
+# few microns.
 proc u_order {entries} {
   set by_x [lsort -integer -index 0 $entries]
   set half [expr {[llength $by_x] / 2}]
   set west [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
   set east [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
-  set position 0
-  set groups [dict create]
+  set path {}
   foreach entry [concat $west $east] {
-    set inst [lindex $entry 2]
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
-    incr position
+    lappend path [lindex $entry 2]
   }
-  set keyed {}
-  set group 0
-  dict for {clock members} $groups {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
-    }
-    foreach member $members {
-      lappend keyed [list [expr {double($sum) / [llength $members]}] $group [lindex $member 0] [lindex $member 1]]
-    }
-    incr group
-  }
-  # Tcl's sort is stable: by place, then gate, then the gate's mean place
+  set window 24
   set ordered {}
-  foreach entry [lsort -real -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
+  for {set first 0} {$first < [llength $path]} {incr first $window} {
+    set groups [dict create]
+    set position $first
+    foreach inst [lrange $path $first [expr {$first + $window - 1}]] {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+      incr position
+    }
+    set keyed {}
+    set group 0
+    dict for {clock members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      foreach member $members {
+        lappend keyed [list [expr {double($sum) / [llength $members]}] $group [lindex $member 0] [lindex $member 1]]
+      }
+      incr group
+    }
+    # Tcl's sort is stable: by place, then gate, then the gate's mean place
+    foreach entry [lsort -real -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+      lappend ordered [lindex $entry 3]
+    }
   }
   return $ordered
 }

@@ -1,8 +1,9 @@
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
-# Detailed routing runs on eight threads. Twelve held 43 GB of the machine's 47 in
-# P08's route, whose packed placement left 74,000 violations after the first pass.
-set_thread_count 8
+# Detailed routing runs on twelve threads, the stage running alone on the machine's
+# fifteen cores. P10a's first pass at eight took 45 minutes (5 h 54 min of CPU) and
+# peaked at 39 GB; twelve held 43 GB of the machine's 47 in P08's route.
+set_thread_count 12
 # ROUTE_INPUT continues from a routed database (make route-more): the router keeps
 # its wires and works on the violations that they hold.
 read_db [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$build/route_global.odb"}]

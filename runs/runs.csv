@@ -12,3 +12,5 @@ p08e,cts (repair),-140,-102,-56 ps,not routed,not routed,24816 (57%)
 p08g,route_global (electrical repair only),-512,-348,-170 ps (FF),not read,not routed,not read
 p10a,route (two passes),-330 (global route),-325 (global route),-23 ps (FF),0,"17,626 after two passes (63,062 after the first)",25027 (58%)
 p10b,route_global (stopped in its extra iterations),-221 (tree),-187 (tree),-62 ps (tree),overflow after 33 iterations,not routed,24889 (57%)
+p11,place (stopped),-362,-355,not run,not run,not routed,23053 (53%)
+p11b,place (stopped in repair),-843 (before repair),-427 (before repair),not run,not run,not routed,22994 (53%)

@@ -1,0 +1,68 @@
+P11: tie cells, scan order by clock gate, the keep-out at the table's east side
+================================================================================
+
+P11 takes the frozen RTL of commit 5c9b29a (synthesis unchanged: 97,526 cells) through
+flows that answer the whole sign-off run on P10a (run record P10) and P10a's route. Six
+threads a stage, twelve in detailed routing. Three placements were made; the first two
+were stopped after placement.
+
+What changed, and why
+---------------------
+
+==========================================  ===================================  ==========
+change                                      from                                 commit
+==========================================  ===================================  ==========
+``repair_tie_fanout`` for both tie cells    sign-off ``electrical``: one         1f2aae4,
+in the floorplan stage, the new cells left  tie-high cell drove 17 set pins and  fe138ad
+for global placement                        the SRAM write masks, 3.86 ns slew
+rows cut at the keep-out, one row beyond    a tap on the keep-out's edge rail    adcbd41
+it north and south                          (PSM-0069 in P11's first try)
+a buffer at each scan output                sign-off ``electrical`` port_buffers 7fd5690
+hold repair may use the HB delay cells      13,980 hold buffers in P10a's tree   1f2aae4
+scan chains ordered by clock gate           5,596 scan inputs of P10a took       1f2aae4,
+                                            13,500 hold buffers                  cd54c04
+table zone 3.0 keep-outs wide, region       7,000 of P10a's 17,626 route         1f2aae4,
+at 50%, keep-out at the zone's east side    violations under the keep-out        c2f5a64
+rows two halos from a macro's north and     P10a's worst VDD drop (45.6 mV) on   c2f5a64
+south edges                                 the last row below a macro
+twelve router threads                       the router runs alone                9bb1859
+==========================================  ===================================  ==========
+
+Placement
+---------
+
+====================================  ========  ========  ========  ========
+figure                                P10a      P11       P11b      P11c
+====================================  ========  ========  ========  ========
+table region (um)                     33.8 x    42.8 x    42.8 x    42.8 x
+                                      172.5     155.5     149.3     149.3
+scan order by gate                    no        whole     whole     windows
+                                                slice     slice     of 24
+slew violations before repair         8         618       480       247
+placed WNS before repair (ps)         -183      -792      -843      -803
+placed WNS after repair (ps)          -97       -362      stopped   -288
+HPWL after legalisation (um)          877,817   not read  not read  1,176,494
+====================================  ========  ========  ========  ========
+
+P11's region ended at the keep-out's north edge (``runs/p11_place.png``): the table
+then filled the zone down to the core's south edge. Its placed slack fell to -362 ps,
+which was first put down to that region, so P11b centred the region on the keep-out
+again with the keep-out at the zone's east side. P11b was worse still before repair
+(-843 ps), which pointed at the change common to both, the scan order. Grouping each
+gate's flops over a whole slice lengthened the chains' links, which hang on the flops'
+only outputs (QN): 480 to 618 nets over their slew limit before repair, against 8. P11c
+groups only within windows of 24 flops along the path.
+
+That was not the whole cause. P11c's links total 52,084 um against P10a's 34,328 (mean
+3.2 um against 2.1), but its whole placement is longer: 1,150,398 um of net bounding
+boxes after global placement and stitching, against 842,191. P10a's timing-driven global
+placement diverged at iteration 380 and went back to iteration 378, with an overflow of
+0.193 (GPL-0999), so P10a was legalised from a less spread placement. P11c's converged.
+In P11c the labeller's logic also lies in the south-west quadrant, away from the table
+(``runs/p11c_place.png``), where P10a had it just south of the table. Placed slack after
+repair is -288 ps against P10a's -97; the spread placement was kept for its route.
+
+.. image:: p11c_place.png
+   :width: 300
+
+The later stages follow below as they end.

@@ -98,13 +98,6 @@ $(BUILD)/route.spef: $(BUILD)/route.odb $(STAMPS)/extract.md5
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(STAMPS)/eco.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
-# More router passes on the routed database, which it replaces
-.PHONY: route-more
-route-more:
-	cp $(BUILD)/route.odb $(BUILD)/route_in.odb
-	cp $(BUILD)/route_drc.rpt $(BUILD)/route_in_drc.rpt
-	ROUTE_INPUT=$(BUILD)/route_in.odb $(TIMED) $(OPENROAD) -log $(BUILD)/route_more.log flow/route.tcl
-
 # The final database comes with its DEF, netlist and extracted parasitics
 $(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/finish.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl

@@ -4,9 +4,10 @@ set build $::env(BUILD_DIR)
 # fifteen cores. P10a's first pass at eight took 45 minutes (5 h 54 min of CPU) and
 # peaked at 39 GB; twelve held 43 GB of the machine's 47 in P08's route.
 set_thread_count 12
-# ROUTE_INPUT continues from a routed database (make route-more): the router keeps
-# its wires and works on the violations that they hold.
-read_db [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$build/route_global.odb"}]
+# The route starts from the global route. Started on P10a's routed database instead
+# (17,626 violations), the router's first pass took 28 minutes and left 19,048, and
+# its second 30 minutes and left 19,048: it does not mend the wires that it reads in.
+read_db $build/route_global.odb
 
 # Detailed route
 lassign $signal_layers bottom_layer top_layer

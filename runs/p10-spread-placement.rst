@@ -194,3 +194,15 @@ except the rows just south of the line memory and residual row macros (44 to 46 
 There the last row's outer rail lies beyond the end of the core's M5 straps at the
 macros' halo and is fed along M1 and M2 from 18 um away. The floorplan from commit
 c2f5a64 stops rows two halos from a macro's north and south edges.
+
+Continuing the route
+--------------------
+
+To test whether the route could be continued without starting again, the router was run
+on P10a's routed database (17,626 violations) with ``ROUTE_PASSES=2`` at twelve threads,
+beside P11c's global route. It redid pin access and track assignment, and its first pass
+took 28 minutes (5 h 16 min of CPU, peak 43.7 GB) and left 19,048 violations; its second
+took 30 minutes and left exactly 19,048. The router does not mend the wires that it
+reads in, so the run was stopped in its third pass and the continuation removed from the
+flow (commit dea982e). P10a's routed database is unchanged. A route has to start from the
+global route and run its passes in one go.

@@ -17,43 +17,51 @@ table's region, the four statistics banks in two columns in the east half. Grey 
 belong to no unit by name, which in the flat netlist means every gate and buffer that is
 not a flop.
 
-**The design is not signed off.** Run P10a (the frozen RTL of commit 5c9b29a through the
-flow of commit 1d7bd99) is the first to reach a routed database, a final database with
-filler, and a GDS. Its detailed route was bounded to two passes to fit the session and
-still holds 17,626 violations (63,062 after the first pass). On the flow's own extraction
-of that route it misses the clock by 405 ps at SS (TNS -347 ns), with hold at -5 ps. The
-whole sign-off run was started on it at the end of the session. Of the checks that ended
-before the session did, lock, design, bench, coverage, size, equiv, structure, crossings,
-placement, grid, parasitics, macros, power, mutants and gatesim (bist included, on the
-final netlist) pass. lvs (722 shorts from the route), electrical (slew, worst on the
-unbuffered asynchronous reset net at 3.86 ns), drc (from the route's violations) and ir
-(VDD drop 6.51% against 2.4%) and rtl (13,937 registers differ from the RTL, not yet
-analysed, while equiv and gatesim pass) fail, and are in `signoff/pending`. The timing
-checks, routing and record had not ended. The rest of that run's checks are not recorded.
+**The design is not signed off.** The whole sign-off run has been made once, on run P10a
+(the frozen RTL of commit 5c9b29a through the flow of commit 1d7bd99): `signoff run
+signoff/tradewind.toml --record -j 8` at commit 78e113b, in `func`, `shift` and `bist` at
+SS, TT and FF, on P10a's final database and GDS, whose detailed route was bounded to two
+passes and still holds 17,626 violations. Its verdict: `SIGNOFF FAIL tradewind (not signed
+off): 21 passed; failed: rtl, routing, ir, drc, lvs, slack, clocks, electrical`. Its
+figures are in `runs/signoff.csv` (written by that run's `--record`), its report lines in
+run record P10, and each miss in `signoff/pending` with its figure. Setup misses by 405 ps
+at SS.
+
+Run P11 (the same RTL through the flow of commits 1f2aae4 to 9bb1859, run record
+`runs/p11-keepout-and-scan-order.rst`) answers that run: a tie cell for each load, a buffer
+at each scan output, rows cut at the keep-out and two halos from the macros, the
+keep-out at the table zone's east side, hold repair with the kit's delay cells, and scan
+chains grouped by clock gate within windows of 24 flops. Its tree stage took 5,878 hold
+buffers against P10a's 13,980, but its placement, spread by a global placement that
+converged where P10a's stopped at an overflow of 0.19, has 37% longer nets and places at
+-288 ps against -97. P11C_GR_SENTENCE
 
 ## Targets and results
 
-Bench figures are from commit 5c9b29a. Layout figures are from run P10a, the RTL of
-commit 5c9b29a through the flow of commit 1d7bd99 (run record
-`runs/p10-spread-placement.rst`), unless the run column names P08 (`runs/p08-first-route.rst`).
+Bench figures are from commit 5c9b29a. Sign-off figures are from the whole run on P10a at
+commit 78e113b (run record `runs/p10-spread-placement.rst`, `runs/signoff.csv`); other
+layout figures from run P10a (the RTL of commit 5c9b29a through the flow of commit 1d7bd99),
+or from the run that the last column names.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: WNS -97 ps placed after repair (bar -50 ps); -160 ps after the tree; -330 ps at global route; -405 ps, TNS -347 ns routed (flow's extraction, route with violations) | P10a |
-| hold, also at FF | 10 ps uncertainty | missed: -5 ps routed (flow's extraction), after 13,980 hold buffers in the tree stage | P10a |
-| throughput, busy workload | `vector_rate_permille` at least 995 | 999 | bench `workload` |
-| standard cells | about 51,000 | missed: 97,526 synthesized (sign-off `size` passes its ceiling); about 14,000 hold buffers added in the tree stage | P10a |
-| utilization | 54% | 53% placed, 58% after the tree, hold repair and global route | P10a |
-| outline | west and east edges 1.4 times the others | die 179.55 x 251.37 um, core 175.23 x 247.05 um, 1.400 | P08 |
-| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +3.6, +32.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl` in CI) | CI on 5c9b29a |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -405 ps at SS (3,351 endpoints, TNS -338 ns); -97 ps placed after repair (bar -50 ps); -330 ps at global route | P10a |
+| hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -58 ps in shift at SS (10 endpoints from `scan_in[0]`), -21 ps in func at FF (4 endpoints from `rdb_valid`) | P10a |
+| throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
+| standard cells | about 51,000 | missed: 97,517 synthesized (sign-off `size` passes its ceiling); 13,980 hold buffers in P10a's tree stage, 5,878 in P11c's | P10a, P11c |
+| utilization | 54% | missed: 57.8% routed (53% placed) | P10a |
+| outline | west and east edges 1.4 times the others | die 179.55 x 251.37 um, core 175.23 x 247.05 um, 1.400 | P10a |
+| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +3.6, +32.2 um from the centre (P10a); +8.1, +32.2 um (P11c); 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`) | P10a, P11c |
 | signal layers | M1 to M7 | routed on M2 to M7, the tree on M4 to M7 | P10a |
-| SLVT share | at most 32% of cells | 12.1% placed | P08, `scripts/check_gating.tcl` |
-| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P08, `scripts/check_gating.tcl` |
-| idle power | at most 15% of full load | 3.4% at TT on P08's tree-stage netlist (estimate, placement parasitics; not the routed design) | P08, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 45.2% on the same netlist (estimate); the clock tree is 7.3 of its 12.7 mW | P08, `scripts/power_ratio.sh` |
+| SLVT share | at most 32% of cells | 16.3% routed | P10a, `scripts/check_gating.tcl` |
+| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P10a, `scripts/check_gating.tcl` |
+| idle power | at most 15% of full load | 3.4% at TT, extracted parasitics | P10a, `scripts/power_ratio.sh` |
+| preview power | at most 40% of full load | missed: 46.5% (14.10 mW against 30.30 mW) | P10a, `scripts/power_ratio.sh` |
+| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 67.8 um away, over the west input registers | P10a, `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 6.51%, VSS 2.70% (sign-off `ir`) | P10a |
-| SRAMs enabled in idle | none | none on the RTL (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | commit 9c430eb |
+| SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | P10a |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` on the final netlist | P10a |
+| DRC, LVS | clean | missed: `drc` 12 of 15 deck items, `lvs` 722 shorts, `routing` 17,626 router violations | P10a |
 
 ## Status
 
@@ -63,36 +71,58 @@ Closed:
 - Bit-exact reference model with its own tests, and 46 generated bench cases.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.2%, branches 97.8%) and
-  `mutants` (26 of 30, control logic 16 of 20) pass on commit 5c9b29a, in CI's fresh clone.
+  `mutants` (26 of 30, control logic 16 of 20) pass on commit 5c9b29a, in CI's fresh clone,
+  and again in the whole run on P10a.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check (`sdc`,
-  `constrained`, `exceptions`, taps) passes on the placed database in CI.
-- Flow through global routing with no overflow: floorplan, grid to M9 with bump sources,
-  scan swap and 16 chains, placement and repair, a clock tree through three gate levels
-  with its latency and skew reported by level, repair at SS and FF, global route.
+  `constrained`, `exceptions`, taps) passes on the placed database in CI, and `sdc`,
+  `constrained` and `exceptions` pass in the whole run.
+- The flow to GDS, each stage a make target with its database: synthesis, floorplan, grid
+  to M9 with bump sources, scan swap and 16 chains, placement, a clock tree through three
+  gate levels, repair at SS and FF, global and detailed route, filler, final database, DEF,
+  netlist, parasitics and the GDS. `make route-more` continues the router on a routed
+  database.
+- The whole sign-off run in every mode on a routed, full-size GDS (P10a), with every miss
+  in `signoff/pending`. In it, equivalence with the synthesised netlist, crossings,
+  structure, gate-level simulation (bist included) on the final netlist, power, the grid's
+  connectivity, placement, macros, parasitics, corners and the throughput goal pass.
 - The project's own checks on P10a's routed database (the final one adds only filler and
   decaps): clock gating 97.96% and SLVT 16.3% pass; the four-state reset simulation passes
   (no control output unknown); the scan shift passes on all 16 chains (longest 1,040
-  flops). The floorplan check fails on utilization (57.8% of the core against 54%, listed
-  in `signoff/pending`) and on its own scan-chain trace, which follows only buffers and
-  stops at the cells that hold repair put on chains 4 and 13. The shift simulation shows
-  those chains work, so the trace is a weakness of the check, not yet mended.
-- Timing. Placed timing misses the -50 ps bar by 19 ps, in the table, the labeller and
-  stats. The clock tree costs far more: the tree builder gives each gated clock net one
-  tree for its clock gates and another for its registers and balances them only by
-  estimate, and every group gate is an ICGx1 that the flow keeps out of repair, so
-  registers spread over 149 ps after the tree and 265 ps on global-route parasitics.
-  At global route the legalisation and incremental route after the electrical repair then cost 230 ps, mostly in the table, of which the setup repair won back 80 (run record P08). Group gates at
-  ICGx3, in the tree stage from commit 90046c2, gave -140 ps after the tree's repair
-  against -187 on the same placement (P08e); no run has gone further with them.
-- Detailed routing (P08's stopped in its second pass, after 62 minutes at twelve threads
-  and 43 GB), the timing ECO stage (`make eco`, written and not yet run), finish,
-  the GDS and the whole sign-off run in `func`, `shift` and `bist`; with them DRC, LVS,
-  IR drop, power, equivalence, crossings and gate-level simulation of the final netlist.
-- Preview power: 45.2% of full load against 40% on P08's tree-stage netlist (estimate),
-  up from 37.7% before the tree. Power has not been measured on a routed design.
-- The hot spot: the hottest window lies 61.8 um from the keep-out on the same netlist,
-  over the west input registers and their tree (`signoff/pending`).
-- Size: 97,448 cells synthesized against about 51,000.
+  flops); no SRAM is enabled in the idle window; idle power is 3.4% of full load at TT with
+  the extracted parasitics. The floorplan check passes all but utilization. Each was seen
+  to fail on a bad input: the floorplan check's chain trace with one scan input opened
+  (15,177 of 16,081 flops traced), the scan shift on a netlist with one broken scan input
+  (15 of 16 chains), the gating check with 2,000 gated flops moved onto the free clock
+  (85.62%), the reset simulation with `map_valid`'s flop unreset and fed back on itself
+  (unknown in 200 of 200 cycles), the idle check on the bank-enable mutant, and the
+  power-ratio and hot-spot checks on the design itself. A weakness of the reset simulation:
+  with the reset only taken off that flop, it passed, since the flop's input is known
+  during the reset's clocked cycles; it does not find a missing reset that the logic
+  makes up for.
+
+Open (each in `signoff/pending` with its figure, or below):
+- Timing: setup -405 ps at SS in the whole run on P10a, from the upper line memory to the
+  label table's queue; hold -58 ps in shift at SS from `scan_in[0]`, -21 ps at FF in func
+  from `rdb_valid`. Placed timing misses issue 2's -50 ps bar (P10a -97 ps).
+- Routing: P10a's route holds 17,626 violations after two passes, and with them `lvs`
+  (722 shorts, VDD to VSS among them), `drc` and `routing` fail.
+- `electrical`: slew on 376 pins, the worst on the one tie-high cell that synthesis maps
+  for all constants, and no buffer at the 16 scan outputs; both mended in the flow from
+  commit 7fd5690 (run P11).
+- `clocks`: port skew 78 ps against 50 on `u_pass_ctrl.vec_valid_seen`; clock slew at TT
+  190 ps against 60 on 117 pins.
+- `ir`: VDD 6.51% and VSS 2.70% against 2.4%. VDD's worst lay on rows just south of the
+  line memory and residual row macros, which the floorplan from commit c2f5a64 no longer
+  places; VSS's worst is at the upper line memory.
+- `rtl`: 1,257 of 16,791 registers differ from the RTL, mostly in the label table,
+  with 768 unmatched by name, while `equiv` and `gatesim` pass. Not analysed further.
+- Preview power 46.5% of full load against 40% (P10a routed, TT, extracted parasitics).
+- Hot spot: the hottest window lies 67.8 um from the keep-out, over the west input
+  registers (P10a routed).
+- Utilization 57.8% against 54% on P10a's routed database.
+- Size: 97,517 cells synthesized against about 51,000 (sign-off `size` passes its ceiling).
+- Clock tree: mean insertion 580 ps and skew 141 ps on P10a routed, over review finding
+  B3's 500 ps budget.
 - Throughput of merge-dense rows and of the resolve (review rows R7 and R8).
 - Four mutants survive the draw (26 of 30 caught, the bar). A labeller candidate compare
   that we argue needs a table drop, which clears the merge pair, and the banks' write_ok
@@ -105,7 +135,9 @@ Closed:
   enable stuck high only adds SRAM reads while idle. The bench cannot see it, but the
   project's idle check fails on it (1 of 11 enables active in the idle window) and passes on
   the RTL.
-- CI takes 43 minutes against an aim of 20.
+- The timing ECO stage (`make eco`) is written and has not been run; it is not in the
+  chain to the final database.
+- CI takes 43 minutes against an aim of 20 (commit 5c9b29a).
 
 ## RTL freeze
 
@@ -135,11 +167,16 @@ mostly in global placement (27 minutes) and mutants (6 minutes).
 
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
 detailed placement, clock tree, global route, detailed route, finish and the GDS, each
-stage with its database under `build/flow/`. `make eco` runs the timing ECO on the routed
-database; it has not been run yet and is not in the chain. A stage runs again when the
-content of its scripts or sources changes. The whole sign-off run is
+stage with its database under `build/flow/`. `ROUTE_PASSES=N` bounds the router to passes
+0 to N (P10a used 1). `make eco` runs the timing ECO on the routed database; it has not
+been run yet and is not in the chain. A stage runs again when the content of its scripts
+or sources changes. The whole sign-off run, as made on P10a, is
 
-    signoff run signoff/tradewind.toml -j 8
+    signoff run signoff/tradewind.toml --record -j 8
+
+which writes `runs/signoff.csv` (a generated file: its figures are that run's).
+`tests/bad_inputs/` holds the scripts that made the bad inputs on which the project's
+own checks were seen to fail.
 
 and the project's own checks are make targets: `check-floorplan`, `check-gating`,
 `reset-xsim`, `scan-shift`, `sram-idle`, `power-ratio` and `hot-spot`, each with

@@ -65,4 +65,34 @@ repair is -288 ps against P10a's -97; the spread placement was kept for its rout
 .. image:: p11c_place.png
    :width: 300
 
-The later stages follow below as they end.
+Clock tree (P11c)
+-----------------
+
+==========================================  ============  ============
+figure                                      P10a          P11c
+==========================================  ============  ============
+WNS after the tree, before repair (ps)      not read      -385
+WNS and hold after the tree's repair (ps)   -160, -46     -380, +10.7
+hold buffers (func, then shift)             13,980        5,878, then 0
+stage time                                  about 25 min  12.8 min
+utilization after the stage                 58%           57%
+==========================================  ============  ============
+
+The shift hold repair found no violation left after the functional one. Fewer hold
+buffers came from both the scan order and the delay cells; the run does not separate the
+two. Clock tree after the tree's repair (``report_tree_levels``, rise arrival at SS, ps):
+
+==============================  ======  =====  =====  =====  =====  =====
+pins                            count   min    mean   max    skew   local
+==============================  ======  =====  =====  =====  =====  =====
+root gate clock pin             1       142    142    142    0
+unit gate clock pins            8       237    314    455    218
+group gate clock pins           342     372    491    548    176
+registers behind unit gates     298     569    592    660    91     83
+registers behind group gates    15,280  498    567    647    149    82
+all core registers              15,598  498    568    660    162
+SRAM clock pins                 9       597    628    662    65
+ring clock registers            500     509    528    587    78
+==============================  ======  =====  =====  =====  =====  =====
+
+Review finding B3's 500 ps budget is missed by 68 ps on the mean.

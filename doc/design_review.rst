@@ -130,7 +130,8 @@ First review
        gates 379 to 518 ps, registers 510 to 659 ps (mean 553, skew 149), over the
        500 ps budget by 53 ps; with ICGx3 group gates (P08e) mean 542 ps, skew 131 ps;
        the tables are in ``runs/p08-first-route.rst``. P10a routed (flow extraction):
-       mean 580 ps, skew 141 ps, still over the budget (run record P10)
+       mean 580 ps, skew 141 ps, still over the budget (run record P10). P11c after the
+       tree's repair: mean 568 ps, skew 162 ps (run record P11)
    * - B4
      - The cell budget left out buffers, and odd lane counts broke the row memories.
      - medium

@@ -96,3 +96,28 @@ ring clock registers            500     509    528    587    78
 ==============================  ======  =====  =====  =====  =====  =====
 
 Review finding B3's 500 ps budget is missed by 68 ps on the mean.
+
+Global route (P11c)
+-------------------
+
+The global route's first pass left overflow, as P10a's did, and it went into its extra
+iterations (GRT-0101). P10a's needed 13 and its first global route took 6 minutes;
+P11c's was at extra iteration 43 of 50 after two and a half hours (the router prints no
+overflow between iterations), and was stopped so that the session could land. It ran
+beside the continued P10a route for an hour and beside CI for half an hour, which slowed
+it. No routed P11 database exists.
+
+What this run decided
+---------------------
+
+- Scan order by clock gate within short windows, together with the delay cells, cuts the
+  hold buffers by more than half. Over whole slices it breaks placed timing.
+- P10a's placement owed its slack, its short nets and its easy global route to a global
+  placement that stopped at an overflow of 0.19. A converged placement at a target
+  density of 0.50 spreads the design, moves the labeller away from the table, lengthens
+  the nets by 37% and makes the global route congest. The next run should set the
+  density (and the labeller's place beside the table) deliberately rather than rely on
+  the placer's divergence.
+- The keep-out at the table zone's east side, the rows cut at the keep-out and at the
+  macros, the tie cells and the scan-output buffers are in the flow; their effect on the
+  route, the drop and the electrical checks has not been measured.

@@ -14,3 +14,4 @@ p10a,route (two passes),-330 (global route),-325 (global route),-23 ps (FF),0,"1
 p10b,route_global (stopped in its extra iterations),-221 (tree),-187 (tree),-62 ps (tree),overflow after 33 iterations,not routed,24889 (57%)
 p11,place (stopped),-362,-355,not run,not run,not routed,23053 (53%)
 p11b,place (stopped in repair),-843 (before repair),-427 (before repair),not run,not run,not routed,22994 (53%)
+p11c,route_global (stopped at extra iteration 43 of 50),-380 (tree),-424 (tree),+10.7 ps (tree),overflow in extra iterations,not routed,24683 (57%)

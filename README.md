@@ -34,7 +34,8 @@ keep-out at the table zone's east side, hold repair with the kit's delay cells, 
 chains grouped by clock gate within windows of 24 flops. Its tree stage took 5,878 hold
 buffers against P10a's 13,980, but its placement, spread by a global placement that
 converged where P10a's stopped at an overflow of 0.19, has 37% longer nets and places at
--288 ps against -97. P11C_GR_SENTENCE
+-288 ps against -97. Its global route was still in its extra iterations (43 of 50)
+after two and a half hours and was stopped, so P11 has no routed database.
 
 ## Targets and results
 
@@ -105,10 +106,15 @@ Open (each in `signoff/pending` with its figure, or below):
   label table's queue; hold -58 ps in shift at SS from `scan_in[0]`, -21 ps at FF in func
   from `rdb_valid`. Placed timing misses issue 2's -50 ps bar (P10a -97 ps).
 - Routing: P10a's route holds 17,626 violations after two passes, and with them `lvs`
-  (722 shorts, VDD to VSS among them), `drc` and `routing` fail.
+  (722 shorts, VDD to VSS among them), `drc` and `routing` fail. The router cannot be
+  continued on a routed database: two more passes on P10a's left 19,048 (run record P10).
+- The flow on main is P11c's (floorplan, scan order, ties, scan-output buffers, delay
+  cells), which has been run through the tree stage only: it places at -288 ps and its
+  global route was stopped while it still had overflow (run record P11). P10a, the only
+  routed run, used the flow of commit 1d7bd99.
 - `electrical`: slew on 376 pins, the worst on the one tie-high cell that synthesis maps
   for all constants, and no buffer at the 16 scan outputs; both mended in the flow from
-  commit 7fd5690 (run P11).
+  commit 7fd5690, which no routed run has yet.
 - `clocks`: port skew 78 ps against 50 on `u_pass_ctrl.vec_valid_seen`; clock slew at TT
   190 ps against 60 on 117 pins.
 - `ir`: VDD 6.51% and VSS 2.70% against 2.4%. VDD's worst lay on rows just south of the
@@ -125,7 +131,7 @@ Open (each in `signoff/pending` with its figure, or below):
   B3's 500 ps budget.
 - Throughput of merge-dense rows and of the resolve (review rows R7 and R8).
 - Four mutants survive the draw (26 of 30 caught, the bar). A labeller candidate compare
-  that we argue needs a table drop, which clears the merge pair, and the banks' write_ok
+  argued to need a table drop, which clears the merge pair, and the banks' write_ok
   compare, which no resolve write reaches with an access in flight, are argued only.
   `mdl_seen` stuck low in the pass sequencer changes nothing at the ports: with the R12 fix
   a model done pulse can set it only on the edge that ends the pass, because the statistics

@@ -143,7 +143,7 @@ Open (each in `signoff/pending` with its figure, or below):
   the RTL.
 - The timing ECO stage (`make eco`) is written and has not been run; it is not in the
   chain to the final database.
-- CI takes 43 minutes against an aim of 20 (commit 5c9b29a).
+- CI takes 46 minutes against an aim of 20 (`.ci/run` in a fresh clone of commit f529f60, with an empty HOME).
 
 ## RTL freeze
 
@@ -167,9 +167,9 @@ The test command, which CI runs:
 
 It runs the model's tests and checks that the generated cases are current, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through legal placement with
-`scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. It took
-43 minutes in a fresh clone with an empty HOME on commit 5c9b29a, over the 20-minute aim,
-mostly in global placement (27 minutes) and mutants (6 minutes).
+`scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. It passed in
+2,734 s (46 minutes) in a fresh clone of commit f529f60 with an empty HOME, over the
+20-minute aim, mostly in global placement (about 26 minutes) and mutants (7 minutes).
 
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
 detailed placement, clock tree, global route, detailed route, finish and the GDS, each

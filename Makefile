@@ -15,14 +15,15 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn scan place_global place cts route_global route eco finish gds images ci-flow check-floorplan clean-flow
+.PHONY: flow synth floorplan pdn sources scan place_global place cts route_global route eco finish gds images ci-flow check-floorplan clean-flow
 
-flow: gds
+flow: gds sources
 
 # Physical flow, one database per stage
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
+sources: $(BUILD)/power_sources.toml
 scan: $(BUILD)/scan.odb
 place_global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb
@@ -52,6 +53,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json flow/synth.tcl flow/platform.tcl flow/sync_reset_enable.v))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/picture.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,sources,flow/sources.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,scan,flow/scan_swap.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl flow/constraints.tcl $(SDC) $(FLOW_SETUP)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/picture.tcl flow/constraints.tcl flow/reports.tcl $(SDC) $(FLOW_SETUP)))
@@ -71,6 +73,9 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.md5
 
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+$(BUILD)/power_sources.toml: $(BUILD)/pdn.odb $(STAMPS)/sources.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/sources.log flow/sources.tcl
 
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb $(STAMPS)/scan.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/scan.log flow/scan_swap.tcl
@@ -107,7 +112,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
 
 # Bump points for sign-off, committed beside its configuration
 .PHONY: power-sources
-power-sources: $(BUILD)/pdn.odb
+power-sources: $(BUILD)/power_sources.toml
 	cp $(BUILD)/power_sources.toml signoff/tradewind.power.toml
 
 # Layout pictures
@@ -147,7 +152,7 @@ ci-model:
 ci-function:
 	signoff run signoff/tradewind.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
-ci-early: $(BUILD)/place_global.odb
+ci-early: $(BUILD)/place_global.odb $(BUILD)/power_sources.toml
 	signoff run signoff/tradewind.toml --early $(BUILD)/place_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 # Clock gating and SLVT shares, and the four-state reset simulation

@@ -416,8 +416,9 @@ buffers that its inputs need.
 
 The power grid runs from rails on M1 and M2 through straps on M5, M6 and M7 to straps of
 1.6 um on M8 and M9 every 12.5 um, which carry no signals. Bumps stand on a 50 um pitch for
-each rail, the VSS array offset by 25 um in both axes, and each bump feeds the straps
-under its 16 um pad. Signals route on M2 to M7.
+each rail, the VSS array offset by 25 um in both axes, and each bump feeds the M9 straps
+of its net under its 16 um pad. Sign-off takes the pad's contact as feed points every 2 um
+along each such strap across the pad. Signals route on M2 to M7.
 
 Clocks and resets
 -----------------

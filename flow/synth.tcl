@@ -19,6 +19,14 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$blackboxes {*}$::env(
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays
+# Arrays become flops one word each before generic synthesis, whose memory passes
+# would join the table's constant-address ports into wide rows and name every flop
+# by row and column, so that no register would carry its entry's name.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis
 # Adders become Kogge-Stone trees and multipliers Booth arrays. The kit's full-adder
 # map and the synth pass's own ABC run are left out, and ABC maps once, for delay.

@@ -240,11 +240,14 @@ module kept
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic [PORTS-1:0] lane_select;
       logic flag_now;
       logic flag_first;
 
-      flag_now = (lane_port[lane] & port_flag) != '0;
-      flag_first = (lane_port[lane] & first_flags) != '0;
+      // lane 0 always starts run 0, which port 0 looks up
+      lane_select = lane == 0 ? PORTS'(1) : lane_port[lane];
+      flag_now = (lane_select & port_flag) != '0;
+      flag_first = (lane_select & first_flags) != '0;
       if (lookup_second && !lane_high[lane]) begin
         lane_fit[lane] = !lookup_sink[lane] && (lookup_zero[lane] || !flag_first);
       end else begin

@@ -293,9 +293,11 @@ module labeler
             less[u][v] = 1'b0;
           end
         end else begin
+          // the diagonal of reference_equal always loads 1, so it is read as a constant
           for (int x = 0; x < CANDIDATES; x++) begin
             for (int y = 0; y < CANDIDATES; y++) begin
-              equal[u][v] = equal[u][v] || (select[u][x] && select[v][y] && reference_equal[x][y]);
+              equal[u][v] = equal[u][v]
+                         || (select[u][x] && select[v][y] && (x == y || reference_equal[x][y]));
               less[u][v] = less[u][v] || (select[u][x] && select[v][y] && reference_less[x][y]);
             end
           end
@@ -678,7 +680,8 @@ module labeler
       run_joined[m] = m == 0 && group.member[0][0] && carry_valid && !carry_sink;
       run_count[m] = (X_W+1)'(group.count[m]) + (run_joined[m] ? carry_count : '0);
       run_sum[m] = RUN_SUM_W'(group.sum[m]) + (run_joined[m] ? carry_sum : '0);
-      run_xmin[m] = run_joined[m] ? carry_xmin : {group_pos.gx, group.first[m]};
+      // slot m starts in lane 2m or 2m+1, so only the low bit of first is read
+      run_xmin[m] = run_joined[m] ? carry_xmin : {group_pos.gx, 2'(m), group.first[m][0]};
       run_closes[m] = group.exists[m] && !slot_sink[m]
                    && !(group.member[m][LANES-1] && !group_pos.row_last);
       closure[m].label = slot_label[m];
@@ -765,7 +768,9 @@ module labeler
         cl[m] <= carry_slot[m] ? carry_closure : closure[m];
       end
     end else if (extra && closure_pending) begin
+      // a held closure is a carried run, which ends in lane 7 of the group before
       cl[0] <= closure_held;
+      cl[0].xmax[2:0] <= 3'd7;
     end
   end
 

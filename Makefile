@@ -141,7 +141,7 @@ SIGNOFF_CORES := 8
 .PHONY: ci ci-model ci-function ci-early
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 2 ci-function ci-flow REPAIR_CALLS=1
 	$(MAKE) ci-early
 
 ci-model:

@@ -58,12 +58,24 @@ report_summary "placement before repair"
 
 # Setup repair at SS
 # Clocks are still ideal here, so the repair aims at the data paths alone and the
-# tree stage repairs again once latencies are known.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-detailed_placement
-optimize_mirroring
+# tree stage repairs again once latencies are known. A repair call stops when its
+# moves stop gaining, yet a new call on the legalized placement finds more (P12h:
+# -113, -70, -55, -51 and -48 ps after the first five calls), so calls repeat until
+# one gains less than 2 ps, at most six times. CI, which checks the placement and
+# not its timing, sets REPAIR_CALLS to 1.
+set calls [expr {[info exists ::env(REPAIR_CALLS)] ? $::env(REPAIR_CALLS) : 6}]
+set slack_before [worst_slack -max]
+for {set call 1} {$call <= $calls} {incr call} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  detailed_placement
+  optimize_mirroring
+  estimate_parasitics -placement
+  set slack_after [worst_slack -max]
+  puts [format "Place: repair call %d, worst slack %.1f ps" $call $slack_after]
+  if {$slack_after >= 0 || $slack_after - $slack_before < 2} break
+  set slack_before $slack_after
+}
 check_placement -verbose
-estimate_parasitics -placement
 
 # Reports at SS
 report_design_area

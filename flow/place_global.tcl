@@ -6,17 +6,21 @@ source flow/constraints.tcl
 read_constraints constraints/func.sdc
 
 # Pins by connectivity
-# The target density is 0.50, near the cells' share of the rows (45%), so that the
-# cells spread over the core. At 0.60 (P08) they packed to 60% and left a fifth of
-# the rows empty, and the tree, hold and repair buffers then took the packed bins
-# to 80-99%, where detailed routing broke.
-set density 0.50
+# The target density is 0.60. At 0.50 (P11c, P12a) the converged placement spread
+# the units apart and placed 10 to 150 ps worse; at 0.60 in P08 the tree's 17,000
+# hold buffers then packed the bins to 80-99%, but scan ordered by clock gate
+# leaves about 2,400 (P12b).
+set density 0.60
 global_placement -skip_io -density $density
 source flow/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5
 
 # Timing-driven placement
-global_placement -timing_driven -routability_driven -density $density
+# The timing passes' repair stays virtual. Its buffers join no group, so the placer
+# kept them out of the label table's fence, and in P11c every buffer on the worst
+# path lay outside it, with the path running 560 um up and down the fence.
+# Placement's repair buffers the nets once the cells are in place.
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 
 # Scan chains
 source flow/scan_stitch.tcl

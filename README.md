@@ -155,6 +155,13 @@ RTL change needs a reason from a report, a review or a failing test. The P08 lay
 the RTL of commit 26b6ca9, which differs from the frozen RTL only in the pass
 sequencer's fix of review row R12.
 
+One change has been made since, in commit 9b0a95a, for the sign-off `rtl` check of the
+whole run on P10a (1,257 of 16,791 registers unproved). Seventeen unreset flops that only
+ever load 1 are now read as constants, and synthesis maps the label table's arrays to
+flops word by word so that they keep the RTL's names. The netlist is equivalent to the
+frozen RTL's at all 370 outputs and 16,102 registers (`equiv` between the two syntheses),
+and `rtl` passes on the new synthesized netlist; it has not been run on a layout yet.
+
 ## Using the repository
 
 Tools that the project needs: the machine's `signoff` command (sign-off), Yosys with

@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 plan, and later cases were found by reading the plan again. Each row gives the failing
 case, its severity, the fix that the design carries, and the test or run that covers it.
 The last column says what that test or run has shown so far. Bench results are from the ten
-runs at commit 5c9b29a, layout results from runs P08 and P10a in the run records, and
+runs at commit 5c9b29a, layout results from runs P08, P10a and P12 in the run records, and
 sign-off results from the whole sign-off run on P10a's final database (run record P10,
 ``runs/signoff.csv``).
 
@@ -118,9 +118,10 @@ First review
        table's region; SLVT on the loop.
      - placed timing of the loop's endpoints in every trial; bench ``stalls`` case
        ``chain``
-     - open: P08 placed after repair -69 ps (table), -61 ps (labeller), chain passes;
-       after the tree -187 ps (labeller), at global route -431 ps (table); bench ``chain``
-       passes
+     - P12h places the loop at -47.7 ps after repair (table; labeller -43.9 ps), inside
+       the -50 ps bar, with global placement's buffers left to placement and six repair
+       calls (run record P12); bench ``chain`` passes. Open after placement: P12b, placed
+       at -134 ps, read -257 ps after the tree and -672 ps at global route
    * - B3
      - Three gate levels made a 300 ps insertion delay unreachable.
      - medium
@@ -245,8 +246,8 @@ packets, a ring reset of four edges and each step of the command handshake.
      - high
      - The label choice is being restructured; see the run records for the placed loop.
      - unit timing of the labeller, placed timing of the loop's endpoints
-     - open: P08 placed -69 ps after repair, -431 ps at global route (run records P05 to
-       P09)
+     - placed: P12h -47.7 ps after repair, within the -50 ps bar (run record P12). Open
+       after the tree and at global route: P12b -257 and -672 ps (run record P12)
    * - R10
      - The solve takes a data-dependent 2,800 to 6,000 cycles, and the bound is stated
        nowhere.

@@ -15,3 +15,9 @@ p10b,route_global (stopped in its extra iterations),-221 (tree),-187 (tree),-62 
 p11,place (stopped),-362,-355,not run,not run,not routed,23053 (53%)
 p11b,place (stopped in repair),-843 (before repair),-427 (before repair),not run,not run,not routed,22994 (53%)
 p11c,route_global (stopped at extra iteration 43 of 50),-380 (tree),-424 (tree),+10.7 ps (tree),overflow in extra iterations,not routed,24683 (57%)
+p12a,place (repair),-144,-249,not run,not run,not routed,22542 (52%)
+p12b,route (stopped in the second pass),-134 (placed); -258 (tree); -672 (global route),-217 (placed),-48.6 ps (global route),0 after 14 extra iterations,"67,230 after the first pass",24201 (56%)
+p12c,place (repair),-165,-251,not run,not run,not routed,22439 (52%)
+p12f,place (repair),-412,-752,not run,not run,not routed,22815 (53%)
+p12h,place (six repair calls),-47.7,-10.4,not run,not run,not routed,22657 (52%)
+p13,place (six repair calls),-31.6,-4.1,not run,not run,not routed,22738 (52.5%)

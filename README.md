@@ -31,25 +31,33 @@ Run P11 (the same RTL through the flow of commits 1f2aae4 to 9bb1859, run record
 `runs/p11-keepout-and-scan-order.rst`) answers that run: a tie cell for each load, a buffer
 at each scan output, rows cut at the keep-out and two halos from the macros, the
 keep-out at the table zone's east side, hold repair with the kit's delay cells, and scan
-chains grouped by clock gate within windows of 24 flops. Its tree stage took 5,878 hold
-buffers against P10a's 13,980, but its placement, spread by a global placement that
-converged where P10a's stopped at an overflow of 0.19, has 37% longer nets and places at
--288 ps against -97. Its global route was still in its extra iterations (43 of 50)
-after two and a half hours and was stopped, so P11 has no routed database.
+chains grouped by clock gate within windows of 24 flops. It placed at -288 ps.
+
+Run P12 (run record `runs/p12-placement-buffers.rst`) found why: timing-driven global
+placement kept its repair's buffers, which the placer held outside the label table's
+exclusive fence. With that repair kept virtual, a target density of 0.60 and setup
+repair repeated until it stops gaining, run P13, the committed flow of commit 2f04ec3
+from synthesis in an empty build folder, **places at -31.6 ps at SS** (TNS -4.1 ns),
+within issue 2's bar of -50 ps. P12b, placed at -134 ps with one repair call, lost
+124 ps in the tree stage (with 2,376 hold buffers against P10a's 13,980) and 414 ps
+more at global route, where `repair_design` made the merge loop 280 ps worse; its
+detailed route was stopped in its second pass with 67,230 violations after the first.
+No run after P10a has been routed to the end.
 
 ## Targets and results
 
-Bench figures are from commit 5c9b29a. Sign-off figures are from the whole run on P10a at
+Bench figures are from commit 5c9b29a (the RTL change of commit 9b0a95a passed the same
+bench, coverage and mutants). Sign-off figures are from the whole run on P10a at
 commit 78e113b (run record `runs/p10-spread-placement.rst`, `runs/signoff.csv`); other
 layout figures from run P10a (the RTL of commit 5c9b29a through the flow of commit 1d7bd99),
-or from the run that the last column names.
+or from the run that the last column names. P13 is commit 2f04ec3 through placement.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -405 ps at SS (3,351 endpoints, TNS -338 ns); -97 ps placed after repair (bar -50 ps); -330 ps at global route | P10a |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | placed -31.6 ps after repair (issue 2's bar -50 ps); missed after the tree and routing: -258 ps after the tree and -672 ps at global route (P12b), sign-off `slack` -405 ps at SS on P10a's route (3,351 endpoints, TNS -338 ns) | P13, P12b, P10a |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -58 ps in shift at SS (10 endpoints from `scan_in[0]`), -21 ps in func at FF (4 endpoints from `rdb_valid`) | P10a |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
-| standard cells | about 51,000 | missed: 97,517 synthesized (sign-off `size` passes its ceiling); 13,980 hold buffers in P10a's tree stage, 5,878 in P11c's | P10a, P11c |
+| standard cells | about 51,000 | missed: 97,517 synthesized for P10a, 97,389 for P13 (sign-off `size` passes its ceiling); hold buffers in the tree stage 13,980 (P10a), 5,878 (P11c), 2,376 (P12b) | P10a, P13, P12b |
 | utilization | 54% | missed: 57.8% routed (53% placed) | P10a |
 | outline | west and east edges 1.4 times the others | die 179.55 x 251.37 um, core 175.23 x 247.05 um, 1.400 | P10a |
 | keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +3.6, +32.2 um from the centre (P10a); +8.1, +32.2 um (P11c); 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`) | P10a, P11c |
@@ -59,7 +67,7 @@ or from the run that the last column names.
 | idle power | at most 15% of full load | 3.4% at TT, extracted parasitics | P10a, `scripts/power_ratio.sh` |
 | preview power | at most 40% of full load | missed: 46.5% (14.10 mW against 30.30 mW) | P10a, `scripts/power_ratio.sh` |
 | hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 67.8 um away, over the west input registers | P10a, `scripts/hot_spot.sh` |
-| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 6.51%, VSS 2.70% (sign-off `ir`) | P10a |
+| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 6.51%, VSS 2.70% (sign-off `ir`); with feed points every 2 um under each pad (commit 89d4dce), VDD 6.07%, VSS 1.46% (`signoff --only ir`) | P10a |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | P10a |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` on the final netlist | P10a |
 | DRC, LVS | clean | missed: `drc` 12 of 15 deck items, `lvs` 722 shorts, `routing` 17,626 router violations | P10a |
@@ -74,14 +82,18 @@ Closed:
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.2%, branches 97.8%) and
   `mutants` (26 of 30, control logic 16 of 20) pass on commit 5c9b29a, in CI's fresh clone,
   and again in the whole run on P10a.
+- Placed timing within 5% of the period: run P13 (commit 2f04ec3, from synthesis) places
+  at -31.6 ps at SS after repair, with scan flops, clock gates, 5% OCV and 30 ps
+  uncertainty, against the bar of -50 ps. The merge loop is its worst path, and the root
+  gate's enable has 724 ps to spare (run record P12).
 - Constraints for `func`, `shift` and `bist`; sign-off's early check (`sdc`,
   `constrained`, `exceptions`, taps) passes on the placed database in CI, and `sdc`,
   `constrained` and `exceptions` pass in the whole run.
 - The flow to GDS, each stage a make target with its database: synthesis, floorplan, grid
   to M9 with bump sources, scan swap and 16 chains, placement, a clock tree through three
   gate levels, repair at SS and FF, global and detailed route, filler, final database, DEF,
-  netlist, parasitics and the GDS. `make route-more` continues the router on a routed
-  database.
+  netlist, parasitics and the GDS. The bump feed points for sign-off come from their own
+  stage (`make sources`).
 - The whole sign-off run in every mode on a routed, full-size GDS (P10a), with every miss
   in `signoff/pending`. In it, equivalence with the synthesised netlist, crossings,
   structure, gate-level simulation (bist included) on the final netlist, power, the grid's
@@ -102,16 +114,19 @@ Closed:
   makes up for.
 
 Open (each in `signoff/pending` with its figure, or below):
-- Timing: setup -405 ps at SS in the whole run on P10a, from the upper line memory to the
-  label table's queue; hold -58 ps in shift at SS from `scan_in[0]`, -21 ps at FF in func
-  from `rdb_valid`. Placed timing misses issue 2's -50 ps bar (P10a -97 ps).
+- Timing after placement: setup -405 ps at SS in the whole run on P10a, from the upper
+  line memory to the label table's queue; hold -58 ps in shift at SS from `scan_in[0]`,
+  -21 ps at FF in func from `rdb_valid`. Placement now meets its bar (P13 -31.6 ps), but
+  P12b lost 124 ps in the tree stage and 414 ps at global route, where `repair_design`
+  on global-route parasitics built buffers that cost the merge loop 280 ps (run record
+  P12). Without it, that stage's hold repair stopped at -95.5 ps.
 - Routing: P10a's route holds 17,626 violations after two passes, and with them `lvs`
   (722 shorts, VDD to VSS among them), `drc` and `routing` fail. The router cannot be
   continued on a routed database: two more passes on P10a's left 19,048 (run record P10).
-- The flow on main is P11c's (floorplan, scan order, ties, scan-output buffers, delay
-  cells), which has been run through the tree stage only: it places at -288 ps and its
-  global route was stopped while it still had overflow (run record P11). P10a, the only
-  routed run, used the flow of commit 1d7bd99.
+- The flow on main (commit 2f04ec3) has been run through placement only (P13, and with its
+  tree stage where noted in run record P12); no run after P10a has a finished route. The
+  fixes of P11 and P12 (ties, scan-output buffers, rows, keep-out, scan order, the
+  placement changes and the `rtl` fix) are therefore not yet measured by sign-off.
 - `electrical`: slew on 376 pins, the worst on the one tie-high cell that synthesis maps
   for all constants, and no buffer at the 16 scan outputs; both mended in the flow from
   commit 7fd5690, which no routed run has yet.
@@ -119,9 +134,12 @@ Open (each in `signoff/pending` with its figure, or below):
   190 ps against 60 on 117 pins.
 - `ir`: VDD 6.51% and VSS 2.70% against 2.4%. VDD's worst lay on rows just south of the
   line memory and residual row macros, which the floorplan from commit c2f5a64 no longer
-  places; VSS's worst is at the upper line memory.
-- `rtl`: 1,257 of 16,791 registers differ from the RTL, mostly in the label table,
-  with 768 unmatched by name, while `equiv` and `gatesim` pass. Not analysed further.
+  places. With the pad feed points of commit 89d4dce the same database gives VSS 1.46%
+  (passes) and VDD 6.07%, still the row drop.
+- `rtl`: 1,257 of 16,791 registers differ from the RTL in the whole run on P10a. The
+  causes (the table's flops named by row and column, and 17 constant flops) are mended in
+  commit 9b0a95a, and `rtl` passes on that commit's synthesized netlist; no layout from it
+  has been through sign-off.
 - Preview power 46.5% of full load against 40% (P10a routed, TT, extracted parasitics).
 - Hot spot: the hottest window lies 67.8 um from the keep-out, over the west input
   registers (P10a routed).
@@ -143,6 +161,8 @@ Open (each in `signoff/pending` with its figure, or below):
   the RTL.
 - The timing ECO stage (`make eco`) is written and has not been run; it is not in the
   chain to the final database.
+- Placement's repair calls vary from run to run (the sixth call gained 21 ps on P13 and
+  1 ps on P12h), so the placed slack is not guaranteed on another placement.
 - CI takes 46 minutes against an aim of 20 (`.ci/run` in a fresh clone of commit f529f60, with an empty HOME).
 
 ## RTL freeze

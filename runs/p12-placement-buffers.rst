@@ -156,6 +156,24 @@ check (``sdc``, ``constrained``, ``exceptions``, taps) passes on its global plac
 .. image:: p13_place.png
    :width: 300
 
+P13's tree stage (commit 2f04ec3, six threads) read -239 ps after the tree and -158 ps
+with hold at +6.3 ps after its repair, with 4,335 hold buffers (P12b 2,376) and 56% of
+the core. Its tree, rise arrival at SS in ps:
+
+==============================  ======  =====  =====  =====  =====
+pins                            count   min    mean   max    skew
+==============================  ======  =====  =====  =====  =====
+root gate clock pin             1       170    170    170    0
+group gate clock pins           340     408    508    564    156
+registers on the free clock     10      679    680    681    1
+registers behind group gates    15,280  516    576    638    123
+all core registers              15,598  516    577    681    165
+SRAM clock pins                 9       606    621    643    37
+==============================  ======  =====  =====  =====  =====
+
+The free clock's registers, which capture the stream valids at the ports, arrive 103 ps
+after the core's mean, so review finding B1's port skew (at most 50 ps) is still missed.
+
 The last call gained 21 ps where P12h's gained 1, so the count of calls, and the slack
 they reach, varies from one placement to the next; six calls is a bound, not a
 convergence.

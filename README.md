@@ -42,7 +42,8 @@ within issue 2's bar of -50 ps. P12b, placed at -134 ps with one repair call, lo
 124 ps in the tree stage (with 2,376 hold buffers against P10a's 13,980) and 414 ps
 more at global route, where `repair_design` made the merge loop 280 ps worse; its
 detailed route was stopped in its second pass with 67,230 violations after the first.
-No run after P10a has been routed to the end.
+P13's tree stage reads -158 ps after its repair, with hold at +6.3 ps and 4,335 hold
+buffers. No run after P10a has been routed to the end.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ or from the run that the last column names. P13 is commit 2f04ec3 through placem
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | placed -31.6 ps after repair (issue 2's bar -50 ps); missed after the tree and routing: -258 ps after the tree and -672 ps at global route (P12b), sign-off `slack` -405 ps at SS on P10a's route (3,351 endpoints, TNS -338 ns) | P13, P12b, P10a |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | placed -31.6 ps after repair (issue 2's bar -50 ps); missed after the tree and routing: -158 ps after the tree (P13), -672 ps at global route (P12b), sign-off `slack` -405 ps at SS on P10a's route (3,351 endpoints, TNS -338 ns) | P13, P12b, P10a |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -58 ps in shift at SS (10 endpoints from `scan_in[0]`), -21 ps in func at FF (4 endpoints from `rdb_valid`) | P10a |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 | missed: 97,517 synthesized for P10a, 97,389 for P13 (sign-off `size` passes its ceiling); hold buffers in the tree stage 13,980 (P10a), 5,878 (P11c), 2,376 (P12b) | P10a, P13, P12b |
@@ -117,7 +118,7 @@ Open (each in `signoff/pending` with its figure, or below):
 - Timing after placement: setup -405 ps at SS in the whole run on P10a, from the upper
   line memory to the label table's queue; hold -58 ps in shift at SS from `scan_in[0]`,
   -21 ps at FF in func from `rdb_valid`. Placement now meets its bar (P13 -31.6 ps), but
-  P12b lost 124 ps in the tree stage and 414 ps at global route, where `repair_design`
+  P13 reads -158 ps after the tree stage, and P12b lost 124 ps in the tree stage and 414 ps at global route, where `repair_design`
   on global-route parasitics built buffers that cost the merge loop 280 ps (run record
   P12). Without it, that stage's hold repair stopped at -95.5 ps.
 - Routing: P10a's route holds 17,626 violations after two passes, and with them `lvs`

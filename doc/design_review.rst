@@ -110,7 +110,8 @@ First review
      - P08: the root gate's enable path meets with 107 ps to spare after the tree and
        104 ps at global route. Whole sign-off run on P10a: ``clocks`` fails port skew,
        78 ps against 50 at SS, on ``u_pass_ctrl.vec_valid_seen`` (2 of 979 port
-       registers), so the valid flops are not yet on a balanced leaf
+       registers), so the valid flops are not yet on a balanced leaf. P13's tree puts
+       them 103 ps after the core's mean (run record P12)
    * - B2
      - The merge loop takes 1,320 ps in RVT, and chained merges add 190 ps.
      - high

@@ -164,7 +164,7 @@ Open (each in `signoff/pending` with its figure, or below):
   chain to the final database.
 - Placement's repair calls vary from run to run (the sixth call gained 21 ps on P13 and
   1 ps on P12h), so the placed slack is not guaranteed on another placement.
-- CI takes 46 minutes against an aim of 20 (`.ci/run` in a fresh clone of commit f529f60, with an empty HOME).
+- CI takes 60 minutes against an aim of 20 (`.ci/run` in a fresh clone of commit b7bf9a4, with an empty HOME, beside a tree stage and a global route of six threads each).
 
 ## RTL freeze
 
@@ -195,9 +195,11 @@ The test command, which CI runs:
 
 It runs the model's tests and checks that the generated cases are current, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through legal placement with
-`scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. It passed in
-2,734 s (46 minutes) in a fresh clone of commit f529f60 with an empty HOME, over the
-20-minute aim, mostly in global placement (about 26 minutes) and mutants (7 minutes).
+`scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. CI's
+placement makes one repair call (`REPAIR_CALLS=1`), since it checks the placement and not
+its timing. It passed in 3,626 s (60 minutes) in a fresh clone of commit b7bf9a4 with an
+empty HOME, run beside two six-thread flow stages, over the 20-minute aim, mostly in
+global placement (about 38 minutes) and mutants (6 minutes).
 
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
 detailed placement, clock tree, global route, detailed route, finish and the GDS, each

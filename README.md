@@ -199,7 +199,7 @@ It runs the model's tests and checks that the generated cases are current, sign-
 placement makes one repair call (`REPAIR_CALLS=1`), since it checks the placement and not
 its timing. It passed in 3,626 s (60 minutes) in a fresh clone of commit b7bf9a4 with an
 empty HOME, run beside two six-thread flow stages, over the 20-minute aim, mostly in
-global placement (about 38 minutes) and mutants (6 minutes).
+global placement (44 minutes) and mutants (6 minutes).
 
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
 detailed placement, clock tree, global route, detailed route, finish and the GDS, each

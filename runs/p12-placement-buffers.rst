@@ -174,6 +174,14 @@ SRAM clock pins                 9       606    621    643    37
 The free clock's registers, which capture the stream valids at the ports, arrive 103 ps
 after the core's mean, so review finding B1's port skew (at most 50 ps) is still missed.
 
+P13's global route needed 19 extra iterations to clear its overflow (1,562,970 um of
+wire against P12b's 1,421,541) and read -715 ps before repair, the table worst
+(-714.8 ps) and hold at -190 ps. It was stopped during its repair so that the session
+could land, so P13 has no global-route database. The loss from the tree stage to global
+route (-158 to -715 ps) is larger than P12b's (-258 to -489), and the table's loop, which
+after placement is within 32 ps, is its worst path; the next step is to find where its
+wires go at global route.
+
 The last call gained 21 ps where P12h's gained 1, so the count of calls, and the slack
 they reach, varies from one placement to the next; six calls is a bound, not a
 convergence.

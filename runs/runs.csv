@@ -20,4 +20,4 @@ p12b,route (stopped in the second pass),-134 (placed); -258 (tree); -672 (global
 p12c,place (repair),-165,-251,not run,not run,not routed,22439 (52%)
 p12f,place (repair),-412,-752,not run,not run,not routed,22815 (53%)
 p12h,place (six repair calls),-47.7,-10.4,not run,not run,not routed,22657 (52%)
-p13,cts (repair),-31.6 (placed); -158 (tree),-4.1 (placed),+6.3 ps (tree),not run,not routed,24145 (56%)
+p13,route_global (stopped in repair),-31.6 (placed); -158 (tree); -715 (global route before repair),-4.1 (placed),+6.3 ps (tree); -190 ps (global route before repair),0 after 19 extra iterations,not routed,24145 (56%; tree)

@@ -43,7 +43,8 @@ within issue 2's bar of -50 ps. P12b, placed at -134 ps with one repair call, lo
 more at global route, where `repair_design` made the merge loop 280 ps worse; its
 detailed route was stopped in its second pass with 67,230 violations after the first.
 P13's tree stage reads -158 ps after its repair, with hold at +6.3 ps and 4,335 hold
-buffers. No run after P10a has been routed to the end.
+buffers, and its global route -715 ps before repair (stopped during the repair). No run
+after P10a has been routed to the end.
 
 ## Targets and results
 

@@ -1,9 +1,9 @@
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
-# Detailed routing runs on twelve threads, the stage running alone on the machine's
-# fifteen cores. P10a's first pass at eight took 45 minutes (5 h 54 min of CPU) and
-# peaked at 39 GB; twelve held 43 GB of the machine's 47 in P08's route.
-set_thread_count 12
+# Detailed routing takes ROUTE_THREADS (eight by default). P10a's first pass took 45
+# minutes at eight threads and P12b's as long at twelve, which held 43 GB of the
+# machine's 47, so eight leave room for a placement beside the route.
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 # The route starts from the global route. Started on P10a's routed database instead
 # (17,626 violations), the router's first pass took 28 minutes and left 19,048, and
 # its second 30 minutes and left 19,048: it does not mend the wires that it reads in.

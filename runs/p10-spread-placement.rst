@@ -123,7 +123,7 @@ What is open
   passes of under an hour each should bring it near zero. A cause of the many M2
   end-of-line violations has not been found; density is ruled out.
 - Slack is -330 ps at global route, mostly in the table and the labeller.
-- The placed slack (-97 ps) misses issue 2's bar of -50 ps by more than P08 did.
+- The placed slack (-97 ps) misses the placement bar of 5% of the period (-50 ps) by more than P08 did.
 
 Whole sign-off run
 ------------------

@@ -79,7 +79,7 @@ repair call             1         2         3         4         5         6
 P12h worst slack (ps)   -113.2    -70.4     -55.4     -50.6     -48.4     -47.7
 ======================  ========  ========  ========  ========  ========  ========
 
-P12h places at -47.7 ps (TNS -10.4 ns, 22,657 um2, 52%), inside issue 2's bar of
+P12h places at -47.7 ps (TNS -10.4 ns, 22,657 um2, 52%), inside the placement bar of 5% of the period,
 -50 ps. The merge loop is the worst path (``mg_valid[1]`` to ``u_alt.queue[190]``,
 27 cells, -47.7 ps) and the root gate's enable has 745 ps to spare::
 
@@ -142,7 +142,7 @@ P13 worst slack (ps)    -128.9    -74.5     -68.8     -59.2     -52.5     -31.6
 ======================  ========  ========  ========  ========  ========  ========
 
 P13 places at -31.6 ps (TNS -4.1 ns, 22,738 um2, 52.5% of the core, HPWL 967,005 um),
-which meets issue 2's bar of -50 ps. The worst path is the merge loop again
+which meets the placement bar of 5% of the period (-50 ps). The worst path is the merge loop again
 (``mg_valid[1]`` to ``u_alt.queue[121]``), and the root gate's enable has 724 ps to
 spare. The floorplan check passes every item on P13's placement, and sign-off's early
 check (``sdc``, ``constrained``, ``exceptions``, taps) passes on its global placement::

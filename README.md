@@ -38,7 +38,7 @@ placement kept its repair's buffers, which the placer held outside the label tab
 exclusive fence. With that repair kept virtual, a target density of 0.60 and setup
 repair repeated until it stops gaining, run P13, the committed flow of commit 2f04ec3
 from synthesis in an empty build folder, **places at -31.6 ps at SS** (TNS -4.1 ns),
-within issue 2's bar of -50 ps. P12b, placed at -134 ps with one repair call, lost
+within the placement bar of 5% of the period (-50 ps). P12b, placed at -134 ps with one repair call, lost
 124 ps in the tree stage (with 2,376 hold buffers against P10a's 13,980) and 414 ps
 more at global route, where `repair_design` made the merge loop 280 ps worse; its
 detailed route was stopped in its second pass with 67,230 violations after the first.
@@ -56,7 +56,7 @@ or from the run that the last column names. P13 is commit 2f04ec3 through placem
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | placed -31.6 ps after repair (issue 2's bar -50 ps); missed after the tree and routing: -158 ps after the tree (P13), -672 ps at global route (P12b), sign-off `slack` -405 ps at SS on P10a's route (3,351 endpoints, TNS -338 ns) | P13, P12b, P10a |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | placed -31.6 ps after repair (the placement bar of 5% of the period, -50 ps); missed after the tree and routing: -158 ps after the tree (P13), -672 ps at global route (P12b), sign-off `slack` -405 ps at SS on P10a's route (3,351 endpoints, TNS -338 ns) | P13, P12b, P10a |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -58 ps in shift at SS (10 endpoints from `scan_in[0]`), -21 ps in func at FF (4 endpoints from `rdb_valid`) | P10a |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 | missed: 97,517 synthesized for P10a, 97,389 for P13 (sign-off `size` passes its ceiling); hold buffers in the tree stage 13,980 (P10a), 5,878 (P11c), 2,376 (P12b) | P10a, P13, P12b |

@@ -321,6 +321,24 @@ whose first groups got 1,023 is closed from its first block with a real label. T
 read-modify-write when its label leaves the cache. A read-modify-write takes two accesses of a single-port bank, and
 bank ``label[1:0]`` holds a label's word, so the four banks serve two updates a cycle.
 
+Size
+----
+
+The first plan estimated about 51,000 placed standard cells. The first full synthesis
+(run S01) gave 91,965 cells, with every unit above its share of that estimate: the
+labeller and the table 34,776 cells against 15,500, stats 16,830 against 6,000, lsq
+11,721 against 8,000, kept 9,513 against 5,000, solver 6,264 against 3,500, the eight
+lanes 5,464 against 3,600 and stream_in 4,523 against 3,000. The excess lies in the
+function that the plan fixes (the 64-entry table rewritten in one cycle, the four-bank
+read-modify-write and the twelve least-squares sums), not in the lane count. Four lanes
+would save only about 8,000 cells and halve the rate of a 50 MP pass, so the design keeps
+eight lanes.
+
+The planned size is therefore the measured one. The frozen RTL synthesizes to about
+97,400 cells (97,389 in run P13, of which 16,098 are flops and 365 clock gates) and 13,299 um2 of standard
+cells, with 7,086 um2 of SRAM macros. The tree stage and the repairs add hold and repair
+buffers on top of this count.
+
 Throughput
 ----------
 

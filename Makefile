@@ -183,6 +183,11 @@ power-ratio:
 hot-spot:
 	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/power scripts/hot_spot.sh
 
+# mdl_seen proof of the pass sequencer, outside CI
+.PHONY: formal
+formal:
+	formal/prove.sh
+
 # Timing of one unit alone at SS with ideal wires: make unit-timing UNIT=labeler
 UNIT ?= labeler
 UNIT_DIR = build/unit/$(UNIT)

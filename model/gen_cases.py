@@ -692,6 +692,108 @@ def case_bridges():
     return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
 
 
+def case_wide_merges():
+    # Bands of five columns under a bar one group wide, so that the bar's group merges
+    # four labels and issues the last two in its extra cycle. Two columns of each band
+    # start a row late and so carry the largest labels: at P[-1] and P[0..1] in the first
+    # band and at P[6..7] and P[8] in the second, so the extra cycle's pair comes from
+    # either end of the window.
+    cfg = tm.Config(32, 8, weak_thr=10, strong_thr=30, conf_min=16, min_size=1)
+    kinds = blank(cfg)
+    bands = (((11, 13, 15), (7, 9)), ((7, 9, 11), (14, 16)))
+    for band, (early, late) in enumerate(bands):
+        top = 4 * band
+        for x in early:
+            kinds[top:top + 2, x] = "s"
+        for x in late:
+            kinds[top + 1, x] = "s"
+        kinds[top + 2, 8:16] = "s"
+
+    def expect(case):
+        result = case.passes[0]
+        assert np.count_nonzero(result.merge_counts == 4) == len(bands)
+        assert result.kept_count == len(bands)
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
+def case_shared_winner():
+    # Group 0 merges two labels into the label of an arch, so both winners of its merge
+    # pair are equal. In group 1 a segment with a label of its own lies beside segments
+    # that reach the winner: through the arch's right leg in slot 2 or slot 3, or
+    # through W in slot 0. The segment must keep its own label.
+    cfg = tm.Config(17, 15, weak_thr=10, strong_thr=30, conf_min=16, min_size=1)
+    kinds = blank(cfg)
+    reaches = ("..s..", "...s.", "")
+    for band, reach in enumerate(reaches):
+        top = 5 * band
+        kinds[top, 1:15] = "s"
+        kinds[top + 1:top + 3, (1, 14)] = "s"
+        kinds[top + 2, (3, 5, 10)] = "s"
+        kinds[top + 3, 0:7] = "s"
+        kinds[top + 3, 10] = "s"
+        for offset, code in enumerate(reach):
+            if code == "s":
+                kinds[top + 3, 11 + offset] = "s"
+        if not reach:
+            kinds[top + 3, 7:9] = "s"
+
+    def expect(case):
+        result = case.passes[0]
+        labels = result.labels
+        assert np.count_nonzero(result.merge_counts == 2) == len(reaches)
+        for band in range(len(reaches)):
+            top = 5 * band
+            assert labels[top + 3, 10] == labels[top + 2, 10] != labels[top + 2, 1]
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
+def case_arch_winners():
+    # In the bar row of each band, group 0 merges the label of an arch into an older
+    # column's label, and in group 1 a segment reaches the arch's right leg. Neither the
+    # column nor the blocks under the arch are in group 1's window, so the winners of the
+    # merge pair and W meet there only as selections of group 0's candidates. The bands
+    # take W against the first winner, W against the second, and the two winners.
+    cfg = tm.Config(16, 18, weak_thr=10, strong_thr=30, conf_min=16, min_size=1)
+    bands = (
+        """
+        .s..........
+        .s.ssssssss.
+        .s.s......s.
+        .s.s..s...s.
+        ssss.sssssss
+        """,
+        """
+        s.s.........
+        s.s.sssssss.
+        s.s.s.....s.
+        s.s.s.s...s.
+        sssss.sssss.
+        """,
+        """
+        s...........
+        s.sssssssss.
+        s.s.......s.
+        s.s..s..s.s.
+        sss..sss.ss.
+        """,
+    )
+    kinds = blank(cfg)
+    for band, text in enumerate(bands):
+        block = art(text)
+        kinds[6 * band:6 * band + 5, :block.shape[1]] = block
+
+    def expect(case):
+        labels = case.passes[0].labels
+        for band in range(len(bands)):
+            top = 6 * band
+            assert labels[top + 4, 9] == labels[top, 0] or labels[top + 4, 9] == labels[top, 1]
+            assert labels[top + 4, 9] < labels[top + 1, 10]
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
 CASE_BUILDERS = {
     "small": case_small,
     "workload": case_workload,
@@ -712,6 +814,9 @@ CASE_BUILDERS = {
     "flags": case_flags,
     "wrap_stair": case_wrap_stair,
     "bridges": case_bridges,
+    "wide_merges": case_wide_merges,
+    "shared_winner": case_shared_winner,
+    "arch_winners": case_arch_winners,
 }
 for narrow_width in range(1, 25):
     CASE_BUILDERS[f"narrow{narrow_width}"] = lambda width=narrow_width: case_narrow(width)

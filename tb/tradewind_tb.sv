@@ -913,17 +913,13 @@ module tradewind_tb;
   endtask
 
   task automatic test_labels();
+    string names [$] = '{"stair", "even_stair", "sink_speckle", "wrap_stair", "bridges",
+                         "wide_merges", "shared_winner", "arch_winners"};
     bit ok;
-    run_case("stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
-    $display("case stair: %0s", ok ? "matches" : "fails");
-    run_case("even_stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
-    $display("case even_stair: %0s", ok ? "matches" : "fails");
-    run_case("sink_speckle", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
-    $display("case sink_speckle: %0s", ok ? "matches" : "fails");
-    run_case("wrap_stair", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
-    $display("case wrap_stair: %0s", ok ? "matches" : "fails");
-    run_case("bridges", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
-    $display("case bridges: %0s", ok ? "matches" : "fails");
+    foreach (names[i]) begin
+      run_case(names[i], u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+      $display("case %s: %0s", names[i], ok ? "matches" : "fails");
+    end
   endtask
 
   task automatic test_ring();

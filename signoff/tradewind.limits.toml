@@ -102,3 +102,12 @@ fakeregfile_128x64 = 0.8
 [[goal]]
 figure = "bench_vector_rate_permille"
 min = 995
+
+# Outline at RTL freeze. The frozen design routes to 24,000 to 24,700 um2 of cells
+# and macros, so 54% utilization gives a core of 44,450 to 45,750 um2 with the west
+# and east edges 1.4 times the others, and a die of 46,300 to 47,700 um2 with the
+# 2.16 um core margin.
+[[goal]]
+figure = "die_area_um2"
+min = 44000
+max = 47700

@@ -272,6 +272,46 @@ packets, a ring reset of four edges and each step of the command handshake.
      - The done pulse of a result is ignored in the cycle after a pass starts (commit
        5c9b29a).
      - bench ``bist``: the held result is accepted from five cycles before to the cycle
-       of the next pass's first ready edge
+       of the next pass's first ready edge; ``make formal``: ``mdl_seen`` is never high
+       while a pass is active, for ``pass_ctrl`` and ``mdl_out`` with free neighbours
      - failed on the previous pass sequencer at the start edge only, passes now; the P08
-       layout still holds the previous RTL
+       layout still holds the previous RTL. The property is proved (unbounded) and fails
+       at step 21 on a patched copy of the previous code (run record F01)
+
+Review of the verification
+--------------------------
+
+The bench and the survivors of the mutant draw were read against the specification. The
+gaps found were in the tests, and the design needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - V1
+     - "No memory is enabled while the block is idle" was checked only by the idle
+       script, so a statistics bank's chip enable held high (a surviving mutant) passed
+       every bench run.
+     - low
+     - None in the design. The bench sees only the ports, as sign-off requires, so the
+       idle script stays the check, and its bad input is kept as a script.
+     - ``make sram-idle``; ``tests/bad_inputs/bank_enable_stuck.sh`` (bank 3's enable
+       held high)
+     - passes on the RTL (11 enables low from 5,972 to 7,973 ns), fails on the bad
+       input (1 of 11 enables active)
+   * - V2
+     - Three paths of the labeller had no bench case: a group with four merges whose
+       extra cycle issues two, a merge pair with equal winners beside a segment with its
+       own label, and merge-pair winners that meet in the next group only as selections.
+       Mutants on each of them survived.
+     - medium
+     - Bench cases ``wide_merges``, ``shared_winner`` and ``arch_winners`` in the
+       ``labels`` run.
+     - bench ``labels``; sign-off ``mutants``
+     - the three cases pass and catch those mutants

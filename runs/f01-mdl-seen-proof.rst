@@ -53,12 +53,12 @@ With ``pass_ctrl.sv`` and ``mdl_out.sv`` as they stand since commit 5c9b29a,
    [pass_ctrl_before_r12] DONE (FAIL, rc=2)
    formal: PASS (mdl_seen_only_at_end proved, reached by cover, and refuted before the R12 fix)
 
-==========================  ======================  =================================
-code                        property                cover
-==========================  ======================  =================================
-before R12 (patched copy)   fails at step 21        not run
-after R12 (rtl/)            proved (PDR, unbounded)  reached at step 29
-==========================  ======================  =================================
+==========================  ========================  ====================
+code                        property                  cover
+==========================  ========================  ====================
+before R12 (patched copy)   fails at step 21          not run
+after R12 (rtl/)            proved (PDR, unbounded)   reached at step 29
+==========================  ========================  ====================
 
 The counterexample on the old code is R12's case with the free neighbours in place of
 BIST. ``mdl_out`` holds a result on offer (``mdl_valid`` and ``sent`` high) when a

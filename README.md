@@ -79,7 +79,7 @@ or from the run that the last column names. P13 is commit 2f04ec3 through placem
 Closed:
 - Specification, interface and unit documents; the review table with every finding's
   test or run and what it has shown (rows O1 to B5 and R1 to R12).
-- Bit-exact reference model with its own tests, and 46 generated bench cases.
+- Bit-exact reference model with its own tests, and 49 generated bench cases.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.2%, branches 97.8%) and
   `mutants` (26 of 30, control logic 16 of 20) pass on commit 5c9b29a, in CI's fresh clone,
@@ -150,17 +150,29 @@ Open (each in `signoff/pending` with its figure, or below):
 - Clock tree: mean insertion 580 ps and skew 141 ps on P10a routed, over review finding
   B3's 500 ps budget.
 - Throughput of merge-dense rows and of the resolve (review rows R7 and R8).
-- Four mutants survive the draw (26 of 30 caught, the bar). A labeller candidate compare
-  argued to need a table drop, which clears the merge pair, and the banks' write_ok
-  compare, which no resolve write reaches with an access in flight, are argued only.
-  `mdl_seen` stuck low in the pass sequencer changes nothing at the ports: with the R12 fix
-  a model done pulse can set it only on the edge that ends the pass, because the statistics
-  done pulse of the same pass has always been taken by then. A scratch proof of that
-  invariant (the sequencer and the model output with free neighbours, SymbiYosys at depth
-  24) held, and failed on the code before the fix. It is not in the repository. A bank chip
-  enable stuck high only adds SRAM reads while idle. The bench cannot see it, but the
-  project's idle check fails on it (1 of 11 enables active in the idle window) and passes on
-  the RTL.
+- Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
+  catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).
+  Before that commit's labeller cases (`wide_merges`, `shared_winner`, `arch_winners`) the
+  same draw caught 26 and 16; the cases catch the stuck pending count, `holds_winner` link
+  and winner order. Five survive, with these reasons:
+  - `mdl_seen` stuck low in the pass sequencer changes nothing at the ports. `make formal`
+    (run record F01) proves that `mdl_seen` is never high during a pass, for the sequencer
+    and the model output unit with free neighbours, so `pass_end` never reads it. The same
+    property fails at step 21 on a patched copy of the code before review row R12's fix.
+  - The labeller compare `reference_less[6][3]` (a label at P[8] of the group before
+    below one at P[2..3]) counts only if the next group holds the P[8] label without
+    seeing it in its window, which needs a table drop between the two window reads, and
+    the drop's hazard stall clears the merge pair. Argued, not proved.
+  - The banks' `write_ok` compare against an access in flight: a resolve write is issued
+    only in `RES_WRITE`, one cycle after the bank's registered `sweep_done`, when that bank
+    has no read, eviction or walk in flight. Argued, not proved.
+  - The load enable of the table's queue word 1: a word that is not valid is read only by
+    the drop hazard, so the mutant can add or remove a one-cycle stall while the table is
+    nearly full. The bench does not judge stall cycles one by one.
+  - A bank chip enable stuck high only adds SRAM reads while idle. The bench sees only the
+    ports (sign-off's `design` check rejects a bench that binds into the SRAM models), but
+    the project's idle check fails on it (`tests/bad_inputs/bank_enable_stuck.sh`: 1 of 11
+    enables active from 5,972 to 7,973 ns) and passes on the RTL.
 - The timing ECO stage (`make eco`) is written and has not been run; it is not in the
   chain to the final database.
 - Placement's repair calls vary from run to run (the sixth call gained 21 ps on P13 and
@@ -217,7 +229,8 @@ own checks were seen to fail.
 
 and the project's own checks are make targets: `check-floorplan`, `check-gating`,
 `reset-xsim`, `scan-shift`, `sram-idle`, `power-ratio` and `hot-spot`, each with
-`CHECK_DB=build/flow/final.odb` for the final database.
+`CHECK_DB=build/flow/final.odb` for the final database. `make formal` runs the
+SymbiYosys proof of run record F01, outside CI.
 
 | folder | contents |
 |---|---|
@@ -227,6 +240,7 @@ and the project's own checks are make targets: `check-floorplan`, `check-gating`
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches |
+| `formal/` | the proof of the pass sequencer's `mdl_seen` invariant |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis and layout scripts, one per stage |
 | `scripts/` | the project's own checks |

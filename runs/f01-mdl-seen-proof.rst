@@ -30,10 +30,11 @@ starts at any value, and the property is judged from the end of the first reset:
    mdl_seen_only_at_end : assert (!(pass_active && u_pass_ctrl.mdl_seen));
 
 ``formal/pass_ctrl.sby`` has three tasks. ``proof`` runs ABC's PDR, an unbounded
-proof. ``cover`` asks for a trace in which ``mdl_seen`` is set, so that the property
-cannot hold because the model's done pulse never reaches the sequencer. ``before_r12``
-runs a 40-step BMC on a copy of ``pass_ctrl.sv`` with ``formal/r12_before.patch``
-applied, which restores the done-pulse term of commit 5c9b29a's parent.
+proof. ``cover`` asks for a trace in which ``mdl_seen`` is set, which shows that the
+property does not hold only because the model's done pulse never reaches the
+sequencer. ``before_r12`` runs a 40-step BMC on a copy of ``pass_ctrl.sv`` with
+``formal/r12_before.patch`` applied, which restores the done-pulse term of commit
+5c9b29a's parent.
 ``formal/prove.sh`` makes the copy, runs the three tasks, and passes only if the proof
 and the cover pass and the old code fails on this property. An undecided or timed-out
 task (900 s in the .sby file, 1,200 s around sby) is a fail.

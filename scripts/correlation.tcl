@@ -15,10 +15,25 @@ file mkdir $out
 set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 20}]
 
 # Worst paths on placement parasitics
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 estimate_parasitics -placement
 set paths {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack -corner ss] {
-  set pins [[$path_end path] pins]
+  # Data pins only, from the launching register's clock pin
+  set pins {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![llength $pins] && !([$pin is_top_level_port] && [lsearch -exact $clock_ports [get_full_name $pin]] < 0)
+        && ![get_property $pin is_register_clock]} continue
+    lappend pins $pin
+  }
+  if {[llength $pins] < 2} {
+    error "no data pins on the path to [get_full_name [lindex [[$path_end path] pins] 0]]"
+  }
   lappend paths [list [expr {1e12 * [$path_end slack]}] $pins]
 }
 if {![llength $paths]} {
@@ -71,12 +86,15 @@ lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt
+# GR_OPTIONS adds global-route options under trial, such as -resistance_aware
+set options [expr {[info exists ::env(GR_OPTIONS)] ? $::env(GR_OPTIONS) : ""}]
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt {*}$options
 estimate_parasitics -global_routing
 
 # Same paths through the same pins
 set report [open $out/paths.txt w]
 set index 0
+set missing 0
 foreach path $paths {
   lassign $path placed_slack pins
   set through {}
@@ -85,7 +103,10 @@ foreach path $paths {
   }
   set routed [find_timing_paths -path_delay max -from [lindex $pins 0] {*}$through -to [lindex $pins end] -corner ss]
   if {![llength $routed]} {
-    error "path [incr index] not found after global route"
+    puts $report [format "path %d  %s -> %s  placement %.1f ps  not found after global route" \
+      [incr index] [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]] $placed_slack]
+    incr missing
+    continue
   }
   set routed_slack [expr {1e12 * [[lindex $routed 0] slack]}]
   puts $report [format "path %d  %s -> %s  placement %.1f ps  global route %.1f ps  cells %d" \
@@ -121,3 +142,6 @@ foreach net $all_nets {
 }
 close $csv
 puts "Correlation: [llength $paths] paths, [llength $all_nets] nets written to $out"
+if {$missing} {
+  error "$missing of [llength $paths] paths not found after global route"
+}

@@ -110,6 +110,41 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/finish.md5
 $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
 	$(TIMED) klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/final.def -rd gds_path=$@ > $(BUILD)/gds.log 2>&1
 
+# Hand-off views
+# Every view comes from the final database and its extraction. The kit's rules
+# have one process corner, so each corner's SPEF is the same extraction.
+VIEWS := build/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift bist
+export VIEWS_DIR := $(VIEWS)
+
+.PHONY: views
+views: $(VIEWS)/tradewind.gds $(VIEWS)/tradewind.lef $(VIEWS)/tradewind.v \
+  $(VIEW_CORNERS:%=$(VIEWS)/tradewind_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/tradewind_%.spef) \
+  $(VIEW_MODES:%=$(VIEWS)/tradewind_%.sdc)
+
+$(VIEWS):
+	mkdir -p $@
+
+$(eval $(call content_stamp,views,flow/views.tcl flow/platform.tcl))
+$(eval $(call content_stamp,view_constraints,flow/view_constraints.tcl $(SDC) $(CORNER_SETUP)))
+$(eval $(call content_stamp,view_timing,flow/view_timing.tcl flow/platform.tcl flow/constraints.tcl))
+
+$(VIEWS)/tradewind.gds: $(BUILD)/final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/tradewind.v $(VIEW_CORNERS:%=$(VIEWS)/tradewind_%.spef): $(BUILD)/final.odb | $(VIEWS)
+	cp $(BUILD)/final$(suffix $@) $@
+
+$(VIEWS)/tradewind.lef: $(BUILD)/final.odb $(STAMPS)/views.md5 | $(VIEWS)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/views.log flow/views.tcl
+
+$(VIEWS)/tradewind_%.sdc: $(BUILD)/final.odb $(STAMPS)/view_constraints.md5 | $(VIEWS)
+	VIEW_MODE=$* $(TIMED) $(OPENROAD) -log $(BUILD)/view_constraints_$*.log flow/view_constraints.tcl
+
+$(VIEWS)/tradewind_%.lib: $(VIEWS)/tradewind_func.sdc $(STAMPS)/view_timing.md5
+	VIEW_CORNER=$* $(TIMED) $(OPENROAD) -log $(BUILD)/view_timing_$*.log flow/view_timing.tcl
+
 # Bump points for sign-off, committed beside its configuration
 .PHONY: power-sources
 power-sources: $(BUILD)/power_sources.toml

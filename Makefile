@@ -218,6 +218,12 @@ power-ratio:
 hot-spot:
 	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/power scripts/hot_spot.sh
 
+# Hand-off views read back: the abstract and each corner's model in a test top,
+# timed against the block's own port timing
+.PHONY: check-views
+check-views: views
+	VIEWS_DIR=$(VIEWS) OUT_DIR=$(CHECKS_DIR)/views VIEW_CORNERS="$(VIEW_CORNERS)" scripts/check_views.sh
+
 # Timing of one unit alone at SS with ideal wires: make unit-timing UNIT=labeler
 UNIT ?= labeler
 UNIT_DIR = build/unit/$(UNIT)

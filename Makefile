@@ -224,6 +224,28 @@ hot-spot:
 check-views: views
 	VIEWS_DIR=$(VIEWS) OUT_DIR=$(CHECKS_DIR)/views VIEW_CORNERS="$(VIEW_CORNERS)" scripts/check_views.sh
 
+# Whole sign-off run
+# The chain to GDS, the sign-off command, the project's own checks on the final
+# database, then the hand-off views. Every step runs even when one before it
+# fails: each failure is listed in a file, and the target fails at the end if
+# any is there.
+FINAL_DB := $(BUILD)/final.odb
+FAILED := $(BUILD)/signoff_failed.txt
+.PHONY: signoff
+signoff: flow
+	rm -f $(FAILED)
+	signoff run signoff/tradewind.toml -j $(SIGNOFF_CORES) --out build/signoff/full || echo signoff >> $(FAILED)
+	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB) || echo check-floorplan >> $(FAILED)
+	$(MAKE) check-gating CHECK_DB=$(FINAL_DB) || echo check-gating >> $(FAILED)
+	$(MAKE) reset-xsim CHECK_DB=$(FINAL_DB) || echo reset-xsim >> $(FAILED)
+	$(MAKE) scan-shift CHECK_DB=$(FINAL_DB) || echo scan-shift >> $(FAILED)
+	$(MAKE) power-ratio CHECK_DB=$(FINAL_DB) SPEF=$(BUILD)/final.spef || echo power-ratio >> $(FAILED)
+	$(MAKE) hot-spot CHECK_DB=$(FINAL_DB) || echo hot-spot >> $(FAILED)
+	$(MAKE) sram-idle SRAM_BENCH=$(CHECKS_DIR)/power/obj/bench || echo sram-idle >> $(FAILED)
+	$(MAKE) check-views || echo check-views >> $(FAILED)
+	@if [ -s $(FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
+	@echo "make signoff: every step passed"
+
 # Timing of one unit alone at SS with ideal wires: make unit-timing UNIT=labeler
 UNIT ?= labeler
 UNIT_DIR = build/unit/$(UNIT)

@@ -219,6 +219,14 @@ and the project's own checks are make targets: `check-floorplan`, `check-gating`
 `reset-xsim`, `scan-shift`, `sram-idle`, `power-ratio` and `hot-spot`, each with
 `CHECK_DB=build/flow/final.odb` for the final database.
 
+`make views` writes the hand-off views into `build/views/` from the final database: the
+GDS, an abstract LEF, Liberty models at SS, TT and FF, the netlist, the SPEF and each
+mode's SDC. `make check-views` reads the abstract and the models into a test top and times
+them against the block's own port timing. `make signoff` runs the whole chain: the layout
+to GDS, the sign-off command into `build/signoff/full`, the project's own checks on the
+final database, then the views and their check. The integration notes in `doc/` describe
+the views and what the chip must meet.
+
 | folder | contents |
 |---|---|
 | `rtl/` | the design, one module per file |
@@ -231,5 +239,5 @@ and the project's own checks are make targets: `check-floorplan`, `check-gating`
 | `flow/` | synthesis and layout scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, units, review table |
+| `doc/` | specification, interface, units, review table, integration notes |
 | `runs/` | run table and run records |

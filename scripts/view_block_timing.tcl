@@ -1,5 +1,6 @@
 # Port timing of the block itself at one corner, from the hand-off netlist, SPEF and func constraints
 source flow/platform.tcl
+source flow/constraints.tcl
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 foreach lib [concat [liberty_files [string toupper $corner]] $macro_libs] {
@@ -8,7 +9,7 @@ foreach lib [concat [liberty_files [string toupper $corner]] $macro_libs] {
 read_verilog $views/tradewind.v
 link_design tradewind
 read_spef $views/tradewind_$corner.spef
-read_sdc $views/tradewind_func.sdc
+read_constraints $views/tradewind_func.sdc
 
 # Worst slack of every link port that reaches the logic, and the clock arrival at
 # the reference register, where an input path starts less its input delay

@@ -10,12 +10,12 @@ chip.
 
 The block is not signed off. Every figure below names the run that made it. Most come from
 run P10a, the frozen RTL of commit 5c9b29a through the flow of commit 1d7bd99. P10a has an
-older floorplan than the current flow (the keep-out has since moved 4.5 um east and the rows
-beside the macros have changed), its detailed route still holds 17,626 violations, and it
-is the only run that reached a final database. The views listed next were built from it by
-``make views`` and read back by ``make check-views`` at commit 10da3f3. Figures that rest on
-the SRAM models are estimates, because those models have a typical view only. They are
-marked as such.
+older floorplan than the current flow (the keep-out has since moved 4.5 um east and the
+rows beside the macros have changed), its detailed route still holds 17,626 violations, and
+it is the only run that reached a final database. The views listed next were built from it
+by ``make views`` at commit 10da3f3 and read back by ``make check-views`` at commit
+a762d74. Figures that rest on the SRAM models are estimates, because those models have a
+typical view only. They are marked as such.
 
 Views
 -----
@@ -276,12 +276,16 @@ missing from the arcs. It also gives each output one clock-to-output arc, taken 
 late paths, so hold at the block's outputs reads optimistic by the spread between the late
 and early paths.
 
-``make check-views`` reads the abstract and each model into a test top that instantiates
-the block with every pin on a top port of the same name. It times every link port there,
-with the top's port delays set to the budgets plus the reference register's clock arrival,
-and compares the slack with the block's own timing of the same ports on the final netlist
-and SPEF (``sta``, the func SDC from the views). The table gives the largest difference at
-any one port in P10a, against the block without its derates, and what the derates cost.
+``make check-views`` reads every view back with the tool that would use it. KLayout reads
+the GDS, whose extent must equal the abstract's outline, and OpenSTA reads each mode's SDC
+onto the netlist with every object matched. OpenROAD then reads the abstract and each model
+into a test top that instantiates the block with every pin on a top port of the same name,
+and checks the pins, supply straps, obstructions and keep-out. It times every link port
+there, with the top's port delays set to the budgets plus the reference register's clock
+arrival, and compares the slack with the block's own timing of the same ports on the final
+netlist and SPEF (``sta``, the func SDC from the views). The table gives the largest
+difference at any one port in P10a, against the block without its derates, and what the
+derates cost.
 
 ======  ==============  ==============  ====================  ===============
 corner  setup           input hold      output hold, model    derates cost

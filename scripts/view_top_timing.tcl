@@ -20,7 +20,7 @@ foreach lib [liberty_files [string toupper $corner]] {
 }
 read_liberty $views/tradewind_$corner.lib
 
-# Abstract
+# Pins of the abstract against the model
 set master [[ord::get_db] findMaster tradewind]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set signals {}
@@ -55,6 +55,8 @@ foreach name $model_ports {
 }
 result pins [expr {[llength $signals] && !$missing && !$extra}] \
   "[llength $signals] signal pins in the abstract, $missing without a model port, $extra model ports without a pin"
+
+# Supply pins
 set supply_detail {}
 set ok [expr {[dict size $supplies] == 2}]
 dict for {name layers} $supplies {
@@ -62,6 +64,8 @@ dict for {name layers} $supplies {
   lappend supply_detail "$name [llength $layers] shapes on [join [lsort -unique $layers] {, }]"
 }
 result supply-pins $ok [join $supply_detail "; "]
+
+# Obstructions and keep-out
 set whole {}
 set keepout {}
 foreach box [$master getObstructions] {

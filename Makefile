@@ -251,6 +251,12 @@ signoff: flow
 	@if [ -s $(FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
 
+# Placement parasitics against global route on a tree-stage database, path by
+# path and net by net: make correlation CHECK_DB=build/flow/cts.odb
+.PHONY: correlation
+correlation:
+	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/correlation $(OPENROAD) -log $(CHECKS_DIR)/correlation.log scripts/correlation.tcl
+
 # Timing of one unit alone at SS with ideal wires: make unit-timing UNIT=labeler
 UNIT ?= labeler
 UNIT_DIR = build/unit/$(UNIT)

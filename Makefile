@@ -1,6 +1,12 @@
 # Tradewind-MOS build
 
+# CI places for its structural checks alone (CI_PLACEMENT=1), in a folder of its
+# own, because the content stamps can't tell that placement from the real one.
+ifeq ($(CI_PLACEMENT),1)
+BUILD := build/ci
+else
 BUILD := build/flow
+endif
 STAMPS = $(BUILD)/stamps
 THREADS := 6
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -136,13 +142,15 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # The README's test command, which CI runs on a clean checkout
+# CI's placement keeps one repair call, because the floorplan check's utilization
+# counts its buffers (51.99% without it, against the floor of 52%). The early check
+# reads the global placement, so it runs beside legalization and repair.
 SIGNOFF_CORES := 8
 
 .PHONY: ci ci-model ci-function ci-early
 ci:
 	$(MAKE) ci-model
-	$(MAKE) -j 2 ci-function ci-flow REPAIR_CALLS=1
-	$(MAKE) ci-early
+	$(MAKE) -j 3 ci-function ci-flow ci-early CI_PLACEMENT=1 REPAIR_CALLS=1
 
 ci-model:
 	python3 -m pytest -q model/test_model.py

@@ -145,11 +145,15 @@ clean-flow:
 # CI's placement keeps one repair call, because the floorplan check's utilization
 # counts its buffers (51.99% without it, against the floor of 52%). The early check
 # reads the global placement, so it runs beside legalization and repair.
+# Synthesis runs alone before the sign-off checks start, because it is
+# single-threaded and on the flow's critical path. On six cores it took 542 s
+# beside the mutants and 163 s alone.
 SIGNOFF_CORES := 8
 
 .PHONY: ci ci-model ci-function ci-early
 ci:
 	$(MAKE) ci-model
+	$(MAKE) synth CI_PLACEMENT=1
 	$(MAKE) -j 3 ci-function ci-flow ci-early CI_PLACEMENT=1 REPAIR_CALLS=1
 
 ci-model:

@@ -165,7 +165,7 @@ Open (each in `signoff/pending` with its figure, or below):
   chain to the final database.
 - Placement's repair calls vary from run to run (the sixth call gained 21 ps on P13 and
   1 ps on P12h), so the placed slack is not guaranteed on another placement.
-- CI takes 60 minutes against an aim of 20 (`.ci/run` in a fresh clone of commit b7bf9a4, with an empty HOME, beside a tree stage and a global route of six threads each).
+- CI takes 19 minutes against an aim of 20 (`.ci/run` in a fresh clone of commit a166cf2 with an empty HOME, on six of the machine's cores beside a global route, a detailed route and sign-off's equivalence proofs). Placement's one repair call takes 7 of them, and without it the floorplan check reads 51.99% utilization against its floor of 52%.
 
 ## RTL freeze
 
@@ -197,10 +197,14 @@ The test command, which CI runs:
 It runs the model's tests and checks that the generated cases are current, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through legal placement with
 `scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. CI's
-placement makes one repair call (`REPAIR_CALLS=1`), since it checks the placement and not
-its timing. It passed in 3,626 s (60 minutes) in a fresh clone of commit b7bf9a4 with an
-empty HOME, run beside two six-thread flow stages, over the 20-minute aim, mostly in
-global placement (44 minutes) and mutants (6 minutes).
+flow builds in `build/ci/` (`CI_PLACEMENT=1`) and places without the timing- and
+routability-driven pass, since it checks the placement and not its timing. It makes one
+repair call (`REPAIR_CALLS=1`), whose buffers bring the utilization up to the check's
+floor. It passed in 1,167 s (19 minutes) in a fresh clone of commit a166cf2 with an empty
+HOME, on six cores of a loaded machine: synthesis 168 s, floorplan, grid and scan 182 s,
+global placement 192 s and placement 618 s, with the sign-off checks (692 s) and the early
+check (256 s) running beside them. On the same cores commit 0164391 took 71 minutes, 47 of
+them in global placement.
 
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
 detailed placement, clock tree, global route, detailed route, finish and the GDS, each

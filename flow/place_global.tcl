@@ -21,7 +21,8 @@ place_pins -hor_layers M4 -ver_layers M5
 # path lay outside it, with the path running 560 um up and down the fence.
 # Placement's repair buffers the nets once the cells are in place.
 # CI's placement (CI_PLACEMENT=1) serves only the structural checks, so it keeps
-# the wirelength-driven placement above and leaves out these 40 minutes.
+# the wirelength-driven placement above and leaves out this pass, which takes
+# about 45 minutes on six cores.
 set ci_placement [expr {[info exists ::env(CI_PLACEMENT)] && $::env(CI_PLACEMENT) eq "1"}]
 if {!$ci_placement} {
   global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0

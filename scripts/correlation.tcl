@@ -58,6 +58,7 @@ proc path_slack {pins} {
 }
 
 estimate_parasitics -placement
+report_summary "tree stage, placement parasitics"
 set paths [worst_paths $path_count]
 
 # Nets of those paths, with their placement wire capacitance
@@ -106,6 +107,7 @@ pin_access
 set options [expr {[info exists ::env(GR_OPTIONS)] ? $::env(GR_OPTIONS) : ""}]
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt {*}$options
 estimate_parasitics -global_routing
+report_summary "global route"
 
 # Same paths through the same pins
 set report [open $out/paths.txt w]

@@ -40,10 +40,11 @@ proc area_of {master} {
 }
 
 # Area to place
-# The core is sized for the placed netlist: the synthesized cells, the growth of
-# every flop into its scan twin, a buffer at each port and the tap cells. Timing
-# repair during global placement adds about a tenth to the cells, which the core
-# allows for as well.
+# The core is sized for the routed netlist: the synthesized cells, the growth of
+# every flop into its scan twin, a buffer at each port, the tap cells, and the
+# growth that repair, the tree and hold buffers bring. P13 measured that growth at
+# 16.6% of the scan netlist's cells after the tree (16,882 um2 from 14,478 um2),
+# and P10a's route at 22%, with three times P13's hold buffers.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -69,7 +70,7 @@ set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
 
 set utilization 0.54
 set aspect 1.4
-set repair_growth 0.10
+set repair_growth 0.17
 set placed_area [expr {(1 + $repair_growth) * ($cell_area + $scan_growth) + $buffer_area + $macro_area}]
 set core_target [expr {$placed_area / ($utilization - $tap_share)}]
 
@@ -148,21 +149,23 @@ set resrow_height [expr {double([[[lindex $resrows 0] getMaster] getHeight]) / $
 set linemem_width [expr {double([[[lindex $linemems 0] getMaster] getWidth]) / $dbu}]
 set linemem_height [expr {double([[[lindex $linemems 0] getMaster] getHeight]) / $dbu}]
 
-# Equivalence banks: two columns in the east half, pins facing west toward the
-# label table and stats. A channel of rows lies in front of each column, and the
-# east strip behind the outer column holds the output registers.
+# Equivalence banks: two columns back to back in the east half, the inner one's
+# pins facing west toward the label table and the outer one's east toward the
+# east strip, which also holds the output registers. With both facing west (P13)
+# the channel between the columns stayed empty, 16 um of rows the table lacked.
 set column_bottom [expr {$centre_y - $bank_height}]
 set outer_left [expr {$core_left + $core_width - $channel - $bank_width}]
-set inner_left [expr {$outer_left - $channel - $bank_width}]
+set inner_left [expr {$outer_left - 2 * $halo - $bank_width}]
 place_column [lrange $eqbanks 0 1] $inner_left $column_bottom R0
-place_column [lrange $eqbanks 2 3] $outer_left $column_bottom R0
+place_column [lrange $eqbanks 2 3] $outer_left $column_bottom MY
 
 # Keep-out and label table zone
 # The zone between the line memories and the inner bank column holds the label
-# table around the keep-out. It is 3.0 keep-outs wide, so that the table keeps a
-# band of 23 um west of the keep-out.
+# table around the keep-out. It is 4.0 keep-outs wide, so that the table's fence is
+# about half as tall as wide rather than 3.5 times (P13: 42.8 x 149.9 um), and the
+# merge broadcast spans less of it.
 set keepout_size 15.0
-set zone_width [expr {3.0 * $keepout_size}]
+set zone_width [expr {4.0 * $keepout_size}]
 set zone_left [expr {$inner_left - $zone_width}]
 if {abs($zone_left - $centre_x) > 0.15 * $core_width} {
   error [format "line memories would stand %.1f um from the centre" [expr {$zone_left - $centre_x}]]
@@ -189,7 +192,7 @@ set keepout_left [snap [expr {$inner_left - $halo - $bank_lane - $keepout_size}]
 if {$keepout_left <= $centre_x} {
   error [format "the keep-out would start %.1f um west of the centre" [expr {$centre_x - $keepout_left}]]
 }
-set keepout_bottom [snap [expr {$centre_y + 0.1 * $core_height}] $row_height]
+set keepout_bottom [snap [expr {$centre_y + 0.05 * $core_height}] $row_height]
 set keepout_right [expr {$keepout_left + $keepout_size}]
 set keepout_top [expr {$keepout_bottom + $keepout_size}]
 set keepout [odb::dbBlockage_create $block [um $keepout_left] [um $keepout_bottom] [um $keepout_right] [um $keepout_top]]
@@ -300,8 +303,10 @@ foreach inst [dict keys $members] {
     set table_area [expr {$table_area + [area_of [$inst getMaster]]}]
   }
 }
+# The fence ends at the keep-out's east edge, which leaves the bank lane to the
+# cells of the statistics unit that drive the inner banks' pins.
 set region_left [expr {$zone_left + $halo}]
-set region_right [expr {$inner_left - $halo}]
+set region_right $keepout_right
 # The region is filled to 50%. At 65% (P08) the table's bins reached 70 to 99%
 # once the tree and hold buffers joined them, and detailed routing broke there.
 # At 55% (P10a, zone 2.4 keep-outs wide, keep-out in its middle) the traffic
@@ -330,7 +335,7 @@ puts [format "Floorplan: label table region %.1f x %.1f um for %d cells, %.1f um
 
 # Pins
 source flow/pins.tcl
-place_pins -hor_layers M4 -ver_layers M5
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 7 -min_distance_in_tracks
 
 source flow/picture.tcl
 write_picture_boxes $build/floorplan.boxes

@@ -1,6 +1,9 @@
 # Pin sides
 # Each interface on the edge that faces its partner, on M4 at the west and east
-# edges and on M5 at the north and south edges.
+# edges and on M5 at the north and south edges. Pins keep seven tracks (0.34 um)
+# apart, so that the 648 west pins spread over most of the edge. Packed into a
+# third of it (P10a), the input registers behind them made the hottest window of
+# the die.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {

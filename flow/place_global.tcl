@@ -13,7 +13,7 @@ read_constraints constraints/func.sdc
 set density 0.60
 global_placement -skip_io -density $density
 source flow/pins.tcl
-place_pins -hor_layers M4 -ver_layers M5
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 7 -min_distance_in_tracks
 
 # Timing-driven placement
 # The timing passes' repair stays virtual. Its buffers join no group, so the placer

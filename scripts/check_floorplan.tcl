@@ -119,7 +119,9 @@ foreach port [$block getBTerms] {
 result pin-sides [expr {![llength $wrong]}] "[llength [$block getBTerms]] ports, [llength $wrong] misplaced [lrange $wrong 0 4]"
 
 # Macros: legal, and placed and facing as the data flow wants
+# The outer bank column faces east, toward the east strip
 set expected_orientation {fakeram_256x128 R0 fakeram7_128x64 R0 fakeregfile_128x64 MY}
+set outer_banks {u_stats.u_eqbank2.u_ram u_stats.u_eqbank3.u_ram}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -130,7 +132,11 @@ set problems {}
 foreach inst $macros {
   set box [$inst getBBox]
   set master [[$inst getMaster] getName]
-  if {[$inst getOrient] ne [dict get $expected_orientation $master]} {
+  set orientation [dict get $expected_orientation $master]
+  if {[lsearch -exact $outer_banks [$inst getName]] >= 0} {
+    set orientation MY
+  }
+  if {[$inst getOrient] ne $orientation} {
     lappend problems "[$inst getName] faces [$inst getOrient]"
   }
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {

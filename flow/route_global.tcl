@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
 
 # Global route
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/route_global_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/route_global_congestion.rpt -congestion_report_iter_step 5 -verbose
 estimate_parasitics -global_routing
 report_summary "global route, before repair"
 report_units "global route, before repair" min

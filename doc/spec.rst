@@ -395,42 +395,51 @@ Floorplan
 ---------
 
 Data flows west to east, and the floorplan follows it. The input registers of both
-streams sit in a strip along the west edge, with the lanes and ``lsq`` east of them. The three residual-row memories stand in a column west of the centre with
-their pins facing west toward the lanes and ``nbhd``, and the two line memories stand back
-to back with them, pins facing east. Between the line memories and the statistics banks
-lies the label table's zone, 2.4 keep-outs (36 um) wide, which holds the keep-out and the
-table's fence. The four banks stand in two columns in the east half with their pins facing
-west, each column with a channel of rows in front of it, and the map and model output
-registers sit along the east edge. The ring node lies along the north edge.
+streams sit along the west edge, whose 648 pins are spread seven tracks (0.34 um) apart
+over most of its length, with the lanes and ``lsq`` east of them. The three
+residual-row memories stand in a column west of the centre with their pins facing west
+toward the lanes and ``nbhd``, and the two line memories stand back to back with them,
+pins facing east. Between the line memories and the statistics banks lies the label
+table's zone, four keep-outs (60 um) wide, which holds the keep-out and the table's
+fence. The four banks stand in two columns back to back in the east half: the inner
+column's pins face west toward the table and the outer column's face east, into the
+strip along the east edge that also holds the map and model output registers. The ring
+node lies along the north edge.
 
-The core is sized from the synthesized netlist (figures of commit 26b6ca9):
+The core is sized for the routed netlist from the synthesized one (figures of commit
+9b0a95a):
 
 =====================================  ============
 item                                   area (um2)
 =====================================  ============
-standard cells, as synthesized         13,303
+standard cells, as synthesized         13,306
 growth of every flop into its scan     1,172
 flop
-timing repair, a tenth of the above    1,448
+growth to the routed netlist, 17% of   2,461
+the above
 a buffer at each port                  78
 nine SRAM macros                       7,263
-total to place                         23,264
+total                                  24,280
 =====================================  ============
 
-At 54% utilization, with 0.22% of the rows taken by taps, the core needs 43,260 um2. With
-the west and east edges 1.4 times the others and a margin of eight rows (2.16 um) on every
-side, the die is 179.55 x 251.37 um and the core 175.23 x 247.05 um. The width is a
-multiple of 1.35 um, so that 1.4 times it is a whole number of rows.
+The growth is what the runs measured: repair, the clock tree and hold buffers added
+16.6% to the scan netlist's cells in P13 after the tree. At 54% utilization, with 0.22%
+of the rows taken by taps, the core needs 45,150 um2. With the west and east edges 1.4
+times the others and a margin of eight rows (2.16 um) on every side, the die is
+183.60 x 257.04 um (47,192 um2) and the core 179.28 x 252.72 um. The width is a multiple
+of 1.35 um, so that 1.4 times it is a whole number of rows. Run P15 read 50.0% after
+placement and 54.0% after global route.
 
-The keep-out is 15 x 15 um with no cells and M1 to M4 obstructed. It stands in the label
-table's zone, its bottom edge a tenth of the core height above the centre and its east
-edge 10.5 um from the inner bank column, which leaves a channel for the banks' pins. Its
-centre lies 3.6 um east and 32.2 um north of the core centre. The table's registers, the
-labeller's window and merge pair registers, and the gates that feed only them, are placed
-in a fence around the keep-out at 65% density during global placement, because the merge
-loop broadcasts over the whole table. A channel of 14 um of rows is kept beside every
-macro, so that each row gets its taps, and each macro has a halo of 1.08 um for the hold
-buffers that its inputs need.
+The keep-out is 15 x 15 um with no cells and M1 to M4 obstructed. It stands at the
+table zone's east side, its east edge 6.1 um from the inner bank column, which leaves a
+lane of rows for the cells that drive the banks' pins, and its bottom edge a twentieth
+of the core height above the centre. Its centre lies 24.2 um east and 20.2 um north of
+the core centre. The table's registers, the labeller's window and merge pair registers,
+and the gates that feed only them, are placed in a fence of 52.8 x 121.5 um around the
+keep-out at 50% density during global placement, because the merge loop broadcasts over
+the whole table. A channel of 14 um of rows is kept beside every macro except between
+the two bank columns, so that each row gets its taps, and each macro has a halo of
+1.08 um for the hold buffers that its inputs need.
 
 The power grid runs from rails on M1 and M2 through straps on M5, M6 and M7 to straps of
 1.6 um on M8 and M9 every 12.5 um, which carry no signals. Bumps stand on a 50 um pitch for

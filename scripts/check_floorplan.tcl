@@ -29,7 +29,17 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# Utilization: cells, taps and macros over the core, 54% within two points
+# Utilization: cells, taps and macros over the core, 54% within two points once
+# routed. A database without signal wires is held to 3.5 points less, the growth
+# that P15 measured from placement (50.0%) to global route (54.0%).
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set target [expr {$routed ? 54.0 : 50.5}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -37,7 +47,8 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
-result utilization [expr {abs($utilization - 54.0) <= 2.0}] [format "%.1f%% of the core" $utilization]
+result utilization [expr {abs($utilization - $target) <= 2.0}] \
+  [format "%.1f%% of the core against %.1f%% %s" $utilization $target [expr {$routed ? "routed" : "placed"}]]
 
 # Outline: west and east edges 1.4 times the others
 set aspect [expr {double([$die dy]) / [$die dx]}]

@@ -315,3 +315,70 @@ gaps found were in the tests, and the design needed no change.
        ``labels`` run.
      - bench ``labels``; sign-off ``mutants``
      - the three cases pass and catch those mutants
+
+Review of the layout
+--------------------
+
+The layout runs up to P13 were read against the requirements' targets. Each row names
+the run that shows the fix and what it has shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - L1
+     - Placement closed against wires that global route did not confirm: P13 placed at
+       -31.6 ps and read -715 ps at global route before repair, with 1,562,970 um of
+       wire against a placed HPWL of 967,005 um.
+     - high
+     - The floorplan of P15 (a table fence of 52.8 x 121.5 um in place of
+       42.8 x 149.9 um, the bank columns back to back, a larger core). Trial, not yet
+       in the flow: global route with ``-resistance_aware -critical_nets_percentage
+       10``.
+     - ``make correlation`` (runs C1, C2); P15's global route
+     - P15: -297 ps before repair, 1,315,925 um. C2: the placed worst paths read as on
+       placement parasitics. Not closed (run record P14)
+   * - L2
+     - Global route needed 13 to 19 rounds of rip-up in every run, and detailed
+       routing then began at 63,000 to 67,000 violations.
+     - high
+     - P15's floorplan: the table fence squarer and beside a lane of rows to the banks,
+       the idle channel between the bank columns given to the table's zone.
+     - P15's global and detailed route; ``scripts/congestion_map.py``
+     - P15: 13 rounds (P13 19); after five rounds the overflow lay in and beside the
+       table's fence
+   * - L3
+     - The clock tree's mean insertion (577 ps in P13) exceeded review finding B3's
+       500 ps, with 165 ps of skew and the free-clock port registers 103 ps after the
+       mean.
+     - high
+     - Shorter wires of P15's floorplan. The tree itself is unchanged.
+     - the tree report of each run (``report_tree_levels``)
+     - P15: 536.6 ps mean, 130.2 ps skew, free clock 70.6 ps after the mean. Not closed
+   * - L4
+     - VDD's static drop was 6.07% with the feed points under each pad, in rows beyond
+       the M5 straps' ends beside the macros.
+     - high
+     - Rows two halos from a macro (commit c2f5a64), measured on P15's routed database.
+     - sign-off ``ir``
+     - see run record P14
+   * - L5
+     - Preview power was 46.5% of full load against 40%.
+     - medium
+     - Under study: the power by tree level and unit.
+     - ``make power-ratio``
+     - see run record P14
+   * - L6
+     - The hottest window at full load lay over the west input registers, packed into a
+       third of the west edge, 67.8 um from the keep-out.
+     - medium
+     - West pins spread seven tracks apart (P15), so the input registers spread along
+       the edge.
+     - ``make hot-spot``
+     - see run record P14

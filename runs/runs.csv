@@ -21,3 +21,7 @@ p12c,place (repair),-165,-251,not run,not run,not routed,22439 (52%)
 p12f,place (repair),-412,-752,not run,not run,not routed,22815 (53%)
 p12h,place (six repair calls),-47.7,-10.4,not run,not run,not routed,22657 (52%)
 p13,route_global (stopped in repair),-31.6 (placed); -158 (tree); -715 (global route before repair),-4.1 (placed),+6.3 ps (tree); -190 ps (global route before repair),0 after 19 extra iterations,not routed,24145 (56%; tree)
+p14,route (stopped in its first pass),-814.5 (global route after repair); -714.8 (before repair),-959 (global route after repair),-167.7 ps (global route),0 after 19 extra iterations,not counted (stopped),24643 (57%; global route)
+c1,route_global (P13 tree database; correlation),worst of P13's 40 placed paths per group: -455.8 at global route (-131.4 placed),not run,not run,0 after 19 extra iterations,not routed,not changed
+c2,route_global (P13 tree database; -resistance_aware -critical_nets_percentage 10),worst of the same paths: -138.8 at global route,not run,not run,not recorded,not routed,not changed
+p15,route_global (trial floorplan),-33.7 (placed); -104.9 (tree); -297.2 (global route before repair); -376.6 (after repair),-277.5 (global route after repair),+12.4 ps (tree); -36.5 ps (global route),0 after 13 extra iterations,not routed,24243 (54%; global route)

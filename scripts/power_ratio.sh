@@ -17,8 +17,10 @@ fail() {
 
 # Netlist from the database, and the bench on it with SAIF output
 [ -f "$database" ] || fail "no database $database"
-# An unchanged netlist keeps its date, so the bench is not built again
-printf 'read_db %s\nwrite_verilog %s\n' "$database" "$out/tradewind_written.v" > "$out/write_netlist.tcl"
+# An unchanged netlist keeps its date, so the bench is not built again. Fillers and
+# decaps of a finished database have no Liberty model and stay out of the bench.
+printf 'read_db %s\nwrite_verilog -remove_cells {DECAP* FILLER*} %s\n' "$database" "$out/tradewind_written.v" \
+  > "$out/write_netlist.tcl"
 openroad -no_init -no_splash -threads 1 -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
   || fail "write_verilog failed, see $out/write_netlist.log"
 cmp -s "$out/tradewind_written.v" "$out/tradewind.v" || mv "$out/tradewind_written.v" "$out/tradewind.v"

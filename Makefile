@@ -170,7 +170,7 @@ reset-xsim:
 CHECKS_DIR ?= build/checks
 SRAM_BENCH ?=
 SPEF ?=
-.PHONY: scan-shift sram-idle power-ratio hot-spot
+.PHONY: scan-shift sram-idle power-ratio power-breakdown hot-spot
 scan-shift:
 	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/scan_shift scripts/scan_shift.sh
 
@@ -179,6 +179,10 @@ sram-idle:
 
 power-ratio:
 	CHECK_DB=$(CHECK_DB) SPEF=$(SPEF) OUT_DIR=$(CHECKS_DIR)/power scripts/power_ratio.sh
+
+# By clock-tree level, unit and component, on the windows that power-ratio wrote
+power-breakdown:
+	CHECK_DB=$(CHECK_DB) SPEF=$(SPEF) OUT_DIR=$(CHECKS_DIR)/power scripts/power_breakdown.sh
 
 hot-spot:
 	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/power scripts/hot_spot.sh

@@ -1,25 +1,6 @@
 # Standard-cell power at TT for one activity file
 
-source flow/platform.tcl
-set_thread_count 1
-suppress_message STA 1212
-foreach lib [concat [liberty_files TT] $macro_libs] {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-source $platform_dir/setRC.tcl
-source constraints/func.sdc
-
-# Parasitics from the routed layout when a SPEF is given, else from placement
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics extracted
-} else {
-  estimate_parasitics -placement
-  set parasitics estimate
-}
-
-read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
+source scripts/power_setup.tcl
 report_activity_annotation
 report_power > $::env(REPORT)
 

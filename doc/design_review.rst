@@ -188,8 +188,10 @@ Second review
        lost.
      - high
      - The root gate stays open while either ready is high.
-     - bench ``preview`` and ``stalls`` (source gaps); sign-off ``equiv`` and ``gatesim``
-     - preview and stalls pass
+     - bench ``preview`` and ``stalls`` (source gaps, and ``small`` and ``chain`` offered in
+       bursts after pauses of 64 cycles); sign-off ``equiv`` and ``gatesim``
+     - preview and stalls pass; the pause cases pass in sign-off ``bench`` from the commit
+       that adds them
    * - R5
      - With no kept component no transfer is left to carry ``map_last``.
      - medium

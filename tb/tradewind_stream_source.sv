@@ -20,6 +20,7 @@ module tradewind_stream_source #(
   localparam int NEVER_IDLE = 0;
   localparam int EVERY_FOURTH = 1;
   localparam int RANDOM_GAPS = 2;
+  localparam int PAUSES = 3;
   int mode = NEVER_IDLE;
   int gap_percent = 0;
   int unsigned random_state = 32'h6b8b_4567;
@@ -53,6 +54,8 @@ module tradewind_stream_source #(
         case (mode)
           EVERY_FOURTH: offer = cycle >= next_offer_cycle;
           RANDOM_GAPS: offer = next_random() % 100 >= gap_percent;
+          // Bursts of up to eight groups, each after 64 cycles with no offer
+          PAUSES: offer = cycle % 72 >= 64;
           default: offer = 1;
         endcase
         if (offer && next_group < count) begin

@@ -750,6 +750,7 @@ module tradewind_tb;
     case (pattern)
       u_vector_source.EVERY_FOURTH: return 6 * work + 20000;
       u_vector_source.RANDOM_GAPS: return 8 * work + 20000;
+      u_vector_source.PAUSES: return 10 * work + 20000;
       default: return 3 * work + 20000;
     endcase
   endfunction
@@ -877,6 +878,7 @@ module tradewind_tb;
 
   task automatic test_stalls();
     string names [4] = '{"fence", "holes", "rail", "chain"};
+    string paused [2] = '{"small", "chain"};
     bit ok;
     foreach (names[i]) begin
       // Clean run for the rate, then the same passes under random gaps and back-pressure
@@ -894,6 +896,14 @@ module tradewind_tb;
     // Gaps leave the labeller idle between neighbouring groups of a row.
     run_case("churn", u_vector_source.RANDOM_GAPS, 40, 30, 50, ok);
     $display("case churn under stalls: %0s", ok ? "matches" : "fails");
+
+    // After each pause of 64 cycles the pipeline has drained, so every burst's first group
+    // is taken, and its closures and merges are handed over, by units that have been idle.
+    // A gate that shut during the pause must be open on that edge (design review, R4).
+    foreach (paused[i]) begin
+      run_case(paused[i], u_vector_source.PAUSES, 0, 0, 0, ok);
+      $display("case %s after pauses: %0s", paused[i], ok ? "matches" : "fails");
+    end
   endtask
 
   task automatic test_errors();

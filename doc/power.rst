@@ -1,0 +1,288 @@
+Power
+=====
+
+The block's power targets are ratios of standard-cell power at TT, measured on the routed
+design with the activity of three runs of the top-level testbench. Full load is pass 1 of the
+busy ``workload`` scene with every lane valid, preview is pass 1 of a smaller scene with one
+vector group every four cycles, and idle is a window between passes with both clocks running
+and no traffic. Preview must stay at or below 40% of full load and idle at or below 15%.
+
+We split power as Low-Power Deep Sub-Micron CMOS Logic does in chapter 3. Functional power
+(section 3.2) charges the circuit's nodes on behalf of the logic, and parasitical power
+(section 3.3) is leakage (section 3.3.1) and short-circuit current (section 3.3.2). The
+Liberty views give three parts per cell. Switching power charges the nets that a cell drives
+and is functional power. Internal power is the energy inside the cell, which holds both the
+charging of its internal nodes and its short-circuit current, so the short-circuit part
+cannot be taken out and is counted with the functional power. Leakage is the parasitical
+power that remains when nothing toggles.
+
+Windows and figures
+-------------------
+
+Each window is bounded by figures that the testbench prints, and ``scripts/power_ratio.sh``
+(``make power-ratio``) turns the run's activity into the ratios. ``make power-breakdown``
+reads the same three windows and splits them by clock-tree level, unit and component
+(``scripts/power_breakdown.sh``). Every figure below is from run P10a, an older floorplan,
+on its final database with the parasitics extracted by the flow.
+
+.. list-table:: Standard-cell power at TT, run P10a (mW)
+   :header-rows: 1
+   :widths: 10 20 9 9 9 9 8 12 14 10
+
+   * - case
+     - bench window
+     - switching
+     - internal
+     - leakage
+     - total
+     - of full load
+     - clock network
+     - SRAM (fakeram Liberty, estimate)
+     - static IR
+   * - full load
+     - ``workload``, ``full_load_start_ns`` to ``full_load_end_ns`` (1,804 to 10,002 ns)
+     - 9.337
+     - 20.510
+     - 0.502
+     - 30.347
+     - 100%
+     - 14.948 (49.3%)
+     - 30.762
+     -
+   * - preview
+     - ``preview``, ``preview_start_ns`` to ``preview_end_ns`` (1,804 to 9,989 ns)
+     - 4.420
+     - 9.127
+     - 0.533
+     - 14.077
+     - 46.4%
+     - 8.575 (60.9%)
+     - 30.793
+     -
+   * - idle
+     - ``idle``, ``idle_start_ns`` to ``idle_end_ns`` (5,972 to 7,973 ns)
+     - 0.054
+     - 0.387
+     - 0.590
+     - 1.031
+     - 3.4%
+     - 0.699 (67.8%)
+     - 1.160
+     -
+
+The totals are sums over instances and agree with the tool's own group totals within 0.5%.
+``power_ratio.sh`` reads those group totals to three digits, which gives 30.30, 14.10 and
+1.03 mW, so it prints 46.5% and 3.4%. The clock network is every buffer, inverter and clock
+gate between a clock port and the register clock pins. Registers are counted with their
+units.
+
+The SRAM column is the fakeram Liberty's figure, which charges 1.345 pJ on every edge of a
+macro's clock whether or not the macro is enabled. That is why preview shows as much as full
+load, and why it is more than twice the 12.0 mW that the specification counts for the nine
+macros in the IR analysis (2.0 mW for each 256x128 and 0.8 mW for each 128x64). Neither
+figure enters the ratios, which count standard cells only. In idle the macro clocks are
+gated and only their leakage remains.
+
+Idle is 3.4% of full load and meets its target. Its functional power comes from the free
+clock (0.406 mW, the tree from the port to the root gate and the always-on flops) and the
+ring clock, and the rest is leakage, as the plan expects.
+
+Clock tree by level
+-------------------
+
+The core clock passes three gate levels: the root gate, a unit gate per unit and the
+register-group gates that synthesis infers from load enables. A gate's internal power and
+leakage belong to the level at its clock input, and the switching power of the net that it
+drives belongs to the level below.
+
+.. list-table:: Clock network by level, run P10a (mW)
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - level
+     - full load
+     - preview
+     - idle
+   * - free clock, port to root gate and always-on flops
+     - 0.406
+     - 0.406
+     - 0.405
+   * - root gate to the group gates (835 cells)
+     - 5.478
+     - 5.449
+     - 0.043
+   * - group gates to registers (3,514 cells)
+     - 9.027
+     - 2.682
+     - 0.214
+   * - ring clock
+     - 0.038
+     - 0.038
+     - 0.037
+
+Below the group gates preview costs 30% of full load, close to its share of the traffic. The
+part between the root gate and the group gates costs the same in both, because every gate
+at the root and unit levels passes every edge of both windows. In preview that part alone
+is 39% of the standard-cell power.
+
+.. list-table:: Root gate to group gates by unit gate, run P10a (mW, whole cells)
+   :header-rows: 1
+   :widths: 30 12 12
+
+   * - unit gate
+     - full load
+     - preview
+   * - ``u_cg_label`` (labeller and table)
+     - 2.164
+     - 2.129
+   * - ``u_cg_stats``
+     - 1.652
+     - 1.639
+   * - ``u_cg_front`` (stream input, lanes, kept, lsq)
+     - 0.893
+     - 0.866
+   * - trunk, root gate to the unit gates
+     - 0.659
+     - 0.659
+   * - ``u_cg_nbhd``
+     - 0.321
+     - 0.319
+   * - ``u_cg_out``
+     - 0.214
+     - 0.215
+
+Units
+-----
+
+Logic and buffers are counted with the registers that they feed. The clock network is kept
+apart.
+
+.. list-table:: Standard cells by unit, run P10a (mW)
+   :header-rows: 1
+   :widths: 20 12 12 12 12
+
+   * - unit
+     - full load
+     - preview
+     - idle
+     - preview of full
+   * - clock network
+     - 14.948
+     - 8.575
+     - 0.699
+     - 57%
+   * - ``u_labeler`` (with the table)
+     - 4.334
+     - 1.586
+     - 0.229
+     - 37%
+   * - ``u_lsq``
+     - 3.548
+     - 1.682
+     - 0.020
+     - 47%
+   * - lanes
+     - 3.371
+     - 0.814
+     - 0.015
+     - 24%
+   * - ``u_stats``
+     - 1.175
+     - 0.329
+     - 0.024
+     - 28%
+   * - ``u_stream_in``
+     - 1.075
+     - 0.278
+     - 0.006
+     - 26%
+   * - ``u_map_out``
+     - 0.638
+     - 0.247
+     - 0.001
+     - 39%
+   * - ``u_nbhd``
+     - 0.608
+     - 0.155
+     - 0.003
+     - 26%
+   * - ``u_kept``
+     - 0.496
+     - 0.325
+     - 0.016
+     - 66%
+   * - the rest
+     - 0.157
+     - 0.088
+     - 0.017
+     -
+
+Most units spend about a quarter of their full-load power in preview, as the traffic does.
+``u_lsq`` (47%) and ``u_kept`` (66%) keep more, and their cells have not yet been traced.
+
+Preview
+-------
+
+In the preview window the root gate's enable is high in every cycle, and so is each of its
+terms: ``vec_ready`` (high while the input buffer can take a group, which at one group in
+four is always), and the root hold flop, which follows the front and output unit enables,
+and those follow the pass state. Removing ``vec_ready`` from the root enable would therefore
+change nothing in preview. Neither would enables that follow each unit's own work at the
+front: in simulation of the preview window some stage of the stream input, lanes, kept or
+lsq holds a group in every cycle, because the front is deeper than the four cycles between
+groups.
+
+The units behind the front are emptier. Stats has work in 13% of preview cycles, the
+labeller and the neighbourhood at least 73%, and the output at least 47% (the last two from
+the union of their stage valids, which leaves out some internal state, so they are lower
+bounds). A stats unit gate that opens within a pass only while stats has work (a closure or
+merge arrives, a queue, the walker, a bank or a pulse register still holds something, or the
+resolve is running) is kept as a patch beside the run record of P10's power breakdown. It
+passes the bench and coverage but not the mutant check, because a wake stuck high changes no
+output, so the branch's RTL does not have it. The estimate below is for that patch.
+
+.. list-table:: Estimate with the stats wake, from run P10a's routed figures (mW)
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - figure
+     - full load
+     - preview
+     - idle
+   * - stats unit gate open, share of cycles (RTL simulation)
+     - 68.5%
+     - 13.4%
+     - 0%
+   * - standard cells, P10a
+     - 30.347
+     - 14.077
+     - 1.031
+   * - ``u_cg_stats`` branch saved
+     - 0.521
+     - 1.420
+     - 0
+   * - standard cells, estimate
+     - 29.83
+     - 12.66
+     - 1.03
+   * - of full load, estimate
+     - 100%
+     - 42.4%
+     - 3.5%
+   * - stats SRAMs (fakeram Liberty, estimate)
+     - 7.89
+     - 1.96
+     - 0.52
+
+The estimate scales the branch's routed power by the share of cycles that the gate passes
+and assumes that the tree below it is unchanged, so it needs a layout run to be confirmed.
+The stats SRAMs take 11.29, 11.28 and 0.52 mW in P10a. Preview still misses 40%. Gating the
+labeller, table and neighbourhood by their own work could save at most about 0.7 mW of
+preview power by the occupancy above, which would bring preview to about 40%.
+
+``u_lsq`` keeps 47% of its full-load power in preview for a reason of its own. Its first two
+stages load zeros on the edge after every group, so that the accumulators can take their
+held carries on any edge, and at one group in four each sum bit then changes twice a group
+instead of once. ``u_kept`` (66%) has not been traced. The clock tree's structure between the
+unit gates and the group gates (835 cells that run on every edge of a pass) is the other
+place to look.

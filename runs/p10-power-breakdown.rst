@@ -1,0 +1,114 @@
+P10a power breakdown and the stats wake (patch, not applied)
+============================================================
+
+``power_ratio.sh`` gave preview 46.5% of full load on P10a's final database at TT with its
+extracted parasitics, against at most 40%, and idle 3.4%. We ran it again on ``final.odb``
+and ``final.spef`` of P10a with the bench of commit b659c28 and got the same figures (14.10,
+30.30 and 1.03 mW), then split the three windows with ``make power-breakdown``::
+
+   Clock network by level (mW); a gate's own switching is counted on the level that it drives
+     level                                                 full load    preview       idle
+     free clock, port to root gate and always-on flops         0.406      0.406      0.405
+     root gate to group gates                                  5.478      5.449      0.043
+     group gates to registers                                  9.027      2.682      0.214
+
+   Root and unit gates: enable duty and share of cycles clocked
+     u_cg_root.u_icg                    root_en                       1.000/1.000      1.000/1.000      0.000/0.000
+     u_cg_stats.u_icg                   stats_en                      1.000/1.000      1.000/1.000      0.000/0.000
+     group gates                        -                                 -/0.150          -/0.043          -/0.000
+
+   Handshakes and root hold flops: duty and toggles a cycle
+     vec_ready                                                        0.999/0.002      1.000/0.000      0.000/0.000
+     u_pass_ctrl.root_hold                                            1.000/0.000      1.000/0.000      0.000/0.000
+
+Below the group gates preview costs 30% of full load, but the 835 cells between the root gate
+and the group gates cost the same in both windows, 39% of the preview figure. The root gate
+and every unit gate pass every edge of the preview window, while the group gates below them
+are open in 4.3% of the cycles on average.
+
+The first run of the breakdown failed on its own check, because ``report_power`` prints and
+returns nothing, so the report section came out empty::
+
+   power_breakdown: FAIL (build/checks/power/workload_breakdown.txt: report_power has no row
+   Sequential, Combinational, Clock, Macro, Pad, Total)
+
+The script now writes the group totals to a file and copies them into the report.
+
+Cause
+-----
+
+The suspicion was that the root gate stays open because ``vec_ready`` is held high (the fix
+of the second review's case R4). It is high in every preview cycle, but the root hold flop is
+too, because it follows the front and output unit enables, and those follow
+``pass_active``. Without the ready term the root gate would stay open just the same. Unit
+enables that followed each unit's own stages would not shut the front either: a probe of the
+RTL bench found a group in some stage of the stream input, lanes, kept or lsq in all 8,185
+cycles of the window. The other units are emptier. Over the same window the labeller and
+neighbourhood stages hold a group in at least 5,950 cycles, the output in at least 3,833, and
+stats has work in 1,095. So capturing the streams on a gate of their own, as first proposed,
+would save nothing in any window, and it was not made.
+
+A second, smaller cause is in ``u_lsq``. Its first two stages load zeros on the edge after
+every group, so that the accumulators can take their held carries on any edge. At one group
+in four every sum bit then changes twice a group: ``one_count[3]`` toggles 2,961 times in
+the preview window against 3,120 at full load, with a quarter of the groups.
+
+Fix tried: the stats wake
+-------------------------
+
+``runs/p10-stats-wake.patch`` opens the stats unit gate, within a pass, only while stats has
+work. ``stats_wake`` covers the pass start, closures, merges and ``label_done`` from the
+labeller, the closure queue, the intake registers, the merge queue and walker, the stall
+flag, each bank's access pipeline, clear pointer and port enables, the done and kept flag
+pulses, and every resolve state. With the wake low no register of stats changes from any
+state, reachable or not (the merge write pointer now moves only on an arrival, for that
+reason). Outside a pass the enable is the registered one as before, so reset and BIST are
+unchanged. A held accumulator waits for an input or a flush and does not keep the gate open.
+The patch also updates the specification's Clock gating section, the unit signal table and
+the stats unit bench, which now runs stats behind a gate opened by its wake.
+
+=================================  ===========  ===========  ===========
+figure                             full load    preview      idle
+=================================  ===========  ===========  ===========
+stats gate open, RTL bench         68.5%        13.4%        0%
+standard cells, P10a (mW)          30.347       14.077       1.031
+stats branch saved (mW)            0.521        1.420        0
+standard cells, estimate (mW)      29.83        12.66        1.03
+of full load                       100%         46.4% to     3.4% to
+                                                42.4%        3.5%
+=================================  ===========  ===========  ===========
+
+The estimate scales the routed power of the stats branch (1.652 and 1.639 mW) by the share of
+cycles that the gate passes. It has not been checked on a layout. By the same occupancy,
+gating the labeller, table and neighbourhood could save at most about 0.7 mW more, so unit
+enables alone bring preview to about 40% at best.
+
+With the patch, sign-off ``design``, ``bench`` (ten runs) and ``coverage`` pass, and so do the
+stats and control unit benches. ``mutants`` fails::
+
+   FAIL  mutants      1 of 2 items passed, 1079 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 22 (all): rtl/stats.sv:753: 'assign stats_wake = !rst_sync_n ||
+           pass_start || bist_mode || label_done' stuck at 1, in the logic of u_pass_ctrl.stats_wake
+
+A wake stuck at 1 is the design before the patch, so no output can show it and no test can
+catch it. The check's proof of that equivalence did not finish within its limit, the first
+time with the wake covering reachable states only and again with the wake made complete. The
+other four survivors of the draw (3, 7, 19 and 29, in the labeller, ``mdl_seen``, a bank
+wrapper's chip enable and a bank's in-flight compare) are in code that the patch does not
+touch, and with them the draw is at its bar of 26 caught, so the new survivor fails it. The
+change therefore stays a patch, and the branch keeps the RTL of main.
+
+The stats wake leaves the unit 363 ps after the clock at SS with ideal wires. In run P08's
+tree the unit gates are clocked 120 to 320 ps ahead of the mean register (233 to 433 ps
+against 553 ps), so the enable has at least about 650 ps from the register clock to the gate,
+less the gate's setup. ``make unit-timing UNIT=stats`` reads +247 ps at 17,862 cells with the
+patch, against +244 ps at 17,867 without it.
+
+The bench keeps two ``stalls`` cases from this work, ``small`` and ``chain`` offered in bursts
+after pauses of 64 cycles, so every burst starts in units that have been idle. They stand
+for case R4 and pass on the RTL of main.
+
+Not checked: no layout run has the patch, so the enable path's timing, the tree's response and
+the ratios are estimates. ``gatesim``, ``equiv`` and the design review of the change were not
+run. The ``u_lsq`` cause has no fix yet.

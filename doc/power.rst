@@ -218,7 +218,8 @@ apart.
      -
 
 Most units spend about a quarter of their full-load power in preview, as the traffic does.
-``u_lsq`` (47%) and ``u_kept`` (66%) keep more, and their cells have not yet been traced.
+``u_lsq`` (47%) and ``u_kept`` (66%) keep more. The section below explains ``u_lsq``, whose
+RTL has changed since P10a.
 
 Preview
 -------
@@ -235,54 +236,75 @@ groups.
 The units behind the front are emptier. Stats has work in 13% of preview cycles, the
 labeller and the neighbourhood at least 73%, and the output at least 47% (the last two from
 the union of their stage valids, which leaves out some internal state, so they are lower
-bounds). A stats unit gate that opens within a pass only while stats has work (a closure or
-merge arrives, a queue, the walker, a bank or a pulse register still holds something, or the
-resolve is running) is kept as a patch beside the run record of P10's power breakdown. It
-passes the bench and coverage but not the mutant check, because a wake stuck high changes no
-output, so the branch's RTL does not have it. The estimate below is for that patch.
+bounds).
 
-.. list-table:: Estimate with the stats wake, from run P10a's routed figures (mW)
+``u_lsq`` kept 47% of its full-load power in preview for a reason of its own. Its first two
+stages loaded zeros on the edge after every group, so that the accumulators could take their
+held carries on any edge, and at one group in four each sum bit then changed twice a group
+instead of once. They now load zeros only after the frame's last group, which is the only
+time the accumulators take carries without a group. In RTL simulation the unit's nets toggle
+1.84 million times in the preview window against 4.16 million before, and 7.21 against 7.22
+million at full load. ``u_kept`` (66%) has not been traced.
+
+A stats unit gate that opens within a pass only while stats has work (a closure or merge
+arrives, a queue, the walker, a bank or a pulse register still holds something, or the
+resolve is running) is kept as a patch beside the run record of P10a's power breakdown. It
+passes the bench and coverage but not the mutant check, because a wake stuck high changes no
+output and the check could not prove it, so the branch's RTL does not have it.
+
+.. list-table:: Estimates from run P10a's routed figures (mW)
    :header-rows: 1
-   :widths: 30 14 14 14
+   :widths: 36 14 14 14
 
    * - figure
      - full load
      - preview
      - idle
-   * - stats unit gate open, share of cycles (RTL simulation)
-     - 68.5%
-     - 13.4%
-     - 0%
    * - standard cells, P10a
      - 30.347
      - 14.077
      - 1.031
-   * - ``u_cg_stats`` branch saved
+   * - ``u_lsq`` zeros after the last group only, saved
+     - 0
+     - 0.78
+     - 0
+   * - standard cells with the ``u_lsq`` change
+     - 30.35
+     - 13.30
+     - 1.03
+   * - of full load
+     - 100%
+     - 43.8%
+     - 3.4%
+   * - stats unit gate open, share of cycles (RTL simulation)
+     - 68.5%
+     - 13.4%
+     - 0%
+   * - ``u_cg_stats`` branch saved by the stats wake
      - 0.521
      - 1.420
      - 0
-   * - standard cells, estimate
+   * - standard cells with both
      - 29.83
-     - 12.66
+     - 11.88
      - 1.03
-   * - of full load, estimate
+   * - of full load
      - 100%
-     - 42.4%
+     - 39.8%
      - 3.5%
-   * - stats SRAMs (fakeram Liberty, estimate)
+   * - stats SRAMs with the stats wake (fakeram Liberty)
      - 7.89
      - 1.96
      - 0.52
 
-The estimate scales the branch's routed power by the share of cycles that the gate passes
-and assumes that the tree below it is unchanged, so it needs a layout run to be confirmed.
-The stats SRAMs take 11.29, 11.28 and 0.52 mW in P10a. Preview still misses 40%. Gating the
-labeller, table and neighbourhood by their own work could save at most about 0.7 mW of
-preview power by the occupancy above, which would bring preview to about 40%.
+The ``u_lsq`` figure takes the unit's routed preview power to a quarter of its full-load
+power, as its toggles now are (25.5%). Scaled by the fall in toggles alone it would save
+0.94 mW. The stats figure scales the branch's routed power by the share of cycles that the
+gate passes and assumes that the tree below it is unchanged. Neither has been checked on a
+layout, and the cells of the group-gate tree that ``u_lsq`` no longer clocks twice a group
+are not counted. The stats SRAMs take 11.29, 11.28 and 0.52 mW in P10a.
 
-``u_lsq`` keeps 47% of its full-load power in preview for a reason of its own. Its first two
-stages load zeros on the edge after every group, so that the accumulators can take their
-held carries on any edge, and at one group in four each sum bit then changes twice a group
-instead of once. ``u_kept`` (66%) has not been traced. The clock tree's structure between the
-unit gates and the group gates (835 cells that run on every edge of a pass) is the other
-place to look.
+With both changes preview comes to about 40%, too close to count as met before a layout run.
+Gating the labeller, table and neighbourhood by their own work could save at most about
+0.7 mW more by the occupancy above. The clock tree's structure between the unit gates and
+the group gates (835 cells that run on every edge of a pass) is the other place to look.

@@ -1,5 +1,5 @@
-P10a power breakdown and the stats wake (patch, not applied)
-============================================================
+P10a power breakdown, the lsq zeros and the stats wake (patch)
+==============================================================
 
 ``power_ratio.sh`` gave preview 46.5% of full load on P10a's final database at TT with its
 extracted parasitics, against at most 40%, and idle 3.4%. We ran it again on ``final.odb``
@@ -53,6 +53,21 @@ every group, so that the accumulators can take their held carries on any edge. A
 in four every sum bit then changes twice a group: ``one_count[3]`` toggles 2,961 times in
 the preview window against 3,120 at full load, with a quarter of the groups.
 
+Fix: zeros in lsq only after the last group
+-------------------------------------------
+
+The accumulators load only with a group or while they drain after the frame's last group, so
+the zeros between groups served nothing. Commit 269cfd1 loads them only on the edge after the
+last group, where the draining needs them. In RTL simulation u_lsq's nets toggle 1.84 million
+times in the preview window against 4.16 million before, and 7.21 against 7.22 million at
+full load. Taking the unit's routed preview power (1.682 mW) to a quarter of its full-load
+power (3.548 mW), as its toggles now are, saves 0.78 mW, which brings preview to 43.8% on
+its own. Sign-off ``design``, ``bench``, ``coverage`` and ``mutants`` pass with it (26 of 30,
+the same four survivors; the change's enable stuck at 1 was proved equivalent). ``make
+unit-timing UNIT=lsq`` reads +183 ps against +226 ps before. The worst path moved to the
+``one_y_gx`` increment, which the change does not touch and which reads +245 ps in the
+netlist before, so the difference comes from the mapping.
+
 Fix tried: the stats wake
 -------------------------
 
@@ -68,23 +83,25 @@ The patch also updates the specification's Clock gating section, the unit signal
 the stats unit bench, which now runs stats behind a gate opened by its wake.
 
 =================================  ===========  ===========  ===========
-figure                             full load    preview      idle
+figure (mW unless stated)          full load    preview      idle
 =================================  ===========  ===========  ===========
+standard cells, P10a               30.347       14.077       1.031
+lsq zeros, saved                   0            0.78         0
 stats gate open, RTL bench         68.5%        13.4%        0%
-standard cells, P10a (mW)          30.347       14.077       1.031
-stats branch saved (mW)            0.521        1.420        0
-standard cells, estimate (mW)      29.83        12.66        1.03
+stats branch saved                 0.521        1.420        0
+standard cells, estimate           29.83        11.88        1.03
 of full load                       100%         46.4% to     3.4% to
-                                                42.4%        3.5%
+                                                39.8%        3.5%
 =================================  ===========  ===========  ===========
 
-The estimate scales the routed power of the stats branch (1.652 and 1.639 mW) by the share of
-cycles that the gate passes. It has not been checked on a layout. By the same occupancy,
-gating the labeller, table and neighbourhood could save at most about 0.7 mW more, so unit
-enables alone bring preview to about 40% at best.
+The stats figure scales the routed power of the stats branch (1.652 and 1.639 mW) by the
+share of cycles that the gate passes. With the stats wake alone the estimate is 42.4%, with
+the lsq change alone 43.8%, and with both 39.8%, too close to 40% to count as met before a
+layout run. By the same occupancy, gating the labeller, table and neighbourhood could save
+at most about 0.7 mW more.
 
-With the patch, sign-off ``design``, ``bench`` (ten runs) and ``coverage`` pass, and so do the
-stats and control unit benches. ``mutants`` fails::
+With the patch on the RTL of main, sign-off ``design``, ``bench`` (ten runs) and ``coverage``
+pass, and so do the stats and control unit benches. ``mutants`` fails::
 
    FAIL  mutants      1 of 2 items passed, 1079 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
@@ -97,7 +114,8 @@ time with the wake covering reachable states only and again with the wake made c
 other four survivors of the draw (3, 7, 19 and 29, in the labeller, ``mdl_seen``, a bank
 wrapper's chip enable and a bank's in-flight compare) are in code that the patch does not
 touch, and with them the draw is at its bar of 26 caught, so the new survivor fails it. The
-change therefore stays a patch, and the branch keeps the RTL of main.
+change therefore stays a patch, and the branch keeps the stats unit and pass sequencer of
+main. The patch applies to commit 269cfd1.
 
 The stats wake leaves the unit 363 ps after the clock at SS with ideal wires. In run P08's
 tree the unit gates are clocked 120 to 320 ps ahead of the mean register (233 to 433 ps
@@ -109,6 +127,7 @@ The bench keeps two ``stalls`` cases from this work, ``small`` and ``chain`` off
 after pauses of 64 cycles, so every burst starts in units that have been idle. They stand
 for case R4 and pass on the RTL of main.
 
-Not checked: no layout run has the patch, so the enable path's timing, the tree's response and
-the ratios are estimates. ``gatesim``, ``equiv`` and the design review of the change were not
-run. The ``u_lsq`` cause has no fix yet.
+Not checked: no layout run has either change, so the ratios, the stats enable path's timing
+and the tree's response are estimates. ``gatesim``, ``equiv`` and a design review of the
+changes were not run. Why ``u_kept`` keeps 66% of its full-load power in preview has not been
+traced.

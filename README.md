@@ -231,5 +231,5 @@ and the project's own checks are make targets: `check-floorplan`, `check-gating`
 | `flow/` | synthesis and layout scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, units, review table |
+| `doc/` | specification, interface, units, power, review table |
 | `runs/` | run table and run records |

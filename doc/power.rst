@@ -218,8 +218,8 @@ apart.
      -
 
 Most units spend about a quarter of their full-load power in preview, as the traffic does.
-``u_lsq`` (47%) and ``u_kept`` (66%) keep more. The section below explains ``u_lsq``, whose
-RTL has changed since P10a.
+``u_lsq`` (47%) and ``u_kept`` (66%) keep more, for reasons that the next section gives. The
+RTL of ``u_lsq`` has changed since P10a for that reason.
 
 Preview
 -------
@@ -244,7 +244,11 @@ held carries on any edge, and at one group in four each sum bit then changed twi
 instead of once. They now load zeros only after the frame's last group, which is the only
 time the accumulators take carries without a group. In RTL simulation the unit's nets toggle
 1.84 million times in the preview window against 4.16 million before, and 7.21 against 7.22
-million at full load. ``u_kept`` (66%) has not been traced.
+million at full load. In ``u_kept`` (66%) the flops take a third of their full-load power, but
+its logic and placement buffers take 0.165 mW in preview against 0.017 mW at full load. They
+are the fan-out of control nets that stay constant when a group comes every cycle and toggle
+with every group in preview. In pass 1 the unit looks up only label 0, so holding those nets
+in a vector pass could save most of it, about 0.15 mW.
 
 A stats unit gate that opens within a pass only while stats has work (a closure or merge
 arrives, a queue, the walker, a bank or a pulse register still holds something, or the

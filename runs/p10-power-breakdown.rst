@@ -129,5 +129,6 @@ for case R4 and pass on the RTL of main.
 
 Not checked: no layout run has either change, so the ratios, the stats enable path's timing
 and the tree's response are estimates. ``gatesim``, ``equiv`` and a design review of the
-changes were not run. Why ``u_kept`` keeps 66% of its full-load power in preview has not been
-traced.
+changes were not run. ``u_kept`` keeps 66% of its full-load power in preview, because the
+logic and placement buffers on its control nets (0.165 mW against 0.017 mW at full load)
+toggle with every group; that has no fix yet.

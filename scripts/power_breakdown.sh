@@ -22,7 +22,7 @@ done
 pids=()
 for run in workload preview idle; do
   CHECK_DB=$database SPEF=${SPEF:-} ACTIVITY=$out/$run.saif ACTIVITY_SCOPE=activity_dump/bench/dut \
-    REPORT=$out/${run}_breakdown.txt \
+    REPORT=$out/${run}_breakdown.txt INSTANCES=$out/${run}_instances.tsv \
     openroad -no_init -no_splash -threads 1 -exit scripts/power_breakdown.tcl > "$out/${run}_breakdown.log" 2>&1 &
   pids+=($!)
 done

@@ -170,13 +170,22 @@ while {$changed} {
   }
 }
 
-# Sums
+# Sums, and every instance when INSTANCES names a file
+set instances ""
+if {[info exists ::env(INSTANCES)] && $::env(INSTANCES) ne ""} {
+  set instances [open $::env(INSTANCES) w]
+  puts $instances "instance\tmaster\tunit\tclock\tinternal_w\tswitching_w\tleakage_w"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set power [power_of $inst]
   set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "top"}]
+  if {$instances ne ""} {
+    set clock [expr {[dict exists $clock_cell $name] ? [join [dict get $clock_cell $name] /] : "-"}]
+    puts $instances [format "%s\t%s\t%s\t%s\t%.4e\t%.4e\t%.4e" $name [$master getName] $unit $clock {*}$power]
+  }
   if {[$master isBlock]} {
     add_power macros $unit $power
   } else {
@@ -194,6 +203,10 @@ foreach inst [$block getInsts] {
       add_power levels_switching $below [list 0.0 $switching 0.0]
     }
   }
+}
+
+if {$instances ne ""} {
+  close $instances
 }
 
 proc write_table {title table} {

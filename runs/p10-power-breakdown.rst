@@ -115,7 +115,9 @@ other four survivors of the draw (3, 7, 19 and 29, in the labeller, ``mdl_seen``
 wrapper's chip enable and a bank's in-flight compare) are in code that the patch does not
 touch, and with them the draw is at its bar of 26 caught, so the new survivor fails it. The
 change therefore stays a patch, and the branch keeps the stats unit and pass sequencer of
-main. The patch applies to commit 269cfd1.
+main. The patch applies to commit 269cfd1. On that RTL with the patch, the ten bench runs
+and the stats unit bench pass, and the stats gate passes the same 13.4% and 68.5% of cycles
+(assertions not built in, mutants not run).
 
 The stats wake leaves the unit 363 ps after the clock at SS with ideal wires. In run P08's
 tree the unit gates are clocked 120 to 320 ps ahead of the mean register (233 to 433 ps

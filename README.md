@@ -257,5 +257,5 @@ the views and what the chip must meet.
 | `flow/` | synthesis and layout scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, units, review table, integration notes |
+| `doc/` | specification, interface, units, power, review table, integration notes |
 | `runs/` | run table and run records |

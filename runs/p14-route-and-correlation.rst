@@ -48,10 +48,29 @@ or better::
    mg_valid[0] -> u_alt.queue[192]                  -122.2    -239.6    -85.3
 
 C2 did not report the design's worst slack, so whether the -715 ps path gains too is
-not known.
+not known. C3 repeats C2 on P15's tree-stage database (below), with the script's
+design-wide report added. There, global route confirms placement::
+
+   Timing, tree stage, placement parasitics
+   wns max -104.90
+   tns max -80380.96
+   Timing, global route
+   wns max -111.61
+   tns max -76383.80
+
+The worst path after global route (`u_stats` bank 2's `word_access` to `port_word`)
+reads -78.4 ps on placement parasitics, and the 508 nets of C3's 133 worst paths take
+1,719 fF of wire against 1,653 fF estimated (4% more), a quarter of their guides on M7.
+P15's own global route, with the default order, read -297.2 ps on the same database.
+The option goes into the flow after release 1.0 (branch `gr-resistance`), since P15's
+route was already under way.
 
 P14: the committed flow through global and detailed route
 ---------------------------------------------------------
+
+P14's detailed route was stopped in its first pass once P15's global route read -377 ps
+against P14's -815 ps, because the machine holds one detailed route at a time (39 to
+43 GB) and P15 was the better database. P14 therefore reports global route only.
 
 P14's global route repeats P13's exactly (-714.8 ps before repair, 1,562,970 um, 19
 extra rounds, no overflow at the end). The repair that follows makes setup worse::

@@ -25,3 +25,4 @@ p14,route (stopped in its first pass),-814.5 (global route after repair); -714.8
 c1,route_global (P13 tree database; correlation),worst of P13's 40 placed paths per group: -455.8 at global route (-131.4 placed),not run,not run,0 after 19 extra iterations,not routed,not changed
 c2,route_global (P13 tree database; -resistance_aware -critical_nets_percentage 10),worst of the same paths: -138.8 at global route,not run,not run,not recorded,not routed,not changed
 p15,route_global (trial floorplan),-33.7 (placed); -104.9 (tree); -297.2 (global route before repair); -376.6 (after repair),-277.5 (global route after repair),+12.4 ps (tree); -36.5 ps (global route),0 after 13 extra iterations,not routed,24243 (54%; global route)
+c3,route_global (P15 tree database; -resistance_aware -critical_nets_percentage 10),-111.6 (global route before repair; -104.9 on placement parasitics),-76.4,not run,not recorded,not routed,not changed

@@ -1,7 +1,7 @@
 Tradewind-MOS integration
 =========================
 
-``tradewind`` is one flat hard block in ASAP7, 179.55 x 251.37 um, with nine SRAM macros
+``tradewind`` is one flat hard block in ASAP7, 183.60 x 257.04 um, with nine SRAM macros
 inside. It runs at 1.0 GHz on ``clk`` and 100 MHz on the asynchronous ``ring_clk``. Its
 signal pins sit on all four edges on M4 and M5, its supplies come in on M8 and M9 straps
 under the chip's bumps, and a 15 x 15 um keep-out north-east of its centre is left for the
@@ -10,9 +10,11 @@ chip.
 
 The block is not signed off. Every figure below names the run that made it. Most come from
 run P10a, the frozen RTL of commit 5c9b29a through the flow of commit 1d7bd99. P10a has an
-older floorplan than the current flow (the keep-out has since moved 4.5 um east and the
-rows beside the macros have changed), its detailed route still holds 17,626 violations, and
-it is the only run that reached a final database. The views listed next were built from it
+older floorplan than the current flow: its die was 179.55 x 251.37 um, its keep-out sat
+3.6 um east and 32.2 um north of the centre, its west pins were packed into a third of
+the edge, and its detailed route still holds 17,626 violations. It is the only run that
+reached a final database. The outline, pins and keep-out given here are those of the
+current floorplan (commit a67e08a, run P15 placed). The views listed next were built from it
 by ``make views`` at commit 10da3f3 and read back by ``make check-views`` at commit
 a762d74. Figures that rest on the SRAM models are estimates, because those models have a
 typical view only. They are marked as such.
@@ -56,9 +58,9 @@ Outline and pins
 
 The block's origin is its lower left corner. The core is inset by 2.16 um (eight rows) on
 every side. Every signal pin is a 0.084 x 0.024 um rectangle on the die edge, placed by
-OpenROAD's pin placer from the placement, so pin positions move from run to run. Each
-interface stays on its edge and layer (``flow/pins.tcl``), and the floorplan check holds
-every run to that.
+OpenROAD's pin placer from the placement, at least seven tracks (0.336 um) apart, so pin
+positions move from run to run. Each interface stays on its edge and layer
+(``flow/pins.tcl``), and the floorplan check holds every run to that.
 
 =====  =====  =====  ================================================  =====================
 edge   layer  pins   ports                                             span in P10a (um)
@@ -69,8 +71,10 @@ north  M5     22     ``ring_*``                                        x 48.11 t
 south  M5     37     ``scan_*``, ``test_mode``, ``bist_*``             x 0.78 to 46.28
 =====  =====  =====  ================================================  =====================
 
-The closest pins stand 0.096 um apart, two tracks, on every edge. In P10a ``clk`` sat at
-y = 116.17 um on the west edge and ``ring_clk`` at x = 54.06 um on the north edge. Every
+The spans above are P10a's, where the closest pins stood 0.096 um apart, two tracks; in the
+current floorplan the pin placer keeps seven tracks between pins, and the 648 west pins
+spread over most of the 257 um edge. In P10a ``clk`` sat at y = 116.17 um on the west
+edge and ``ring_clk`` at x = 54.06 um on the north edge. Every
 port is driven or received through one buffer beside its pin, and the first and last
 registers stand in strips along the edge, so the chip sees one buffer's load or drive at
 each pin. The abstract marks ``clk`` and ``ring_clk`` as clock pins. The kit's LEF carries
@@ -84,11 +88,11 @@ Keep-out and thermal sensor
 ---------------------------
 
 The keep-out is a 15 x 15 um square with no cells, no taps and obstructions on M1 to M4.
-The floorplan script places its bottom edge a tenth of the core height above the core's
-centre, and its east edge 6.08 um (a macro halo and a 5 um lane of rows) west of the inner
-column of statistics banks. In P10a it covered x 85.914 to 100.914 um and y 150.390 to
-165.390 um, 3.6 um east and 32.2 um north of the core centre. The current flow puts it at
-8.1 um east and 32.2 um north (run P13, placed). The abstract repeats its M1 to M4
+The floorplan script places its bottom edge a twentieth of the core height above the
+core's centre, and its east edge 6.08 um (a macro halo and a 5 um lane of rows) west of
+the inner column of statistics banks. In the current floorplan its centre lies 24.2 um east
+and 20.2 um north of the core centre (run P15). In P10a it covered x 85.914 to 100.914 um
+and y 150.390 to 165.390 um, 3.6 um east and 32.2 um north of the core centre. The abstract repeats its M1 to M4
 rectangles inside the whole-layer obstructions, so that the chip's flow can find it.
 
 The SoC's thermal sensor goes in this square. Only M1 to M4 are free there. The block's
@@ -123,24 +127,25 @@ M9     1.6       12.5         vertical straps, supply only, under the bumps
 =====  ========  ===========  ===========================================================
 
 On M8 and M9 each net repeats every 12.5 um and the two nets alternate 6.25 um apart. A
-``VDD`` strap on each layer runs through the die's centre, (89.775, 125.685) um. In the
-abstract ``VDD`` has 34 strap pins (19 on M8, 15 on M9) and ``VSS`` 33 (19 and 14).
+``VDD`` strap on each layer runs through the die's centre, (91.80, 128.52) um in the
+current floorplan. In P10a's abstract ``VDD`` had 34 strap pins (19 on M8, 15 on M9) and
+``VSS`` 33 (19 and 14).
 
 The block is fed from bumps on a 50 um pitch for each rail, 16 um pads, with the ``VSS``
 array offset from ``VDD`` by 25 um in both axes and a ``VDD`` bump at the die's centre. The
 chip must therefore place the block with its centre on a ``VDD`` bump site. Relative to the
-block's origin the bumps stand at:
+block's origin the bumps stand at (current floorplan, ``signoff/tradewind.power.toml``):
 
 ======  =====  ==================================  ===================================
 supply  bumps  x (um)                              y (um)
 ======  =====  ==================================  ===================================
-VDD     15     39.775, 89.775, 139.775             25.685, 75.685, 125.685, 175.685,
-                                                   225.685
-VSS     20     14.775, 64.775, 114.775, 164.775    50.685, 100.685, 150.685, 200.685,
-                                                   250.685
+VDD     15     41.80, 91.80, 141.80                28.52, 78.52, 128.52, 178.52,
+                                                   228.52
+VSS     24     16.80, 66.80, 116.80, 166.80        3.52, 53.52, 103.52, 153.52,
+                                                   203.52, 253.52
 ======  =====  ==================================  ===================================
 
-The top row of ``VSS`` bumps straddles the north edge. Each pad shorts the M9 straps of its
+The bottom and top rows of ``VSS`` bumps straddle the south and north edges. Each pad shorts the M9 straps of its
 net that run under it, and sign-off takes those straps every 2 um across the pad as ideal
 sources (``signoff/tradewind.power.toml``, written by ``flow/sources.tcl``).
 

@@ -139,6 +139,16 @@ around (70 to 110, 130 to 145) um, west and south of the keep-out
 (`runs/p15_congestion_5.png`, from `scripts/congestion_map.py`); after ten rounds one
 cell overflowed.
 
+P15's detailed route runs with the default global route, four passes on eight
+threads. Its first pass took 37 minutes (4 h 52 min of CPU, 38 GB) and left as many
+violations as P10a's first pass::
+
+   [INFO DRT-0199]   Number of violations = 63020.
+   [INFO DRT-0267] cpu time = 04:52:10, elapsed time = 00:37:32, memory = 36640.79 (MB), peak = 38231.95 (MB)
+
+so the first pass's count is not set by the overflow that global route leaves, which was
+none in both runs. Its second pass had not ended when this record was written.
+
 An RTL trial
 ------------
 

@@ -16,8 +16,12 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
 
 # Global route
+# The tenth of the nets with the least slack are routed first and on the layers of
+# least resistance. With the default order P15's global route read -297 ps before
+# repair against -105 ps on placement parasitics; so routed it read -112 ps (run C3).
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/route_global_congestion.rpt -congestion_report_iter_step 5 -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/route_global_congestion.rpt -congestion_report_iter_step 5 \
+  -resistance_aware -critical_nets_percentage 10 -verbose
 estimate_parasitics -global_routing
 report_summary "global route, before repair"
 report_units "global route, before repair" min

@@ -62,8 +62,7 @@ The worst path after global route (`u_stats` bank 2's `word_access` to `port_wor
 reads -78.4 ps on placement parasitics, and the 508 nets of C3's 133 worst paths take
 1,719 fF of wire against 1,653 fF estimated (4% more), a quarter of their guides on M7.
 P15's own global route, with the default order, read -297.2 ps on the same database.
-The option goes into the flow after release 1.0 (branch `gr-resistance`), since P15's
-route was already under way.
+The option is in the flow from commit 0ff2fbe, after P15's route had started.
 
 P14: the committed flow through global and detailed route
 ---------------------------------------------------------

@@ -71,8 +71,8 @@ Closed:
   the current one (P15, -33.7 ps).
 - Placement and global route agree when the critical nets are routed first: run C3 reads
   -111.6 ps at global route against -104.9 ps on placement parasitics, and 4% more wire
-  capacitance on its 133 worst paths. The option is on branch `gr-resistance` and not yet
-  in the flow.
+  capacitance on its 133 worst paths. The flow's global route takes that option from
+  commit 0ff2fbe on; P15 was routed before it.
 - The outline from the measured growth: 54.0% at P15's global route, inside the
   specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.

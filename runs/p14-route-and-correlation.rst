@@ -146,7 +146,16 @@ violations as P10a's first pass::
    [INFO DRT-0267] cpu time = 04:52:10, elapsed time = 00:37:32, memory = 36640.79 (MB), peak = 38231.95 (MB)
 
 so the first pass's count is not set by the overflow that global route leaves, which was
-none in both runs. Its second pass had not ended when this record was written.
+none in both runs. The next passes::
+
+   [INFO DRT-0199]   Number of violations = 18317.
+   [INFO DRT-0267] cpu time = 08:13:29, elapsed time = 01:03:18, memory = 38341.93 (MB), peak = 42385.64 (MB)
+   [INFO DRT-0199]   Number of violations = 16554.
+   [INFO DRT-0267] cpu time = 08:36:17, elapsed time = 01:06:06, memory = 37901.16 (MB), peak = 42385.64 (MB)
+
+After the third pass the violations were mostly end-of-line keep-outs (4,530 on M2,
+1,559 on M3, 1,548 on M4), shorts (1,042 on M2, 847 on M3) and spacing on M3 (2,026),
+1,133,932 um of wire. The fourth pass had not ended when this record was written.
 
 An RTL trial
 ------------

@@ -155,7 +155,15 @@ none in both runs. The next passes::
 
 After the third pass the violations were mostly end-of-line keep-outs (4,530 on M2,
 1,559 on M3, 1,548 on M4), shorts (1,042 on M2, 847 on M3) and spacing on M3 (2,026),
-1,133,932 um of wire. The fourth pass had not ended when this record was written.
+1,133,932 um of wire. The fourth and fifth passes, which rip up only around the
+violations, took 30 and 12 minutes::
+
+   [INFO DRT-0199]   Number of violations = 2027.
+   [INFO DRT-0199]   Number of violations = 879.
+   [INFO DRT-0267] cpu time = 27:50:34, elapsed time = 03:37:15, memory = 35539.45 (MB), peak = 42385.64 (MB)
+
+`ROUTE_PASSES=4` gives five passes (the router's iterations 0 to 4). P15's route ended
+at 879 violations and 54% utilization (24,243 um2), with no antenna faults reported.
 
 An RTL trial
 ------------

@@ -22,8 +22,8 @@ floorplan and flow, RTL of commit 5c9b29a): `SIGNOFF FAIL tradewind (not signed 
 passed; failed: rtl, routing, ir, drc, lvs, slack, clocks, electrical` (run record P10,
 `runs/signoff.csv`). The current flow, with run P15's floorplan (commit a67e08a), has been
 run from synthesis through global route, and P15's detailed route was still running when
-this README was written (16,554 violations after its third pass of four), so no
-sign-off figure below is from the current floorplan.
+this README was first written; it has since ended at 879 violations after five passes,
+and its sign-off run is described below where it has finished.
 Setup at SS misses by 377 ps at P15's global route after repair, and by 112 ps before
 repair with the critical nets routed first (run C3), against 33.7 ps after placement.
 Every miss stands in `signoff/pending`.
@@ -54,7 +54,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed on P10a: VDD 6.07%, VSS 1.46% with the feed points under each pad (`signoff --only ir`) | P10a |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | RTL |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` | P10a |
-| DRC, LVS | clean | missed on P10a: `drc` 12 of 15 deck items, `lvs` 722 shorts, `routing` 17,626 router violations; P15's router left 16,554 after its third pass | P10a, P15 |
+| DRC, LVS | clean | missed on P10a: `drc` 12 of 15 deck items, `lvs` 722 shorts, `routing` 17,626 router violations; P15's router left 879 after five passes | P10a, P15 |
 | CI | 20 minutes | 920 s (`.ci/run`, fresh clone of commit c496a04, empty HOME, six pinned cores beside a detailed route) | CI |
 
 ## Status
@@ -85,8 +85,8 @@ Closed:
 Open (each in `signoff/pending` with its figure, or below):
 - No layout of the current floorplan has been through detailed routing and sign-off. P15's
   detailed route left 63,020 violations after its first pass (37 minutes on eight
-  threads), 18,317 after its second (63 minutes) and 16,554 after its third (66 minutes),
-  and was in its fourth and last when this was written.
+  threads), 18,317 after its second, 16,554 after its third, 2,027 after its fourth and
+  879 after its fifth and last (3 h 37 min in all).
 - Timing: P15 reads -376.6 ps after repair at global route, where `repair_design` cost 58
   ps and the hold repair left -36.5 ps. The clock tree's skew at global route is 222.9 ps
   over the core registers (130.2 ps after the tree on placement parasitics), with a mean

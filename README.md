@@ -9,9 +9,9 @@ From the background it fits the next affine model. A frame gets up to three pass
 block is one flat level, `tradewind`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine
 SRAM macros.
 
-<img src="runs/p15_place.png" width="280" alt="run P15 after placement: SRAMs in blue, the keep-out hatched, the label table in red">
+<img src="runs/p15_final.png" width="280" alt="run P15 after detailed routing and filler: SRAMs in blue, the keep-out hatched, the label table in red">
 
-Run P15 after placement (run record `runs/p14-route-and-correlation.rst`):
+Run P15 after detailed routing and filler (run record `runs/p14-route-and-correlation.rst`):
 the residual-row and line memories west of centre, the label table's fence around the
 keep-out north-east of centre, and the four statistics banks back to back in the east half.
 Grey cells belong to no unit by name, which in the flat netlist means every gate and
@@ -38,23 +38,23 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | placed -33.7 ps after repair, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first; sign-off `slack` -405 ps on P10a's route | P15, C3, P10a |
-| hold, also at FF | 10 ps uncertainty | +12.4 ps after the tree, -36.5 ps at global route (P15); sign-off `slack` -58 ps in shift at SS, -21 ps in func at FF (P10a) | P15, P10a |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: routed -415.5 ps (TNS -360.6 ns, extracted parasitics, the flow's own report), the table's queue worst; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3) | P15, C3 |
+| hold, also at FF | 10 ps uncertainty | missed: routed -21.7 ps (6 endpoints, the flow's own report at SS and FF); +12.4 ps after the tree | P15 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
-| utilization | 54% | 54.0% at global route (24,243 um2 of 45,308 um2), 50.0% placed | P15 |
+| utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
 | outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400 | P15 |
 | keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +24.2, +20.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`) | P15 |
 | signal layers | M1 to M7 | M2 to M7, the tree on M4 to M7 | P15 |
-| SLVT share | at most 32% of cells | 25.9% after the tree (16.3% routed on P10a) | P15, `scripts/check_gating.tcl` |
-| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P15, `scripts/check_gating.tcl` |
+| SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
+| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.4% at TT, extracted parasitics | P10a, `scripts/power_ratio.sh` |
 | preview power | at most 40% of full load | missed: 46.5% (14.10 mW against 30.30 mW); the tree from the root gate to the group gates takes 5.45 mW in preview against 5.48 mW at full load | P10a, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
 | hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed on P10a: 67.8 um away, over the west input registers | P10a, `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed on P10a: VDD 6.07%, VSS 1.46% with the feed points under each pad (`signoff --only ir`) | P10a |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | RTL |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` | P10a |
-| DRC, LVS | clean | missed on P10a: `drc` 12 of 15 deck items, `lvs` 722 shorts, `routing` 17,626 router violations; P15's router left 879 after five passes | P10a, P15 |
+| DRC, LVS | clean | P15's router left 879 violations after five passes; on P10a `drc` failed 12 of 15 deck items, `lvs` 722 shorts | P15, P10a |
 | CI | 20 minutes | 920 s (`.ci/run`, fresh clone of commit c496a04, empty HOME, six pinned cores beside a detailed route) | CI |
 
 ## Status

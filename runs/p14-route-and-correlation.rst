@@ -165,6 +165,35 @@ violations, took 30 and 12 minutes::
 `ROUTE_PASSES=4` gives five passes (the router's iterations 0 to 4). P15's route ended
 at 879 violations and 54% utilization (24,243 um2), with no antenna faults reported.
 
+P15 routed
+----------
+
+`make gds` then added filler, wrote the final database, netlist and parasitics, and the
+GDS, in five minutes. The flow's own report on the extracted parasitics, at SS and FF::
+
+   Timing, routed
+   wns max -415.53
+   tns max -360578.00
+   worst slack max -415.53
+   worst slack min -21.70
+
+=============================  ============  ============  ============
+figure                         after tree    global route  routed
+=============================  ============  ============  ============
+worst setup slack, SS          -104.9 ps     -376.6 ps     -415.5 ps
+setup TNS                      -80.4 ns      -277.5 ns     -360.6 ns
+worst hold slack               +12.4 ps      -36.5 ps      -21.7 ps
+mean insertion, core           536.6 ps      557.3 ps      524.0 ps
+skew, core registers           130.2 ps      222.9 ps      198.9 ps
+=============================  ============  ============  ============
+
+The label table (-415.5 ps), the statistics unit (-407.7 ps) and the labeller
+(-386.4 ps) hold the worst endpoints. On the final database the project's checks give:
+floorplan PASS (53.5% routed against 54%, outline, keep-out at +24.2, +20.2 um, pins,
+macros, layers, 16,081 scan flops on 16 chains), gating PASS (97.96%, SLVT 26.76%), the
+four-state reset simulation PASS (no control output unknown in 200 cycles), and the scan
+shift PASS (16 of 16 chains shift 256 bits, longest 1,040 flops).
+
 An RTL trial
 ------------
 

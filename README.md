@@ -38,8 +38,8 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: routed -415.5 ps (TNS -360.6 ns, extracted parasitics, the flow's own report), the table's queue worst; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3) | P15, C3 |
-| hold, also at FF | 10 ps uncertainty | missed: routed -21.7 ps (6 endpoints, the flow's own report at SS and FF); +12.4 ps after the tree | P15 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3) | P15, C3 |
+| hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints) | P15 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
 | utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
@@ -51,10 +51,10 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | idle power | at most 15% of full load | 3.4% at TT, extracted parasitics | P10a, `scripts/power_ratio.sh` |
 | preview power | at most 40% of full load | missed: 46.5% (14.10 mW against 30.30 mW); the tree from the root gate to the group gates takes 5.45 mW in preview against 5.48 mW at full load | P10a, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
 | hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed on P10a: 67.8 um away, over the west input registers | P10a, `scripts/hot_spot.sh` |
-| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed on P10a: VDD 6.07%, VSS 1.46% with the feed points under each pad (`signoff --only ir`) | P10a |
+| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | RTL |
-| BIST on the final netlist | passes | passes in sign-off `gatesim` | P10a |
-| DRC, LVS | clean | P15's router left 879 violations after five passes; on P10a `drc` failed 12 of 15 deck items, `lvs` 722 shorts | P15, P10a |
+| BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
+| DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in all, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722) | P15 |
 | CI | 20 minutes | 920 s (`.ci/run`, fresh clone of commit c496a04, empty HOME, six pinned cores beside a detailed route) | CI |
 
 ## Status

@@ -54,7 +54,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | RTL |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
-| DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in all, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722) | P15 |
+| DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722) | P15 |
 | CI | 20 minutes | 920 s (`.ci/run`, fresh clone of commit c496a04, empty HOME, six pinned cores beside a detailed route) | CI |
 
 ## Status

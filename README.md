@@ -48,11 +48,11 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | signal layers | M1 to M7 | M2 to M7, the tree on M4 to M7 | P15 |
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
-| idle power | at most 15% of full load | 3.4% at TT, extracted parasitics | P10a, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.5% (14.10 mW against 30.30 mW); the tree from the root gate to the group gates takes 5.45 mW in preview against 5.48 mW at full load | P10a, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
-| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed on P10a: 67.8 um away, over the west input registers | P10a, `scripts/hot_spot.sh` |
+| idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
+| preview power | at most 40% of full load | missed: 46.6%; the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
+| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out) | P15, `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
-| SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | RTL |
+| SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722) | P15 |
 | CI | 20 minutes | 920 s (`.ci/run`, fresh clone of commit c496a04, empty HOME, six pinned cores beside a detailed route) | CI |

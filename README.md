@@ -66,41 +66,46 @@ Closed:
 - Bit-exact reference model with its own tests, and 49 generated bench cases.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
-  and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04.
-  `make formal` proves the pass sequencer's `mdl_seen` invariant (run record F01).
-- Placed timing within 5% of the period, on the previous floorplan (P13, -31.6 ps) and on
-  the current one (P15, -33.7 ps).
+  and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
+  and in the whole run on P15. `make formal` proves the pass sequencer's `mdl_seen`
+  invariant (run record F01).
+- On P15's routed database, in the whole sign-off run: `rtl`, `equiv`, `gatesim` (BIST
+  included), `crossings`, `structure`, `size`, `placement`, `macros`, `grid`, `power`,
+  `parasitics`, `corners`, `lock` and `rebuilt` pass.
+- The project's own checks on P15's final database: floorplan (utilization 53.5% routed,
+  outline, keep-out, pins, macros, layers, 16 chains), gating (97.96%, SLVT 26.76%), the
+  four-state reset simulation, the scan shift through all 16 chains, no SRAM enabled in
+  idle, and idle power at 3.8% of full load.
+- The hand-off views of P15 (`make views`), read back by `make check-views` at SS, TT
+  and FF: the models agree with the block's own port timing within 15 ps, and are up to
+  50.9 ps optimistic on output hold, which `doc/integration.rst` explains.
 - Placement and global route agree when the critical nets are routed first: run C3 reads
   -111.6 ps at global route against -104.9 ps on placement parasitics, and 4% more wire
   capacitance on its 133 worst paths. The flow's global route takes that option from
   commit 0ff2fbe on; P15 was routed before it.
-- The outline from the measured growth: 54.0% at P15's global route, inside the
-  specification's die area.
+- The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
-- The flow to GDS and the hand-off views, each stage a make target with its database
-  (`make gds`, `make views`, `make check-views`, `make signoff`).
 - CI in 920 s: the flow through placement for its structural checks, without the timing-
   and routability-driven pass, and each of its four structural faults seen to stop it.
 
 Open (each in `signoff/pending` with its figure, or below):
-- No layout of the current floorplan has been through detailed routing and sign-off. P15's
-  detailed route left 63,020 violations after its first pass (37 minutes on eight
-  threads), 18,317 after its second, 16,554 after its third, 2,027 after its fourth and
-  879 after its fifth and last (3 h 37 min in all).
-- Timing: P15 reads -376.6 ps after repair at global route, where `repair_design` cost 58
-  ps and the hold repair left -36.5 ps. The clock tree's skew at global route is 222.9 ps
-  over the core registers (130.2 ps after the tree on placement parasitics), with a mean
-  insertion of 536.6 ps after the tree against review finding B3's 500 ps and the
-  free-clock registers 70.6 ps after the mean (port skew limit 50 ps).
-- Routing, `drc`, `lvs`, `antenna`: P10a's route holds 17,626 violations after two
-  passes, and P15's first pass left 63,020.
-- `ir`, `electrical`, `rtl`, `clocks` on a routed database of the current flow.
-- Preview power 46.5% of full load (P10a). Both unit gates and the root gate pass every
-  edge of a pass, so the tree above the group gates costs the same in preview as at full
-  load; two RTL changes kept as patches (the least-squares zero load and the statistics
-  wake) are estimated to bring it to 43.8% and 39.8% (run record of P10a's power
-  breakdown).
-- Hot spot: measured only on P10a, before the west pins were spread.
+- Setup at SS: -415.5 ps on P15 from the line memory's forward register to the table's
+  queue, with the table, the statistics unit and the labeller worst. P15 went from -104.9 ps
+  after the tree to -376.6 ps at global route with the default net order; the next run
+  routes the critical nets first.
+- Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`.
+- `electrical`: slew on 828 pins at SS and capacitance on 9.
+- `drc` and `lvs`: the router's 879 leftover violations give 41 deck markers in the
+  sampled windows and 83 shorts, all in the table's fence west of the keep-out.
+- `ir`: VDD 2.567% against 2.4% beside the upper line memory; VSS passes.
+- Preview power 46.6% of full load: the root gate and the unit gates pass every edge of a
+  pass, so the tree above the group gates costs the same in preview as at full load. Two
+  RTL changes kept as patches are estimated to bring it to 43.8% and 39.8%.
+- Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
+  registers, even with the west pins spread.
+- Clock tree: mean insertion 524.0 ps routed against review finding B3's 500 ps, skew
+  198.9 ps over the core registers.
+- Static drop at 1.25 times full-load power against 3% has not been run.
 - Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).
   Before that commit's labeller cases (`wide_merges`, `shared_winner`, `arch_winners`) the

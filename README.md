@@ -103,8 +103,9 @@ Open (each in `signoff/pending` with its figure, or below):
   RTL changes kept as patches are estimated to bring it to 43.8% and 39.8%.
 - Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
   registers, even with the west pins spread.
-- Clock tree: mean insertion 524.0 ps routed against review finding B3's 500 ps, skew
-  198.9 ps over the core registers.
+- `clocks`: port skew 77.9 ps against 50 at `map_last` (3 of 979 port registers), clock
+  slew 330.9 ps at TT against 60 on 138 pins; mean insertion 524.0 ps routed against
+  review finding B3's 500 ps, skew 198.9 ps over the core registers.
 - Static drop at 1.25 times full-load power against 3% has not been run.
 - Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).

@@ -17,16 +17,11 @@ keep-out north-east of centre, and the four statistics banks back to back in the
 Grey cells belong to no unit by name, which in the flat netlist means every gate and
 buffer that is not a flop.
 
-**The design is not signed off.** The whole sign-off run has been made once, on run P10a (an earlier
-floorplan and flow, RTL of commit 5c9b29a): `SIGNOFF FAIL tradewind (not signed off): 21
-passed; failed: rtl, routing, ir, drc, lvs, slack, clocks, electrical` (run record P10,
-`runs/signoff.csv`). The current flow, with run P15's floorplan (commit a67e08a), has been
-run from synthesis through global route, and P15's detailed route was still running when
-this README was first written; it has since ended at 879 violations after five passes,
-and its sign-off run is described below where it has finished.
-Setup at SS misses by 377 ps at P15's global route after repair, and by 112 ps before
-repair with the critical nets routed first (run C3), against 33.7 ps after placement.
-Every miss stands in `signoff/pending`.
+**The design is not signed off.** Release 1.0 is run P15: the frozen RTL (with commit
+9b0a95a's change) through the flow of commit c496a04, routed in five passes to 879
+router violations. Its whole sign-off run, `signoff run signoff/tradewind.toml --record
+-j 8` on P15's final database and GDS, gave {{VERDICT}} Every miss stands in
+`signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures.
 
 ## Targets and results
 
@@ -137,9 +132,21 @@ Open (each in `signoff/pending` with its figure, or below):
 
 ## Release
 
-No release has been made. Release 1.0 is to come from a `make signoff` and `make views`
-of a clean checkout; the views have so far been built and read back only from P10a's
-database (`doc/integration.rst`).
+Release 1.0 (tag `v1.0`) goes out from run P15, the best routed database, and is not
+signed off, for the misses above. It was not built by one `make signoff` of a clean
+checkout: P15's stages were built in turn in one build folder, synthesis at commit
+2f04ec3 (run P13, the same RTL and synthesis script), floorplan to global route at
+commit 0164391 with the floorplan change of `fp-b1`, and detailed route, finish, GDS,
+views and checks at commit c496a04, whose stage scripts equal those except for CI's
+placement switch, which is off outside CI. The sign-off run and the project's checks
+read the final database at the release commit. The README's figures are from that run
+unless a row names another.
+
+The hand-off views are built by `make views` from the final database: GDS, abstract
+LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC. `doc/integration.rst`
+tells the chip team how to use them and what the block was closed to, and
+`doc/power.rst` gives the power results. After the release the flow's global route
+routes the critical nets first (commit 0ff2fbe), which no full run has used yet.
 
 ## RTL freeze
 

@@ -20,7 +20,8 @@ buffer that is not a flop.
 **The design is not signed off.** Release 1.0 is run P15: the frozen RTL (with commit
 9b0a95a's change) through the flow of commit c496a04, routed in five passes to 879
 router violations. Its whole sign-off run, `signoff run signoff/tradewind.toml --record
--j 8` on P15's final database and GDS, gave {{VERDICT}} Every miss stands in
+-j 8` on P15's final database and GDS, gave `SIGNOFF FAIL tradewind (not signed off): 22 passed; failed: routing, ir, drc,
+lvs, slack, clocks, electrical` (P10a's had 21 and `rtl` failing as well). Every miss stands in
 `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures.
 
 ## Targets and results

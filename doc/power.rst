@@ -16,6 +16,28 @@ charging of its internal nodes and its short-circuit current, so the short-circu
 cannot be taken out and is counted with the functional power. Leakage is the parasitical
 power that remains when nothing toggles.
 
+Routed results
+--------------
+
+Run P15 is the release's routed database (the current floorplan). Its standard-cell power
+at TT with the flow's extracted parasitics, from ``make power-breakdown``, and its static
+drop at full load from the whole sign-off run (``ir``, feed points under each bump pad):
+
+=========  ===========  =========  ========  =======  =======  ========  ======  ========  ========
+case       window (ns)  switching  internal  leakage  total    of full   clock   VDD drop  VSS drop
+=========  ===========  =========  ========  =======  =======  ========  ======  ========  ========
+full load  1,804-10,002 9.280      19.930    0.628    29.836   100%      14.471  2.567%    1.43%
+preview    1,804-9,989  4.471      8.815     0.665    13.950   46.8%     8.135   not run   not run
+idle       5,972-7,973  0.054      0.355     0.728    1.137    3.8%      0.661   not run   not run
+=========  ===========  =========  ========  =======  =======  ========  ======  ========  ========
+
+Figures in mW. ``scripts/power_ratio.sh`` reads the same windows to 46.6% and 3.8%. The
+sign-off drop counts the SRAMs at the figures that the requirements give for IR (an
+estimate, since the macro models are typical-only), VDD's worst (18 mV) beside the upper
+line memory. The drop at 1.25 times full-load power has not been run. The tree from the
+root gate to the group gates takes 5.102 mW at full load, 5.073 mW in preview and 0.039 mW
+in idle. The P10a breakdown below, on the previous floorplan, explains these figures.
+
 Windows and figures
 -------------------
 

@@ -62,8 +62,7 @@ The worst path after global route (`u_stats` bank 2's `word_access` to `port_wor
 reads -78.4 ps on placement parasitics, and the 508 nets of C3's 133 worst paths take
 1,719 fF of wire against 1,653 fF estimated (4% more), a quarter of their guides on M7.
 P15's own global route, with the default order, read -297.2 ps on the same database.
-The option goes into the flow after release 1.0 (branch `gr-resistance`), since P15's
-route was already under way.
+The option is in the flow from commit 0ff2fbe, after P15's route had started.
 
 P14: the committed flow through global and detailed route
 ---------------------------------------------------------
@@ -147,7 +146,53 @@ violations as P10a's first pass::
    [INFO DRT-0267] cpu time = 04:52:10, elapsed time = 00:37:32, memory = 36640.79 (MB), peak = 38231.95 (MB)
 
 so the first pass's count is not set by the overflow that global route leaves, which was
-none in both runs. Its second pass had not ended when this record was written.
+none in both runs. The next passes::
+
+   [INFO DRT-0199]   Number of violations = 18317.
+   [INFO DRT-0267] cpu time = 08:13:29, elapsed time = 01:03:18, memory = 38341.93 (MB), peak = 42385.64 (MB)
+   [INFO DRT-0199]   Number of violations = 16554.
+   [INFO DRT-0267] cpu time = 08:36:17, elapsed time = 01:06:06, memory = 37901.16 (MB), peak = 42385.64 (MB)
+
+After the third pass the violations were mostly end-of-line keep-outs (4,530 on M2,
+1,559 on M3, 1,548 on M4), shorts (1,042 on M2, 847 on M3) and spacing on M3 (2,026),
+1,133,932 um of wire. The fourth and fifth passes, which rip up only around the
+violations, took 30 and 12 minutes::
+
+   [INFO DRT-0199]   Number of violations = 2027.
+   [INFO DRT-0199]   Number of violations = 879.
+   [INFO DRT-0267] cpu time = 27:50:34, elapsed time = 03:37:15, memory = 35539.45 (MB), peak = 42385.64 (MB)
+
+`ROUTE_PASSES=4` gives five passes (the router's iterations 0 to 4). P15's route ended
+at 879 violations and 54% utilization (24,243 um2), with no antenna faults reported.
+
+P15 routed
+----------
+
+`make gds` then added filler, wrote the final database, netlist and parasitics, and the
+GDS, in five minutes. The flow's own report on the extracted parasitics, at SS and FF::
+
+   Timing, routed
+   wns max -415.53
+   tns max -360578.00
+   worst slack max -415.53
+   worst slack min -21.70
+
+=============================  ============  ============  ============
+figure                         after tree    global route  routed
+=============================  ============  ============  ============
+worst setup slack, SS          -104.9 ps     -376.6 ps     -415.5 ps
+setup TNS                      -80.4 ns      -277.5 ns     -360.6 ns
+worst hold slack               +12.4 ps      -36.5 ps      -21.7 ps
+mean insertion, core           536.6 ps      557.3 ps      524.0 ps
+skew, core registers           130.2 ps      222.9 ps      198.9 ps
+=============================  ============  ============  ============
+
+The label table (-415.5 ps), the statistics unit (-407.7 ps) and the labeller
+(-386.4 ps) hold the worst endpoints. On the final database the project's checks give:
+floorplan PASS (53.5% routed against 54%, outline, keep-out at +24.2, +20.2 um, pins,
+macros, layers, 16,081 scan flops on 16 chains), gating PASS (97.96%, SLVT 26.76%), the
+four-state reset simulation PASS (no control output unknown in 200 cycles), and the scan
+shift PASS (16 of 16 chains shift 256 bits, longest 1,040 flops).
 
 An RTL trial
 ------------

@@ -9,23 +9,20 @@ From the background it fits the next affine model. A frame gets up to three pass
 block is one flat level, `tradewind`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine
 SRAM macros.
 
-<img src="runs/p15_place.png" width="280" alt="run P15 after placement: SRAMs in blue, the keep-out hatched, the label table in red">
+<img src="runs/p15_final.png" width="280" alt="run P15 after detailed routing and filler: SRAMs in blue, the keep-out hatched, the label table in red">
 
-Run P15 after placement (run record `runs/p14-route-and-correlation.rst`):
+Run P15 after detailed routing and filler (run record `runs/p14-route-and-correlation.rst`):
 the residual-row and line memories west of centre, the label table's fence around the
 keep-out north-east of centre, and the four statistics banks back to back in the east half.
 Grey cells belong to no unit by name, which in the flat netlist means every gate and
 buffer that is not a flop.
 
-**The design is not signed off.** The whole sign-off run has been made once, on run P10a (an earlier
-floorplan and flow, RTL of commit 5c9b29a): `SIGNOFF FAIL tradewind (not signed off): 21
-passed; failed: rtl, routing, ir, drc, lvs, slack, clocks, electrical` (run record P10,
-`runs/signoff.csv`). The current flow, with run P15's floorplan (commit a67e08a), has been
-run from synthesis through global route, and P15's detailed route was still running when
-this README was written, so no sign-off figure below is from the current floorplan.
-Setup at SS misses by 377 ps at P15's global route after repair, and by 112 ps before
-repair with the critical nets routed first (run C3), against 33.7 ps after placement.
-Every miss stands in `signoff/pending`.
+**The design is not signed off.** Release 1.0 is run P15: the frozen RTL (with commit
+9b0a95a's change) through the flow of commit c496a04, routed in five passes to 879
+router violations. Its whole sign-off run, `signoff run signoff/tradewind.toml --record
+-j 8` on P15's final database and GDS, gave `SIGNOFF FAIL tradewind (not signed off): 22 passed; failed: routing, ir, drc,
+lvs, slack, clocks, electrical` (P10a's had 21 and `rtl` failing as well). Every miss stands in
+`signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures.
 
 ## Targets and results
 
@@ -37,23 +34,23 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | placed -33.7 ps after repair, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first; sign-off `slack` -405 ps on P10a's route | P15, C3, P10a |
-| hold, also at FF | 10 ps uncertainty | +12.4 ps after the tree, -36.5 ps at global route (P15); sign-off `slack` -58 ps in shift at SS, -21 ps in func at FF (P10a) | P15, P10a |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3) | P15, C3 |
+| hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints) | P15 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
-| utilization | 54% | 54.0% at global route (24,243 um2 of 45,308 um2), 50.0% placed | P15 |
+| utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
 | outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400 | P15 |
 | keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +24.2, +20.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`) | P15 |
 | signal layers | M1 to M7 | M2 to M7, the tree on M4 to M7 | P15 |
-| SLVT share | at most 32% of cells | 25.9% after the tree (16.3% routed on P10a) | P15, `scripts/check_gating.tcl` |
-| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098) | P15, `scripts/check_gating.tcl` |
-| idle power | at most 15% of full load | 3.4% at TT, extracted parasitics | P10a, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.5% (14.10 mW against 30.30 mW); the tree from the root gate to the group gates takes 5.45 mW in preview against 5.48 mW at full load | P10a, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
-| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed on P10a: 67.8 um away, over the west input registers | P10a, `scripts/hot_spot.sh` |
-| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed on P10a: VDD 6.07%, VSS 1.46% with the feed points under each pad (`signoff --only ir`) | P10a |
-| SRAMs enabled in idle | none | none (`scripts/sram_idle.sh`, 11 enables low from 5,972 to 7,973 ns) | RTL |
-| BIST on the final netlist | passes | passes in sign-off `gatesim` | P10a |
-| DRC, LVS | clean | missed on P10a: `drc` 12 of 15 deck items, `lvs` 722 shorts, `routing` 17,626 router violations; P15's router left 63,020 after its first pass | P10a, P15 |
+| SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
+| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
+| idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
+| preview power | at most 40% of full load | missed: 46.6%; the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
+| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out) | P15, `scripts/hot_spot.sh` |
+| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
+| SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
+| BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
+| DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722) | P15 |
 | CI | 20 minutes | 920 s (`.ci/run`, fresh clone of commit c496a04, empty HOME, six pinned cores beside a detailed route) | CI |
 
 ## Status
@@ -65,40 +62,47 @@ Closed:
 - Bit-exact reference model with its own tests, and 49 generated bench cases.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
-  and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04.
-  `make formal` proves the pass sequencer's `mdl_seen` invariant (run record F01).
-- Placed timing within 5% of the period, on the previous floorplan (P13, -31.6 ps) and on
-  the current one (P15, -33.7 ps).
+  and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
+  and in the whole run on P15. `make formal` proves the pass sequencer's `mdl_seen`
+  invariant (run record F01).
+- On P15's routed database, in the whole sign-off run: `rtl`, `equiv`, `gatesim` (BIST
+  included), `crossings`, `structure`, `size`, `placement`, `macros`, `grid`, `power`,
+  `parasitics`, `corners`, `lock` and `rebuilt` pass.
+- The project's own checks on P15's final database: floorplan (utilization 53.5% routed,
+  outline, keep-out, pins, macros, layers, 16 chains), gating (97.96%, SLVT 26.76%), the
+  four-state reset simulation, the scan shift through all 16 chains, no SRAM enabled in
+  idle, and idle power at 3.8% of full load.
+- The hand-off views of P15 (`make views`), read back by `make check-views` at SS, TT
+  and FF: the models agree with the block's own port timing within 15 ps, and are up to
+  50.9 ps optimistic on output hold, which `doc/integration.rst` explains.
 - Placement and global route agree when the critical nets are routed first: run C3 reads
   -111.6 ps at global route against -104.9 ps on placement parasitics, and 4% more wire
-  capacitance on its 133 worst paths. The option is on branch `gr-resistance` and not yet
-  in the flow.
-- The outline from the measured growth: 54.0% at P15's global route, inside the
-  specification's die area.
+  capacitance on its 133 worst paths. The flow's global route takes that option from
+  commit 0ff2fbe on; P15 was routed before it.
+- The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
-- The flow to GDS and the hand-off views, each stage a make target with its database
-  (`make gds`, `make views`, `make check-views`, `make signoff`).
 - CI in 920 s: the flow through placement for its structural checks, without the timing-
   and routability-driven pass, and each of its four structural faults seen to stop it.
 
 Open (each in `signoff/pending` with its figure, or below):
-- No layout of the current floorplan has been through detailed routing and sign-off. P15's
-  detailed route was left 63,020 violations by its first pass (37 minutes on eight
-  threads) and was in its second when this was written.
-- Timing: P15 reads -376.6 ps after repair at global route, where `repair_design` cost 58
-  ps and the hold repair left -36.5 ps. The clock tree's skew at global route is 222.9 ps
-  over the core registers (130.2 ps after the tree on placement parasitics), with a mean
-  insertion of 536.6 ps after the tree against review finding B3's 500 ps and the
-  free-clock registers 70.6 ps after the mean (port skew limit 50 ps).
-- Routing, `drc`, `lvs`, `antenna`: P10a's route holds 17,626 violations after two
-  passes, and P15's first pass left 63,020.
-- `ir`, `electrical`, `rtl`, `clocks` on a routed database of the current flow.
-- Preview power 46.5% of full load (P10a). Both unit gates and the root gate pass every
-  edge of a pass, so the tree above the group gates costs the same in preview as at full
-  load; two RTL changes kept as patches (the least-squares zero load and the statistics
-  wake) are estimated to bring it to 43.8% and 39.8% (run record of P10a's power
-  breakdown).
-- Hot spot: measured only on P10a, before the west pins were spread.
+- Setup at SS: -415.5 ps on P15 from the line memory's forward register to the table's
+  queue, with the table, the statistics unit and the labeller worst. P15 went from -104.9 ps
+  after the tree to -376.6 ps at global route with the default net order; the next run
+  routes the critical nets first.
+- Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`.
+- `electrical`: slew on 828 pins at SS and capacitance on 9.
+- `drc` and `lvs`: the router's 879 leftover violations give 41 deck markers in the
+  sampled windows and 83 shorts, all in the table's fence west of the keep-out.
+- `ir`: VDD 2.567% against 2.4% beside the upper line memory; VSS passes.
+- Preview power 46.6% of full load: the root gate and the unit gates pass every edge of a
+  pass, so the tree above the group gates costs the same in preview as at full load. Two
+  RTL changes kept as patches are estimated to bring it to 43.8% and 39.8%.
+- Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
+  registers, even with the west pins spread.
+- `clocks`: port skew 77.9 ps against 50 at `map_last` (3 of 979 port registers), clock
+  slew 330.9 ps at TT against 60 on 138 pins; mean insertion 524.0 ps routed against
+  review finding B3's 500 ps, skew 198.9 ps over the core registers.
+- Static drop at 1.25 times full-load power against 3% has not been run.
 - Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).
   Before that commit's labeller cases (`wide_merges`, `shared_winner`, `arch_winners`) the
@@ -129,9 +133,21 @@ Open (each in `signoff/pending` with its figure, or below):
 
 ## Release
 
-No release has been made. Release 1.0 is to come from a `make signoff` and `make views`
-of a clean checkout; the views have so far been built and read back only from P10a's
-database (`doc/integration.rst`).
+Release 1.0 (tag `v1.0`) goes out from run P15, the best routed database, and is not
+signed off, for the misses above. It was not built by one `make signoff` of a clean
+checkout: P15's stages were built in turn in one build folder, synthesis at commit
+2f04ec3 (run P13, the same RTL and synthesis script), floorplan to global route at
+commit 0164391 with the floorplan change of `fp-b1`, and detailed route, finish, GDS,
+views and checks at commit c496a04, whose stage scripts equal those except for CI's
+placement switch, which is off outside CI. The sign-off run and the project's checks
+read the final database at the release commit. The README's figures are from that run
+unless a row names another.
+
+The hand-off views are built by `make views` from the final database: GDS, abstract
+LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC. `doc/integration.rst`
+tells the chip team how to use them and what the block was closed to, and
+`doc/power.rst` gives the power results. After the release the flow's global route
+routes the critical nets first (commit 0ff2fbe), which no full run has used yet.
 
 ## RTL freeze
 

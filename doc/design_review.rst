@@ -369,13 +369,14 @@ the run that shows the fix and what it has shown.
      - high
      - Rows two halos from a macro (commit c2f5a64), measured on P15's routed database.
      - sign-off ``ir``
-     - see run record P14
+     - P15: VDD 2.567% (18 mV beside the upper line memory), VSS 1.43%. Not closed
    * - L5
      - Preview power was 46.5% of full load against 40%.
      - medium
      - Under study: the power by tree level and unit.
-     - ``make power-ratio``
-     - see run record P14
+     - ``make power-ratio``, ``make power-breakdown``
+     - P15: 46.6%; the tree from the root gate to the group gates costs 5.07 mW in
+       preview against 5.10 mW at full load. Not closed
    * - L6
      - The hottest window at full load lay over the west input registers, packed into a
        third of the west edge, 67.8 um from the keep-out.
@@ -383,4 +384,5 @@ the run that shows the fix and what it has shown.
      - West pins spread seven tracks apart (P15), so the input registers spread along
        the edge.
      - ``make hot-spot``
-     - see run record P14
+     - P15: the hottest window still lies over the west input registers, 88.3 um from
+       the keep-out. Not closed

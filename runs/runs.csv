@@ -24,5 +24,5 @@ p13,route_global (stopped in repair),-31.6 (placed); -158 (tree); -715 (global r
 p14,route (stopped in its first pass),-814.5 (global route after repair); -714.8 (before repair),-959 (global route after repair),-167.7 ps (global route),0 after 19 extra iterations,not counted (stopped),24643 (57%; global route)
 c1,route_global (P13 tree database; correlation),worst of P13's 40 placed paths per group: -455.8 at global route (-131.4 placed),not run,not run,0 after 19 extra iterations,not routed,not changed
 c2,route_global (P13 tree database; -resistance_aware -critical_nets_percentage 10),worst of the same paths: -138.8 at global route,not run,not run,not recorded,not routed,not changed
-p15,route_global (trial floorplan),-33.7 (placed); -104.9 (tree); -297.2 (global route before repair); -376.6 (after repair),-277.5 (global route after repair),+12.4 ps (tree); -36.5 ps (global route),0 after 13 extra iterations,not routed,24243 (54%; global route)
+p15,final (five detailed-route passes) and whole sign-off,-415.5 (sign-off SS); -33.7 (placed); -104.9 (tree); -376.6 (global route after repair),-364.6 (sign-off SS),-20.6 ps func FF; -84.0 ps shift SS (sign-off),0 after 13 extra iterations,879 router violations; drc 41 markers in 99 of 494 windows; lvs 83 shorts,24243 (53.5% routed)
 c3,route_global (P15 tree database; -resistance_aware -critical_nets_percentage 10),-111.6 (global route before repair; -104.9 on placement parasitics),-76.4,not run,not recorded,not routed,not changed

@@ -51,10 +51,14 @@ repair_timing -hold -hold_margin 5 -verbose
 set_dont_use $hold_cells
 read_constraints constraints/func.sdc
 
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $old_cells $name] && [footprint [lindex [dict get $old_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -67,10 +71,16 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires of every net whose pins changed or whose cells moved or were resized
+# A threshold-voltage swap keeps its wires, because the three flavours share one
+# footprint and pin layout. In the trial on P15, 1,221 of the 1,241 changed cells
+# were such swaps.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict exists $old_cells $name]} {
+    lassign [dict get $old_cells $name] old_master old_x old_y
+    if {[footprint $old_master] eq [footprint [[$inst getMaster] getName]] && [list $old_x $old_y] eq [$inst getLocation]} continue
+  }
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -90,6 +90,14 @@ def main():
     print(f"hot_spot: hottest window centred at ({hot_x:.1f}, {hot_y:.1f}) um holds {windows.max():.3f} mW")
     print(f"hot_spot: keep-out centred at ({keepout_x:.1f}, {keepout_y:.1f}) um, hottest window touching it "
           f"holds {max(touching):.3f} mW")
+    # Coarse map of window power, north at the top
+    stride = size
+    print(f"hot_spot: window power (mW) on a {WINDOW_UM:.0f} um grid, window centres in um")
+    print("   y \\ x " + " ".join(f"{core[0] + l * STEP_UM + WINDOW_UM / 2:5.0f}"
+                               for l in range(0, windows.shape[1], stride)))
+    for b in reversed(range(0, windows.shape[0], stride)):
+        print(f"  {core[1] + b * STEP_UM + WINDOW_UM / 2:6.0f} " + " ".join(
+            f"{windows[b, l]:5.2f}" for l in range(0, windows.shape[1], stride)))
     print(f"FIGURE hot_spot_gap_um {gap:.1f}")
     if gap > 0:
         print(f"hot_spot: FAIL (the hottest window lies {gap:.1f} um from the keep-out)")

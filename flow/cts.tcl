@@ -140,10 +140,8 @@ repair_timing -hold -hold_margin 15 -verbose
 set_dont_use $hold_cells
 
 # Hold in scan shift
-# The functional SDC holds scan_en low, which leaves the chains' shift paths out
-# of the repair above. The shift constraints replace it for one hold repair.
-unset_case_analysis [get_ports scan_in*]
-read_constraints constraints/shift.sdc
+source flow/shift_hold.tcl
+read_shift_hold_constraints
 estimate_parasitics -placement
 report_worst_slack -min
 unset_dont_use $hold_cells

@@ -43,9 +43,9 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use $hold_cells
 
-# Hold in scan shift, as after the tree
-unset_case_analysis [get_ports scan_in*]
-read_constraints constraints/shift.sdc
+# Hold in scan shift
+source flow/shift_hold.tcl
+read_shift_hold_constraints
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use $hold_cells

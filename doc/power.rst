@@ -32,9 +32,11 @@ idle       5,972-7,973  0.054      0.355     0.728    1.137    3.8%      0.661  
 =========  ===========  =========  ========  =======  =======  ========  ======  ========  ========
 
 Figures in mW. ``scripts/power_ratio.sh`` reads the same windows to 46.6% and 3.8%. The
-sign-off drop counts the SRAMs at the figures that the requirements give for IR (an
-estimate, since the macro models are typical-only), VDD's worst (18 mV) beside the upper
-line memory. The drop at 1.25 times full-load power has not been run. The tree from the
+sign-off drop draws each SRAM's Liberty power plus the figure that the requirements give
+it for IR, 6.31 mW for a line memory and 73.2 mW for the whole block (an estimate, since
+the macro models are typical-only). VDD's worst (18 mV) lies beside the upper line memory.
+Run IR1 rebuilt the grid over the line memories on a copy of P15 and read 2.028% on VDD and
+1.214% on VSS. The drop at 1.25 times full-load power has not been run. The tree from the
 root gate to the group gates takes 5.102 mW at full load, 5.073 mW in preview and 0.039 mW
 in idle. The P10a breakdown below, on the previous floorplan, explains these figures.
 
@@ -100,9 +102,9 @@ units.
 
 The SRAM column is the fakeram Liberty's figure, which charges 1.345 pJ on every edge of a
 macro's clock whether or not the macro is enabled. That is why preview shows as much as full
-load, and why it is more than twice the 12.0 mW that the specification counts for the nine
-macros in the IR analysis (2.0 mW for each 256x128 and 0.8 mW for each 128x64). Neither
-figure enters the ratios, which count standard cells only. In idle the macro clocks are
+load. The specification gives the nine macros 12.0 mW more for the IR analysis (2.0 mW for
+each 256x128 and 0.8 mW for each 128x64), which sign-off's ``ir`` adds to their Liberty
+power (run IR1). Neither figure enters the ratios, which count standard cells only. In idle the macro clocks are
 gated and only their leakage remains.
 
 Idle is 3.4% of full load and meets its target. Its functional power comes from the free

@@ -368,8 +368,12 @@ the run that shows the fix and what it has shown.
        the M5 straps' ends beside the macros.
      - high
      - Rows two halos from a macro (commit c2f5a64), measured on P15's routed database.
+       Then an M7 strap over the line memories' middle and their M5 straps at half the
+       pitch (run IR1).
      - sign-off ``ir``
-     - P15: VDD 2.567% (18 mV beside the upper line memory), VSS 1.43%. Not closed
+     - P15: VDD 2.567% (18 mV beside the upper line memory), VSS 1.43%. IR1, the new
+       grid rebuilt on a copy of P15: VDD 2.028%, VSS 1.214%. No routed run has the
+       new grid yet
    * - L5
      - Preview power was 46.5% of full load against 40%.
      - medium
@@ -385,4 +389,20 @@ the run that shows the fix and what it has shown.
        the edge.
      - ``make hot-spot``
      - P15: the hottest window still lies over the west input registers, 88.3 um from
-       the keep-out. Not closed
+       the keep-out. The check's map shows why the table cannot be the hot spot: its
+       fence averages 0.79 uW/um2 (0.18 mW a window, 0.46 mW at most), while the
+       specification's SRAM figures alone give 1.4 to 2.9 uW/um2 (0.32 to 0.64 mW a
+       window) and the lanes reach 0.97 mW. Not closed; the planned location of the
+       keep-out rests on a power density that the design does not have
+   * - L7
+     - The flow's hold repair in shift found nothing on P15, where sign-off failed
+       -84 ps from ``scan_in[0]``.
+     - high
+     - With ``test_mode`` held at 1, OpenSTA passed no clock through the clock gates,
+       so every gated register was untimed in the flow's shift mode. The repair now
+       leaves the test enable free, and takes the scan inputs 80 ps early because
+       with both corners loaded the port reference sits 75 ps later at SS than
+       sign-off's (``flow/shift_hold.tcl``).
+     - P15's final database timed in OpenROAD with the new constraints
+     - The path reads -89.3 ps at SS (unconstrained before). No layout has been
+       repaired with it yet

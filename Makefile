@@ -101,8 +101,8 @@ $(BUILD)/route_global.odb: $(BUILD)/cts.odb $(STAMPS)/route_global.md5
 $(BUILD)/route.odb: $(BUILD)/route_global.odb $(STAMPS)/route.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-# Timing ECO on the routed database, with its own extraction. It has not been
-# run to its end yet, so finish still reads the routed database.
+# Timing ECO on the routed database, with its own extraction, in the chain to the
+# final database.
 $(BUILD)/route.spef: $(BUILD)/route.odb $(STAMPS)/extract.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/extract.log flow/extract.tcl
 
@@ -110,7 +110,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(STAMPS)/eco.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
 # The final database comes with its DEF, netlist and extracted parasitics
-$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMPS)/finish.md5
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5

@@ -114,7 +114,12 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 # Detailed route of the touched nets
 lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# On P10a's routed database a pass of the router took 28 minutes however little
+# had changed, so the ECO's passes are bounded (ECO_ROUTE_PASSES, 8 by default).
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 8}]
+detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $passes
 set antenna_count [check_antennas -report_file $build/eco_antennas.rpt]
 puts "ECO: $antenna_count nets break an antenna rule"
 

@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/reports.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

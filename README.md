@@ -126,8 +126,9 @@ Open (each in `signoff/pending` with its figure, or below):
     ports (sign-off's `design` check rejects a bench that binds into the SRAM models), but
     the project's idle check fails on it (`tests/bad_inputs/bank_enable_stuck.sh`: 1 of 11
     enables active from 5,972 to 7,973 ns) and passes on the RTL.
-- The timing ECO stage (`make eco`) is written and has not been run, and it is not in the
-  chain to the final database.
+- The timing ECO stage (`make eco`) is in the chain to the final database from commit
+  after c6a1387, but no run has been through it: its trial on P15 was stopped in its
+  detailed route, whose memory the global route of P16 beside it could not spare.
 - Placement's repair calls vary from run to run (P13 six calls, P15 five), so the placed
   slack is not guaranteed on another placement.
 
@@ -187,8 +188,9 @@ same cores.
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
 detailed placement, clock tree, global route, detailed route, finish and the GDS, each
 stage with its database under `build/flow/`. `ROUTE_PASSES=N` bounds the router to passes
-0 to N (P10a used 1). `make eco` runs the timing ECO on the routed database; it has not
-been run yet and is not in the chain. A stage runs again when the content of its scripts
+0 to N (P10a used 1). `make eco` runs the timing ECO on the routed database (repair on
+extracted parasitics, then the router on the touched nets, `ECO_ROUTE_PASSES` passes), and
+finish reads its database; no run has been through it yet. A stage runs again when the content of its scripts
 or sources changes. The whole sign-off run, as made on P10a, is
 
     signoff run signoff/tradewind.toml --record -j 8

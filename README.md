@@ -127,7 +127,7 @@ Open (each in `signoff/pending` with its figure, or below):
     the project's idle check fails on it (`tests/bad_inputs/bank_enable_stuck.sh`: 1 of 11
     enables active from 5,972 to 7,973 ns) and passes on the RTL.
 - The timing ECO stage (`make eco`) is in the chain to the final database from commit
-  after c6a1387, but no run has been through it: its trial on P15 was stopped in its
+  f1c68f9 on, but no run has been through it: its trial on P15 was stopped in its
   detailed route, whose memory the global route of P16 beside it could not spare.
 - Placement's repair calls vary from run to run (P13 six calls, P15 five), so the placed
   slack is not guaranteed on another placement.

@@ -273,6 +273,14 @@ signoff: flow
 correlation:
 	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/correlation $(OPENROAD) -log $(CHECKS_DIR)/correlation.log scripts/correlation.tcl
 
+# Cell area and signal pins per 5 um bin over a box of the core, by default the
+# label table's zone: make density CHECK_DB=build/flow/route.odb
+DENSITY_BOX ?= 65 85 125 215
+.PHONY: density
+density:
+	CHECK_DB=$(CHECK_DB) OUT_DIR=$(CHECKS_DIR)/density $(OPENROAD) -log $(CHECKS_DIR)/density.log scripts/cell_density.tcl
+	python3 scripts/cell_density.py $(CHECKS_DIR)/density/cells.tsv $(DENSITY_BOX)
+
 # Timing of one unit alone at SS with ideal wires: make unit-timing UNIT=labeler
 UNIT ?= labeler
 UNIT_DIR = build/unit/$(UNIT)

@@ -161,11 +161,11 @@ place_column [lrange $eqbanks 2 3] $outer_left $column_bottom MY
 
 # Keep-out and label table zone
 # The zone between the line memories and the inner bank column holds the label
-# table around the keep-out. It is 4.0 keep-outs wide, so that the table's fence is
+# table around the keep-out. It is 4.25 keep-outs wide, so that the table's fence is
 # about half as tall as wide rather than 3.5 times (P13: 42.8 x 149.9 um), and the
 # merge broadcast spans less of it.
 set keepout_size 15.0
-set zone_width [expr {4.0 * $keepout_size}]
+set zone_width [expr {4.25 * $keepout_size}]
 set zone_left [expr {$inner_left - $zone_width}]
 if {abs($zone_left - $centre_x) > 0.15 * $core_width} {
   error [format "line memories would stand %.1f um from the centre" [expr {$zone_left - $centre_x}]]
@@ -316,7 +316,11 @@ set region_right $keepout_right
 # the area. A region that ended at the keep-out's north edge (P11) kept the traffic
 # off it but put half the table south of the line memories: placed slack fell from
 # -97 to -362 ps. The region is centred on the keep-out again.
-set table_fill 0.50
+# At 50% (P15) the fence held 60% of cells once routed, with tree, hold and repair
+# buffers, and 60 to 70% with 19 to 21 pins per um2 beside the upper line memory,
+# where the router's last 879 violations lay. At 45% the routed fence should come
+# to the core's 54%.
+set table_fill 0.45
 set region_height [expr {($table_area / $table_fill + $keepout_size * $keepout_size) / ($region_right - $region_left)}]
 if {$region_height > $core_height} {
   error [format "label table needs a region %.1f um tall" $region_height]

@@ -11,7 +11,11 @@ read_constraints constraints/func.sdc
 # hold buffers then packed the bins to 80-99%, but scan ordered by clock gate
 # leaves about 2,400 (P12b).
 set density 0.60
-global_placement -skip_io -density $density
+# Every cell is padded by one site on its right while the placer spreads them, so
+# that bins of small cells, which carry the most pins per area, fill less. P15's
+# densest bins held 19 to 21 pins per um2 where the router failed.
+set padding {-pad_right 1}
+global_placement -skip_io -density $density {*}$padding
 source flow/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 7 -min_distance_in_tracks
 
@@ -25,7 +29,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 7 -min_distance_in_tracks
 # about 45 minutes on six cores.
 set ci_placement [expr {[info exists ::env(CI_PLACEMENT)] && $::env(CI_PLACEMENT) eq "1"}]
 if {!$ci_placement} {
-  global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+  global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0 {*}$padding
 }
 
 # Scan chains

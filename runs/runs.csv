@@ -27,3 +27,5 @@ c2,route_global (P13 tree database; -resistance_aware -critical_nets_percentage 
 p15,final (five detailed-route passes) and whole sign-off,-415.5 (sign-off SS); -33.7 (placed); -104.9 (tree); -376.6 (global route after repair),-364.6 (sign-off SS),-20.6 ps func FF; -84.0 ps shift SS (sign-off),0 after 13 extra iterations,879 router violations; drc 41 markers in 99 of 494 windows; lvs 83 shorts,24243 (53.5% routed)
 c3,route_global (P15 tree database; -resistance_aware -critical_nets_percentage 10),-111.6 (global route before repair; -104.9 on placement parasitics),-76.4,not run,not recorded,not routed,not changed
 ir1,pdn (P15 floorplan database); sign-off ir on P15 routed database with the grid rebuilt,not run,not run,not run,not run,not routed (new straps drawn over P15 signal wires),not changed
+p17,place (P13 netlist; zone 4.25 keep-outs; fence at 45%),0.0 (placed),0.0 (placed),+18.4 ps (placed),not routed,not routed,22593 (50%)
+p18,place (as P17 with one site of padding in global placement),-21.1 (placed),-0.28 (placed),+18.4 ps (placed),not routed,not routed,22689 (50%)

@@ -87,18 +87,35 @@ Closed:
 Open (each in `signoff/pending` with its figure, or below):
 - Setup at SS: -415.5 ps on P15 from the line memory's forward register to the table's
   queue, with the table, the statistics unit and the labeller worst. P15 went from -104.9 ps
-  after the tree to -376.6 ps at global route with the default net order; the next run
-  routes the critical nets first.
-- Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`.
+  after the tree to -376.6 ps at global route with the default net order. P16 routes P15's
+  tree database again with the critical nets first: -111.6 ps at global route before
+  repair and -159.8 ps after (run record P16).
+- Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
+  repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
+  no clock through the clock gates; `flow/shift_hold.tcl` (commit 2bf564d, review row L7)
+  leaves it free and takes the scan inputs 80 ps early. No layout has been repaired so.
 - `electrical`: slew on 828 pins at SS and capacitance on 9.
 - `drc` and `lvs`: the router's 879 leftover violations give 41 deck markers in the
-  sampled windows and 83 shorts, all in the table's fence west of the keep-out.
-- `ir`: VDD 2.567% against 2.4% beside the upper line memory; VSS passes.
+  sampled windows and 83 shorts, all in the table's fence west of the keep-out, where the
+  densest bins hold 19 to 21 pins per um2 (`make density`). One site of padding in global
+  placement brings the peak to 19.2 (run P18, placed only; in the flow from commit
+  70fffb4).
+- `ir`: VDD 2.567% against 2.4% beside the upper line memory; VSS passes. Run IR1's grid
+  (an M7 strap over the line memories' middle, their M5 straps at half the pitch) reads
+  2.028% and 1.214% in sign-off on a copy of P15 with the grid rebuilt; it is in the flow
+  from commit d066c72, and no routed run has it.
 - Preview power 46.6% of full load: the root gate and the unit gates pass every edge of a
-  pass, so the tree above the group gates costs the same in preview as at full load. Two
-  RTL changes kept as patches are estimated to bring it to 43.8% and 39.8%.
+  pass, so the tree above the group gates costs the same in preview as at full load. Four
+  RTL changes on branch `preview-power` (run record A01 there: the two patches, `kept` and
+  `map_out`) are estimated from RTL toggles at 39.2%. They are not in main, because the
+  mutant check then catches 25 of 30 against the bar of 26: the stats wake stuck high
+  changes no output, the bench may not reach inside the design to see it, and the check's
+  proof of it does not finish, with `patience` at 12 as well.
 - Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
-  registers, even with the west pins spread.
+  registers, even with the west pins spread. The check's map shows the table's fence at
+  0.79 uW/um2 on average (0.46 mW in its hottest window), below what the specification's
+  SRAM figures give alone (1.4 to 2.9 uW/um2) and far below the lanes (0.97 mW), so no
+  placement of the table makes it the hot spot (review row L6).
 - `clocks`: port skew 77.9 ps against 50 at `map_last` (3 of 979 port registers), clock
   slew 330.9 ps at TT against 60 on 138 pins; mean insertion 524.0 ps routed against
   review finding B3's 500 ps, skew 198.9 ps over the core registers.

@@ -345,7 +345,8 @@ the run that shows the fix and what it has shown.
        10``.
      - ``make correlation`` (runs C1, C2); P15's global route
      - P15: -297 ps before repair, 1,315,925 um. C2: the placed worst paths read as on
-       placement parasitics. Not closed (run record P14)
+       placement parasitics. P16, P15's tree database with the critical nets first:
+       -111.6 ps before repair, -159.8 ps after. Not closed (run records P14, P16)
    * - L2
      - Global route needed 13 to 19 rounds of rip-up in every run, and detailed
        routing then began at 63,000 to 67,000 violations.
@@ -354,7 +355,10 @@ the run that shows the fix and what it has shown.
        the idle channel between the bank columns given to the table's zone.
      - P15's global and detailed route; ``scripts/congestion_map.py``
      - P15: 13 rounds (P13 19); after five rounds the overflow lay in and beside the
-       table's fence
+       table's fence, and the router's last violations in its densest bins (19 to 21
+       pins per um2, ``make density``). P17, a larger fence: the peak stays. P18, one
+       site of padding in global placement: 19.2 at most, 3 bins over 19 against 21,
+       placed only. Not closed (run record P17 and P18)
    * - L3
      - The clock tree's mean insertion (577 ps in P13) exceeded review finding B3's
        500 ps, with 165 ps of skew and the free-clock port registers 103 ps after the

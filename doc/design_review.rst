@@ -384,7 +384,9 @@ the run that shows the fix and what it has shown.
      - Under study: the power by tree level and unit.
      - ``make power-ratio``, ``make power-breakdown``
      - P15: 46.6%; the tree from the root gate to the group gates costs 5.07 mW in
-       preview against 5.10 mW at full load. Not closed
+       preview against 5.10 mW at full load. Branch ``preview-power`` (four RTL changes):
+       39.2% estimated from RTL toggles, not merged, because its stats wake adds a
+       surviving mutant and the mutant check falls to 25 of 30. Not closed
    * - L6
      - The hottest window at full load lay over the west input registers, packed into a
        third of the west edge, 67.8 um from the keep-out.

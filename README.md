@@ -51,7 +51,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722) | P15 |
-| CI | 20 minutes | 920 s (`.ci/run`, fresh clone of commit c496a04, empty HOME, six pinned cores beside a detailed route) | CI |
+| CI | 20 minutes | 1,203 s (`.ci/run`, fresh clone of commit cdf80a9, empty HOME, five pinned cores beside a detailed route of ten threads); 920 s at commit c496a04 on six | CI |
 
 ## Status
 
@@ -195,8 +195,9 @@ It runs the model's tests and checks that the generated cases are current, sign-
 `scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. CI's
 flow builds in `build/ci/` (`CI_PLACEMENT=1`) and places without the timing- and
 routability-driven pass, since it checks the placement and not its timing. It makes one
-repair call (`REPAIR_CALLS=1`). It passed in 920 s in a fresh clone of commit c496a04
-with an empty HOME, on six pinned cores beside a detailed route of eight threads, and in
+repair call (`REPAIR_CALLS=1`). It passed in 1,203 s in a fresh clone of commit cdf80a9
+with an empty HOME, on five pinned cores beside a detailed route of ten threads, in 920 s
+at commit c496a04 on six pinned cores beside a route of eight threads, and in
 1,167 s at commit a166cf2 (synthesis 168 s, floorplan, grid and scan 182 s, global
 placement 192 s and placement 618 s, with the sign-off checks and the early check beside
 them). Commit 0164391, which placed with the timing-driven pass, took 71 minutes on the

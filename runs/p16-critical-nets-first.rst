@@ -30,10 +30,10 @@ Detailed route
 The router ran passes 0 to 12 on ten threads (P15: 0 to 4 on eight). It started lower than
 P15 but converged more slowly from the third pass on::
 
-   pass    0       1       2       3      4      5      6      7      8      9      10     11
-   P15     63,020  18,317  16,554  2,027  879    -      -      -      -      -      -      -
-   P16     56,082  18,065  17,681  5,638  3,476  2,722  2,145  1,933  1,715  1,540  1,289  1,224
-   minutes 38      59      45      29     14     10     7      7      8      -      -      -
+   pass    0       1       2       3      4      5      6      7      8      9      10     11     12
+   P15     63,020  18,317  16,554  2,027  879    -      -      -      -      -      -      -      -
+   P16     56,082  18,065  17,681  5,638  3,476  2,722  2,145  1,933  1,715  1,540  1,289  1,224  1,191
+   minutes 38      59      45      29     14     10     7      7      8      -      -      -      -
 
 From pass 9 on, CI's run and the P18 placement shared the cores, so those passes took
 longer and their times are not given.
@@ -43,7 +43,25 @@ Ten threads took no less time a pass than eight (pass 0 38 against 37.5 minutes,
 
 The larger count after pass 3 came with a different global route: routing the critical
 nets first on the low-resistance upper layers left more work on the layers below.
-Where the violations lie is read from the final report once the route ends.
+The route took 5 h 05 min (18,572 s with pin access) and 46.2 GB at its peak. Every one
+of the 1,191 violations left lies in the fence beside the upper line memory, between x 70
+and 90 um and y 120 and 160 um: end-of-line keep-out 605, shorts 230, end-of-line spacing
+138, metal spacing 133, cut spacing 72, cut shorts 13, on M2 (390), M3 (351) and M4 (249)
+most. These are the bins that run P18's padding thins out.
+
+Routed timing
+-------------
+
+The finish stage's extraction (one set of parasitics for both corners) gives::
+
+   run   setup WNS    setup TNS    hold (func)   tree mean   core skew
+   P15   -415.5 ps    -364.6 ns    -21.7 ps      524.0 ps    198.9 ps
+   P16   -256.4 ps    -235.0 ns    +0.9 ps       524.1 ps    140.1 ps
+
+So routing the critical nets first took 159 ps off the routed setup miss, which is still
+96 ps worse than at global route; the rest of the loss lies in the fence's detours.
+The layout picture is ``runs/p16_final.png``. Sign-off's whole run on P16 follows below
+when it has ended.
 
 ECO trial on P15
 ----------------

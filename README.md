@@ -34,7 +34,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3) | P15, C3 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: -256.4 ps routed (TNS -235.0 ns) by the flow's own extraction | P15, C3, P16 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints) | P15 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -50,7 +50,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
-| DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722) | P15 |
+| DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
 | CI | 20 minutes | 1,203 s (`.ci/run`, fresh clone of commit cdf80a9, empty HOME, five pinned cores beside a detailed route of ten threads); 920 s at commit c496a04 on six | CI |
 
 ## Status

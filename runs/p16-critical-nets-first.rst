@@ -75,3 +75,36 @@ The stage then sent 3,417 nets back to the router. Its memory passed 20 GB and l
 2 GB of the machine free beside the global route, so the trial was stopped there. Since then a flavour swap keeps its wires (commit c6a1387),
 the router's passes are bounded (``ECO_ROUTE_PASSES``), and finish reads the ECO's
 database (commit f1c68f9). No run has been through the stage to its end.
+
+Sign-off
+--------
+
+``signoff run signoff/tradewind.toml --record -j 8`` on P16's final database and GDS, from
+a checkout of commit 5efc06b, took 52 minutes and gave::
+
+   SIGNOFF FAIL tradewind (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack,
+   clocks, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` had nothing to compare in that checkout, which stands outside the project's
+folder (it passed in P15's run). Against P15's run:
+
+===========================  ==========================================  ==========================================
+item                         P15                                         P16
+===========================  ==========================================  ==========================================
+setup, func SS               -415.5 ps, 3,827 endpoints, TNS -364.6 ns   -256.4 ps, 3,164 endpoints, TNS -235.3 ns
+hold, func FF                -20.6 ps                                    passes
+hold, shift SS / TT / FF     -84.0 ps from ``scan_in[0]``                -85.1 / -67.1 / -55.8 ps, same path
+port skew, SS                77.9 ps at ``map_last``                     71.1 ps at ``u_pass_ctrl.vec_valid_seen``
+clock slew, TT               330.9 ps, 138 pins                          152.7 ps, 68 pins
+electrical slew, SS          828 pins                                    881 pins (worst 0.564 ns)
+capacitance                  9 pins                                      2 pins
+``ir`` VDD / VSS             2.567% / 1.43%                              2.567% / passes (same grid)
+``lvs`` shorts               83                                          105
+``drc``                      41 markers in 99 windows                    markers at (82 to 86, 139 to 148) um
+===========================  ==========================================  ==========================================
+
+The shift hold miss is the one that review row L7 explains; P16 was routed before that
+fix. The project's own checks on P16's final database: floorplan PASS (53.2% routed),
+gating PASS (97.96%, SLVT 27.20%), four-state reset PASS, scan shift PASS, SRAM idle PASS,
+power ratio FAIL (preview 47.0%, idle 3.8%, full load 29.80 mW), hot spot FAIL (88.3 um,
+0.969 mW at (12.7, 186.7) um), and ``make views check-views`` PASS at SS, TT and FF.

@@ -22,7 +22,14 @@ buffer that is not a flop.
 router violations. Its whole sign-off run, `signoff run signoff/tradewind.toml --record
 -j 8` on P15's final database and GDS, gave `SIGNOFF FAIL tradewind (not signed off): 22 passed; failed: routing, ir, drc,
 lvs, slack, clocks, electrical` (P10a's had 21 and `rtl` failing as well). Every miss stands in
-`signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures.
+`signoff/pending` with its figure.
+
+After the release, run P16 routed P15's tree database again with the critical nets
+first (the flow of commit 5efc06b). Its whole sign-off run gave `SIGNOFF FAIL tradewind
+(not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical`, with
+setup at -256.4 ps instead of -415.5 ps and functional hold passing; `runs/signoff.csv`
+holds that run's figures (run record `runs/p16-critical-nets-first.rst`). The table below
+gives P15's figures and, where it says so, P16's.
 
 ## Targets and results
 
@@ -34,8 +41,8 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: -256.4 ps routed (TNS -235.0 ns) by the flow's own extraction | P15, C3, P16 |
-| hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints) | P15 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns) | P15, C3, P16 |
+| hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
 | utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
@@ -45,7 +52,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.6%; the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
+| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
 | hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out) | P15, `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |

@@ -125,7 +125,8 @@ Open (each in `signoff/pending` with its figure, or below):
   placement of the table makes it the hot spot (review row L6).
 - `clocks`: port skew 77.9 ps against 50 at `map_last` (3 of 979 port registers), clock
   slew 330.9 ps at TT against 60 on 138 pins; mean insertion 524.0 ps routed against
-  review finding B3's 500 ps, skew 198.9 ps over the core registers.
+  review finding B3's 500 ps, skew 198.9 ps over the core registers. P16: port skew
+  71.1 ps at `u_pass_ctrl.vec_valid_seen`, clock slew 152.7 ps on 68 pins, skew 140.1 ps.
 - Static drop at 1.25 times full-load power against 3% has not been run.
 - Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).

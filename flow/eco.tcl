@@ -38,6 +38,10 @@ foreach net [$block getNets] {
 # Only the cells that the repair adds or resizes may move, so every other cell
 # is locked while they are legalised.
 global_route -start_incremental
+# Slew and capacitance first: on P16's routed database sign-off's electrical check
+# found 883 pins over the slew limit; repair_design with these margins left 249
+# (run E3), before the router.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -verbose

@@ -63,7 +63,7 @@ $(eval $(call content_stamp,sources,flow/sources.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,scan,flow/scan_swap.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl flow/constraints.tcl $(SDC) $(FLOW_SETUP)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/picture.tcl flow/constraints.tcl flow/reports.tcl $(SDC) $(FLOW_SETUP)))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl $(SDC) $(CORNER_SETUP)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/useful_skew.tcl flow/shift_hold.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,route_global,flow/route_global.tcl flow/picture.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,route,flow/route.tcl flow/platform.tcl))
 $(eval $(call content_stamp,extract,flow/extract.tcl flow/platform.tcl))
@@ -189,7 +189,7 @@ SIGNOFF_CORES := 8
 ci:
 	$(MAKE) ci-model
 	$(MAKE) synth CI_PLACEMENT=1
-	$(MAKE) -j 3 ci-function ci-flow ci-early CI_PLACEMENT=1 REPAIR_CALLS=1
+	$(MAKE) -k -j 3 ci-function ci-flow ci-early CI_PLACEMENT=1 REPAIR_CALLS=1
 
 ci-model:
 	python3 -m pytest -q model/test_model.py

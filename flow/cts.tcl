@@ -122,6 +122,17 @@ report_tree_levels "after the tree"
 report_clock_skew
 report_summary "after the tree, before repair"
 
+# Useful skew and port registers
+# The port delays count from the mean arrival, so the SDC is read again after the moves.
+source flow/useful_skew.tcl
+advance_launch_clocks clk 5000 20 10 150 15 40
+balance_port_registers clk 40 15
+read_constraints constraints/func.sdc
+check_constraints
+estimate_parasitics -placement
+report_tree_levels "after useful skew"
+report_summary "after useful skew, before repair"
+
 # Legal placement of the tree
 detailed_placement
 estimate_parasitics -placement

@@ -1,0 +1,324 @@
+# Clock pin moves after the tree
+# Both procs move register clock pins to other nets of the built tree. A register
+# only ever moves to a net below its own clock gate, so what it captures is gated
+# exactly as before; the nets of the SRAM copies and the clock ports stay out.
+
+# The tree as {net {parent gate arrival points}}
+# The gate is the clock gate that drives the net or the nearest one above it ("" on
+# the free clock). The arrival is the late rising arrival at the net's driver, in ps,
+# and the points are the origins of the net's cells in um.
+proc clock_tree_nets {clock} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDefUnits])}]
+  set port [$block findBTerm [get_full_name [get_ports $clock]]]
+  set tree [dict create]
+  set pending [list [list [$port getNet] "" ""]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net parent gate
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    set arrival 0.0
+    if {$driver ne ""} {
+      set arrival [get_property [sta_pin $driver] arrival_max_rise]
+    }
+    set points {}
+    set usable [expr {$driver ne ""}]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lassign [$inst getLocation] x y
+      lappend points [expr {$x / $dbu}] [expr {$y / $dbu}]
+      if {![$term isInputSignal]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set usable 0
+        continue
+      }
+      set cell [$master getName]
+      if {[string match BUF* $cell]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend pending [list [$out getNet] [$net getName] $gate]
+        }
+      } elseif {[string match ICG* $cell] && [[$term getMTerm] getName] eq "CLK"} {
+        set out [$inst findITerm GCLK]
+        if {[$out getNet] ne "NULL"} {
+          lappend pending [list [$out getNet] [$net getName] [$inst getName]]
+        }
+      }
+    }
+    if {$usable} {
+      dict set tree [$net getName] [list $parent $gate $arrival $points]
+    }
+  }
+  return $tree
+}
+
+# Distance in um from a clock pin's cell to the nearest cell of a tree net
+proc tap_distance {entry term} {
+  set dbu [expr {double([[ord::get_db_block] getDefUnits])}]
+  lassign [[$term getInst] getLocation] x y
+  set x [expr {$x / $dbu}]
+  set y [expr {$y / $dbu}]
+  set best inf
+  foreach {px py} [lindex $entry 3] {
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+  }
+  return $best
+}
+
+# The gate above a register's clock pin, from the tree
+proc clock_pin_gate {tree term} {
+  set name [[$term getNet] getName]
+  if {![dict exists $tree $name]} {
+    return ""
+  }
+  return [lindex [dict get $tree $name] 1]
+}
+
+# Worst slew at SS over the clock pins of a net
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set slew [get_property [sta_pin $term] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+# Moves and their undoing
+# Each move loads a net of the tree with one more pin. On run T3's global route, 7
+# of the 21 clock pins over sign-off's slew limit sat on two gate outputs that such
+# moves had loaded. So after a round of moves the parasitics are estimated once, and
+# every move onto a net whose clock pins now exceed the limit at SS (or the net's own
+# slew before the round, where that was higher) is undone, and no net takes more
+# than four moved pins in a round.
+set ::clock_moves {}
+set ::clock_net_slews [dict create]
+set ::clock_net_moves 4
+
+proc clock_net_full {name} {
+  return [expr {[dict exists $::clock_net_slews $name] && [dict get $::clock_net_slews $name moves] >= $::clock_net_moves}]
+}
+
+proc move_clock_pin {term net} {
+  set name [$net getName]
+  if {![dict exists $::clock_net_slews $name]} {
+    dict set ::clock_net_slews $name slew [clock_net_slew $net]
+    dict set ::clock_net_slews $name moves 0
+  }
+  dict set ::clock_net_slews $name moves [expr {[dict get $::clock_net_slews $name moves] + 1}]
+  lappend ::clock_moves [list $term [$term getNet] $net]
+  $term disconnect
+  $term connect $net
+}
+
+proc settle_clock_moves {slew_limit} {
+  estimate_parasitics -placement
+  set undone 0
+  set over [dict create]
+  foreach move $::clock_moves {
+    lassign $move term old net
+    set name [$net getName]
+    if {![dict exists $over $name]} {
+      dict set over $name [expr {[clock_net_slew $net] > max($slew_limit, [dict get $::clock_net_slews $name slew])}]
+    }
+    if {[dict get $over $name]} {
+      if {$undone < 20} {
+        puts [format "Clock pin moves: %s at %.1f ps after the round, %.1f before" $name [clock_net_slew $net] \
+          [dict get $::clock_net_slews $name slew]]
+      }
+      $term disconnect
+      $term connect $old
+      incr undone
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+  set kept [expr {[llength $::clock_moves] - $undone}]
+  set ::clock_moves {}
+  set ::clock_net_slews [dict create]
+  puts "Clock pin moves: $kept kept, $undone undone for slew over $slew_limit ps"
+  return $kept
+}
+
+# The clock pin of a register instance, or "" for anything else
+proc register_clock_pin {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Port registers onto the taps nearest the mean
+# Sign-off holds each register on a port path within 50 ps of the clock's mean
+# arrival. Every such register that lies further than the limit given here from
+# the mean moves to the net below its own gate, with a cell within reach (um), whose
+# arrival is nearest the mean.
+# Ports of scan, test and reset carry no functional path and are left out.
+proc port_registers {clock} {
+  set skip {scan_en test_mode bist_en rst_n ring_rst_n clk ring_clk}
+  set registers [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[regexp {^scan_(in|out)} $name] || $name in $skip} continue
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set inst [$pin instance]
+      set cell [get_property $inst ref_name]
+      if {[string match ICG* $cell] || [string match fake* $cell]} continue
+      set clock_pin [register_clock_pin $inst]
+      if {$clock_pin eq ""} continue
+      set names {}
+      foreach found [get_property $clock_pin clocks] {
+        lappend names [get_full_name $found]
+      }
+      if {$clock ni $names} continue
+      dict set registers [get_full_name $inst] [sta::sta_to_db_pin $clock_pin]
+    }
+  }
+  return $registers
+}
+
+proc balance_port_registers {clock limit reach} {
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  set mean [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}]
+  set tree [clock_tree_nets $clock]
+  set registers [port_registers $clock]
+  set moved 0
+  set worst_before 0.0
+  set worst_after 0.0
+  dict for {name term} $registers {
+    set arrival [get_property [sta_pin $term] arrival_max_rise]
+    set off [expr {abs($arrival - $mean)}]
+    set worst_before [expr {max($worst_before, $off)}]
+    if {$off <= $limit} continue
+    set leaf [[$term getNet] getName]
+    if {![dict exists $tree $leaf]} continue
+    set gate [clock_pin_gate $tree $term]
+    set wire [expr {$arrival - [lindex [dict get $tree $leaf] 2]}]
+    set best ""
+    set best_off $off
+    dict for {net entry} $tree {
+      lassign $entry parent net_gate net_arrival
+      if {$net_gate ne $gate || $net eq $leaf} continue
+      set candidate [expr {abs($net_arrival + $wire - $mean)}]
+      if {$candidate < $best_off && ![clock_net_full $net] && [tap_distance $entry $term] <= $reach} {
+        set best $net
+        set best_off $candidate
+      }
+    }
+    if {$best ne ""} {
+      move_clock_pin $term [[ord::get_db_block] findNet $best]
+      incr moved
+    }
+  }
+  set kept [settle_clock_moves 70]
+  set remaining {}
+  dict for {name term} $registers {
+    set arrival [get_property [sta_pin $term] arrival_max_rise]
+    set off [expr {abs($arrival - $mean)}]
+    set worst_after [expr {max($worst_after, $off)}]
+    if {$off > $limit} {
+      lappend remaining [list $off $name $arrival [[$term getNet] getName]]
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $remaining] 0 9] {
+    lassign $entry off name arrival net
+    puts [format "Port registers: %s at %.1f ps on %s stays out" $name $arrival $net]
+  }
+  puts [format "Port registers: %d on %s, mean %.1f ps, worst %.1f ps from it before and %.1f after, %d moves tried" \
+    [dict size $registers] $clock $mean $worst_before $worst_after $moved]
+}
+
+# Launch registers onto earlier taps
+# After the tree a few broadcasting registers (reset synchronizer, the lanes' shared
+# model, the label buffer) start most of the worst paths, and clock gate enables
+# launch from leaves about 200 ps after their gate's clock. Each register that
+# starts the most failing paths is clocked from an earlier net of its own branch,
+# as far up as its own input slack allows less a margin, and never above its own
+# gate, on a net with a cell within reach (um). Port registers stay where the port
+# balance puts them.
+proc advance_launch_clocks {clock path_count min_gain margin max_advance reach max_registers} {
+  set tree [clock_tree_nets $clock]
+  set ports [port_registers $clock]
+  set starts [dict create]
+  set clock_pins [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    set inst [$start instance]
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell] || [string match fake* $cell]} continue
+    if {[dict exists $ports [get_full_name $inst]]} continue
+    set pin [register_clock_pin $inst]
+    if {$pin eq ""} continue
+    dict set clock_pins [get_full_name $pin] $pin
+    dict incr starts [get_full_name $pin]
+  }
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $starts]
+  set moved 0
+  set tried 0
+  foreach {name count} $ranked {
+    if {$tried >= $max_registers} break
+    incr tried
+    set pin [dict get $clock_pins $name]
+    set term [sta::sta_to_db_pin $pin]
+    set leaf [[$term getNet] getName]
+    if {![dict exists $tree $leaf]} continue
+    set launch_slack [get_property $pin slack_max]
+    set input_slack inf
+    foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+      if {[get_property $input is_register_clock]} continue
+      set slack [get_property $input slack_max]
+      if {$slack ne "" && $slack < $input_slack} {
+        set input_slack $slack
+      }
+    }
+    set allowed [expr {min($max_advance, $input_slack - $margin)}]
+    set gate [lindex [dict get $tree $leaf] 1]
+    set arrival [get_property $pin arrival_max_rise]
+    set wire [expr {$arrival - [lindex [dict get $tree $leaf] 2]}]
+
+    # Walk up the branch to the earliest net within the allowance
+    set best ""
+    set best_gain 0.0
+    set net [lindex [dict get $tree $leaf] 0]
+    set seen {}
+    while {$net ne "" && [dict exists $tree $net]} {
+      lassign [dict get $tree $net] parent net_gate net_arrival
+      if {$net_gate ne $gate} break
+      set gain [expr {$arrival - $net_arrival - $wire}]
+      lappend seen [format "%.0f ps at %.0f um" $gain [tap_distance [dict get $tree $net] $term]]
+      if {$gain > $allowed} break
+      if {$gain > $best_gain && ![clock_net_full $net] && [tap_distance [dict get $tree $net] $term] <= $reach} {
+        set best $net
+        set best_gain $gain
+      }
+      set net $parent
+    }
+    if {$best eq "" || $best_gain < $min_gain} {
+      puts [format "Useful skew: %s starts %d failing paths at %.1f ps, inputs at %.1f ps, stays (%s)" \
+        $name $count $launch_slack $input_slack $seen]
+      continue
+    }
+    move_clock_pin $term [[ord::get_db_block] findNet $best]
+    incr moved
+    puts [format "Useful skew: %s starts %d failing paths at %.1f ps, inputs at %.1f ps, %.1f ps earlier on %s" \
+      $name $count $launch_slack $input_slack $best_gain $best]
+  }
+  set kept [settle_clock_moves 70]
+  puts "Useful skew: $kept of $tried launch registers moved"
+}

@@ -131,6 +131,8 @@ read_constraints constraints/func.sdc
 check_constraints
 estimate_parasitics -placement
 report_tree_levels "after useful skew"
+source flow/tree_reports.tcl
+report_clock_pin_slew "after useful skew"
 report_summary "after useful skew, before repair"
 
 # Legal placement of the tree
@@ -170,6 +172,7 @@ estimate_parasitics -placement
 # Reports at SS and FF
 report_design_area
 report_tree_levels "after repair"
+report_clock_pin_slew "after repair"
 report_clock_skew
 report_summary "after the tree and repair"
 report_units "after the tree and repair" min

@@ -56,6 +56,8 @@ puts "Global route: $antenna_count nets break an antenna rule"
 estimate_parasitics -global_routing
 report_design_area
 report_tree_levels "global route"
+source flow/tree_reports.tcl
+report_clock_pin_slew "global route"
 report_clock_skew
 report_summary "global route, after repair"
 report_units "global route, after repair" min

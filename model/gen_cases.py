@@ -794,6 +794,54 @@ def case_arch_winners():
     return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
 
 
+def case_pair_drop():
+    # A table drop between the window reads of two neighbouring groups. Label r (a column
+    # at x = 16) is merged into a at group 4 of the bar row, and the bar's pickets then
+    # fill the table behind that entry. In the next row group 1 merges three labels into
+    # b, so its first pair is added in the extra cycle and drops r's entry while the
+    # second pair waits. Group 1 reads r through the table at P[8] and gives lane 7 the
+    # label a, and group 2 must read r again at P[0], with a as W, and merge r into a once
+    # more. In the second band one older merge stands ahead of r's entry, so the entry
+    # leaves as the second drop of the pair.
+    cfg = tm.Config(256, 20, weak_thr=10, strong_thr=30, conf_min=16, min_size=1)
+    kinds = blank(cfg)
+    for band, older in enumerate((0, 1)):
+        top = 10 * band
+        bar = top + 6
+        kinds[top:bar, 38] = "s"
+        kinds[top + 1:bar + 1, 11] = "s"
+        kinds[top + 2:bar + 1, (7, 9, 13)] = "s"
+        kinds[top + 3, 16:37] = "s"
+        kinds[top + 3:bar + 1, 16] = "s"
+        kinds[top + 3:bar, 36] = "s"
+        kinds[bar, 36:39] = "s"
+        if older:
+            kinds[top + 5:bar, (25, 27)] = "s"
+            kinds[bar, 25:28] = "s"
+        pickets = [40 + lane for lane in (1, 3, 5, 7)[older:]]
+        pickets += [8 * group + lane for group in range(6, 21) for lane in (1, 3, 5, 7)]
+        kinds[top + 4:bar, pickets] = "s"
+        kinds[bar, pickets[0]:168] = "s"
+        kinds[bar + 1, 8:13] = "s"
+        kinds[bar + 1, 15:20] = "s"
+
+    def expect(case):
+        result = case.passes[0]
+        groups_per_row = cfg.groups_per_row
+        assert result.flags["alt_overflow"]
+        for band in range(2):
+            row = 10 * band + 7
+            first = row * groups_per_row
+            a = result.labels[row - 2, 38]
+            r = result.labels[row - 1, 16]
+            assert result.merge_counts[first + 1] == 3 and result.merge_counts[first + 2] == 1
+            assert np.count_nonzero(result.merge_counts[first - groups_per_row:first]) == 17 + band
+            assert np.all(result.labels[row, 15:20] == a) and r > a
+            assert result.merges.count((r, a)) == 2
+
+    return CaseSpec(cfg, CRAFTED_SEED, crafted_words(cfg, CRAFTED_SEED, kinds), expect=expect)
+
+
 CASE_BUILDERS = {
     "small": case_small,
     "workload": case_workload,
@@ -817,6 +865,7 @@ CASE_BUILDERS = {
     "wide_merges": case_wide_merges,
     "shared_winner": case_shared_winner,
     "arch_winners": case_arch_winners,
+    "pair_drop": case_pair_drop,
 }
 for narrow_width in range(1, 25):
     CASE_BUILDERS[f"narrow{narrow_width}"] = lambda width=narrow_width: case_narrow(width)

@@ -924,7 +924,7 @@ module tradewind_tb;
 
   task automatic test_labels();
     string names [$] = '{"stair", "even_stair", "sink_speckle", "wrap_stair", "bridges",
-                         "wide_merges", "shared_winner", "arch_winners"};
+                         "wide_merges", "shared_winner", "arch_winners", "pair_drop"};
     bit ok;
     foreach (names[i]) begin
       run_case(names[i], u_vector_source.NEVER_IDLE, 0, 0, 0, ok);

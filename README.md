@@ -66,7 +66,7 @@ Closed:
 - Specification, interface, unit and power documents, integration notes; the review
   table with every finding's test or run and what it has shown (rows O1 to B5, R1 to
   R12, V1, V2 and L1 to L6).
-- Bit-exact reference model with its own tests, and 49 generated bench cases.
+- Bit-exact reference model with its own tests, and 50 generated bench cases.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
   and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
@@ -132,21 +132,45 @@ Open (each in `signoff/pending` with its figure, or below):
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).
   Before that commit's labeller cases (`wide_merges`, `shared_winner`, `arch_winners`) the
   same draw caught 26 and 16; the cases catch the stuck pending count, `holds_winner` link
-  and winner order. Five survive, with these reasons:
+  and winner order. With case `pair_drop` (commit 165b41a) the draw is unchanged, and the
+  same five survive: `--only bench,coverage,mutants -j 2` passes in 867 s, with 26 of 30,
+  19 of 20, lines 99.27% and branches 97.93%. The reasons:
   - `mdl_seen` stuck low in the pass sequencer changes nothing at the ports. `make formal`
     (run record F01) proves that `mdl_seen` is never high during a pass, for the sequencer
     and the model output unit with free neighbours, so `pass_end` never reads it. The same
     property fails at step 21 on a patched copy of the code before review row R12's fix.
   - The labeller compare `reference_less[6][3]` (a label at P[8] of the group before
-    below one at P[2..3]) counts only if the next group holds the P[8] label without
-    seeing it in its window, which needs a table drop between the two window reads, and
-    the drop's hazard stall clears the merge pair. Argued, not proved.
-  - The banks' `write_ok` compare against an access in flight: a resolve write is issued
-    only in `RES_WRITE`, one cycle after the bank's registered `sweep_done`, when that bank
-    has no read, eviction or walk in flight. Argued, not proved.
-  - The load enable of the table's queue word 1: a word that is not valid is read only by
-    the drop hazard, so the mutant can add or remove a one-cycle stall while the table is
-    nearly full. The bench does not judge stall cycles one by one.
+    below one at P[2..3]) is read only when W and a merge-pair winner, or both winners,
+    select those two labels in the next group. The P[8] block is the next group's P[0],
+    so that group sees the label in its own window and compares it exactly, unless a
+    table drop comes between the two window reads. Case `pair_drop` makes such a drop
+    without a hazard stall: a group's first pair, added in its extra cycle, drops the
+    entry while the second pair waits, and the next group reads the raw label with W
+    holding the translated one. The mutant survives it, because the P[2..3] label must
+    also reach that group. It cannot come as W, since lane 7 touches P[8], and as a
+    winner it needs one of its losers in the next group's window right of P[0], which
+    is a label of the group before seen again past the P[8] column. We found no frame
+    that gives this with the P[8] label the smaller, and neither did about 1,200 random
+    frames that overflow the table. Argued, not proved.
+  - The banks' `write_ok` compare against an access in flight (inverted in the draw): it
+    is read only while `write_valid` is high, in `RES_WRITE`, which starts one cycle after
+    the registered `sweep_done` of the parent's read. By then the bank's read pipeline is
+    empty, because the sweep has one read out at a time, an eviction needs an intake or
+    the drain's flush and neither comes after the folds, and merge walks end before the
+    drain. So `in_flight` is low whatever the compare gives. Argued, not proved.
+  - The load enable of the table's queue word 1, stuck open: the word then also loads
+    while it is not valid. Such a word is masked out of the window and read only by the
+    drop hazard, so the mutant can add or remove a one-cycle hold of the labeller and
+    never changes a label or a merge. Word 1 is empty while the table is nearly full
+    only in the frame's last row, because elsewhere the next row's first word has
+    arrived by a row's last group, and rows of fewer than 11 groups cannot fill the table
+    (a group makes at most six merges, and each is freed a row later). The last row is
+    labelled behind the flush row, after the last input group has been taken, so the
+    hold can only delay the pass's last map groups and records by a cycle, and the
+    specification fixes no such latency. The mutant moved no input cycle and no end of
+    pass in the `labels`, `errors`, `stalls`, `passes` and `workload` runs, and no input
+    cycle in about 570 random frames that overflow the table (the end of pass was timed
+    in 240 of them).
   - A bank chip enable stuck high only adds SRAM reads while idle. The bench sees only the
     ports (sign-off's `design` check rejects a bench that binds into the SRAM models), but
     the project's idle check fails on it (`tests/bad_inputs/bank_enable_stuck.sh`: 1 of 11

@@ -317,6 +317,17 @@ gaps found were in the tests, and the design needed no change.
        ``labels`` run.
      - bench ``labels``; sign-off ``mutants``
      - the three cases pass and catch those mutants
+   * - V3
+     - No case had a table drop between the window reads of two neighbouring groups
+       while the first group's last merge pair was still to be added, so that the next
+       group reads raw at P[0] the label that its W holds translated.
+     - low
+     - Bench case ``pair_drop`` in the ``labels`` run: the first pair of a group with
+       three merges, added in its extra cycle, drops the entry, as the first or the
+       second drop of the pair.
+     - bench ``labels``; sign-off ``mutants``
+     - the case passes. The compare ``reference_less[6][3]`` still survives, for the
+       reason given in the README's open items
 
 Review of the layout
 --------------------

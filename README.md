@@ -65,7 +65,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 Closed:
 - Specification, interface, unit and power documents, integration notes; the review
   table with every finding's test or run and what it has shown (rows O1 to B5, R1 to
-  R12, V1, V2 and L1 to L6).
+  R12, V1 to V3 and L1 to L6).
 - Bit-exact reference model with its own tests, and 50 generated bench cases.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)

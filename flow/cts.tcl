@@ -122,6 +122,15 @@ report_tree_levels "after the tree"
 report_clock_skew
 report_summary "after the tree, before repair"
 
+# Clock slew
+# Sign-off allows 60 ps at TT on routed parasitics; 60 ps at SS here leaves the room
+# that routing takes.
+source flow/tree_reports.tcl
+report_clock_pin_slew "after the tree"
+source flow/clock_slew.tcl
+repair_clock_slew 60 4
+report_clock_pin_slew "after the slew repair"
+
 # Useful skew and port registers
 # The port delays count from the mean arrival, so the SDC is read again after the moves.
 source flow/useful_skew.tcl
@@ -131,7 +140,6 @@ read_constraints constraints/func.sdc
 check_constraints
 estimate_parasitics -placement
 report_tree_levels "after useful skew"
-source flow/tree_reports.tcl
 report_clock_pin_slew "after useful skew"
 report_summary "after useful skew, before repair"
 

@@ -95,9 +95,9 @@ proc clock_net_slew {net} {
 # Each move loads a net of the tree with one more pin. On run T3's global route, 7
 # of the 21 clock pins over sign-off's slew limit sat on two gate outputs that such
 # moves had loaded. So after a round of moves the parasitics are estimated once, and
-# every move onto a net whose clock pins now exceed the limit at SS (or the net's own
-# slew before the round, where that was higher) is undone, and no net takes more
-# than four moved pins in a round.
+# a move is undone when its own pin exceeds the limit at SS, or when it took its net
+# past the limit (or past the net's own slew before the round, where that was
+# higher). No net takes more than four moved pins in a round.
 set ::clock_moves {}
 set ::clock_net_slews [dict create]
 set ::clock_net_moves 4
@@ -128,10 +128,11 @@ proc settle_clock_moves {slew_limit} {
     if {![dict exists $over $name]} {
       dict set over $name [expr {[clock_net_slew $net] > max($slew_limit, [dict get $::clock_net_slews $name slew])}]
     }
-    if {[dict get $over $name]} {
+    set slew [get_property [sta_pin $term] slew_max]
+    if {[dict get $over $name] || $slew > $slew_limit} {
       if {$undone < 20} {
-        puts [format "Clock pin moves: %s at %.1f ps after the round, %.1f before" $name [clock_net_slew $net] \
-          [dict get $::clock_net_slews $name slew]]
+        puts [format "Clock pin moves: %s undone, %.1f ps at its pin, %.1f ps on %s, %.1f before" \
+          [[$term getInst] getName] $slew [clock_net_slew $net] $name [dict get $::clock_net_slews $name slew]]
       }
       $term disconnect
       $term connect $old
@@ -225,7 +226,7 @@ proc balance_port_registers {clock limit reach} {
       incr moved
     }
   }
-  set kept [settle_clock_moves 70]
+  set kept [settle_clock_moves 60]
   set remaining {}
   dict for {name term} $registers {
     set arrival [get_property [sta_pin $term] arrival_max_rise]
@@ -319,6 +320,6 @@ proc advance_launch_clocks {clock path_count min_gain margin max_advance reach m
     puts [format "Useful skew: %s starts %d failing paths at %.1f ps, inputs at %.1f ps, %.1f ps earlier on %s" \
       $name $count $launch_slack $input_slack $best_gain $best]
   }
-  set kept [settle_clock_moves 70]
+  set kept [settle_clock_moves 60]
   puts "Useful skew: $kept of $tried launch registers moved"
 }

@@ -23,7 +23,7 @@ proc repair_clock_slew {limit rounds} {
     BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
   }
-  set dbu [$block getDefUnits]
+  set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
 
@@ -57,7 +57,7 @@ proc repair_clock_slew {limit rounds} {
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         lassign [[$term getInst] getLocation] x y
-        lappend sinks [list $x $y [sta_pin $term]]
+        lappend sinks [list $x $y $term]
       }
       if {[llength $sinks] < 2} continue
       set box [$net getTermBBox]
@@ -67,22 +67,32 @@ proc repair_clock_slew {limit rounds} {
       foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
         set sum_x 0
         set sum_y 0
-        set pins {}
         foreach sink $group {
-          lassign $sink x y pin
+          lassign $sink x y
           incr sum_x $x
           incr sum_y $y
-          lappend pins $pin
         }
         set count [llength $group]
-        set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-        insert_buffer -net [get_nets [$net getName]] -load_pins $pins \
-          -buffer_cell BUFx12f_ASAP7_75t_SL -location $location \
-          -buffer_name clkslew_buf -net_name clkslew_net
+        set buffer [odb::dbInst_create $block $split_master clkslew_buf_$::clock_slew_index]
+        set branch [odb::dbNet_create $block clkslew_net_$::clock_slew_index]
+        incr ::clock_slew_index
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach sink $group {
+          set term [lindex $sink 2]
+          $term disconnect
+          $term connect $branch
+        }
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
       }
       incr split
     }
+    global_connect
     puts "Clock slew, round $round: [dict size $nets] nets over $limit ps, $sized drivers sized up, $split nets split"
   }
   estimate_parasitics -placement
 }
+
+set ::clock_slew_index 0

@@ -133,9 +133,12 @@ report_clock_pin_slew "after the slew repair"
 
 # Useful skew and port registers
 # The port delays count from the mean arrival, so the SDC is read again after the moves.
+# A register may take a net with a cell up to 45 um away: on R1's tree the earlier nets
+# of the reset synchronizers' branches lay 31 to 42 um from them, and the slew check
+# after each round bounds what the longer wire costs.
 source flow/useful_skew.tcl
-advance_launch_clocks clk 5000 20 10 150 15 40
-balance_port_registers clk 40 15
+advance_launch_clocks clk 5000 20 10 150 45 40
+balance_port_registers clk 40 45
 read_constraints constraints/func.sdc
 check_constraints
 estimate_parasitics -placement

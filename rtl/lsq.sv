@@ -133,11 +133,12 @@ module lsq
     end
   end
 
-  // The lane sums load zeros on the edge after a group, so the stages behind them see an
-  // empty group, whose increments come to exactly zero. The accumulators can then take their
-  // held carries on any edge without masking their operands.
+  // The lane sums load zeros on the edge after the frame's last group, so the stages behind
+  // them see an empty group whose increments are exactly zero, and the accumulators can take
+  // their held carries while they drain. Between groups both stages hold, because zeros there
+  // would toggle the adder trees twice a group at partial rates.
   always_ff @(posedge clk) begin
-    if (take || one_valid) begin
+    if (take || (one_valid && one_last)) begin
       one_count <= take ? lane_count : '0;
       one_index_sum <= take ? lane_index_sum : '0;
       one_square_sum <= take ? lane_square_sum : '0;
@@ -287,7 +288,7 @@ module lsq
   end
 
   always_ff @(posedge clk) begin
-    if (one_valid || two_valid) begin
+    if (one_valid || (two_valid && two_last)) begin
       two_count <= one_count;
       two_sx <= {13'(sx_next.carry), 13'(sx_next.sum)};
       two_sy <= {14'(sy_next.carry), 14'(sy_next.sum)};

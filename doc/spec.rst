@@ -517,9 +517,11 @@ the data registers have no clock.
 ``vec_valid`` and ``rdb_valid`` are captured by always-on flops in the west strip.
 
 Unit gates follow the pass state, and register-group gates come from the load enables. The
-labeller and the active label table share one unit gate. The pass sequencer's configuration
-and model registers have a unit gate that opens only on a command, a unit's done pulse or a
-result to take.
+labeller and the active label table share one unit gate. The 1,024 kept flags and their
+row buffer have a unit gate of their own, which opens during reset, on ``kf_clear`` and
+``kf_we``, and for the row copy in the cycle after a write, so between resolves their 33 group
+gates see no edge. The pass sequencer's configuration and model registers have a unit gate
+that opens only on a command, a unit's done pulse or a result to take.
 
 The ring node has the same three levels on ``ring_clk``. ``ring_in_valid`` is captured by an
 always-on flop, and the ring root gate opens while either of its two unit gates is open. The

@@ -78,6 +78,8 @@ kf_clear               stats ->      clears all 1,024 kept flags (one cycle, at 
                        kept          of the resolve)
 kf_we, kf_label,       stats ->      writes one kept flag; after kf_clear every label is
 kf_flag                kept          written once, in ascending order
+flags_wake             kept ->       the kept flags or their row buffer need the next
+                       u_cg_flags    edge; their unit gate opens only while it is high
 kept_count             stats ->      kept components of the pass, valid with stats_done
                        mdl_out
 stats_done             stats ->      the trailer has been accepted by map_out (one cycle)

@@ -9,6 +9,7 @@ module kept
   import tw_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              flags_clk,
   input  logic                              rst_sync_n,
   input  logic                              adv,
 
@@ -23,7 +24,8 @@ module kept
   input  logic                              kf_clear,
   input  logic                              kf_we,
   input  logic [LABEL_W-1:0]                kf_label,
-  input  logic                              kf_flag
+  input  logic                              kf_flag,
+  output logic                              flags_wake
 );
 
   localparam int PORTS = 4;
@@ -33,7 +35,9 @@ module kept
   //
   // stats writes every label once, in ascending order after kf_clear, so we gather a row of
   // 32 flags and copy it into the table in the cycle after each write. Each row of the table
-  // then has one load enable of 32 flops, which the flow can put behind a clock gate.
+  // then has one load enable of 32 flops, which the flow can put behind a clock gate. The
+  // buffer and the table run on a unit clock of their own that opens only for a clear or a
+  // write, so between resolves their 33 group gates see no edge.
   logic [4:0] buffer_row;
   logic [31:0] buffer_flags;
   logic buffer_pending;
@@ -42,7 +46,7 @@ module kept
 
   assign row_start = !buffer_pending || kf_label[9:5] != buffer_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flags_clk) begin
     if (!rst_sync_n || kf_clear) begin
       buffer_pending <= 1'b0;
       buffer_dirty <= 1'b0;
@@ -54,7 +58,7 @@ module kept
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flags_clk) begin
     if (kf_we) begin
       buffer_row <= kf_label[9:5];
       for (int index = 0; index < 32; index++) begin
@@ -75,13 +79,17 @@ module kept
   assign table_clear = !rst_sync_n || kf_clear;
   assign row_data = table_clear ? '0 : buffer_flags;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flags_clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (table_clear || (buffer_dirty && buffer_row == 5'(row))) begin
         flag[row] <= row_data;
       end
     end
   end
+
+  // Flag clock enable
+  // No buffer or table register changes while this is low, from any state.
+  assign flags_wake = table_clear || kf_we || buffer_dirty;
 
   // Runs of the incoming group
   //

@@ -153,6 +153,8 @@ module tradewind
   logic solver_clk;
   logic out_clk;
   logic mbist_clk;
+  logic flags_clk;
+  logic flags_wake;
 
   tw_clock_gate u_cg_root (
     .clk    (clk),
@@ -208,6 +210,15 @@ module tradewind
     .en     (mbist_en),
     .test_en(test_mode),
     .gclk   (mbist_clk)
+  );
+
+  // The kept flags change only in reset and at the end of a pass, and their own wake is
+  // complete, so their gate needs no pass state.
+  tw_clock_gate u_cg_flags (
+    .clk    (root_clk),
+    .en     (flags_wake),
+    .test_en(test_mode),
+    .gclk   (flags_clk)
   );
 
   // Register ring
@@ -279,6 +290,7 @@ module tradewind
 
   kept u_kept (
     .clk       (front_clk),
+    .flags_clk (flags_clk),
     .rst_sync_n(rst_sync_n),
     .adv       (adv),
     .in_valid  (in_valid),
@@ -289,7 +301,8 @@ module tradewind
     .kf_clear  (kf_clear),
     .kf_we     (kf_we),
     .kf_label  (kf_label),
-    .kf_flag   (kf_flag)
+    .kf_flag   (kf_flag),
+    .flags_wake(flags_wake)
   );
 
   // Lanes

@@ -19,6 +19,12 @@ module kept_tb;
   logic [LABEL_W-1:0] kf_label;
   logic kf_flag;
   logic stall_other;
+  logic flags_wake;
+
+  // The flags run behind a gate that their own wake opens, as they do in the core
+  logic flags_clk;
+
+  ICGx2_ASAP7_75t_R u_gate (.CLK(clk), .ENA(flags_wake), .SE(1'b0), .GCLK(flags_clk));
 
   kept dut (.*);
 

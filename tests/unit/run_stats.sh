@@ -11,7 +11,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --time
   tests/unit/stats_tb.sv > $out/build_stats.log 2>&1 || { tail -40 $out/build_stats.log; exit 1; }
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module kept_tb -Mdir $out/kept \
-  rtl/tw_pkg.sv rtl/kept.sv tests/unit/kept_tb.sv > $out/build_kept.log 2>&1 \
+  rtl/tw_pkg.sv rtl/kept.sv tests/unit/ICGx2_ASAP7_75t_R.sv tests/unit/kept_tb.sv > $out/build_kept.log 2>&1 \
   || { tail -40 $out/build_kept.log; exit 1; }
 
 for run in "1 random" "2 random" "3 random" "1 fence" "1 stair" "1 holes" "1 busy"; do

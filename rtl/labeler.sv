@@ -224,7 +224,13 @@ module labeler
 
   logic [WINDOW-1:0][CANDIDATES-1:0]     next_cross_equal;
 
-  assign compare_to = fire ? value : reference;
+  // The select is written as and-or rather than as a mux, because synthesis would share
+  // the mux with the load of reference, which then loses its enable and its clock gate.
+  always_comb begin
+    for (int u = 0; u < CANDIDATES; u++) begin
+      compare_to[u] = ({LABEL_W{fire}} & value[u]) | ({LABEL_W{!fire}} & reference[u]);
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < WINDOW; w++) begin

@@ -180,8 +180,16 @@ module kept
     end
   end
 
+  // stall_kept holds adv low, so it never meets take. It is tested first because it is
+  // steady in a vector pass, while take toggles with every group at partial rates and would
+  // otherwise switch the selects of all 256 port bits.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (stall_kept) begin
+      for (int port = 0; port < PORTS; port++) begin
+        port_row[port] <= 32'(1) << high_label[port][9:5];
+        port_column[port] <= 32'(1) << high_label[port][4:0];
+      end
+    end else if (take) begin
       for (int port = 0; port < PORTS; port++) begin
         port_row[port] <= run_row[port];
         port_column[port] <= run_column[port];
@@ -194,11 +202,6 @@ module kept
         lane_high[lane] <= at_least[lane][PORTS];
         lookup_zero[lane] <= rb_labels[lane] == '0;
         lookup_sink[lane] <= rb_labels[lane] == SINK_LABEL;
-      end
-    end else if (stall_kept) begin
-      for (int port = 0; port < PORTS; port++) begin
-        port_row[port] <= 32'(1) << high_label[port][9:5];
-        port_column[port] <= 32'(1) << high_label[port][4:0];
       end
     end
   end

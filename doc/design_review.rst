@@ -381,12 +381,16 @@ the run that shows the fix and what it has shown.
    * - L5
      - Preview power was 46.5% of full load against 40%.
      - medium
-     - Under study: the power by tree level and unit.
-     - ``make power-ratio``, ``make power-breakdown``
+     - Unit and group gates that stop where a unit or register group has no work, and
+       data paths that hold between groups (run record A02).
+     - ``make power-ratio``, ``make power-breakdown``; the A02 estimate until a layout
      - P15: 46.6%; the tree from the root gate to the group gates costs 5.07 mW in
-       preview against 5.10 mW at full load. Branch ``preview-power`` (four RTL changes):
-       39.2% estimated from RTL toggles, not merged, because its stats wake adds a
-       surviving mutant and the mutant check falls to 25 of 30. Not closed
+       preview against 5.10 mW at full load. Run A02's four RTL changes (least-squares
+       zero load, the kept flags' own unit gate, ``reference`` behind its group gate, the
+       kept lookup select): 42.4% estimated from P15's routed figures, function sign-off
+       passes. The stats wake would give 38.5%, but its wake stuck high survives and the
+       mutant check falls to 25 of 30, so it is held as a patch. No layout, not reviewed.
+       Not closed
    * - L6
      - The hottest window at full load lay over the west input registers, packed into a
        third of the west edge, 67.8 um from the keep-out.

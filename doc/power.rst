@@ -265,21 +265,20 @@ bounds).
 ``u_lsq`` kept 47% of its full-load power in preview for a reason of its own. Its first two
 stages loaded zeros on the edge after every group, so that the accumulators could take their
 held carries on any edge, and at one group in four each sum bit then changed twice a group
-instead of once. Loading zeros only after the frame's last group, which is the only time
-the accumulators take carries without a group, is kept as a patch
-(``runs/p10-lsq-zero-load.patch``) that no layout holds yet. In RTL simulation the unit's nets toggle
+instead of once. They now load zeros only after the frame's last group, which is the only
+time the accumulators take carries without a group. In RTL simulation the unit's nets toggle
 1.84 million times in the preview window against 4.16 million before, and 7.21 against 7.22
 million at full load. In ``u_kept`` (66%) the flops take a third of their full-load power, but
-its logic and placement buffers take 0.165 mW in preview against 0.017 mW at full load. They
-are the fan-out of control nets that stay constant when a group comes every cycle and toggle
-with every group in preview. In pass 1 the unit looks up only label 0, so holding those nets
-in a vector pass could save most of it, about 0.15 mW.
+its logic and placement buffers take 0.165 mW in preview against 0.017 mW at full load. Most
+of that hangs on ``take``, which selected all 256 bits of the lookup ports and toggles with
+every group in preview. The ports now select on ``stall_kept``, which never meets ``take``
+and is steady in a vector pass.
 
 A stats unit gate that opens within a pass only while stats has work (a closure or merge
 arrives, a queue, the walker, a bank or a pulse register still holds something, or the
-resolve is running) is kept as a patch beside the run record of P10a's power breakdown. It
-passes the bench and coverage but not the mutant check, because a wake stuck high changes no
-output and the check could not prove it, so the branch's RTL does not have it.
+resolve is running) saves the most. It passes the bench and coverage but not the mutant
+check, because a wake stuck high changes no output and the check cannot prove it, so it is
+kept apart from the RTL (run record A02).
 
 .. list-table:: Estimates from run P10a's routed figures (mW)
    :header-rows: 1
@@ -333,7 +332,67 @@ gate passes and assumes that the tree below it is unchanged. Neither has been ch
 layout, and the cells of the group-gate tree that ``u_lsq`` no longer clocks twice a group
 are not counted. The stats SRAMs take 11.29, 11.28 and 0.52 mW in P10a.
 
-With both changes preview comes to about 40%, too close to count as met before a layout run.
+With both changes preview comes to about 40% of P10a, too close to count as met before a
+layout run.
+
+RTL changes after P15
+---------------------
+
+The tree above the group gates also fed sinks that never needed an edge in preview. The 32
+row gates of the kept flags, the row buffer's gate and its 34 ungated flops sat on the front
+unit clock, 51% of that branch's clock-pin load, although the flags change only in reset and
+at the resolve. They now have a unit gate of their own (``u_cg_flags``). The labeller's 90
+``reference`` flops took every edge of its unit clock, because synthesis shared their
+feedback mux with ``compare_to`` and dropped their load enable. ``compare_to`` is now written
+as and-or, and the flops sit behind the group gate of ``fire``.
+
+The estimate below starts from P15's routed figures. A branch of the tree is P10a's figure
+scaled to P15's tree total, and a change saves the share of the branch's clock-pin load that
+stops switching (by Liberty at TT, 2.19 fF for a group gate, 0.47 fF for a flop and 25 fF for
+an SRAM), in the cycles where it stops. No layout holds these changes.
+
+.. list-table:: Estimates from run P15's routed figures (mW)
+   :header-rows: 1
+   :widths: 40 14 14 14
+
+   * - figure
+     - full load
+     - preview
+     - of full load
+   * - standard cells, P15
+     - 29.836
+     - 13.950
+     - 46.8%
+   * - ``u_lsq`` zeros after the last group only
+     - 0
+     - -0.780
+     - 44.1%
+   * - kept flags on their own unit gate (gate shut in both windows)
+     - -0.441
+     - -0.428
+     - 43.3%
+   * - ``reference`` behind the group gate of ``fire`` (23.4% of preview cycles)
+     - -0.004
+     - -0.171
+     - 42.8%
+   * - kept lookup ports selected by ``stall_kept``
+     - 0
+     - -0.100
+     - 42.4%
+   * - standard cells, RTL of run A02
+     - 29.391
+     - 12.470
+     - 42.4%
+   * - stats wake, held as a patch (gate open in 68.5% and 13.4% of cycles)
+     - -0.499
+     - -1.361
+     -
+   * - standard cells with the stats wake
+     - 28.892
+     - 11.109
+     - 38.5%
+
 Gating the labeller, table and neighbourhood by their own work could save at most about
-0.7 mW more by the occupancy above. The clock tree's structure between the unit gates and
-the group gates (835 cells that run on every edge of a pass) is the other place to look.
+0.6 mW more, since a wake made of their stage valids, merges and fetches is high in 70% of
+preview cycles. Per-macro clock gates on the SRAMs' chip enables would take their 25 fF
+clock pins off the unit clocks, about 1.0 mW in either window by the same estimate.

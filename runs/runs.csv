@@ -31,3 +31,4 @@ p17,place (P13 netlist; zone 4.25 keep-outs; fence at 45%),0.0 (placed),0.0 (pla
 p18,place (as P17 with one site of padding in global placement),-21.1 (placed),-0.28 (placed),+18.4 ps (placed),not routed,not routed,22689 (50%)
 eco1,eco (P15 routed database; stopped in detailed route),-415.5 (before the ECO),-360.6 (before the ECO),-21.7 ps (before the ECO),not run,not counted (stopped),not changed
 p16,final (13 detailed-route passes),-256.4 (routed; flow extraction); -111.6 / -159.8 (global route before / after repair),-235.0 (routed; flow extraction),+0.9 ps func (routed; flow extraction),0 after 13 extra iterations,1191 router violations,24125 (53% routed)
+a02,synth (RTL change for preview power; no layout),not run,not run,not run,not run,not routed,13308 synthesized cell area (frozen RTL 13299)

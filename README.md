@@ -52,7 +52,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh` |
+| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 is estimated at 42.4% (38.5% with the held stats wake), no layout | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02 |
 | hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out) | P15, `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
@@ -111,13 +111,15 @@ Open (each in `signoff/pending` with its figure, or below):
   (an M7 strap over the line memories' middle, their M5 straps at half the pitch) reads
   2.028% and 1.214% in sign-off on a copy of P15 with the grid rebuilt; it is in the flow
   from commit d066c72, and no routed run has it.
-- Preview power 46.6% of full load: the root gate and the unit gates pass every edge of a
-  pass, so the tree above the group gates costs the same in preview as at full load. Four
-  RTL changes on branch `preview-power` (run record A01 there: the two patches, `kept` and
-  `map_out`) are estimated from RTL toggles at 39.2%. They are not in main, because the
-  mutant check then catches 25 of 30 against the bar of 26: the stats wake stuck high
-  changes no output, the bench may not reach inside the design to see it, and the check's
-  proof of it does not finish, with `patience` at 12 as well.
+- Preview power 46.6% of full load on P15: the root gate and the unit gates pass every edge
+  of a pass, so the tree above the group gates costs the same in preview as at full load.
+  The RTL now has four changes for it (run record A02: the least-squares zero load, a unit
+  gate for the kept flags, the labeller's `reference` behind its group gate, the kept
+  lookup select), estimated at 42.4% from P15's routed figures; no layout has them. The
+  stats wake (`runs/a02-stats-wake.patch`) would bring the estimate to
+  38.5%, but with it the mutant check catches 25 of 30 against the bar of 26: the wake
+  stuck high changes no output, and the check's proof of it does not finish. It can go in
+  once a bench case catches one more of the four survivors below.
 - Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
   registers, even with the west pins spread. The check's map shows the table's fence at
   0.79 uW/um2 on average (0.46 mW in its hottest window), below what the specification's
@@ -183,10 +185,12 @@ the sign-off `rtl` check of the whole run on P10a (1,257 of 16,791 registers unp
 seventeen unreset flops that only ever load 1 are read as constants, and synthesis maps
 the label table's arrays to flops word by word so that they keep the RTL's names. That
 netlist is equivalent to the frozen RTL's at all 370 outputs and 16,102 registers (`equiv`
-between the two syntheses). Two further changes are kept as patches in `runs/` and are in
-no layout: the table's drop decode (run record P14, no timing gain) and the least-squares
-stages' zero load (run record of P10a's power breakdown, an estimated 2.7 points of
-preview power).
+between the two syntheses). Four changes followed for preview power, which P15's power
+check read at 46.6% against 40% (run record A02): the least-squares stages' zero load
+(formerly a patch), a unit gate of their own for the kept flags, the labeller's `reference`
+flops back behind their group gate, and the kept lookup ports' select. The table's drop
+decode (run record P14, no timing gain) and the stats wake (run record A02, held for the
+mutant check) are kept as patches in `runs/` and are in no layout.
 
 ## Using the repository
 

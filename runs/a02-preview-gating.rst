@@ -108,6 +108,7 @@ netlist         full load  of it:   of it:       preview  of it:   of it:       
 ==============  =========  =======  ===========  =======  =======  ===========  ========
 frozen RTL      11.610     4.280    1.290        5.082    1.970    0.752        43.8%
 this run's RTL  11.610     4.300    1.250        4.212    1.440    0.682        36.3%
+with the patch  11.630     4.310    1.260        4.088    1.430    0.608        35.2%
 ==============  =========  =======  ===========  =======  =======  ===========  ========
 
 The 0.87 mW that preview loses there is the logic and flop part of the changes, before the
@@ -120,7 +121,9 @@ Function sign-off
 -----------------
 
 ``signoff run signoff/tradewind.toml --only lock,design,bench,coverage,mutants -j 4`` on
-cores 8 to 11:
+cores 8 to 11, first on the four RTL commits and then with the patch applied. The run was
+repeated on the commit that adds this record's patch file, with the same draw and verdicts in
+475 s:
 
 ======================  ===================================  ===================================
 check                   RTL of this run                      with the stats wake patch

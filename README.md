@@ -116,10 +116,10 @@ Open (each in `signoff/pending` with its figure, or below):
   The RTL now has four changes for it (run record A02: the least-squares zero load, a unit
   gate for the kept flags, the labeller's `reference` behind its group gate, the kept
   lookup select), estimated at 42.4% from P15's routed figures; no layout has them. The
-  stats wake (`runs/a02-stats-wake.patch`) would bring the estimate to
-  38.5%, but with it the mutant check catches 25 of 30 against the bar of 26: the wake
-  stuck high changes no output, and the check's proof of it does not finish. It can go in
-  once a bench case catches one more of the four survivors below.
+  stats wake (`runs/a02-stats-wake.patch`) would bring the estimate to 38.5%, but with it
+  the mutant check catches 25 of 30 against the bar of 26: the wake stuck high changes no
+  output, and the check's proof of it does not finish. It can go in once a bench case
+  catches one more of the four survivors below.
 - Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
   registers, even with the west pins spread. The check's map shows the table's fence at
   0.79 uW/um2 on average (0.46 mW in its hottest window), below what the specification's

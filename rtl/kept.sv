@@ -9,6 +9,7 @@ module kept
   import tw_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              flags_clk,
   input  logic                              rst_sync_n,
   input  logic                              adv,
 
@@ -23,7 +24,8 @@ module kept
   input  logic                              kf_clear,
   input  logic                              kf_we,
   input  logic [LABEL_W-1:0]                kf_label,
-  input  logic                              kf_flag
+  input  logic                              kf_flag,
+  output logic                              flags_wake
 );
 
   localparam int PORTS = 4;
@@ -33,7 +35,9 @@ module kept
   //
   // stats writes every label once, in ascending order after kf_clear, so we gather a row of
   // 32 flags and copy it into the table in the cycle after each write. Each row of the table
-  // then has one load enable of 32 flops, which the flow can put behind a clock gate.
+  // then has one load enable of 32 flops, which the flow can put behind a clock gate. The
+  // buffer and the table run on a unit clock of their own that opens only for a clear or a
+  // write, so between resolves their 33 group gates see no edge.
   logic [4:0] buffer_row;
   logic [31:0] buffer_flags;
   logic buffer_pending;
@@ -42,7 +46,7 @@ module kept
 
   assign row_start = !buffer_pending || kf_label[9:5] != buffer_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flags_clk) begin
     if (!rst_sync_n || kf_clear) begin
       buffer_pending <= 1'b0;
       buffer_dirty <= 1'b0;
@@ -54,7 +58,7 @@ module kept
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flags_clk) begin
     if (kf_we) begin
       buffer_row <= kf_label[9:5];
       for (int index = 0; index < 32; index++) begin
@@ -75,13 +79,17 @@ module kept
   assign table_clear = !rst_sync_n || kf_clear;
   assign row_data = table_clear ? '0 : buffer_flags;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flags_clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (table_clear || (buffer_dirty && buffer_row == 5'(row))) begin
         flag[row] <= row_data;
       end
     end
   end
+
+  // Flag clock enable
+  // No buffer or table register changes while this is low, from any state.
+  assign flags_wake = table_clear || kf_we || buffer_dirty;
 
   // Runs of the incoming group
   //
@@ -172,8 +180,16 @@ module kept
     end
   end
 
+  // stall_kept holds adv low, so it never meets take. It is tested first because it is
+  // steady in a vector pass, while take toggles with every group at partial rates and would
+  // otherwise switch the selects of all 256 port bits.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (stall_kept) begin
+      for (int port = 0; port < PORTS; port++) begin
+        port_row[port] <= 32'(1) << high_label[port][9:5];
+        port_column[port] <= 32'(1) << high_label[port][4:0];
+      end
+    end else if (take) begin
       for (int port = 0; port < PORTS; port++) begin
         port_row[port] <= run_row[port];
         port_column[port] <= run_column[port];
@@ -186,11 +202,6 @@ module kept
         lane_high[lane] <= at_least[lane][PORTS];
         lookup_zero[lane] <= rb_labels[lane] == '0;
         lookup_sink[lane] <= rb_labels[lane] == SINK_LABEL;
-      end
-    end else if (stall_kept) begin
-      for (int port = 0; port < PORTS; port++) begin
-        port_row[port] <= 32'(1) << high_label[port][9:5];
-        port_column[port] <= 32'(1) << high_label[port][4:0];
       end
     end
   end

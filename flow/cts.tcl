@@ -138,7 +138,11 @@ report_clock_pin_slew "after the slew repair"
 # after each round bounds what the longer wire costs.
 source flow/useful_skew.tcl
 advance_launch_clocks clk 5000 20 10 150 45 40
+advance_port_gates clk 40 10 45
 balance_port_registers clk 40 45
+
+# The moves load nets of the tree again
+repair_clock_slew 60 2
 read_constraints constraints/func.sdc
 check_constraints
 estimate_parasitics -placement

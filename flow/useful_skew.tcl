@@ -323,3 +323,61 @@ proc advance_launch_clocks {clock path_count min_gain margin max_advance reach m
   set kept [settle_clock_moves 60]
   puts "Useful skew: $kept of $tried launch registers moved"
 }
+
+# Gates of late port registers onto earlier taps
+# A group gate with a deep tree of its own (the map output's, for one) clocks all its
+# port registers 90 to 100 ps after the mean, and no tap below that gate is earlier
+# without a long wire. The gate's own clock pin then moves up its branch instead, as
+# far as its earliest port register stays within the limit and its enable's slack
+# allows less the margin.
+proc advance_port_gates {clock limit margin reach} {
+  set block [ord::get_db_block]
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  set mean [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}]
+  set tree [clock_tree_nets $clock]
+  set offsets [dict create]
+  dict for {name term} [port_registers $clock] {
+    set leaf [[$term getNet] getName]
+    if {![dict exists $tree $leaf]} continue
+    set gate [clock_pin_gate $tree $term]
+    if {$gate eq ""} continue
+    dict lappend offsets $gate [expr {[get_property [sta_pin $term] arrival_max_rise] - $mean}]
+  }
+  set moved 0
+  dict for {gate values} $offsets {
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$latest <= $limit} continue
+    set earliest [tcl::mathfunc::min {*}$values]
+    set inst [$block findInst $gate]
+    set term [$inst findITerm CLK]
+    set enable_slack [get_property [sta_pin [$inst findITerm ENA]] slack_max]
+    set allowed [expr {min($earliest + $limit, $enable_slack - $margin)}]
+    set leaf [[$term getNet] getName]
+    if {![dict exists $tree $leaf]} continue
+    set own_gate [lindex [dict get $tree $leaf] 1]
+    set arrival [get_property [sta_pin $term] arrival_max_rise]
+    set wire [expr {$arrival - [lindex [dict get $tree $leaf] 2]}]
+    set best ""
+    set best_gain 0.0
+    set net [lindex [dict get $tree $leaf] 0]
+    while {$net ne "" && [dict exists $tree $net]} {
+      lassign [dict get $tree $net] parent net_gate net_arrival
+      if {$net_gate ne $own_gate} break
+      set gain [expr {$arrival - $net_arrival - $wire}]
+      if {$gain > $allowed} break
+      if {$gain > $best_gain && ![clock_net_full $net] && [tap_distance [dict get $tree $net] $term] <= $reach} {
+        set best $net
+        set best_gain $gain
+      }
+      set net $parent
+    }
+    puts [format "Port gates: %s clocks %d port registers up to %.1f ps after the mean, enable at %.1f ps, %s" \
+      $gate [llength $values] $latest $enable_slack [expr {$best eq "" ? "stays" : [format "%.1f ps earlier on %s" $best_gain $best]}]]
+    if {$best ne ""} {
+      move_clock_pin $term [$block findNet $best]
+      incr moved
+    }
+  }
+  set kept [settle_clock_moves 60]
+  puts "Port gates: $kept of $moved gates moved"
+}

@@ -424,6 +424,13 @@ the run that shows the fix and what it has shown.
        leaves the test enable free, and takes the scan inputs 80 ps early because
        with both corners loaded the port reference sits 75 ps later at SS than
        sign-off's (``flow/shift_hold.tcl``).
-     - P15's final database timed in OpenROAD with the new constraints
-     - The path reads -89.3 ps at SS (unconstrained before). No layout has been
-       repaired with it yet
+       Under the shift SDC the repair's buffers cost functional setup that it could not
+       see (run P19: 377 buffers, -123.8 to -205.9 ps after the tree), so it now runs
+       under the functional SDC with ``scan_en``, ``test_mode`` and the scan inputs
+       free.
+     - P15's final database timed in OpenROAD with the new constraints; runs P19, T3
+       and E3; the tree stage of every run
+     - The path reads -89.3 ps at SS (unconstrained before). T3: 17 shift endpoints
+       repaired at no setup cost. E3, the ECO stage on P16's routed database: shift
+       hold -91.9 to +5.0 ps. No routed layout with the repair has been read by
+       sign-off yet

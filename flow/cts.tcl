@@ -178,6 +178,10 @@ set_dont_use $hold_cells
 read_constraints constraints/func.sdc
 check_constraints
 
+# Clock slew once more, since repair and legalisation moved the registers
+# (R1: 6 clock pins over 60 ps after repair, against none before)
+repair_clock_slew 60 2
+
 # Legal placement
 detailed_placement
 optimize_mirroring

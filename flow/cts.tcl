@@ -138,6 +138,7 @@ report_clock_pin_slew "after the slew repair"
 # after each round bounds what the longer wire costs.
 source flow/useful_skew.tcl
 advance_launch_clocks clk 5000 20 10 150 45 40
+delay_capture_clocks clk 5000 15 10 120 45 60
 advance_port_gates clk 40 10 45
 balance_port_registers clk 40 45
 

@@ -247,8 +247,9 @@ proc balance_port_registers {clock limit reach} {
 # Launch registers onto earlier taps
 # After the tree a few broadcasting registers (reset synchronizer, the lanes' shared
 # model, the label buffer) start most of the worst paths, and clock gate enables
-# launch from leaves about 200 ps after their gate's clock. Each register that
-# starts the most failing paths is clocked from an earlier net of its own branch,
+# launch from leaves about 200 ps after their gate's clock. The registers that start
+# the most failing paths, and those that start the worst ones, are each clocked from
+# an earlier net of its own branch,
 # as far up as its own input slack allows less a margin, and never above its own
 # gate, on a net with a cell within reach (um). Port registers stay where the port
 # balance puts them.
@@ -256,6 +257,7 @@ proc advance_launch_clocks {clock path_count min_gain margin max_advance reach m
   set tree [clock_tree_nets $clock]
   set ports [port_registers $clock]
   set starts [dict create]
+  set worst [dict create]
   set clock_pins [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -slack_max 0] {
     set start [get_property $path startpoint]
@@ -266,14 +268,28 @@ proc advance_launch_clocks {clock path_count min_gain margin max_advance reach m
     if {[dict exists $ports [get_full_name $inst]]} continue
     set pin [register_clock_pin $inst]
     if {$pin eq ""} continue
-    dict set clock_pins [get_full_name $pin] $pin
-    dict incr starts [get_full_name $pin]
+    set name [get_full_name $pin]
+    dict set clock_pins $name $pin
+    dict incr starts $name
+    set slack [get_property $path slack]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
   }
-  set ranked [lsort -stride 2 -index 1 -integer -decreasing $starts]
+
+  # The broadcasters first, then the starts of the worst paths
+  set ranked {}
+  set by_count [lsort -stride 2 -index 1 -integer -decreasing $starts]
+  set by_slack [lsort -stride 2 -index 1 -real -increasing $worst]
+  foreach {name value} [concat [lrange $by_count 0 [expr {$max_registers - 1}]] [lrange $by_slack 0 [expr {$max_registers - 1}]]] {
+    if {![dict exists $ranked $name]} {
+      dict set ranked $name [dict get $starts $name]
+    }
+  }
   set moved 0
   set tried 0
   foreach {name count} $ranked {
-    if {$tried >= $max_registers} break
+    if {$tried >= 2 * $max_registers} break
     incr tried
     set pin [dict get $clock_pins $name]
     set term [sta::sta_to_db_pin $pin]
@@ -380,4 +396,73 @@ proc advance_port_gates {clock limit margin reach} {
   }
   set kept [settle_clock_moves 60]
   puts "Port gates: $kept of $moved gates moved"
+}
+
+# Capture registers onto later taps
+# Some failing paths end at registers that the tree clocks well before the mean (R1's
+# worst path at global route: launched at 586.6 ps, captured at 459.9 ps, 127 ps of
+# skew on a path of 967 ps). Each endpoint of the worst paths whose own outputs have
+# slack moves to a later net below its own gate, by at most what the path needs and
+# its outputs allow less the margin.
+proc delay_capture_clocks {clock path_count min_gain margin max_delay reach max_registers} {
+  set tree [clock_tree_nets $clock]
+  set ports [port_registers $clock]
+  set block [ord::get_db_block]
+  set moved 0
+  set tried 0
+
+  # Endpoints first: a move invalidates the paths found
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set inst [$end instance]
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell] || [string match fake* $cell]} continue
+    set name [get_full_name $inst]
+    if {[dict exists $ports $name] || [dict exists $ends $name]} continue
+    dict set ends $name [list $inst [get_property $path slack]]
+  }
+  dict for {name entry} $ends {
+    if {$tried >= $max_registers} break
+    lassign $entry inst slack
+    set pin [register_clock_pin $inst]
+    if {$pin eq ""} continue
+    set term [sta::sta_to_db_pin $pin]
+    set leaf [[$term getNet] getName]
+    if {![dict exists $tree $leaf]} continue
+    incr tried
+    set output_slack inf
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      set value [get_property $output slack_max]
+      if {[string is double -strict $value] && $value < $output_slack} {
+        set output_slack $value
+      }
+    }
+    set allowed [expr {min($max_delay, -$slack + $margin, $output_slack - $margin)}]
+    set gate [lindex [dict get $tree $leaf] 1]
+    set arrival [get_property $pin arrival_max_rise]
+    set wire [expr {$arrival - [lindex [dict get $tree $leaf] 2]}]
+    set best ""
+    set best_gain 0.0
+    dict for {net entry} $tree {
+      lassign $entry parent net_gate net_arrival
+      if {$net_gate ne $gate || $net eq $leaf} continue
+      set gain [expr {$net_arrival + $wire - $arrival}]
+      if {$gain > $best_gain && $gain <= $allowed && ![clock_net_full $net] && [tap_distance $entry $term] <= $reach} {
+        set best $net
+        set best_gain $gain
+      }
+    }
+    if {$best eq "" || $best_gain < $min_gain} {
+      puts [format "Capture skew: %s ends a path at %.1f ps, outputs at %.1f ps, stays" $name $slack $output_slack]
+      continue
+    }
+    move_clock_pin $term [$block findNet $best]
+    incr moved
+    puts [format "Capture skew: %s ends a path at %.1f ps, outputs at %.1f ps, %.1f ps later on %s" \
+      $name $slack $output_slack $best_gain $best]
+  }
+  set kept [settle_clock_moves 60]
+  puts "Capture skew: $kept of $tried capture registers moved"
 }

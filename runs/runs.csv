@@ -32,3 +32,8 @@ p18,place (as P17 with one site of padding in global placement),-21.1 (placed),-
 eco1,eco (P15 routed database; stopped in detailed route),-415.5 (before the ECO),-360.6 (before the ECO),-21.7 ps (before the ECO),not run,not counted (stopped),not changed
 p16,final (13 detailed-route passes),-256.4 (routed; flow extraction); -111.6 / -159.8 (global route before / after repair),-235.0 (routed; flow extraction),+0.9 ps func (routed; flow extraction),0 after 13 extra iterations,1191 router violations,24125 (53% routed)
 a02,synth (RTL change for preview power; no layout),not run,not run,not run,not run,not routed,13308 synthesized cell area (frozen RTL 13299)
+t2,cts (P18 placement; useful skew trial; database lost),-147.9 (after the tree before repair; -247.9 without useful skew),not noted,not noted,not run,not routed,not noted
+p19,route_global (P18 netlist; IR1 grid; shift repair under the shift SDC; detailed route stopped; database lost),-205.9 (after the tree and repair),not noted,not noted,0 after 9 extra iterations,not routed,not noted
+t3,route (P19 placement; shift repair under the functional SDC; stopped after three router passes; database lost),-145.4 / -148.7 (global route before / after repair),not noted,not noted,0 after 9 extra iterations,10971 router violations after three passes,not noted
+e3,eco (P16 routed database; stopped in its router; database lost),-221.1 (after the ECO's repair before routing),not noted,+5.0 ps shift (after the ECO's repair),not run,not counted (stopped),not noted
+r1,route_global (frozen RTL; flow of commit f3808f2),-148.9 / -133.7 (global route before / after repair),-72.2 / -99.3 (global route before / after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,not routed,24171 (53%)

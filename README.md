@@ -37,11 +37,12 @@ Bench figures are from commit 5c9b29a and CI's run at commit c496a04. Layout fig
 name their run: P15 is the flow of commit a67e08a (floorplan trial branch `fp-b1`, the
 same scripts apart from CI's placement switch) from P13's synthesized netlist of commit
 9b0a95a's RTL; C3 is `make correlation` on P15's tree-stage database; P10a is the last
-routed run, on the previous floorplan, and the whole sign-off run is on P10a.
+routed run, on the previous floorplan, and the whole sign-off run is on P10a. R1 is the
+frozen RTL through the flow of commit f3808f2 to global route.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns) | P15, C3, P16 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair, not routed | P15, C3, P16, R1 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -58,7 +59,7 @@ routed run, on the previous floorplan, and the whole sign-off run is on P10a.
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
-| CI | 20 minutes | 1,203 s (`.ci/run`, fresh clone of commit cdf80a9, empty HOME, five pinned cores beside a detailed route of ten threads); 920 s at commit c496a04 on six | CI |
+| CI | 20 minutes | 1,206 s (`.ci/run`, fresh clone of commit f3808f2, empty HOME, five pinned cores beside the tree stage of run R1); 1,203 s at commit cdf80a9 | CI |
 
 ## Status
 
@@ -70,7 +71,8 @@ Closed:
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
   and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
-  and in the whole run on P15. `make formal` proves the pass sequencer's `mdl_seen`
+  and in the whole run on P15, and `design`, `bench`, `coverage` and `mutants` again in
+  CI's fresh clone of f3808f2, with the preview changes of run record A02. `make formal` proves the pass sequencer's `mdl_seen`
   invariant (run record F01).
 - On P15's routed database, in the whole sign-off run: `rtl`, `equiv`, `gatesim` (BIST
   included), `crossings`, `structure`, `size`, `placement`, `macros`, `grid`, `power`,
@@ -88,20 +90,38 @@ Closed:
   commit 0ff2fbe on; P15 was routed before it.
 - The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
-- CI in 920 s: the flow through placement for its structural checks, without the timing-
-  and routability-driven pass, and each of its four structural faults seen to stop it.
+- CI in 1,206 s at commit f3808f2: the flow through placement for its structural checks,
+  without the timing- and routability-driven pass, and each of its four structural
+  faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 
 Open (each in `signoff/pending` with its figure, or below):
 - Setup at SS: -415.5 ps on P15 from the line memory's forward register to the table's
   queue, with the table, the statistics unit and the labeller worst. P15 went from -104.9 ps
   after the tree to -376.6 ps at global route with the default net order. P16 routes P15's
   tree database again with the critical nets first: -111.6 ps at global route before
-  repair and -159.8 ps after (run record P16).
+  repair and -159.8 ps after (run record P16). The tree is where setup goes: on P18's
+  placement (-21.1 ps) the first timing with the tree reads -247.9 ps, because a few
+  broadcasting registers and the clock gates' enables launch late (run record of T2,
+  E3, P19 and T3, whose databases were lost with a build machine). The tree stage now
+  moves the launch registers that start the most failing paths and the worst ones to
+  earlier nets of their own branch (`flow/useful_skew.tcl`). Run R1 (frozen RTL, flow
+  of commit f3808f2): -145.9 ps before the tree's repair, -126.9 ps after it, and
+  -148.9 ps at global route before repair, -133.7 ps after (T3 -148.7 ps, P16
+  -159.8 ps). Its worst path has 127 ps of skew against it at the capture register,
+  which run R1b addresses by moving capture registers to later nets (commit 6eba022).
+  The labeller's merge-pair loops fail on both sides and need the RTL.
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
-  no clock through the clock gates; `flow/shift_hold.tcl` (commit 2bf564d, review row L7)
-  leaves it free and takes the scan inputs 80 ps early. No layout has been repaired so.
-- `electrical`: slew on 828 pins at SS and capacitance on 9.
+  no clock through the clock gates. `flow/shift_hold.tcl` now repairs under the
+  functional SDC with `scan_en`, `test_mode` and the scan inputs free and the scan
+  inputs 80 ps early (commit 02f086f, review row L7): under the shift SDC its buffers
+  had cost 82 ps of setup in run P19. On P16's routed database the ECO stage took shift
+  hold from -91.9 to +5.0 ps before its router (run E3). No routed layout with it has
+  been read by sign-off.
+- `electrical`: slew on 828 pins at SS and capacitance on 9. The ECO stage now runs
+  `repair_design` with 10% margins before timing repair (commit 02f086f); on P16's routed
+  database that left 249 of 883 pins over the slew limit (run E3), and no routed layout
+  with it has been read by sign-off.
 - `drc` and `lvs`: the router's 879 leftover violations give 41 deck markers in the
   sampled windows and 83 shorts, all in the table's fence west of the keep-out, where the
   densest bins hold 19 to 21 pins per um2 (`make density`). One site of padding in global
@@ -129,6 +149,12 @@ Open (each in `signoff/pending` with its figure, or below):
   slew 330.9 ps at TT against 60 on 138 pins; mean insertion 524.0 ps routed against
   review finding B3's 500 ps, skew 198.9 ps over the core registers. P16: port skew
   71.1 ps at `u_pass_ctrl.vec_valid_seen`, clock slew 152.7 ps on 68 pins, skew 140.1 ps.
+  The tree stage now sizes up or splits clock nets over 60 ps at SS (`flow/clock_slew.tcl`)
+  and moves port registers, or their gate, toward the mean. In R1 that took the register
+  clock pins over 60 ps at SS from 124 to none before repair and 8 at global route (worst
+  85.6 ps), and the port registers from 107.0 to 79.9 ps off the mean: the map output's
+  gate cannot move because its enable fails, and the stream input's registers stay 74 to
+  80 ps late. Mean insertion 551.0 ps at global route.
 - Static drop at 1.25 times full-load power against 3% has not been run.
 - Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).

@@ -244,6 +244,20 @@ proc balance_port_registers {clock limit reach} {
     [dict size $registers] $clock $mean $worst_before $worst_after $moved]
 }
 
+# The register of a path's start or end pin, unless it is a port, a clock gate, an
+# SRAM or a port register
+proc movable_register {pin ports} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set inst [$pin instance]
+  set cell [get_property $inst ref_name]
+  if {[string match ICG* $cell] || [string match fake* $cell] || [dict exists $ports [get_full_name $inst]]} {
+    return ""
+  }
+  return $inst
+}
+
 # Launch registers onto earlier taps
 # After the tree a few broadcasting registers (reset synchronizer, the lanes' shared
 # model, the label buffer) start most of the worst paths, and clock gate enables
@@ -260,12 +274,8 @@ proc advance_launch_clocks {clock path_count min_gain margin max_advance reach m
   set worst [dict create]
   set clock_pins [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -slack_max 0] {
-    set start [get_property $path startpoint]
-    if {[get_property $start is_port]} continue
-    set inst [$start instance]
-    set cell [get_property $inst ref_name]
-    if {[string match ICG* $cell] || [string match fake* $cell]} continue
-    if {[dict exists $ports [get_full_name $inst]]} continue
+    set inst [movable_register [get_property $path startpoint] $ports]
+    if {$inst eq ""} continue
     set pin [register_clock_pin $inst]
     if {$pin eq ""} continue
     set name [get_full_name $pin]
@@ -414,13 +424,10 @@ proc delay_capture_clocks {clock path_count min_gain margin max_delay reach max_
   # Endpoints first: a move invalidates the paths found
   set ends [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -slack_max 0] {
-    set end [get_property $path endpoint]
-    if {[get_property $end is_port]} continue
-    set inst [$end instance]
-    set cell [get_property $inst ref_name]
-    if {[string match ICG* $cell] || [string match fake* $cell]} continue
+    set inst [movable_register [get_property $path endpoint] $ports]
+    if {$inst eq ""} continue
     set name [get_full_name $inst]
-    if {[dict exists $ports $name] || [dict exists $ends $name]} continue
+    if {[dict exists $ends $name]} continue
     dict set ends $name [list $inst [get_property $path slack]]
   }
   dict for {name entry} $ends {

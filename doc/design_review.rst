@@ -375,9 +375,16 @@ the run that shows the fix and what it has shown.
        500 ps, with 165 ps of skew and the free-clock port registers 103 ps after the
        mean.
      - high
-     - Shorter wires of P15's floorplan. The tree itself is unchanged.
-     - the tree report of each run (``report_tree_levels``)
-     - P15: 536.6 ps mean, 130.2 ps skew, free clock 70.6 ps after the mean. Not closed
+     - Shorter wires of P15's floorplan. Then the tree's own repairs after the
+       builder: clock nets over 60 ps of slew at SS sized up or split, launch and
+       capture registers moved along their own branch for setup, and port registers
+       or their gates moved toward the mean (``flow/clock_slew.tcl``,
+       ``flow/useful_skew.tcl``).
+     - the tree report of each run (``report_tree_levels``, ``report_clock_pin_slew``)
+     - P15: 536.6 ps mean, 130.2 ps skew, free clock 70.6 ps after the mean. R1 at
+       global route: 551.0 ps mean, the free clock 42 ps after it, 8 register clock
+       pins over 60 ps at SS (124 after the builder), port registers up to 79.9 ps
+       from the mean after the moves. Not closed (run record R1)
    * - L4
      - VDD's static drop was 6.07% with the feed points under each pad, in rows beyond
        the M5 straps' ends beside the macros.

@@ -413,7 +413,9 @@ proc advance_port_gates {clock limit margin reach} {
 # worst path at global route: launched at 586.6 ps, captured at 459.9 ps, 127 ps of
 # skew on a path of 967 ps). Each endpoint of the worst paths whose own outputs have
 # slack moves to a later net below its own gate, by at most what the path needs and
-# its outputs allow less the margin.
+# its outputs allow less the margin. Where no later net lies within reach and the
+# outputs allow twice the least gain, the register gets a buffer of its own ahead of
+# its clock pin, about 20 ps at SS.
 proc delay_capture_clocks {clock path_count min_gain margin max_delay reach max_registers} {
   set tree [clock_tree_nets $clock]
   set ports [port_registers $clock]
@@ -436,6 +438,7 @@ proc delay_capture_clocks {clock path_count min_gain margin max_delay reach max_
     set pin [register_clock_pin $inst]
     if {$pin eq ""} continue
     set term [sta::sta_to_db_pin $pin]
+    set inst_db [$term getInst]
     set leaf [[$term getNet] getName]
     if {![dict exists $tree $leaf]} continue
     incr tried
@@ -462,7 +465,25 @@ proc delay_capture_clocks {clock path_count min_gain margin max_delay reach max_
       }
     }
     if {$best eq "" || $best_gain < $min_gain} {
-      puts [format "Capture skew: %s ends a path at %.1f ps, outputs at %.1f ps, stays" $name $slack $output_slack]
+      if {$allowed < 2 * $min_gain} {
+        puts [format "Capture skew: %s ends a path at %.1f ps, outputs at %.1f ps, stays" $name $slack $output_slack]
+        continue
+      }
+
+      # No later net in reach: a buffer of its own ahead of the clock pin
+      set buffer [odb::dbInst_create $block $::capture_buffer capture_skew_buf_$::capture_skew_index]
+      set branch [odb::dbNet_create $block capture_skew_net_$::capture_skew_index]
+      incr ::capture_skew_index
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect [$term getNet]
+      [$buffer findITerm Y] connect $branch
+      lassign [$inst_db getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      move_clock_pin $term $branch
+      incr moved
+      puts [format "Capture skew: %s ends a path at %.1f ps, outputs at %.1f ps, behind a buffer of its own" \
+        $name $slack $output_slack]
       continue
     }
     move_clock_pin $term [$block findNet $best]
@@ -473,3 +494,6 @@ proc delay_capture_clocks {clock path_count min_gain margin max_delay reach max_
   set kept [settle_clock_moves 60]
   puts "Capture skew: $kept of $tried capture registers moved"
 }
+
+set ::capture_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set ::capture_skew_index 0

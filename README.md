@@ -267,10 +267,13 @@ same cores.
 
 `make gds` builds the layout: synthesis, floorplan, grid, scan swap, global and
 detailed placement, clock tree, global route, detailed route, finish and the GDS, each
-stage with its database under `build/flow/`. `ROUTE_PASSES=N` bounds the router to passes
-0 to N (P10a used 1). `make eco` runs the timing ECO on the routed database (repair on
-extracted parasitics, then the router on the touched nets, `ECO_ROUTE_PASSES` passes), and
-finish reads its database; no run has been through it yet. A stage runs again when the content of its scripts
+stage with its database under `build/flow/`. The clock tree stage repairs the builder's
+tree for slew, moves launch, capture and port registers along their own branches, and
+repairs hold in shift under the functional SDC. `ROUTE_PASSES=N` bounds the router to
+passes 0 to N (P10a used 1). `make eco` runs the timing ECO on the routed database
+(slew and timing repair on extracted parasitics, then the router on the touched nets,
+`ECO_ROUTE_PASSES` passes), and finish reads its database; run E3 went through its repair
+on P16 and was stopped in its router. A stage runs again when the content of its scripts
 or sources changes. The whole sign-off run, as made on P10a, is
 
     signoff run signoff/tradewind.toml --record -j 8

@@ -291,7 +291,8 @@ proc advance_launch_clocks {clock path_count min_gain margin max_advance reach m
   set ranked {}
   set by_count [lsort -stride 2 -index 1 -integer -decreasing $starts]
   set by_slack [lsort -stride 2 -index 1 -real -increasing $worst]
-  foreach {name value} [concat [lrange $by_count 0 [expr {$max_registers - 1}]] [lrange $by_slack 0 [expr {$max_registers - 1}]]] {
+  set last [expr {2 * $max_registers - 1}]
+  foreach {name value} [concat [lrange $by_count 0 $last] [lrange $by_slack 0 $last]] {
     if {![dict exists $ranked $name]} {
       dict set ranked $name [dict get $starts $name]
     }

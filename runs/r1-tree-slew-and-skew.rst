@@ -73,6 +73,39 @@ registers and the neighbourhood unit hold the other worst endpoints. The starts 
 the port ``map_ready`` (198) and the labeller's merge-pair registers, whose own inputs
 fail too. Run R1b adds capture registers moved to later nets (commit 6eba022).
 
+R1b: capture registers
+----------------------
+
+R1b repeats R1's tree and global route on the same placement with the flow of commit
+382ef46: the endpoints of the 60 worst paths move to later nets below their own gate, or,
+with no later net within reach, get a buffer of their own ahead of the clock pin, as far
+as their outputs allow; the slew repair also runs after the tree's repair. None of the 60
+had a later net within 45 um, and 35 took a buffer (the kept unit's ``port_row`` and
+``port_column`` registers among them). The launch registers tried were 30 in place of 40,
+because the ranking took 20 by count and 20 by slack (fixed in commit fc65569).
+
+==============================  ===========  ===========
+figure                          R1           R1b
+==============================  ===========  ===========
+after the moves, before repair  -145.9 ps    -145.9 ps
+after the tree's repair         -126.9 ps    -126.7 ps
+TNS after the tree's repair     -91.5 ns     -87.5 ns
+clock pins over 60 ps, after    6            1
+global route, before repair     -148.9 ps    -139.4 ps
+global route, after repair      -133.7 ps    -137.3 ps
+TNS at global route, after      -99.3 ns     -87.8 ns
+hold after global route         +10.1 ps     +10.1 ps
+clock pins over 60 ps at SS     8            14
+rip-up rounds, overflow         9, none      5, none
+==============================  ===========  ===========
+
+The capture moves lift the kept unit's endpoints (-113.5 to -92.2 ps after the tree's
+repair) and the total, but not the worst path: the neighbourhood unit's endpoints
+(-126.7 ps after the tree's repair) and the labeller's (-137.3 ps at global route) lead,
+on paths that start at the SRAMs, whose clock pins sit 67 ps after the core registers'
+mean, or in the labeller's merge-pair loops. A later net or buffer for the SRAM clock
+copies, where their input paths allow, is the next change to try.
+
 What went unchecked
 -------------------
 

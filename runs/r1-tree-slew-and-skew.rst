@@ -101,10 +101,11 @@ rip-up rounds, overflow         9, none      5, none
 
 The capture moves lift the kept unit's endpoints (-113.5 to -92.2 ps after the tree's
 repair) and the total, but not the worst path: the neighbourhood unit's endpoints
-(-126.7 ps after the tree's repair) and the labeller's (-137.3 ps at global route) lead,
-on paths that start at the SRAMs, whose clock pins sit 67 ps after the core registers'
-mean, or in the labeller's merge-pair loops. A later net or buffer for the SRAM clock
-copies, where their input paths allow, is the next change to try.
+(-126.7 ps after the tree's repair, paths not read) and the labeller's (-137.3 ps at
+global route) lead. R1's second worst path at global route starts at the line memory
+``u_labeler.u_linemem.u_ram1``, and the SRAM clock pins sit 67 ps after the core
+registers' mean, so an earlier net for the SRAM clock copies, where their input paths
+allow, is the next change to try; the labeller's merge-pair loops need the RTL.
 
 What went unchecked
 -------------------

@@ -107,9 +107,44 @@ global route) lead. R1's second worst path at global route starts at the line me
 registers' mean, so an earlier net for the SRAM clock copies, where their input paths
 allow, is the next change to try; the labeller's merge-pair loops need the RTL.
 
+R2: the preview RTL from synthesis
+----------------------------------
+
+R2 takes main's RTL, with the four preview changes of run record A02, from synthesis to
+global route through the flow of commit fc65569 (R1b's, with forty launch registers by
+count and forty by slack). Its placement was cut off once in its repair and run again
+from global placement.
+
+==============================  ===========  ===========
+figure                          R1           R2
+==============================  ===========  ===========
+placed (six repair calls)       -21.1 ps     -7.2 ps
+cell area placed                22,689 um2   22,675 um2
+after the tree, before repair   -247.9 ps    -313.2 ps
+clock pins over 60 ps, builder  124          143
+after the moves                 -145.9 ps    -176.1 ps
+port registers off the mean     79.9 ps      49.4 ps
+after the tree's repair         -126.9 ps    -130.1 ps
+global route, before repair     -148.9 ps    -153.3 ps
+global route, after repair      -133.7 ps    -132.9 ps
+TNS at global route, after      -99.3 ns     -88.9 ns
+hold after global route         +10.1 ps     +10.1 ps
+clock pins over 60 ps at SS     8            2 (worst 65.5 ps)
+rip-up rounds, overflow         9, none      9, none
+wire at global route            1,326,315    1,322,907 um
+area after global route         24,171 um2   24,137 um2
+==============================  ===========  ===========
+
+Three gates of port registers moved up their branches, the output, BIST and front unit
+gates, and with them every port register lies within 49.4 ps of the mean on the flow's
+estimate (sign-off allows 50). The top's registers start worse after the tree (-313.2 ps
+before the moves) and end level with R1 once repaired. The layout picture is
+``runs/r2_route_global.png``.
+
 What went unchecked
 -------------------
 
-No detailed route, no sign-off check and no project check read R1. Clock slew and port
+No detailed route, no sign-off check and no project check read R1, R1b or R2, and
+none measured R2's preview power. Clock slew and port
 skew are the flow's figures at SS on placement or global-route parasitics; sign-off
 judges slew at TT on extracted parasitics.

@@ -38,3 +38,4 @@ t3,route (P19 placement; shift repair under the functional SDC; stopped after th
 e3,eco (P16 routed database; stopped in its router; database lost),-221.1 (after the ECO's repair before routing),not noted,+5.0 ps shift (after the ECO's repair),not run,not counted (stopped),not noted
 r1,route_global (frozen RTL; flow of commit f3808f2),-148.9 / -133.7 (global route before / after repair),-72.2 / -99.3 (global route before / after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,not routed,24171 (53%)
 r1b,route_global (R1's placement; flow of commit 382ef46),-139.4 / -137.3 (global route before / after repair),-67.3 / -87.8 (global route before / after repair),+10.1 ps (global route after repair),0 after 5 extra iterations,not routed,24164 (53%)
+r2,route_global (main's RTL with the preview changes; flow of commit fc65569),-153.3 / -132.9 (global route before / after repair),-83.2 / -88.9 (global route before / after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,not routed,24137 (53%)

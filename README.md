@@ -38,11 +38,12 @@ name their run: P15 is the flow of commit a67e08a (floorplan trial branch `fp-b1
 same scripts apart from CI's placement switch) from P13's synthesized netlist of commit
 9b0a95a's RTL; C3 is `make correlation` on P15's tree-stage database; P10a is the last
 routed run, on the previous floorplan, and the whole sign-off run is on P10a. R1 is the
-frozen RTL through the flow of commit f3808f2 to global route.
+frozen RTL through the flow of commit f3808f2 to global route, and R2 main's RTL (with
+the preview changes) from synthesis to global route through the flow of commit fc65569.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair, not routed | P15, C3, P16, R1 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); neither routed | P15, C3, P16, R1, R2 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -107,9 +108,13 @@ Open (each in `signoff/pending` with its figure, or below):
   earlier nets of their own branch (`flow/useful_skew.tcl`). Run R1 (frozen RTL, flow
   of commit f3808f2): -145.9 ps before the tree's repair, -126.9 ps after it, and
   -148.9 ps at global route before repair, -133.7 ps after (T3 -148.7 ps, P16
-  -159.8 ps). Its worst path has 127 ps of skew against it at the capture register,
-  which run R1b addresses by moving capture registers to later nets (commit 6eba022).
-  The labeller's merge-pair loops fail on both sides and need the RTL.
+  -159.8 ps). Its worst path has 127 ps of skew against it at the capture register.
+  Moving the worst paths' capture registers to later nets or behind a buffer of their
+  own (commit 382ef46, run R1b) lifts the total (-99.3 to -87.8 ns at global route) but
+  not the worst path (-137.3 ps). R2, main's RTL from synthesis with the same flow,
+  places at -7.2 ps and reaches -132.9 ps at global route after repair. The labeller's
+  merge-pair loops fail on both sides and need the RTL, and the SRAM clock pins sit
+  67 ps after the registers' mean, behind paths from the line memories.
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
   no clock through the clock gates. `flow/shift_hold.tcl` now repairs under the
@@ -154,7 +159,9 @@ Open (each in `signoff/pending` with its figure, or below):
   clock pins over 60 ps at SS from 124 to none before repair and 8 at global route (worst
   85.6 ps), and the port registers from 107.0 to 79.9 ps off the mean: the map output's
   gate cannot move because its enable fails, and the stream input's registers stay 74 to
-  80 ps late. Mean insertion 551.0 ps at global route.
+  80 ps late. Mean insertion 551.0 ps at global route. In R2 three gates moved and every
+  port register lies within 49.4 ps of the mean, with 2 clock pins over 60 ps at SS at
+  global route (worst 65.5 ps at `map_last`); sign-off has read neither.
 - Static drop at 1.25 times full-load power against 3% has not been run.
 - Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).

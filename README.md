@@ -131,7 +131,10 @@ Open (each in `signoff/pending` with its figure, or below):
   sampled windows and 83 shorts, all in the table's fence west of the keep-out, where the
   densest bins hold 19 to 21 pins per um2 (`make density`). One site of padding in global
   placement brings the peak to 19.2 (run P18, placed only; in the flow from commit
-  70fffb4).
+  70fffb4). T3, the first route with it, had 48,087, 12,118 and 10,971 violations after
+  its first three passes (P16: 56,082, 18,065 and 17,681) when its machine was lost.
+  R1, R1b and R2 stop at global route, without overflow, because setup there is still
+  13% of the period short.
 - `ir`: VDD 2.567% against 2.4% beside the upper line memory; VSS passes. Run IR1's grid
   (an M7 strap over the line memories' middle, their M5 straps at half the pitch) reads
   2.028% and 1.214% in sign-off on a copy of P15 with the grid rebuilt; it is in the flow

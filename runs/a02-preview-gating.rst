@@ -128,9 +128,9 @@ repeated on the commit that adds this record's patch file, with the same draw an
 ======================  ===================================  ===================================
 check                   RTL of this run                      with the stats wake patch
 ======================  ===================================  ===================================
-lock                    N/A, no ../shared/lock beside the    N/A
-                        worktree; the limits file is the
-                        locked copy byte for byte
+lock                    N/A, the run's checkout had no       N/A
+                        lock to compare with; the limits
+                        file matched it byte for byte
 design                  pass, 14 of 14                       pass, 14 of 14
 bench                   pass, 14 of 14 (74 s)                pass, 14 of 14 (65 s)
 coverage                pass, lines 99.149%, branches        pass

@@ -60,7 +60,7 @@ the preview changes) from synthesis to global route through the flow of commit f
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
-| CI | 20 minutes | 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 (`.ci/run`, fresh clone, empty HOME, five pinned cores beside the tree and global-route stages of runs R1 to R2), over the aim by up to 136 s; 1,203 s at commit cdf80a9 | CI |
+| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2, over the aim by up to 136 s | CI |
 
 ## Status
 
@@ -91,7 +91,8 @@ Closed:
   commit 0ff2fbe on; P15 was routed before it.
 - The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
-- CI in 1,206 s at commit f3808f2 and 1,336 s at fc65569: the flow through placement for its structural checks,
+- CI in 1,087 s at commit 4c3b09a (1,206 s and 1,336 s at f3808f2 and fc65569 on five
+  cores beside other runs): the flow through placement for its structural checks,
   without the timing- and routability-driven pass, and each of its four structural
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 

@@ -39,3 +39,5 @@ e3,eco (P16 routed database; stopped in its router; database lost),-221.1 (after
 r1,route_global (frozen RTL; flow of commit f3808f2),-148.9 / -133.7 (global route before / after repair),-72.2 / -99.3 (global route before / after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,not routed,24171 (53%)
 r1b,route_global (R1's placement; flow of commit 382ef46),-139.4 / -137.3 (global route before / after repair),-67.3 / -87.8 (global route before / after repair),+10.1 ps (global route after repair),0 after 5 extra iterations,not routed,24164 (53%)
 r2,route_global (main's RTL with the preview changes; flow of commit fc65569),-153.3 / -132.9 (global route before / after repair),-83.2 / -88.9 (global route before / after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,not routed,24137 (53%)
+r2d,route (R2's global route; stopped by hand in the second pass for memory; no database),-132.9 (global route after repair),-88.9 (global route after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,"49,433 after pass 0; 30,221 at 60% of pass 1",24137 (53%)
+r3,route_global (R2's global placement; broadcast trees of runs/r3-broadcast-trees.patch; not adopted),-160.4 / -167.2 (global route before / after repair),-78.8 / -86.9 (global route before / after repair),+9.6 ps (global route after repair),0 after 5 extra iterations,not routed,24129 (53%)

@@ -357,7 +357,11 @@ the run that shows the fix and what it has shown.
      - ``make correlation`` (runs C1, C2); P15's global route
      - P15: -297 ps before repair, 1,315,925 um. C2: the placed worst paths read as on
        placement parasitics. P16, P15's tree database with the critical nets first:
-       -111.6 ps before repair, -159.8 ps after. Not closed (run records P14, P16)
+       -111.6 ps before repair, -159.8 ps after. R2: -132.9 ps at global route after
+       repair; R3 found its failing paths dominated by the tree (about 107 ps a path)
+       and by synthesis buffer chains on high-fanout registers, and its broadcast
+       trees ended at -167.2 ps, on a labeller path with 1,010.6 ps of data. Not
+       closed; needs an RTL change (run records P14, P16, R3)
    * - L2
      - Global route needed 13 to 19 rounds of rip-up in every run, and detailed
        routing then began at 63,000 to 67,000 violations.
@@ -369,7 +373,9 @@ the run that shows the fix and what it has shown.
        table's fence, and the router's last violations in its densest bins (19 to 21
        pins per um2, ``make density``). P17, a larger fence: the peak stays. P18, one
        site of padding in global placement: 19.2 at most, 3 bins over 19 against 21,
-       placed only. Not closed (run record P17 and P18)
+       placed only. R1 to R3: global route without overflow (R3 in five rounds); R2's
+       detailed route: 49,433 violations after its first pass, 30,221 at 60% of its
+       second, stopped for memory. Not closed (run records P17 and P18, R3)
    * - L3
      - The clock tree's mean insertion (577 ps in P13) exceeded review finding B3's
        500 ps, with 165 ps of skew and the free-clock port registers 103 ps after the
@@ -384,7 +390,10 @@ the run that shows the fix and what it has shown.
      - P15: 536.6 ps mean, 130.2 ps skew, free clock 70.6 ps after the mean. R1 at
        global route: 551.0 ps mean, the free clock 42 ps after it, 8 register clock
        pins over 60 ps at SS (124 after the builder), port registers up to 79.9 ps
-       from the mean after the moves. Not closed (run record R1)
+       from the mean after the moves. R2: every port register within 49.4 ps of the
+       mean. R3 read what the tree costs R2's failing paths: about 107 ps each, half of it
+       the registers' spread and half the 5% on-chip variation on the tree's unshared
+       part. Not closed (run records R1, R3)
    * - L4
      - VDD's static drop was 6.07% with the feed points under each pad, in rows beyond
        the M5 straps' ends beside the macros.
@@ -407,8 +416,9 @@ the run that shows the fix and what it has shown.
        zero load, the kept flags' own unit gate, ``reference`` behind its group gate, the
        kept lookup select): 42.4% estimated from P15's routed figures, function sign-off
        passes. The stats wake would give 38.5%, but its wake stuck high survives and the
-       mutant check falls to 25 of 30, so it is held as a patch. No layout, not reviewed.
-       Not closed
+       mutant check falls to 25 of 30, so it is held as a patch. R2, the first layout
+       with the four changes: 41.1% on its global-route database with placement
+       parasitics (an estimate; run record R3). Not reviewed. Not closed
    * - L6
      - The hottest window at full load lay over the west input registers, packed into a
        third of the west edge, 67.8 um from the keep-out.
@@ -421,7 +431,8 @@ the run that shows the fix and what it has shown.
        fence averages 0.79 uW/um2 (0.18 mW a window, 0.46 mW at most), while the
        specification's SRAM figures alone give 1.4 to 2.9 uW/um2 (0.32 to 0.64 mW a
        window) and the lanes reach 0.97 mW. Not closed; the planned location of the
-       keep-out rests on a power density that the design does not have
+       keep-out rests on a power density that the design does not have. R2's
+       global-route database: 86.8 um (run record R3)
    * - L7
      - The flow's hold repair in shift found nothing on P15, where sign-off failed
        -84 ps from ``scan_in[0]``.

@@ -40,10 +40,13 @@ same scripts apart from CI's placement switch) from P13's synthesized netlist of
 routed run, on the previous floorplan, and the whole sign-off run is on P10a. R1 is the
 frozen RTL through the flow of commit f3808f2 to global route, and R2 main's RTL (with
 the preview changes) from synthesis to global route through the flow of commit fc65569.
+R3 is R2's global placement with the broadcast trees of `runs/r3-broadcast-trees.patch`
+to global route, and also gives R2's power and hot-spot figures, estimated on R2's
+global-route database (run record `runs/r3-broadcast-trees-and-r2-route.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); neither routed | P15, C3, P16, R1, R2 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); none routed | P15, C3, P16, R1, R2, R3 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -54,8 +57,8 @@ the preview changes) from synthesis to global route through the flow of commit f
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 is estimated at 42.4% (38.5% with the held stats wake), no layout | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02 |
-| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out) | P15, `scripts/hot_spot.sh` |
+| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3) |
+| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW | P15, R2 (run record R3), `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
@@ -113,9 +116,20 @@ Open (each in `signoff/pending` with its figure, or below):
   Moving the worst paths' capture registers to later nets or behind a buffer of their
   own (commit 382ef46, run R1b) lifts the total (-99.3 to -87.8 ns at global route) but
   not the worst path (-137.3 ps). R2, main's RTL from synthesis with the same flow,
-  places at -7.2 ps and reaches -132.9 ps at global route after repair. The labeller's
-  merge-pair loops fail on both sides and need the RTL, and the SRAM clock pins sit
-  67 ps after the registers' mean, behind paths from the line memories.
+  places at -7.2 ps and reaches -132.9 ps at global route after repair. Run record R3
+  reads R2's 2,579 failing paths after the tree: the tree costs each about 107 ps (launch
+  less capture clock delay), half of it the registers' spread and half the
+  specification's 5% on-chip variation on the unshared part of the tree, and nearly all
+  would pass without it. Most start at registers of high fanout (`mg_valid`,
+  `stall_kept`, `skid_valid`) whose loads synthesis reached through chains of up to 18
+  buffers, half or more of those paths' data delay. Rebuilding those nets as trees over
+  their placed loads (R3) lifted the table and the top's registers but left the
+  labeller's worst path at -167.2 ps at global route: 1,010.6 ps of data from
+  `stall_kept` through the table's next window to the label compares, longer than the
+  period, on a loop whose other side has only 21.7 ps. These loops need an RTL change
+  with fewer levels from the stall and merge registers to the window compares; no flow
+  setting found so far pays for it. The SRAM clock pins sit 67 ps after the registers'
+  mean, behind paths from the line memories.
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
   no clock through the clock gates. `flow/shift_hold.tcl` now repairs under the
@@ -134,8 +148,10 @@ Open (each in `signoff/pending` with its figure, or below):
   placement brings the peak to 19.2 (run P18, placed only; in the flow from commit
   70fffb4). T3, the first route with it, had 48,087, 12,118 and 10,971 violations after
   its first three passes (P16: 56,082, 18,065 and 17,681) when its machine was lost.
-  R1, R1b and R2 stop at global route, without overflow, because setup there is still
-  13% of the period short.
+  R1, R1b, R2 and R3 end global route without overflow. R2's global route was routed in
+  detail beside R3: 49,433 violations after the first pass (43 minutes), 30,221 at 60%
+  of the second, when it was stopped at 45.8 GB of the machine's 47 (run record R3). A
+  detailed route of this design needs the whole machine for about five hours.
 - `ir`: VDD 2.567% against 2.4% beside the upper line memory; VSS passes. Run IR1's grid
   (an M7 strap over the line memories' middle, their M5 straps at half the pitch) reads
   2.028% and 1.214% in sign-off on a copy of P15 with the grid rebuilt; it is in the flow
@@ -144,13 +160,16 @@ Open (each in `signoff/pending` with its figure, or below):
   of a pass, so the tree above the group gates costs the same in preview as at full load.
   The RTL now has four changes for it (run record A02: the least-squares zero load, a unit
   gate for the kept flags, the labeller's `reference` behind its group gate, the kept
-  lookup select), estimated at 42.4% from P15's routed figures; no layout has them. The
+  lookup select), estimated at 42.4% from P15's routed figures. On R2's global-route
+  database, the first layout with them, the script reads 41.1% with placement
+  parasitics; the tree above the group gates still costs the same in both windows
+  (3.915 against 3.945 mW), and the statistics unit's branch of it is 1.042 mW. The
   stats wake (`runs/a02-stats-wake.patch`) would bring the estimate to 38.5%, but with it
   the mutant check catches 25 of 30 against the bar of 26: the wake stuck high changes no
   output, and the check's proof of it does not finish. It can go in once a bench case
   catches one more of the four survivors below.
 - Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
-  registers, even with the west pins spread. The check's map shows the table's fence at
+  registers, even with the west pins spread (86.8 um on R2's global-route database). The check's map shows the table's fence at
   0.79 uW/um2 on average (0.46 mW in its hottest window), below what the specification's
   SRAM figures give alone (1.4 to 2.9 uW/um2) and far below the lanes (0.97 mW), so no
   placement of the table makes it the hot spot (review row L6).

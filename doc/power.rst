@@ -396,3 +396,48 @@ Gating the labeller, table and neighbourhood by their own work could save at mos
 0.6 mW more, since a wake made of their stage valids, merges and fetches is high in 70% of
 preview cycles. Per-macro clock gates on the SRAMs' chip enables would take their 25 fF
 clock pins off the unit clocks, about 1.0 mW in either window by the same estimate.
+
+The first layout with these changes is run R2 (main's RTL from synthesis to global route,
+flow of commit fc65569). ``make power-ratio``, ``make power-breakdown`` and ``make
+hot-spot`` on its global-route database, with wires estimated from placement since it has
+no routed parasitics, give the figures below (run record R3). They are estimates, not the
+routed results that the targets are measured on.
+
+.. list-table:: Run R2's global-route database, standard cells at TT (mW)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - case
+     - switching
+     - internal
+     - leakage
+     - total
+     - of full
+     - clock
+   * - full load
+     - 7.101
+     - 19.818
+     - 0.637
+     - 27.555
+     - 100.0%
+     - 12.564
+   * - preview
+     - 2.827
+     - 7.834
+     - 0.672
+     - 11.332
+     - 41.1%
+     - 6.606
+   * - idle
+     - 0.048
+     - 0.364
+     - 0.734
+     - 1.146
+     - 4.2%
+     - 0.668
+
+Preview stays over 40% because the tree from the root gate to the group gates still costs
+3.915 mW in preview against 3.945 mW at full load: the root gate and every open unit gate
+pass every edge of a pass. The statistics unit's branch of it is 1.042 mW in preview,
+which the held stats wake would mostly shut. The hottest 15 x 15 um window lies 86.8 um
+from the keep-out, over the west input registers (0.789 mW).

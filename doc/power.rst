@@ -23,13 +23,13 @@ Run P15 is the release's routed database (the current floorplan). Its standard-c
 at TT with the flow's extracted parasitics, from ``make power-breakdown``, and its static
 drop at full load from the whole sign-off run (``ir``, feed points under each bump pad):
 
-=========  ===========  =========  ========  =======  =======  ========  ======  ========  ========
-case       window (ns)  switching  internal  leakage  total    of full   clock   VDD drop  VSS drop
-=========  ===========  =========  ========  =======  =======  ========  ======  ========  ========
-full load  1,804-10,002 9.280      19.930    0.628    29.836   100%      14.471  2.567%    1.43%
-preview    1,804-9,989  4.471      8.815     0.665    13.950   46.8%     8.135   not run   not run
-idle       5,972-7,973  0.054      0.355     0.728    1.137    3.8%      0.661   not run   not run
-=========  ===========  =========  ========  =======  =======  ========  ======  ========  ========
+=========  ============  =========  ========  =======  =======  ========  ======  ========  ========
+case       window (ns)   switching  internal  leakage  total    of full   clock   VDD drop  VSS drop
+=========  ============  =========  ========  =======  =======  ========  ======  ========  ========
+full load  1,804-10,002  9.280      19.930    0.628    29.836   100%      14.471  2.567%    1.43%
+preview    1,804-9,989   4.471      8.815     0.665    13.950   46.8%     8.135   not run   not run
+idle       5,972-7,973   0.054      0.355     0.728    1.137    3.8%      0.661   not run   not run
+=========  ============  =========  ========  =======  =======  ========  ======  ========  ========
 
 Figures in mW. ``scripts/power_ratio.sh`` reads the same windows to 46.6% and 3.8%. The
 sign-off drop draws each SRAM's Liberty power plus the figure that the requirements give

@@ -9,24 +9,24 @@ were stopped after placement.
 What changed, and why
 ---------------------
 
-==========================================  ===================================  ==========
-change                                      from                                 commit
-==========================================  ===================================  ==========
-``repair_tie_fanout`` for both tie cells    sign-off ``electrical``: one         1f2aae4,
-in the floorplan stage, the new cells left  tie-high cell drove 17 set pins and  fe138ad
+==========================================  ====================================  ==========
+change                                      from                                  commit
+==========================================  ====================================  ==========
+``repair_tie_fanout`` for both tie cells    sign-off ``electrical``: one          1f2aae4,
+in the floorplan stage, the new cells left  tie-high cell drove 17 set pins and   fe138ad
 for global placement                        the SRAM write masks, 3.86 ns slew
-rows cut at the keep-out, one row beyond    a tap on the keep-out's edge rail    adcbd41
+rows cut at the keep-out, one row beyond    a tap on the keep-out's edge rail     adcbd41
 it north and south                          (PSM-0069 in P11's first try)
-a buffer at each scan output                sign-off ``electrical`` port_buffers 7fd5690
-hold repair may use the HB delay cells      13,980 hold buffers in P10a's tree   1f2aae4
-scan chains ordered by clock gate           5,596 scan inputs of P10a took       1f2aae4,
-                                            13,500 hold buffers                  cd54c04
-table zone 3.0 keep-outs wide, region       7,000 of P10a's 17,626 route         1f2aae4,
-at 50%, keep-out at the zone's east side    violations under the keep-out        c2f5a64
-rows two halos from a macro's north and     P10a's worst VDD drop (45.6 mV) on   c2f5a64
+a buffer at each scan output                sign-off ``electrical`` port_buffers  7fd5690
+hold repair may use the HB delay cells      13,980 hold buffers in P10a's tree    1f2aae4
+scan chains ordered by clock gate           5,596 scan inputs of P10a took        1f2aae4,
+                                            13,500 hold buffers                   cd54c04
+table zone 3.0 keep-outs wide, region       7,000 of P10a's 17,626 route          1f2aae4,
+at 50%, keep-out at the zone's east side    violations under the keep-out         c2f5a64
+rows two halos from a macro's north and     P10a's worst VDD drop (45.6 mV) on    c2f5a64
 south edges                                 the last row below a macro
-twelve router threads                       the router runs alone                9bb1859
-==========================================  ===================================  ==========
+twelve router threads                       the router runs alone                 9bb1859
+==========================================  ====================================  ==========
 
 Placement
 ---------

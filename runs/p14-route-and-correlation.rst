@@ -81,14 +81,14 @@ extra rounds, no overflow at the end). The repair that follows makes setup worse
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO RSZ-0032] Inserted 83 hold buffers.
 
-=============================  ============  ============
-figure                         before repair after repair
-=============================  ============  ============
-worst setup slack, SS          -714.8 ps     -814.5 ps
-setup TNS, SS                  -859 ns       -959 ns
-worst hold slack               -190.4 ps     -167.7 ps
-design area                    24,145 um2    24,643 um2 (57%)
-=============================  ============  ============
+=============================  =============  ============
+figure                         before repair  after repair
+=============================  =============  ============
+worst setup slack, SS          -714.8 ps      -814.5 ps
+setup TNS, SS                  -859 ns        -959 ns
+worst hold slack               -190.4 ps      -167.7 ps
+design area                    24,145 um2     24,643 um2 (57%)
+=============================  =============  ============
 
 The hold miss that remains (`u_labeler.fetch_done`, -167.7 ps, and the line memory's
 forward register, -155.7 ps) is a capture clock about 650 ps late against a launch at
@@ -113,25 +113,25 @@ same synthesized netlist:
 - Pins keep seven tracks apart, which spreads the 648 west pins over most of the
   edge.
 
-=============================  ============  ============
-figure                         P13           P15
-=============================  ============  ============
-placed, before repair          -697.8 ps     -629.0 ps
-placed, after repair           -31.6 ps      -33.7 ps
-repair calls                   6             5
-after the tree and repair      -158 ps       -104.9 ps
-hold after the tree            +6.3 ps       +12.4 ps
-mean insertion, core           577.0 ps      536.6 ps
-skew, core registers           164.8 ps      130.2 ps
-free clock after the mean      103 ps        70.6 ps
-global route wire length       1,562,970 um  1,315,925 um
-rounds to clear overflow       19            13
-global route, before repair    -714.8 ps     -297.2 ps
-hold, global route             -190.4 ps     -45.3 ps
-repair_design buffers          1,364         339
-global route, after setup      -814.5 ps     -355.4 ps
+=============================  =============  ============
+figure                         P13            P15
+=============================  =============  ============
+placed, before repair          -697.8 ps      -629.0 ps
+placed, after repair           -31.6 ps       -33.7 ps
+repair calls                   6              5
+after the tree and repair      -158 ps        -104.9 ps
+hold after the tree            +6.3 ps        +12.4 ps
+mean insertion, core           577.0 ps       536.6 ps
+skew, core registers           164.8 ps       130.2 ps
+free clock after the mean      103 ps         70.6 ps
+global route wire length       1,562,970 um   1,315,925 um
+rounds to clear overflow       19             13
+global route, before repair    -714.8 ps      -297.2 ps
+hold, global route             -190.4 ps      -45.3 ps
+repair_design buffers          1,364          339
+global route, after setup      -814.5 ps      -355.4 ps
 repair
-=============================  ============  ============
+=============================  =============  ============
 
 P15's overflow after five rounds of global route lay in and beside the table's fence,
 around (70 to 110, 130 to 145) um, west and south of the keep-out

@@ -36,18 +36,18 @@ and the scan inputs left free, so every buffer is weighed against functional set
 
 T3 is P19's placement with that repair. It found 17 shift endpoints and cost no setup:
 
-==========================  ===========  ===========
-figure                      P16          T3
-==========================  ===========  ===========
-after the tree and repair   n/a          -123.8 ps
-global route, before repair -111.6 ps    -145.4 ps
-global route, after repair  -159.8 ps    -148.7 ps
-global route rip-up rounds  13           9, no overflow
-hold buffers (tree stage)   n/a          4,351
-router violations, pass 1   56,082       48,087
-pass 2                      18,065       12,118
-pass 3                      17,681       10,971
-==========================  ===========  ===========
+===========================  ===========  ===========
+figure                       P16          T3
+===========================  ===========  ===========
+after the tree and repair    n/a          -123.8 ps
+global route, before repair  -111.6 ps    -145.4 ps
+global route, after repair   -159.8 ps    -148.7 ps
+global route rip-up rounds   13           9, no overflow
+hold buffers (tree stage)    n/a          4,351
+router violations, pass 1    56,082       48,087
+pass 2                       18,065       12,118
+pass 3                       17,681       10,971
+===========================  ===========  ===========
 
 The router held 44.5 GB at its peak on eight threads and took 41, 65 and 50 minutes for
 its first three passes. T3 was still routing when the machine was lost, so no sign-off

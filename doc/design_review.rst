@@ -360,8 +360,10 @@ the run that shows the fix and what it has shown.
        -111.6 ps before repair, -159.8 ps after. R2: -132.9 ps at global route after
        repair; R3 found its failing paths dominated by the tree (about 107 ps a path)
        and by synthesis buffer chains on high-fanout registers, and its broadcast
-       trees ended at -167.2 ps, on a labeller path with 1,010.6 ps of data. Not
-       closed; needs an RTL change (run records P14, P16, R3)
+       trees ended at -167.2 ps, on a labeller path with 1,010.6 ps of data. R4, the
+       stall selecting the prepared window at the end (held as a patch): -117.5 ps
+       after the tree's setup repair against R2's -132.1 ps. Not closed (run records
+       P14, P16, R3, R4)
    * - L2
      - Global route needed 13 to 19 rounds of rip-up in every run, and detailed
        routing then began at 63,000 to 67,000 violations.

@@ -46,7 +46,7 @@ global-route database (run record `runs/r3-broadcast-trees-and-r2-route.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); none routed | P15, C3, P16, R1, R2, R3 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller change held as `runs/r4-window-select.patch`: -117.5 ps after the tree's setup repair (R2 -132.1 ps), not yet at global route; none routed | P15, C3, P16, R1, R2, R3, R4 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -63,7 +63,7 @@ global-route database (run record `runs/r3-broadcast-trees-and-r2-route.rst`).
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
-| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2, over the aim by up to 136 s | CI |
+| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim | CI |
 
 ## Status
 
@@ -94,8 +94,8 @@ Closed:
   commit 0ff2fbe on; P15 was routed before it.
 - The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
-- CI in 1,087 s at commit 4c3b09a (1,206 s and 1,336 s at f3808f2 and fc65569 on five
-  cores beside other runs): the flow through placement for its structural checks,
+- CI in 1,087 s at commit 4c3b09a (1,206 s, 1,336 s and 1,643 s at f3808f2, fc65569 and
+  b8e95df on five to eight cores beside other runs): the flow through placement for its structural checks,
   without the timing- and routability-driven pass, and each of its four structural
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 
@@ -128,7 +128,13 @@ Open (each in `signoff/pending` with its figure, or below):
   `stall_kept` through the table's next window to the label compares, longer than the
   period, on a loop whose other side has only 21.7 ps. These loops need an RTL change
   with fewer levels from the stall and merge registers to the window compares; no flow
-  setting found so far pays for it. The SRAM clock pins sit 67 ps after the registers'
+  setting found so far pays for it. Run R4 (`runs/r4-window-select.patch`, run record
+  `runs/r4-window-select.rst`) prepares the next window's links for both the arriving
+  and the held group and lets the stall select at the end: function sign-off passes
+  with it (mutants 26 of 30, the same survivors), it places at -2.6 ps, and after the
+  tree's setup repair it reads -117.5 ps against R2's -132.1 ps, with the labeller no
+  longer worst. Its stage was still in hold repair when this stop came, so it has no
+  global route yet, and it is not merged. The SRAM clock pins sit 67 ps after the registers'
   mean, behind paths from the line memories.
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
@@ -270,7 +276,9 @@ check read at 46.6% against 40% (run record A02): the least-squares stages' zero
 (formerly a patch), a unit gate of their own for the kept flags, the labeller's `reference`
 flops back behind their group gate, and the kept lookup ports' select. The table's drop
 decode (run record P14, no timing gain) and the stats wake (run record A02, held for the
-mutant check) are kept as patches in `runs/` and are in no layout.
+mutant check) are kept as patches in `runs/` and are in no layout. The labeller's
+window select at the end (run record R4, for run R3's timing report) is kept as a patch
+until a global route and CI have judged it.
 
 ## Using the repository
 

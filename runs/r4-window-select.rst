@@ -54,11 +54,13 @@ After useful skew the labeller's endpoints stand at -89.9 ps (TNS -11.4 ns) and 
 table's at -81.1 ps (TNS -25.6 ns), and the worst endpoint is one of the top's
 (-196.0 ps); at the same point R2 had its labeller at -128.6 ps (-24.1 ns) and its table
 at -117.0 ps (-49.5 ns). After the tree's setup repair
-the worst endpoint is a clock gate's enable (``_173356_/ENA``). The stage had not ended when this
-record was written: its first hold repair had inserted 1,086 buffers in 2,520
-iterations and stood at -34.4 ps on ``g_lane[0].u_lane.model[27]``'s scan input, where
-R2's ended at +15.0 ps with 1,322 buffers. The run ends with this session's stop, so the
-tree's full repair and global route of R4 are still to be run.
+the worst endpoint is a clock gate's enable (``_173356_/ENA``). The stage's first hold
+repair did not converge, and the stage was stopped by hand: from about its 2,500th
+iteration to its 2,870th the worst hold slack stayed at -34.4 ps on
+``g_lane[0].u_lane.model[27]``'s scan input and the total at -671.9 ps, while its
+buffers rose from 1,086 to 1,405 (R2's ended at +15.0 ps with 1,322 buffers). Why that
+endpoint does not move was not read. So R4 has no finished tree stage and no global
+route.
 
 So the change takes 14.6 ps off the worst slack after the tree's setup repair and a third
 of the TNS after useful skew (-117.2 to -76.0 ns), and moves the worst endpoints out of

@@ -41,4 +41,4 @@ r1b,route_global (R1's placement; flow of commit 382ef46),-139.4 / -137.3 (globa
 r2,route_global (main's RTL with the preview changes; flow of commit fc65569),-153.3 / -132.9 (global route before / after repair),-83.2 / -88.9 (global route before / after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,not routed,24137 (53%)
 r2d,route (R2's global route; stopped by hand in the second pass for memory; no database),-132.9 (global route after repair),-88.9 (global route after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,"49,433 after pass 0; 30,221 at 60% of pass 1",24137 (53%)
 r3,route_global (R2's global placement; broadcast trees of runs/r3-broadcast-trees.patch; not adopted),-160.4 / -167.2 (global route before / after repair),-78.8 / -86.9 (global route before / after repair),+9.6 ps (global route after repair),0 after 5 extra iterations,not routed,24129 (53%)
-r4,cts (RTL with runs/r4-window-select.patch from synthesis; flow of commit da054f2; stopped in the tree's hold repair at the session's end),-117.5 (after the tree's setup repair; -2.6 placed),-76.0 (after useful skew before repair),not reached,not routed,not routed,22720 (50%) placed
+r4,cts (RTL with runs/r4-window-select.patch from synthesis; flow of commit da054f2; stopped in the tree's first hold repair which did not converge),-117.5 (after the tree's setup repair; -2.6 placed),-76.0 (after useful skew before repair),-34.4 ps (stalled hold repair),not routed,not routed,22720 (50%) placed

@@ -133,8 +133,8 @@ Open (each in `signoff/pending` with its figure, or below):
   and the held group and lets the stall select at the end: function sign-off passes
   with it (mutants 26 of 30, the same survivors), it places at -2.6 ps, and after the
   tree's setup repair it reads -117.5 ps against R2's -132.1 ps, with the labeller no
-  longer worst. Its stage was still in hold repair when this stop came, so it has no
-  global route yet, and it is not merged. The SRAM clock pins sit 67 ps after the registers'
+  longer worst. Its first hold repair then stalled at -34.4 ps on one scan input while
+  adding buffers and was stopped, so it has no global route yet, and it is not merged. The SRAM clock pins sit 67 ps after the registers'
   mean, behind paths from the line memories.
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes

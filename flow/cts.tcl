@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/reports.tcl
+source flow/hold_mend.tcl
 read_db $build/place.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -164,18 +165,17 @@ estimate_parasitics -placement
 # final sweep over every endpoint is left out, and placement's repair carries the
 # bulk of the setup work.
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15 -verbose
-set_dont_use $hold_cells
+# A run can resume at the hold repair from here
+write_db $build/cts_setup.odb
+# Hold repair, bounded and mended (flow/hold_mend.tcl)
+bounded_hold_repair 15 1.5
 
 # Hold in scan shift
 source flow/shift_hold.tcl
 read_shift_hold_constraints
 estimate_parasitics -placement
 report_worst_slack -min
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15 -verbose
-set_dont_use $hold_cells
+bounded_hold_repair 15 1.5
 read_constraints constraints/func.sdc
 check_constraints
 

@@ -329,11 +329,66 @@ module labeler
   // Which window labels a segment touches, and how segments link through equal window
   // labels, depends only on the next group's foreground bits and the next window, so it is
   // prepared a cycle ahead. Links through W and the two winners are added in the cycle.
+  // The stall decides which group comes next, the arriving one or the one held, so both
+  // are prepared in full and the stall selects between them at the end: a select of the
+  // shape at the start put the stall 36 cells ahead of window_touch (run record R3).
+  typedef struct packed {
+    logic [SLOTS-1:0][WINDOW-1:0]      present;
+    logic [SLOTS-1:0]                  window_sink;
+    logic [SLOTS-1:0][SLOTS-1:0]       linked;
+    logic [SLOTS-1:0][CANDIDATES-1:0]  touch;
+  } prepared_t;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  shape_t                            next_shape;
+  function automatic prepared_t prepare(input shape_t                            next_shape,
+                                        input logic [LANES+1:0]                  next_position,
+                                        input logic [WINDOW-1:0][LABEL_W-1:0]    next_window,
+                                        input logic [WINDOW-1:0][WINDOW-1:0]     next_equal,
+                                        input logic [WINDOW-1:0][CANDIDATES-1:0] next_cross_equal);
   /* verilator lint_on UNUSEDSIGNAL */
+    prepared_t                     result;
+    logic [SLOTS-1:0][WINDOW-1:0]  next_present;
+    result = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      logic [WINDOW-1:0] touched;
+      touched[0] = next_shape.reach[m][0] && next_position[0];
+      for (int p = 0; p < SLOTS; p++) begin
+        touched[1+p] = (next_shape.reach[m][2*p+1] && next_position[2*p+1])
+                    || (next_shape.reach[m][2*p+2] && next_position[2*p+2]);
+      end
+      touched[5] = next_shape.reach[m][LANES+1] && next_position[LANES+1];
+      result.window_sink[m] = 1'b0;
+      for (int w = 0; w < WINDOW; w++) begin
+        next_present[m][w] = touched[w] && next_window[w] != SINK_LABEL;
+        result.window_sink[m] = result.window_sink[m] || (touched[w] && next_window[w] == SINK_LABEL);
+      end
+    end
+    result.present = next_present;
+    // which candidates of the group before meet a window label of each segment
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int u = 0; u < CANDIDATES; u++) begin
+        result.touch[m][u] = 1'b0;
+        for (int w = 0; w < WINDOW; w++) begin
+          result.touch[m][u] = result.touch[m][u] || (next_present[m][w] && next_cross_equal[w][u]);
+        end
+      end
+    end
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int n = 0; n < SLOTS; n++) begin
+        result.linked[m][n] = m == n && next_shape.exists[m];
+        for (int w = 0; w < WINDOW; w++) begin
+          for (int x = 0; x < WINDOW; x++) begin
+            result.linked[m][n] = result.linked[m][n]
+                               || (next_present[m][w] && next_present[n][x] && next_equal[w][x]);
+          end
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  logic                              take_next;
   logic                              next_row_zero;
-  logic [LANES+1:0]                  next_position;
   logic [SLOTS-1:0][WINDOW-1:0]      next_present;
   logic [SLOTS-1:0]                  next_window_sink;
   logic [WINDOW-1:0][WINDOW-1:0]     next_equal;
@@ -343,10 +398,12 @@ module labeler
   logic [SLOTS-1:0][SLOTS-1:0]       window_linked;
   logic [SLOTS-1:0][CANDIDATES-1:0]  next_touch;
   logic [SLOTS-1:0][CANDIDATES-1:0]  window_touch;
+  prepared_t                         prepared_arriving;
+  prepared_t                         prepared_held;
+  prepared_t                         prepared;
 
-  assign next_shape = (adv && lb_valid) ? shape_of(lb_lanes) : group;
-  assign next_row_zero = (adv && lb_valid) ? lb_pos.y == '0 : row_zero;
-  assign next_position = next_row_zero ? '0 : next_mask;
+  assign take_next = adv && lb_valid;
+  assign next_row_zero = take_next ? lb_pos.y == '0 : row_zero;
 
   always_comb begin
     for (int w = 0; w < WINDOW; w++) begin
@@ -354,41 +411,17 @@ module labeler
         next_equal[w][x] = next_window[w] == next_window[x];
       end
     end
-    for (int m = 0; m < SLOTS; m++) begin
-      logic [WINDOW-1:0] touched;
-      touched[0] = next_shape.reach[m][0] && next_position[0];
-      for (int p = 0; p < SLOTS; p++) begin
-        touched[1+p] = (next_shape.reach[m][2*p+1] && next_position[2*p+1])
-                    || (next_shape.reach[m][2*p+2] && next_position[2*p+2]);
-      end
-      touched[5] = next_shape.reach[m][LANES+1] && next_position[LANES+1];
-      next_window_sink[m] = 1'b0;
-      for (int w = 0; w < WINDOW; w++) begin
-        next_present[m][w] = touched[w] && next_window[w] != SINK_LABEL;
-        next_window_sink[m] = next_window_sink[m] || (touched[w] && next_window[w] == SINK_LABEL);
-      end
-    end
-    // which candidates of the group before meet a window label of each segment
-    for (int m = 0; m < SLOTS; m++) begin
-      for (int u = 0; u < CANDIDATES; u++) begin
-        next_touch[m][u] = 1'b0;
-        for (int w = 0; w < WINDOW; w++) begin
-          next_touch[m][u] = next_touch[m][u] || (next_present[m][w] && next_cross_equal[w][u]);
-        end
-      end
-    end
-    for (int m = 0; m < SLOTS; m++) begin
-      for (int n = 0; n < SLOTS; n++) begin
-        next_linked[m][n] = m == n && next_shape.exists[m];
-        for (int w = 0; w < WINDOW; w++) begin
-          for (int x = 0; x < WINDOW; x++) begin
-            next_linked[m][n] = next_linked[m][n]
-                             || (next_present[m][w] && next_present[n][x] && next_equal[w][x]);
-          end
-        end
-      end
-    end
   end
+
+  assign prepared_arriving = prepare(shape_of(lb_lanes), lb_pos.y == '0 ? '0 : next_mask,
+                                     next_window, next_equal, next_cross_equal);
+  assign prepared_held = prepare(group, row_zero ? '0 : next_mask,
+                                 next_window, next_equal, next_cross_equal);
+  assign prepared = take_next ? prepared_arriving : prepared_held;
+  assign next_present = prepared.present;
+  assign next_window_sink = prepared.window_sink;
+  assign next_linked = prepared.linked;
+  assign next_touch = prepared.touch;
 
   always_ff @(posedge clk) begin
     if (next_valid) begin

@@ -27,6 +27,12 @@ foreach port [get_ports scan_out*] {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name output_$label -net_name ${label}_unbuffered
 }
 
+# Broadcast nets
+# Synthesis's buffer chains on the nets of highest fanout are rebuilt as trees over
+# their placed loads (flow/broadcast.tcl), before the electrical repair sizes them.
+source flow/broadcast.tcl
+buffer_broadcasts 48 24
+
 # Electrical repair
 # The functional SDC holds the test enables constant, and repair leaves a constant
 # net alone, which left one port buffer driving every scan flop's SE pin. They

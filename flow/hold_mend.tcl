@@ -38,13 +38,15 @@ proc mend_hold {margin setup_floor rounds} {
         -buffer_name hold_mend_$index -net_name hold_mend_net_$index
       incr mended
     }
-    estimate_parasitics -placement
+    estimate_parasitics $::hold_mend_parasitics
     puts "Hold mend: round $round, [llength $pins] pins below $margin ps"
   }
   puts "Hold mend: $mended delay cells, worst hold now:"
   report_worst_slack -min -digits 1
 }
 set ::hold_mend_index 0
+# Parasitics that the mend estimates after each round; global route sets -global_routing
+set ::hold_mend_parasitics -placement
 
 # A hold repair bounded at percent of the cells in buffers (R2's took 1.2%), then
 # the mend. Reaching the bound (RSZ-0060) ends the repair; any other error stops the

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/reports.tcl
+source flow/hold_mend.tcl
 read_db $build/cts.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -32,11 +33,31 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_congestion_design.rpt
 estimate_parasitics -global_routing
-# Bounded as after the tree
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -verbose
-set_dont_use $hold_cells
+# Setup, bounded as after the tree, in rounds on the rerouted nets
+# R5's one repair reached -101.1 ps, and the incremental route of the nets that it and
+# the hold repair changed took the worst path to -116.5 ps. So while a round gains,
+# the worst paths are repaired again on the new routes and rerouted, at most three
+# times (run R5B on R5's tree database: -116.5, -103.9 and -102.1 ps after the reroutes
+# of its first three rounds, with hold still repaired after the first). The reroutes
+# move the worst path both ways: R5C, this flow, read -110.1, -101.1 and -111.6 ps
+# (TNS -47.1 ns against R5's -53.6 ns), and the stage keeps what the last round left.
+# A round counts as gaining against the end of the round before, since the first
+# round's reroute can end below where it began.
+for {set round 1} {$round <= 3} {incr round} {
+  set before [worst_slack -max]
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/route_global_congestion_round$round.rpt
+  estimate_parasitics -global_routing
+  set after [worst_slack -max]
+  puts [format "Global route: setup round %d, worst slack %.1f to %.1f ps" $round $before $after]
+  if {$round > 1 && $after - $before < 2} break
+}
+
+# Hold last, since the setup rounds take from it (R5B: -10.3 ps after them)
+set ::hold_mend_parasitics -global_routing
+bounded_hold_repair 10 1.5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_congestion_timing.rpt

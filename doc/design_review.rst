@@ -361,9 +361,13 @@ the run that shows the fix and what it has shown.
        repair; R3 found its failing paths dominated by the tree (about 107 ps a path)
        and by synthesis buffer chains on high-fanout registers, and its broadcast
        trees ended at -167.2 ps, on a labeller path with 1,010.6 ps of data. R4, the
-       stall selecting the prepared window at the end (held as a patch): -117.5 ps
-       after the tree's setup repair against R2's -132.1 ps. Not closed (run records
-       P14, P16, R3, R4)
+       stall selecting the prepared window at the end (merged since): -117.5 ps
+       after the tree's setup repair against R2's -132.1 ps. R5, R4 with broadcast
+       trees that keep synthesis's own loads on the driver's net: -104.3 ps after the
+       tree, -116.5 ps at global route after repair (TNS -53.6 ns against R2's
+       -88.9 ns), worst on the merge loop with 105 ps of skew against it; R5C, with
+       setup repaired again on the rerouted nets: -111.6 ps and -47.1 ns. Not closed
+       (run records P14, P16, R3, R4, R5)
    * - L2
      - Global route needed 13 to 19 rounds of rip-up in every run, and detailed
        routing then began at 63,000 to 67,000 violations.
@@ -395,7 +399,10 @@ the run that shows the fix and what it has shown.
        from the mean after the moves. R2: every port register within 49.4 ps of the
        mean. R3 read what the tree costs R2's failing paths: about 107 ps each, half of it
        the registers' spread and half the 5% on-chip variation on the tree's unshared
-       part. Not closed (run records R1, R3)
+       part. R4 to R6: group clock gates take the edge about 200 ps before the
+       registers that launch their enables, a gate of 32 registers or fewer as much
+       as one of 661, so cloning gates by location (R6) did not help; R5's port
+       registers lie within 57.4 ps of the mean. Not closed (run records R1, R3, R5)
    * - L4
      - VDD's static drop was 6.07% with the feed points under each pad, in rows beyond
        the M5 straps' ends beside the macros.
@@ -454,3 +461,17 @@ the run that shows the fix and what it has shown.
        repaired at no setup cost. E3, the ECO stage on P16's routed database: shift
        hold -91.9 to +5.0 ps. No routed layout with the repair has been read by
        sign-off yet
+   * - L8
+     - The tree stage's first hold repair did not end on R4: past 2,000 iterations
+       its worst endpoint stayed at -34.4 ps on a scan input with 898 ps of setup
+       slack while it added buffers elsewhere.
+     - high
+     - Each hold repair is bounded at 1.5% of the cells in buffers (R2's took 1.2%),
+       and the endpoints it leaves get a delay cell of their own in front of the pin
+       wherever setup keeps 100 ps (``flow/hold_mend.tcl``, commit 543f698).
+     - R4 resumed at its checkpoint after the setup repair; the tree stage of R5
+     - R4: 1,700 buffers, then 755 delay cells, functional hold -1.0 ps and shift
+       hold +15.0 ps. R5: 1,684 buffers and 771 cells, hold +3.7 ps at the stage's
+       end and +5.3 ps at global route. Why the tool does not buffer that pin was not
+       found, and about 800 of each run's buffers go in after it stops gaining: an
+       open cost (run record R5)

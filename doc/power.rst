@@ -441,3 +441,12 @@ Preview stays over 40% because the tree from the root gate to the group gates st
 pass every edge of a pass. The statistics unit's branch of it is 1.042 mW in preview,
 which the held stats wake would mostly shut. The hottest 15 x 15 um window lies 86.8 um
 from the keep-out, over the west input registers (0.789 mW).
+
+Run R5 (the labeller's window select and the placement's broadcast trees, flow of commit
+c90e344) gives on its global-route database, the same way: full load 28.044 mW (switching
+7.182, internal 20.206, leakage 0.656, clock 12.996), preview 11.551 mW (41.2%; 41.1% in
+``make power-ratio``'s rounding) and idle 1.182 mW (4.2%). The tree above the group gates
+costs 4.063 mW in preview against 4.093 mW at full load, so the cause and the ratio stand
+as on R2. The hottest window lies 80.8 um from the keep-out, over the west input
+registers (0.698 mW against 0.252 mW beside the keep-out). Estimates on placement
+parasitics again (run record R5).

@@ -39,8 +39,9 @@ estimate_parasitics -global_routing
 # the worst paths are repaired again on the new routes and rerouted, at most three
 # times (run R5B on R5's tree database: -116.5, -103.9 and -102.1 ps after the reroutes
 # of its first three rounds, with hold still repaired after the first). The reroutes
-# move the worst path both ways: R5C, this flow, read -110.1, -101.1 and -111.6 ps
-# (TNS -47.1 ns against R5's -53.6 ns), and the stage keeps what the last round left.
+# move the worst path both ways: R5C, this flow, read -110.1 ps before its rounds and
+# -101.1 and -111.6 ps after its two (TNS -47.1 ns against R5's -53.6 ns), and the
+# stage keeps what the last round left.
 # A round counts as gaining against the end of the round before, since the first
 # round's reroute can end below where it began.
 for {set round 1} {$round <= 3} {incr round} {

@@ -41,4 +41,9 @@ r1b,route_global (R1's placement; flow of commit 382ef46),-139.4 / -137.3 (globa
 r2,route_global (main's RTL with the preview changes; flow of commit fc65569),-153.3 / -132.9 (global route before / after repair),-83.2 / -88.9 (global route before / after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,not routed,24137 (53%)
 r2d,route (R2's global route; stopped by hand in the second pass for memory; no database),-132.9 (global route after repair),-88.9 (global route after repair),+10.1 ps (global route after repair),0 after 9 extra iterations,"49,433 after pass 0; 30,221 at 60% of pass 1",24137 (53%)
 r3,route_global (R2's global placement; broadcast trees of runs/r3-broadcast-trees.patch; not adopted),-160.4 / -167.2 (global route before / after repair),-78.8 / -86.9 (global route before / after repair),+9.6 ps (global route after repair),0 after 5 extra iterations,not routed,24129 (53%)
-r4,cts (RTL with runs/r4-window-select.patch from synthesis; flow of commit da054f2; stopped in the tree's first hold repair which did not converge),-117.5 (after the tree's setup repair; -2.6 placed),-76.0 (after useful skew before repair),-34.4 ps (stalled hold repair),not routed,not routed,22720 (50%) placed
+r4,cts (RTL with runs/r4-window-select.patch from synthesis; flow of commit da054f2; the first hold repair looped and was stopped; resumed from its setup checkpoint with the bounded hold repair of commit 543f698 through both hold repairs; no global route),-117.5 (after the tree's setup repair; -2.6 placed),-76.0 (after useful skew before repair),-1.0 ps func and +15.0 ps shift after the bounded repairs,not routed,not routed,22720 (50%) placed
+r4t,cts (R4's global placement; R3's broadcast trees of runs/r3-broadcast-trees.patch; not adopted; global route stopped before it began),-157.3 (after the tree and repair; -90.3 placed),-111.4 (after the tree and repair; sum over units),-0.4 ps (after the tree and repair),not routed,not routed,24110 (53%)
+r5,route_global (R4's global placement; broadcast trees that keep the driver's own loads and the bounded hold repair; main's flow of commit c90e344),-104.3 / -116.5 (global route before / after repair; -104.3 after the tree; -39.2 placed),-41.4 / -53.6 (global route before / after repair),+5.3 ps (global route after repair),1 after 6 extra iterations (iteration 5) and 0 at the end,not routed,24103 (53%)
+r5b,route_global (R5's tree database; two more setup rounds on the rerouted nets after the stage's repair; trial),-102.1 (global route after the rounds),-47.1 (global route after the rounds),-10.3 ps (global route after the rounds),0 at the end,not routed,24105 (53%)
+r5c,route_global (R5's tree database; flow of commit bfae477: setup in rounds on the rerouted nets and hold last),-111.6 (global route after repair; -110.1 / -101.1 / -111.6 before and after its rounds),-47.1 (global route after repair),+5.3 ps (global route after repair),0 at the end,not routed,24104 (53%)
+r6,cts (R5 with the group clock gates cloned by location; branch r6-gate-clones; not adopted; stopped in its hold repair),-141.6 (after the tree's setup repair; -54.7 placed),-80.7 (after the tree's setup repair),not reached,not routed,not routed,22820 (50%) placed

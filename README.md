@@ -42,11 +42,15 @@ frozen RTL through the flow of commit f3808f2 to global route, and R2 main's RTL
 the preview changes) from synthesis to global route through the flow of commit fc65569.
 R3 is R2's global placement with the broadcast trees of `runs/r3-broadcast-trees.patch`
 to global route, and also gives R2's power and hot-spot figures, estimated on R2's
-global-route database (run record `runs/r3-broadcast-trees-and-r2-route.rst`).
+global-route database (run record `runs/r3-broadcast-trees-and-r2-route.rst`). R4 is
+the labeller's window select from synthesis to the tree stage (run record
+`runs/r4-window-select.rst`); R4T, R5 and R6 start from R4's global placement with R3's
+trees, the trees that keep synthesis's own loads (main's flow from commit c90e344), and
+those trees with cloned clock gates (run record `runs/r5-hold-broadcast-gates.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller change held as `runs/r4-window-select.patch`: -117.5 ps after the tree's setup repair (R2 -132.1 ps), not yet at global route; none routed | P15, C3, P16, R1, R2, R3, R4 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; none routed | P15, C3, P16, R1, R2, R3, R4, R5, R5C |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -57,13 +61,13 @@ global-route database (run record `runs/r3-broadcast-trees-and-r2-route.rst`).
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3) |
-| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW | P15, R2 (run record R3), `scripts/hot_spot.sh` |
+| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it; R5's global-route database: 41.1% (estimate), the tree above the group gates 4.063 mW in preview against 4.093 mW | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3), R5 |
+| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW; R5's: 80.8 um, 0.698 mW against 0.252 mW | P15, R2 (run record R3), R5, `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
-| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim | CI |
+| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it | CI |
 
 ## Status
 
@@ -76,7 +80,9 @@ Closed:
   ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
   and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
   and in the whole run on P15, and `design`, `bench`, `coverage` and `mutants` again in
-  CI's fresh clone of f3808f2, with the preview changes of run record A02. `make formal` proves the pass sequencer's `mdl_seen`
+  CI's fresh clone of f3808f2, with the preview changes of run record A02, and in CI's
+  fresh clone of c90e344, with the labeller's window select (lines 99.27%, branches
+  97.92%, mutants 26 of 30 and 19 of 20 in control logic). `make formal` proves the pass sequencer's `mdl_seen`
   invariant (run record F01).
 - On P15's routed database, in the whole sign-off run: `rtl`, `equiv`, `gatesim` (BIST
   included), `crossings`, `structure`, `size`, `placement`, `macros`, `grid`, `power`,
@@ -94,8 +100,9 @@ Closed:
   commit 0ff2fbe on; P15 was routed before it.
 - The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
-- CI in 1,087 s at commit 4c3b09a (1,206 s, 1,336 s and 1,643 s at f3808f2, fc65569 and
-  b8e95df on five to eight cores beside other runs): the flow through placement for its structural checks,
+- CI in 1,087 s at commit 4c3b09a and 999 s at commit bfae477 (1,206 s, 1,336 s,
+  1,643 s and 961 s at f3808f2, fc65569, b8e95df and c90e344 on five to eight cores
+  beside other runs): the flow through placement for its structural checks,
   without the timing- and routability-driven pass, and each of its four structural
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 
@@ -133,9 +140,27 @@ Open (each in `signoff/pending` with its figure, or below):
   and the held group and lets the stall select at the end: function sign-off passes
   with it (mutants 26 of 30, the same survivors), it places at -2.6 ps, and after the
   tree's setup repair it reads -117.5 ps against R2's -132.1 ps, with the labeller no
-  longer worst. Its first hold repair then stalled at -34.4 ps on one scan input while
-  adding buffers and was stopped, so it has no global route yet, and it is not merged. The SRAM clock pins sit 67 ps after the registers'
-  mean, behind paths from the line memories.
+  longer worst; it is merged (commit 88c0185). Its first hold repair looped on one scan
+  input at -34.4 ps; the tree stage now bounds each hold repair and gives what it
+  leaves delay cells of its own (`flow/hold_mend.tcl`, commit 543f698). After the tree
+  six of R4's ten worst endpoints were clock gate enables, behind chains of up to 15
+  synthesis buffers on the stall's broadcast and gates that take the edge about 200 ps
+  before the registers that launch their enables. Run R5 (run record
+  `runs/r5-hold-broadcast-gates.rst`) rebuilds those chains as trees over the placed
+  loads but keeps the loads that synthesis hung on the driver's own net (R3's trees
+  moved them three levels down; R4T, R3's trees on R4, ended the tree stage at
+  -157.3 ps): -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before
+  repair and -116.5 ps after (TNS -53.6 ns; R2 -132.9 ps and -88.9 ns), in the flow
+  from commit c90e344. The loss after repair came from rerouting the repaired nets;
+  global route now repairs setup again on the new routes (commit bfae477), and R5C,
+  R5's tree database through it, ends at -111.6 ps and -47.1 ns, hold +5.3 ps: setup at
+  global route is still about 11% of the period short, against the 5% that a detailed
+  route waits for. R5's worst path after the tree is the merge loop again,
+  `mg_valid[1]` to the table's queue, 888.1 ps of data with the capture clock 105 ps
+  before the launch clock, and `mg_valid` starts 429 of the 1,467 failing endpoints at
+  its global route. Cloning the group gates by location (R6, not adopted) did not move the gates'
+  early edge: -141.6 ps after the tree's setup repair. The SRAM clock pins sit 67 ps
+  after the registers' mean, behind paths from the line memories.
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
   no clock through the clock gates. `flow/shift_hold.tcl` now repairs under the
@@ -277,8 +302,10 @@ check read at 46.6% against 40% (run record A02): the least-squares stages' zero
 flops back behind their group gate, and the kept lookup ports' select. The table's drop
 decode (run record P14, no timing gain) and the stats wake (run record A02, held for the
 mutant check) are kept as patches in `runs/` and are in no layout. The labeller's
-window select at the end (run record R4, for run R3's timing report) is kept as a patch
-until a global route and CI have judged it.
+window select at the end (commit 88c0185, `runs/r4-window-select.patch` before), for run
+R3's timing report, went in with run R5's global route (-116.5 ps after repair against
+R2's -132.9 ps, run record `runs/r5-hold-broadcast-gates.rst`) and CI's pass at commit
+c90e344.
 
 ## Using the repository
 

@@ -402,7 +402,11 @@ the run that shows the fix and what it has shown.
        part. R4 to R6: group clock gates take the edge about 200 ps before the
        registers that launch their enables, a gate of 32 registers or fewer as much
        as one of 661, so cloning gates by location (R6) did not help; R5's port
-       registers lie within 57.4 ps of the mean. Not closed (run records R1, R3, R5)
+       registers lie within 57.4 ps of the mean. On R5's tree a gate takes the edge
+       78 to 120 ps before its own registers' mean, with 2.4 to 3.3 levels of buffers
+       below it; leaving the small gates out of the builder (R7) left the branches
+       unbalanced (228 ps of spread behind the group gates, hold -271.5 ps) and was
+       not adopted. Not closed (run records R1, R3, R5)
    * - L4
      - VDD's static drop was 6.07% with the feed points under each pad, in rows beyond
        the M5 straps' ends beside the macros.

@@ -1,10 +1,11 @@
-R4 to R6: a hold repair that ends, broadcast trees that keep critical loads, cloned clock gates
-===============================================================================================
+R4 to R7: a hold repair that ends, broadcast trees that keep critical loads, clock gates
+========================================================================================
 
 Run record R4 left the labeller change (``runs/r4-window-select.patch``) in a tree stage
 whose first hold repair did not end. This record ends R4's tree stage and reads what
-bounds it after the tree, then tries two fixes for the worst class, each from R4's
-global placement (same RTL, same netlist) with the flow of the tree stage below.
+bounds it after the tree, then tries fixes for the worst class, each from R4's global
+placement (same RTL, same netlist) with the flow of the tree stage below: R4T, R5 and R6
+on the placement, R5B and R5C at global route, R7 on the tree.
 
 The tree stage's hold repair
 ----------------------------
@@ -193,6 +194,24 @@ levels below a gate than from where the tree builder balances it, as a sink of i
 parent clock net beside the registers that the net clocks directly; it was not read
 further. Cloning does not reach it. Not adopted; the run was stopped in its hold
 repair.
+
+R7: small group gates without a tree of their own
+-------------------------------------------------
+
+On R5's tree database (read by a script outside the repository) the tree builder put
+2.4 levels of buffers on average below a group gate of 16 registers or fewer and 3.3
+below one of more than 128; such a gate took the edge 78 ps before its registers' mean
+(120 ps for the largest), of which 33 ps is the gate's own delay. R7 gives the builder
+only the clock ports and the gates of more than 16 registers (``-clk_nets``, 230 nets),
+so that 139 small gates drive their registers directly (``runs/r7-small-gates.patch``,
+made against commit 75e0ff8), from R5's placement. After the tree it reads -199.8 ps
+before repair (R5 -264.8 ps), but the builder no longer balances the branches against
+each other: the registers behind group gates spread over 228.1 ps (R5 94.1 ps), those
+behind the root gate sit at 227 ps against a mean of 510 ps, hold reads -271.5 ps after
+useful skew, the port registers stay 134.4 ps from their mean, and the setup repair ends
+at -169.5 ps (R5 -107.9 ps). Not adopted; stopped before its hold repair. Leaving the
+small gates unbuffered needs the balancing done another way, for example a delay on the
+gate's input that the builder sees.
 
 Figures
 -------

@@ -47,3 +47,4 @@ r5,route_global (R4's global placement; broadcast trees that keep the driver's o
 r5b,route_global (R5's tree database; two more setup rounds on the rerouted nets after the stage's repair; trial),-102.1 (global route after the rounds),-47.1 (global route after the rounds),-10.3 ps (global route after the rounds),0 at the end,not routed,24105 (53%)
 r5c,route_global (R5's tree database; flow of commit bfae477: setup in rounds on the rerouted nets and hold last),-111.6 (global route after repair; -110.1 / -101.1 / -111.6 before and after its rounds),-47.1 (global route after repair),+5.3 ps (global route after repair),0 at the end,not routed,24104 (53%)
 r6,cts (R5 with the group clock gates cloned by location; branch r6-gate-clones; not adopted; stopped in its hold repair),-141.6 (after the tree's setup repair; -54.7 placed),-80.7 (after the tree's setup repair),not reached,not routed,not routed,22820 (50%) placed
+r7,cts (R5's placement; small group gates left out of the tree builder's nets (runs/r7-small-gates.patch); not adopted; stopped before its hold repair),-169.5 (after the tree's setup repair; -199.8 after the tree before repair),-60.2 (after the tree's setup repair),-271.5 ps (after useful skew),not routed,not routed,not measured

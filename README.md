@@ -158,8 +158,11 @@ Open (each in `signoff/pending` with its figure, or below):
   route waits for. R5's worst path after the tree is the merge loop again,
   `mg_valid[1]` to the table's queue, 888.1 ps of data with the capture clock 105 ps
   before the launch clock, and `mg_valid` starts 429 of the 1,467 failing endpoints at
-  its global route. Cloning the group gates by location (R6, not adopted) did not move the gates'
-  early edge: -141.6 ps after the tree's setup repair. The SRAM clock pins sit 67 ps
+  its global route. Cloning the group gates by location (R6, not adopted) did not move
+  the gates' early edge: -141.6 ps after the tree's setup repair. On R5's tree a group
+  gate sits 78 to 120 ps ahead of its registers behind 2.4 to 3.3 levels of buffers;
+  leaving the small gates out of the tree builder (R7, not adopted) unbalanced the tree
+  (-169.5 ps after the setup repair, hold -271.5 ps). The SRAM clock pins sit 67 ps
   after the registers' mean, behind paths from the line memories.
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes

@@ -101,9 +101,8 @@ Closed:
 - The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
 - CI in 1,087 s at commit 4c3b09a, 999 s at commit bfae477 and 973 s at commit 631432e
-  (1,206 s, 1,336 s,
-  1,643 s and 961 s at f3808f2, fc65569, b8e95df and c90e344 on five to eight cores
-  beside other runs): the flow through placement for its structural checks,
+  (1,206 s, 1,336 s, 1,643 s and 961 s at f3808f2, fc65569, b8e95df and c90e344 on five
+  to eight cores beside other runs): the flow through placement for its structural checks,
   without the timing- and routability-driven pass, and each of its four structural
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 

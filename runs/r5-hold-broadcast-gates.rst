@@ -211,7 +211,10 @@ behind the root gate sit at 227 ps against a mean of 510 ps, hold reads -271.5 p
 useful skew, the port registers stay 134.4 ps from their mean, and the setup repair ends
 at -169.5 ps (R5 -107.9 ps). Not adopted; stopped before its hold repair. Leaving the
 small gates unbuffered needs the balancing done another way, for example a delay on the
-gate's input that the builder sees.
+gate's input that the builder sees. Where a small gate's two levels come from was not
+read; the builder's log names a root buffer (BUFx16f) and a sink buffer (BUFx8) for every
+net that it builds, and a gate's net is one of them, which would give two levels
+however few the registers: a guess for the next run to test.
 
 Figures
 -------

@@ -133,7 +133,6 @@ module alt
   localparam int RUN_MAX = 8;
 
   logic [1:0]              insert_count;
-  logic [INDEX_W+1:0]      fill_after;
   logic [1:0]              drop;
   logic [INDEX_W-1:0]      head_second;
   logic [ALT_ENTRIES-1:0]  head_second_hot;
@@ -155,10 +154,18 @@ module alt
     return (bits << amount) | (bits >> (ALT_ENTRIES - amount));
   endfunction
 
+  // The count never passes ALT_ENTRIES, so the table is full exactly when the count's top bit
+  // is set. The drops are read from the count's own bits and the two valids rather than from
+  // the sum of count and inserts: through the adder and compare, the registered merge pair
+  // reached the lookup's 64 compares seven cells late (run record R8).
+  logic count_full;
+  logic count_one_short;
+
   assign insert_count = {1'b0, mg_valid[0]} + {1'b0, mg_valid[1]};
-  assign fill_after = (INDEX_W+2)'(count) + (INDEX_W+2)'(insert_count);
-  assign drop[0] = fill_after > (INDEX_W+2)'(ALT_ENTRIES);
-  assign drop[1] = fill_after > (INDEX_W+2)'(ALT_ENTRIES + 1);
+  assign count_full = count[INDEX_W];
+  assign count_one_short = count == (INDEX_W+1)'(ALT_ENTRIES - 1);
+  assign drop[0] = (count_full && |mg_valid) || (count_one_short && &mg_valid);
+  assign drop[1] = count_full && &mg_valid;
   assign head_second = head + 1'b1;
   assign head_second_hot = rotate(head_hot, 1);
 
@@ -472,7 +479,9 @@ module alt
   slot_t [PAIRS+1:0]  watched;
   logic [PAIRS+1:0]   watched_hit;
 
-  assign may_drop = fill_after >= (INDEX_W+2)'(ALT_ENTRIES - 1);
+  assign may_drop = count >= (INDEX_W+1)'(ALT_ENTRIES - 1)
+                 || (count == (INDEX_W+1)'(ALT_ENTRIES - 2) && |mg_valid)
+                 || (count == (INDEX_W+1)'(ALT_ENTRIES - 3) && &mg_valid);
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin

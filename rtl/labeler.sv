@@ -643,16 +643,30 @@ module labeler
     return selected;
   endfunction
 
-  // How many merges a set holds, as at least one, two and three
-  function automatic logic [2:0] at_least(input logic [CANDIDATES-1:0] set);
+  // How many merges a set holds, as at least one, two and three. The counts of the halves
+  // are joined as a tree: written as a scan over the candidates, synthesis kept it a chain
+  // of seven cells in front of mg_valid (run record R8).
+  function automatic logic [2:0] join_counts(input logic [2:0] a, input logic [2:0] b);
     logic [2:0] seen;
-    seen = '0;
-    for (int u = 0; u < CANDIDATES; u++) begin
-      seen[2] = seen[2] || (seen[1] && set[u]);
-      seen[1] = seen[1] || (seen[0] && set[u]);
-      seen[0] = seen[0] || set[u];
-    end
+    seen[0] = a[0] || b[0];
+    seen[1] = a[1] || b[1] || (a[0] && b[0]);
+    seen[2] = a[2] || b[2] || (a[1] && b[0]) || (a[0] && b[1]);
     return seen;
+  endfunction
+
+  if (CANDIDATES != 9) begin : g_at_least_width
+    $error("at_least joins nine candidates");
+  end
+
+  function automatic logic [2:0] at_least(input logic [CANDIDATES-1:0] set);
+    logic [3:0][2:0] two;
+    logic [1:0][2:0] four;
+    for (int i = 0; i < 4; i++) begin
+      two[i] = join_counts({2'b00, set[2*i]}, {2'b00, set[2*i+1]});
+    end
+    four[0] = join_counts(two[0], two[1]);
+    four[1] = join_counts(two[2], two[3]);
+    return join_counts(join_counts(four[0], four[1]), {2'b00, set[CANDIDATES-1]});
   endfunction
 
   // The valids and the done flags count the losers instead of waiting for the picks.

@@ -175,10 +175,25 @@ module stream_in
   // Ready is offered for the next edge only if the buffer can still take a group there
   // without a pop. It never rises in the pass_start cycle, so the clear above cannot race
   // an accepted group.
+  // The port's valid arrives half a period into the cycle, so ready_next is prepared for
+  // both outcomes of accept and accept selects at the end: computed in one piece, the input
+  // went through nine cells to rdb_ready (run record R8).
   logic ready_next;
+  logic ready_accepted;
+  logic ready_idle;
+  logic skid_keeps;
 
-  assign ready_next = pass_active && !pass_start && !accept_done_next
-      && !(port_valid_next && skid_valid_next);
+  assign skid_keeps = skid_valid && !pop_group;
+  // accept: port_valid_next is 1 and skid_valid_next is skid_keeps || port_stays
+  assign ready_accepted = pass_active && !pass_start && !in_done && !accept_last
+      && !skid_keeps && !port_stays;
+  // no accept: port_valid_next is port_stays and skid_valid_next is skid_keeps
+  assign ready_idle = pass_active && !pass_start && !in_done && !(port_stays && skid_keeps);
+  assign ready_next = accept ? ready_accepted : ready_idle;
+
+  ready_as_prepared : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    ready_next == (pass_active && !pass_start && !accept_done_next
+                   && !(port_valid_next && skid_valid_next)));
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin

@@ -62,6 +62,34 @@ module labeler
     logic [SLOTS-1:0][SUM_W-1:0]      sum;
   } shape_t;
 
+  function automatic logic [3:0] count_lanes(input logic [LANES-1:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int i = 0; i < LANES; i++) begin
+      total = total + 4'(bits[i]);
+    end
+    return total;
+  endfunction
+
+  // Residual sum of a segment's lanes, added as a tree: as a running sum over the lanes,
+  // synthesis chained eight adders from lb_lanes to the group register (run record R8).
+  function automatic logic [SUM_W-1:0] segment_sum(input logic [LANES-1:0] member,
+                                                    input fg_lane_t [LANES-1:0] lanes);
+    logic [LANES-1:0][SUM_W-1:0]   term;
+    logic [LANES/2-1:0][SUM_W-1:0] pair;
+    for (int i = 0; i < LANES; i++) begin
+      term[i] = member[i] ? SUM_W'(lanes[i].residual) : '0;
+    end
+    for (int i = 0; i < LANES / 2; i++) begin
+      pair[i] = term[2*i] + term[2*i+1];
+    end
+    return (pair[0] + pair[1]) + (pair[2] + pair[3]);
+  endfunction
+
+  if (LANES != 8) begin : g_segment_sum_width
+    $error("segment_sum adds eight lanes");
+  end
+
   function automatic shape_t shape_of(input fg_lane_t [LANES-1:0] lanes);
     shape_t             shape;
     logic [LANES-1:0]   start;
@@ -88,10 +116,10 @@ module labeler
         shape.member[m][i] = in_segment;
         if (in_segment) begin
           shape.last[m] = 3'(i);
-          shape.count[m] = shape.count[m] + 1'b1;
-          shape.sum[m] = shape.sum[m] + SUM_W'(lanes[i].residual);
         end
       end
+      shape.count[m] = count_lanes(shape.member[m]);
+      shape.sum[m] = segment_sum(shape.member[m], lanes);
       shape.exists[m] = start[2*m] || start[2*m+1];
       shape.first[m] = start[2*m] ? 3'(2*m) : 3'(2*m + 1);
       // position k-1 of the row above is touched by lanes k-2, k-1 and k
@@ -111,15 +139,6 @@ module labeler
     total = '0;
     for (int m = 0; m < SLOTS; m++) begin
       total = total + 3'(bits[m]);
-    end
-    return total;
-  endfunction
-
-  function automatic logic [3:0] count_lanes(input logic [LANES-1:0] bits);
-    logic [3:0] total;
-    total = '0;
-    for (int i = 0; i < LANES; i++) begin
-      total = total + 4'(bits[i]);
     end
     return total;
   endfunction

@@ -366,8 +366,11 @@ the run that shows the fix and what it has shown.
        trees that keep synthesis's own loads on the driver's net: -104.3 ps after the
        tree, -116.5 ps at global route after repair (TNS -53.6 ns against R2's
        -88.9 ns), worst on the merge loop with 105 ps of skew against it; R5C, with
-       setup repaired again on the rerouted nets: -111.6 ps and -47.1 ns. Not closed
-       (run records P14, P16, R3, R4, R5)
+       setup repaired again on the rerouted nets: -111.6 ps and -47.1 ns. R8 and R9,
+       the table's drops from the count's bits, the loser counts, the port ready and the
+       segment sums rewritten for depth (merged since): -79.2 and -85.2 ps at global
+       route after repair (TNS -40.5 and -36.5 ns), ``mg_valid`` no longer among the worst
+       starts. Not closed (run records P14, P16, R3, R4, R5, R8)
    * - L2
      - Global route needed 13 to 19 rounds of rip-up in every run, and detailed
        routing then began at 63,000 to 67,000 violations.

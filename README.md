@@ -47,10 +47,13 @@ the labeller's window select from synthesis to the tree stage (run record
 `runs/r4-window-select.rst`); R4T, R5 and R6 start from R4's global placement with R3's
 trees, the trees that keep synthesis's own loads (main's flow from commit c90e344), and
 those trees with cloned clock gates (run record `runs/r5-hold-broadcast-gates.rst`).
+R8 and R9 run from synthesis to global route through main's flow of commit 50f5904 with
+the RTL of commits 04f7cb2 and b6ef060, the merge loop, port ready and segment sums (run
+record `runs/r8-merge-loop.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; none routed | P15, C3, P16, R1, R2, R3, R4, R5, R5C |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; none routed | P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -163,7 +166,17 @@ Open (each in `signoff/pending` with its figure, or below):
   gate sits 78 to 120 ps ahead of its registers behind 2.4 to 3.3 levels of buffers;
   leaving the small gates out of the tree builder (R7, not adopted) unbalanced the tree
   (-169.5 ps after the setup repair, hold -271.5 ps). The SRAM clock pins sit 67 ps
-  after the registers' mean, behind paths from the line memories.
+  after the registers' mean, behind paths from the line memories. For R5C's report the
+  RTL now takes the table's drops from the count's own bits, counts the labeller's
+  losers as a tree, selects the stream port's ready by accept at the end and adds the
+  segment residual sums as trees (commits 60b5d51, 04f7cb2 and b6ef060; run record
+  `runs/r8-merge-loop.rst`). R9, that RTL from synthesis, ends its global route at
+  -85.2 ps (TNS -36.5 ns), and R8 without the sums at -79.2 ps (TNS -40.5 ns), about
+  30 ps better than R5C, with `mg_valid` gone from the worst starts. Setup at global
+  route is still 8.5% of the period short. The classes now start at `stall_label` into
+  the labeller's prepared links (-85.2 ps), the east port's `map_ready` (-74.8 ps), the
+  line memories' read data into the table's queue (-74.3 ps) and `pair_winner` into the
+  stats merge queue (-51.0 ps).
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
   no clock through the clock gates. `flow/shift_hold.tcl` now repairs under the
@@ -201,7 +214,12 @@ Open (each in `signoff/pending` with its figure, or below):
   stats wake (`runs/a02-stats-wake.patch`) would bring the estimate to 38.5%, but with it
   the mutant check catches 25 of 30 against the bar of 26: the wake stuck high changes no
   output, and the check's proof of it does not finish. It can go in once a bench case
-  catches one more of the four survivors below.
+  catches one more of the four survivors below. Run record R8 applied it again with a
+  project check of the stats gate's open share in preview (133 permille, 1000 with the
+  wake tied high), which sign-off's bench may not read inside the design, and searched
+  the `write_ok` and `reference_less[6][3]` survivors for a catching input (a probe over
+  the ten bench runs, 30 seeds of the labeller's unit bench, a directed scene). None
+  was found, so the wake stays held.
 - Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
   registers, even with the west pins spread (86.8 um on R2's global-route database). The check's map shows the table's fence at
   0.79 uW/um2 on average (0.46 mW in its hottest window), below what the specification's
@@ -308,7 +326,11 @@ mutant check) are kept as patches in `runs/` and are in no layout. The labeller'
 window select at the end (commit 88c0185, `runs/r4-window-select.patch` before), for run
 R3's timing report, went in with run R5's global route (-116.5 ps after repair against
 R2's -132.9 ps, run record `runs/r5-hold-broadcast-gates.rst`) and CI's pass at commit
-c90e344.
+c90e344. For R5C's timing report, the table's drops read from the count's own bits and
+the labeller's loser counts as a tree (commit 60b5d51), the stream port's ready selected
+by accept at the end (commit 04f7cb2) and the segment residual sums as trees (commit
+b6ef060) went in with runs R8 and R9 (-79.2 and -85.2 ps at global route after repair
+against R5C's -111.6 ps, run record `runs/r8-merge-loop.rst`).
 
 ## Using the repository
 

@@ -123,6 +123,12 @@ report_tree_levels "after the tree"
 report_clock_skew
 report_summary "after the tree, before repair"
 
+# Ungated registers back to their gated siblings, a delay buffer (17 ps at SS) at a time
+source flow/branch_trim.tcl
+trim_ungated_branches 17
+estimate_parasitics -placement
+report_summary "after the branch trim"
+
 # Clock slew
 # Sign-off allows 60 ps at TT on routed parasitics; 60 ps at SS here leaves the room
 # that routing takes.

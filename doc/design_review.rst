@@ -370,7 +370,8 @@ the run that shows the fix and what it has shown.
        the table's drops from the count's bits, the loser counts, the port ready and the
        segment sums rewritten for depth (merged since): -79.2 and -85.2 ps at global
        route after repair (TNS -40.5 and -36.5 ns), ``mg_valid`` no longer among the worst
-       starts. Not closed (run records P14, P16, R3, R4, R5, R8)
+       starts. R10, R9 with the tree's ungated branches trimmed: -63.6 ps and
+       -23.6 ns. Not closed (run records P14, P16, R3, R4, R5, R8)
    * - L2
      - Global route needed 13 to 19 rounds of rip-up in every run, and detailed
        routing then began at 63,000 to 67,000 violations.
@@ -394,7 +395,8 @@ the run that shows the fix and what it has shown.
        builder: clock nets over 60 ps of slew at SS sized up or split, launch and
        capture registers moved along their own branch for setup, and port registers
        or their gates moved toward the mean (``flow/clock_slew.tcl``,
-       ``flow/useful_skew.tcl``).
+       ``flow/useful_skew.tcl``). Delay buffers out of each unit gate's ungated
+       branch until its registers meet the gated ones' mean (``flow/branch_trim.tcl``).
      - the tree report of each run (``report_tree_levels``, ``report_clock_pin_slew``)
      - P15: 536.6 ps mean, 130.2 ps skew, free clock 70.6 ps after the mean. R1 at
        global route: 551.0 ps mean, the free clock 42 ps after it, 8 register clock
@@ -409,7 +411,11 @@ the run that shows the fix and what it has shown.
        78 to 120 ps before its own registers' mean, with 2.4 to 3.3 levels of buffers
        below it; leaving the small gates out of the builder (R7) left the branches
        unbalanced (228 ps of spread behind the group gates, hold -271.5 ps) and was
-       not adopted. Not closed (run records R1, R3, R5)
+       not adopted. On R9 each unit gate's ungated registers came 25 to 41 ps after its
+       gated ones in four units. R10, with the branch trim: -63.6 ps at global route
+       after repair against R9's -85.2 ps (TNS -23.6 against -36.5 ns), port registers
+       within 66.2 ps of the mean, for 3,148 hold delay cells against 1,700. Not closed
+       (run records R1, R3, R5, R8)
    * - L4
      - VDD's static drop was 6.07% with the feed points under each pad, in rows beyond
        the M5 straps' ends beside the macros.

@@ -48,12 +48,13 @@ the labeller's window select from synthesis to the tree stage (run record
 trees, the trees that keep synthesis's own loads (main's flow from commit c90e344), and
 those trees with cloned clock gates (run record `runs/r5-hold-broadcast-gates.rst`).
 R8 and R9 run from synthesis to global route through main's flow of commit 50f5904 with
-the RTL of commits 04f7cb2 and b6ef060, the merge loop, port ready and segment sums (run
-record `runs/r8-merge-loop.rst`).
+the RTL of commits 04f7cb2 and b6ef060, the merge loop, port ready and segment sums, and
+R10 is R9's placement through the tree stage with the ungated branches trimmed, main's
+flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; none routed | P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; R10, R9's placement with the tree's ungated branches trimmed (main's flow from commit 3e4ee8e): -63.6 ps at global route after repair (TNS -23.6 ns, 1,094 endpoints), hold +10.0 ps; none routed | P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9, R10 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
 | throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
@@ -64,8 +65,8 @@ record `runs/r8-merge-loop.rst`).
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
 | idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it; R5's global-route database: 41.1% (estimate), the tree above the group gates 4.063 mW in preview against 4.093 mW | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3), R5 |
-| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW; R5's: 80.8 um, 0.698 mW against 0.252 mW | P15, R2 (run record R3), R5, `scripts/hot_spot.sh` |
+| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it; R5's global-route database: 41.1% (estimate), the tree above the group gates 4.063 mW in preview against 4.093 mW; R9's: 41.4% (estimate), idle 4.1% | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3), R5, R9 |
+| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW; R5's: 80.8 um, 0.698 mW against 0.252 mW; R9's: 44.6 um, 0.734 mW at (77.2, 89.2) um against 0.234 mW | P15, R2 (run record R3), R5, R9, `scripts/hot_spot.sh` |
 | static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
@@ -172,11 +173,17 @@ Open (each in `signoff/pending` with its figure, or below):
   segment residual sums as trees (commits 60b5d51, 04f7cb2 and b6ef060; run record
   `runs/r8-merge-loop.rst`). R9, that RTL from synthesis, ends its global route at
   -85.2 ps (TNS -36.5 ns), and R8 without the sums at -79.2 ps (TNS -40.5 ns), about
-  30 ps better than R5C, with `mg_valid` gone from the worst starts. Setup at global
-  route is still 8.5% of the period short. The classes now start at `stall_label` into
-  the labeller's prepared links (-85.2 ps), the east port's `map_ready` (-74.8 ps), the
-  line memories' read data into the table's queue (-74.3 ps) and `pair_winner` into the
-  stats merge queue (-51.0 ps).
+  30 ps better than R5C, with `mg_valid` gone from the worst starts. R9's worst path,
+  `stall_label` into the labeller's prepared links, had 82 ps of tree skew against it:
+  under each unit gate the tree builder delays the gate's own registers with a chain of
+  delay buffers, and on R9 they came 25 to 41 ps after the gated registers in label,
+  stats, nbhd and solver. The tree stage now takes buffers out of those chains until
+  the means meet (`flow/branch_trim.tcl`, commit 3e4ee8e), and R10, R9's placement
+  through it, ends the global route at -63.6 ps (TNS -23.6 ns, 1,094 endpoints), 6.4%
+  of the period short against the 5% that a detailed route waits for, for 3,148 hold
+  delay cells in the tree stage against R9's 1,700. The classes now start at
+  `pair_winner` into the stats merge queue (-55.8 ps), `mg_valid` (-62.9 ps) and the
+  stream's `vector_lane` (-47.0 ps).
 - Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
   no clock through the clock gates. `flow/shift_hold.tcl` now repairs under the

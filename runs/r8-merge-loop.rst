@@ -192,4 +192,5 @@ resolve write waited with a read in flight printed nothing in the ten bench runs
 hand mutant of bank 0 passed all ten. For ``reference_less[6][3]``, 30 seeds of the
 labeller unit bench (about 30,000 groups each) and a directed 24 x 7 scene reached at
 most the first half of its condition. So the wake stays a held patch, as the README's
-survivors list argues for both.
+survivors list argues for both. The wake with its check, ``scripts/stats_gate.sh`` and
+its bad input, is kept as ``runs/r8-stats-wake-gate-check.patch``.

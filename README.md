@@ -71,7 +71,7 @@ flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`).
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
-| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20) | CI |
+| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures) | CI |
 
 ## Status
 
@@ -105,7 +105,8 @@ Closed:
 - The outline from the measured growth, inside the specification's die area.
 - Constraints for `func`, `shift` and `bist`; sign-off's early check passes in CI.
 - CI in 1,087 s at commit 4c3b09a, 999 s at commit bfae477, 973 s at commit 631432e and
-  1,018 s at commit b6ef060, the RTL of runs R8 and R9 (1,206 s, 1,336 s, 1,643 s and 961 s at f3808f2, fc65569, b8e95df and c90e344 on five
+  1,018 s at commit b6ef060, the RTL of runs R8 and R9, and 1,009 s at commit 3e4ee8e
+  (1,206 s, 1,336 s, 1,643 s and 961 s at f3808f2, fc65569, b8e95df and c90e344 on five
   to eight cores beside other runs): the flow through placement for its structural checks,
   without the timing- and routability-driven pass, and each of its four structural
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.

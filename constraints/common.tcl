@@ -80,6 +80,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A clear that releases through a synchronizer needs no removal check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# BIST request
+# An asynchronous level from the test controller, caught by a two-flop synchronizer on
+# clk. Only the synchronizer's output is used, so the bound only keeps the edge within
+# a core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports bist_en] -to [get_pins u_bist_sync.stage1_q*/D]
+# A synchronizer's first stage needs no hold check
+set_false_path -hold -from [get_ports bist_en] -to [get_pins u_bist_sync.stage1_q*/D]
+
 # Command request, ring to core
 # A level held until acknowledged and caught by a two-flop synchronizer. The bound
 # keeps it within a core period of the configuration below.

@@ -5,8 +5,6 @@ set clock_period 1000
 set_case_analysis 0 [get_ports scan_en]
 # Clock gates follow their enables
 set_case_analysis 0 [get_ports test_mode]
-# Memory BIST idle
-set_case_analysis 0 [get_ports bist_en]
 # Scan inputs carry no data outside shift
 set_case_analysis 0 [get_ports scan_in*]
 

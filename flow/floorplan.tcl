@@ -68,20 +68,29 @@ set tap_width [expr {double([$tap getWidth]) / $dbu}]
 set tap_distance 25
 set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
 
+# The growth covers scan, tree, hold and timing repair up to the routed database. R10
+# measured 15.1% at global route and P15 read 53.5% routed with 17% planned.
 set utilization 0.54
 set aspect 1.4
-set repair_growth 0.17
+set repair_growth 0.155
 set placed_area [expr {(1 + $repair_growth) * ($cell_area + $scan_growth) + $buffer_area + $macro_area}]
 set core_target [expr {$placed_area / ($utilization - $tap_share)}]
 
 # Outline
-# The die is a multiple of 1.35 um wide, so that 1.4 times it is a whole number of
-# rows and the ratio is exact. The core keeps a margin of eight rows on every side.
+# The ratio is exact only at multiples of 1.35 um, a step of 1.9% in area. We take
+# instead the first whole number of sites whose height in whole rows gives the core
+# and holds the ratio within 0.05%. The core keeps a margin of eight rows on every side.
 set margin [expr {8 * $row_height}]
-set step 1.35
+set site_width 0.054
 set root [expr {sqrt(pow(2 * $margin * (1 + $aspect), 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))}]
-set die_width [expr {ceil((2 * $margin * (1 + $aspect) + $root) / (2 * $aspect) / $step) * $step}]
-set die_height [expr {$aspect * $die_width}]
+set sites [expr {int(floor((2 * $margin * (1 + $aspect) + $root) / (2 * $aspect) / $site_width))}]
+while 1 {
+  set die_width [expr {$sites * $site_width}]
+  set die_height [expr {round($aspect * $die_width / $row_height) * $row_height}]
+  set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+  if {$core_area >= $core_target && abs($die_height / $die_width - $aspect) <= 0.0005 * $aspect} break
+  incr sites
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -11,7 +11,7 @@ check_constraints
 # buffer_ports leaves out the inputs under case analysis, so each of those gets a
 # buffer ahead of all its loads.
 buffer_ports -buffer_cell $port_buffer
-foreach port [get_ports {scan_en test_mode bist_en scan_in*}] {
+foreach port [get_ports {scan_en test_mode scan_in*}] {
   set name [get_full_name $port]
   set label [string map {[ _ ] {}} $name]
   insert_buffer -net $name -buffer_cell $port_buffer -buffer_name input_$label -net_name ${label}_buffered \
@@ -37,7 +37,7 @@ buffer_broadcasts 48 24
 # The functional SDC holds the test enables constant, and repair leaves a constant
 # net alone, which left one port buffer driving every scan flop's SE pin. They
 # are freed for this repair so that they get buffer trees, and held again after.
-unset_case_analysis [get_ports {scan_en test_mode bist_en}]
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 read_constraints constraints/func.sdc

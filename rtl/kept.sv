@@ -1,7 +1,9 @@
-// Kept flags of the last resolve and the readback fit lookup
+// Kept flags of the last completed pass and the readback fit lookup
 //
 // We hold one kept flag per label in flops and look them up for the readback labels of each
-// group, one lookup per run of equal labels and four lookups a cycle. A group with more than
+// group, one lookup per run of equal labels and four lookups a cycle. The resolve writes its
+// flags into a second table, which is copied over the first when the pass is over, so a
+// pass that BIST abandons leaves the flags as they were. A group with more than
 // four runs holds the pipeline for one extra cycle through stall_kept. fit_ok follows
 // in_valid by exactly two advances and is high for a lane whose label is 0, or whose flag is
 // 0, unless the label is the sink.
@@ -25,6 +27,7 @@ module kept
   input  logic                              kf_we,
   input  logic [LABEL_W-1:0]                kf_label,
   input  logic                              kf_flag,
+  input  logic                              commit,
   output logic                              flags_wake
 );
 
@@ -34,10 +37,10 @@ module kept
   // Row buffer
   //
   // stats writes every label once, in ascending order after kf_clear, so we gather a row of
-  // 32 flags and copy it into the table in the cycle after each write. Each row of the table
-  // then has one load enable of 32 flops, which the flow can put behind a clock gate. The
-  // buffer and the table run on a unit clock of their own that opens only for a clear or a
-  // write, so between resolves their 33 group gates see no edge.
+  // 32 flags and copy it into the new table in the cycle after each write. Each row of the
+  // table then has one load enable of 32 flops, which the flow can put behind a clock gate.
+  // The buffer and both tables run on a unit clock of their own that opens only for a clear,
+  // a write or the commit, so between resolves their group gates see no edge.
   logic [4:0] buffer_row;
   logic [31:0] buffer_flags;
   logic buffer_pending;
@@ -71,8 +74,8 @@ module kept
     end
   end
 
-  // Flags
-  logic [ROWS-1:0][31:0] flag;
+  // Flags of the running resolve
+  logic [ROWS-1:0][31:0] new_flag;
   logic table_clear;
   logic [31:0] row_data;
 
@@ -82,14 +85,25 @@ module kept
   always_ff @(posedge flags_clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (table_clear || (buffer_dirty && buffer_row == 5'(row))) begin
-        flag[row] <= row_data;
+        new_flag[row] <= row_data;
       end
+    end
+  end
+
+  // Flags that the lookups read
+  // In reset they take the new table's cleared rows on the second edge, so they need no
+  // clear of their own.
+  logic [ROWS-1:0][31:0] flag;
+
+  always_ff @(posedge flags_clk) begin
+    if (commit || !rst_sync_n) begin
+      flag <= new_flag;
     end
   end
 
   // Flag clock enable
   // No buffer or table register changes while this is low, from any state.
-  assign flags_wake = table_clear || kf_we || buffer_dirty;
+  assign flags_wake = table_clear || kf_we || buffer_dirty || commit;
 
   // Runs of the incoming group
   //
@@ -281,5 +295,9 @@ module kept
       fit_ok <= lane_fit;
     end
   end
+
+  // The trailer follows the last record, so the last row has reached the new table
+  commit_after_writes : assert property (@(posedge flags_clk) disable iff (!rst_sync_n)
+    !commit || !(kf_clear || kf_we || buffer_dirty));
 
 endmodule

@@ -2,17 +2,15 @@
 // labeller and records from stats are written into the FIFO, or straight into the port
 // register when the FIFO is empty and the port is free. stall_map is raised while the FIFO
 // holds anything, which leaves room for one more group after the pipeline has been told to
-// stop.
+// stop. Outside a pass nothing is taken and the FIFO is dropped, so a pass that BIST
+// abandons sends only the transfer that was already on offer.
 
 module map_out
   import tw_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_sync_n,
-  // Unused, because map groups are taken whenever they arrive, but the top level connects it
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic             adv,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic             pass_active,
 
   input  logic             map_valid_in,
   input  logic [MAP_W-1:0] map_group,
@@ -27,7 +25,8 @@ module map_out
   input  logic             map_ready,
   output logic [MAP_W-1:0] map_data,
   output logic             map_record,
-  output logic             map_last
+  output logic             map_last,
+  output logic             trailer_done
 );
 
   typedef struct packed {
@@ -52,9 +51,9 @@ module map_out
   logic      write;
   transfer_t incoming;
 
-  assign map_push = map_valid_in;
+  assign map_push = pass_active && map_valid_in;
   assign rec_ready = count_q == 2'd0 && !map_push;
-  assign record_push = rec_valid && rec_ready;
+  assign record_push = pass_active && rec_valid && rec_ready;
   assign write = map_push || record_push;
 
   assign incoming.data = map_push ? map_group : rec_data;
@@ -69,13 +68,13 @@ module map_out
   logic [1:0] count_next;
 
   assign port_free = !map_valid || map_ready;
-  assign pop = port_free && count_q != 2'd0;
+  assign pop = pass_active && port_free && count_q != 2'd0;
   assign bypass = port_free && count_q == 2'd0;
   assign write_fifo = write && !bypass;
   assign count_next = count_q - {1'b0, pop} + {1'b0, write_fifo};
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_sync_n || (!pass_active && count_q != 2'd0)) begin
       count_q <= 2'd0;
       read_pointer_q <= 1'b0;
       write_pointer_q <= 1'b0;
@@ -99,7 +98,7 @@ module map_out
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_sync_n || (!pass_active && count_q != 2'd0)) begin
       stall_map <= 1'b0;
     end else if (write_fifo || pop) begin
       stall_map <= count_next != 2'd0;
@@ -123,8 +122,8 @@ module map_out
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       map_valid <= 1'b0;
-    end else if (port_free && (map_valid || count_q != 2'd0 || write)) begin
-      map_valid <= count_q != 2'd0 || write;
+    end else if (port_free && (map_valid || pop || write)) begin
+      map_valid <= pop || write;
     end
   end
 
@@ -142,6 +141,16 @@ module map_out
     end else if (pop || (bypass && write)) begin
       map_record <= port_next.record;
       map_last <= port_next.last;
+    end
+  end
+
+  // Trailer accepted
+  // The pass ends on this pulse, because a trailer taken from stats may still wait here.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      trailer_done <= 1'b0;
+    end else if (trailer_done || (map_valid && map_ready && map_last)) begin
+      trailer_done <= map_valid && map_ready && map_last;
     end
   end
 

@@ -6,6 +6,7 @@ module mdl_out
   input  logic                       rst_sync_n,
   input  pass_cfg_t                  cfg,
   input  logic                       pass_start,
+  input  logic                       pass_active,
 
   // Result and pass status
   input  model_t                     result,
@@ -26,13 +27,14 @@ module mdl_out
 );
 
   // Gather
-  // stats_done is a single-cycle pulse, so kept_count is held from it.
+  // stats_done is a single-cycle pulse, so kept_count is held from it. A pass that BIST
+  // abandons sends nothing, although its solve may still end.
   logic stats_seen;
   logic sent;
   logic [LABEL_W-1:0] kept_held;
   logic send;
 
-  assign send = result_valid && stats_seen && !sent && !mdl_valid;
+  assign send = pass_active && result_valid && stats_seen && !sent && !mdl_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin
@@ -71,13 +73,13 @@ module mdl_out
     end
   end
 
-  // A result left on offer by a pass that BIST abandoned is still delivered, but its
-  // transfer must not count as the next pass's result.
+  // A result left on offer by a pass that BIST abandoned is still delivered, and the next
+  // pass waits for it.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       mdl_done <= 1'b0;
     end else if (mdl_done || (mdl_valid && mdl_ready)) begin
-      mdl_done <= mdl_valid && mdl_ready && sent && !pass_start;
+      mdl_done <= mdl_valid && mdl_ready;
     end
   end
 

@@ -1,7 +1,7 @@
 // The pass sequencer. We take a command from the ring node, latch its configuration and run
-// the pass until both the map trailer and the model result have been accepted, holding the
-// model that each pass is classified against. We also drive the advance and every clock
-// gate enable. The request synchronizer and the root enable register run on the free clock,
+// the pass until both the map trailer and the model result have been accepted at the ports,
+// then take the pass's result as the model that the next pass is classified against and
+// have the kept flags committed. We also drive the advance and every clock gate enable. The request synchronizer and the root enable register run on the free clock,
 // so a command, a reset or BIST can wake the root gate, and everything else runs behind it.
 
 module pass_ctrl
@@ -11,7 +11,7 @@ module pass_ctrl
   input  logic root_clk,
   input  logic rst_sync_n,
   input  logic test_mode,
-  input  logic bist_en,
+  input  logic bist_en,        // synchronized to clk
   input  logic bist_done,
 
   // Command from the ring node, {seed model, pass_cfg_t} on cmd_cfg
@@ -25,6 +25,7 @@ module pass_ctrl
   output model_t model,
   output logic pass_start,
   output logic pass_active,
+  output logic pass_over,
   output logic adv,
 
   // Stalls and progress from the units
@@ -35,8 +36,8 @@ module pass_ctrl
   input  logic label_done,
   input  logic sums_valid,
   input  model_t result,
-  input  logic result_valid,
   input  logic stats_done,
+  input  logic trailer_done,
   input  logic mdl_done,
 
   // Port flops that keep the clocks running
@@ -111,9 +112,12 @@ module pass_ctrl
   logic stale_request;
   logic start_pass;
 
+  // A transfer that an abandoned pass left on offer must be accepted before the next pass
+  // starts, so that the sink can tell the two passes apart.
   assign new_request = req_sync && !cmd_ack;
   assign stale_request = new_request && !request_low_seen;
-  assign start_pass = new_request && request_low_seen && !pass_active && !bist_en;
+  assign start_pass = new_request && request_low_seen && !pass_active && !bist_en
+      && !map_valid && !mdl_valid;
 
   // Acknowledge
   // cmd_aborted changes only on the edge that raises cmd_ack and is held while cmd_ack
@@ -153,28 +157,28 @@ module pass_ctrl
   logic label_seen_next;
   logic stats_seen;
   logic stats_seen_next;
+  logic trailer_seen;
+  logic trailer_seen_next;
   logic mdl_seen;
   logic mdl_seen_next;
-  logic result_seen;
-  logic take_result;
+  logic pass_complete;
 
   assign label_seen_next = !start_pass && (label_seen || (pass_active && label_done));
   assign stats_seen_next = !start_pass && (stats_seen || (pass_active && stats_done));
-  // A result that BIST left offered can be accepted in the cycle that starts the next
-  // pass, and its done pulse then shows in the pass_start cycle. Neither that pulse nor
-  // the solver's last result, which it may still show then, belongs to the new pass.
-  assign mdl_seen_next = !start_pass && (mdl_seen || (pass_active && !pass_start && mdl_done));
-  assign take_result = pass_active && !pass_start && result_valid && !result_seen;
+  assign trailer_seen_next = !start_pass && (trailer_seen || (pass_active && trailer_done));
+  assign mdl_seen_next = !start_pass && (mdl_seen || (pass_active && mdl_done));
 
-  // BIST abandons a running pass the same way as its end, but without outputs
-  assign pass_end = pass_active && (bist_en || (stats_seen_next && mdl_seen_next));
+  // BIST abandons a running pass the same way as its end, but without outputs, and leaves
+  // the held model and the kept flags as they were.
+  assign pass_complete = pass_active && !bist_en && trailer_seen_next && mdl_seen_next;
+  assign pass_end = pass_complete || (pass_active && bist_en);
   assign pass_active_next = !in_reset && (start_pass || (pass_active && !pass_end));
 
   // The progress flags move only on a start, the cycle after it, and a unit's done pulse or
   // BIST during a pass. A pass cannot end on any other edge, because both seen flags are
   // cleared at its start and the second one to rise ends it.
   assign progress_step = start_pass || pass_start
-      || (pass_active && (bist_en || label_done || stats_done || mdl_done || take_result));
+      || (pass_active && (bist_en || label_done || stats_done || trailer_done || mdl_done));
 
   always_ff @(posedge sequence_clk) begin
     if (in_reset) begin
@@ -182,15 +186,25 @@ module pass_ctrl
       pass_start <= 1'b0;
       label_seen <= 1'b0;
       stats_seen <= 1'b0;
+      trailer_seen <= 1'b0;
       mdl_seen <= 1'b0;
-      result_seen <= 1'b0;
     end else if (progress_step) begin
       pass_active <= pass_active_next;
       pass_start <= start_pass;
       label_seen <= label_seen_next;
       stats_seen <= stats_seen_next;
+      trailer_seen <= trailer_seen_next;
       mdl_seen <= mdl_seen_next;
-      result_seen <= !start_pass && (result_seen || take_result);
+    end
+  end
+
+  // pass_over has the kept flags committed. It runs on the root clock, so that it falls on
+  // the edge after the one that raised it.
+  always_ff @(posedge root_clk) begin
+    if (in_reset) begin
+      pass_over <= 1'b0;
+    end else if (pass_over || pass_complete) begin
+      pass_over <= pass_complete;
     end
   end
 
@@ -206,7 +220,7 @@ module pass_ctrl
       model <= '0;
     end else if (start_pass && command_cfg.pass == 2'd1) begin
       model <= command_seed;
-    end else if (take_result) begin
+    end else if (pass_complete) begin
       model <= result;
     end
   end
@@ -276,12 +290,14 @@ module pass_ctrl
   assign mbist_en = mbist_en_q;
 
   // Root enable
-  // root_hold covers every unit enable one edge ahead and the command handshake. The
+  // root_hold covers every unit enable one edge ahead, the command handshake and the edge
+  // that commits the kept flags. The
   // stream flops come in unregistered, which is the 0.49 ns path from the west strip.
   logic root_hold_next;
   logic root_hold;
 
-  assign root_hold_next = front_en_next || out_en_next || mbist_en_next || req_sync || cmd_ack;
+  assign root_hold_next = front_en_next || out_en_next || mbist_en_next || req_sync || cmd_ack
+      || pass_complete;
 
   always_ff @(posedge clk) begin
     root_hold <= root_hold_next;
@@ -292,11 +308,15 @@ module pass_ctrl
   // Invariants
   start_with_acknowledge : assert property (@(posedge root_clk) disable iff (in_reset)
     !pass_start || (pass_active && cmd_ack && !cmd_aborted));
+  // A pass starts only with both outputs idle, so no done pulse of the pass before it can
+  // reach its first cycle.
+  quiet_start : assert property (@(posedge root_clk) disable iff (in_reset)
+    !pass_start || !(map_valid || mdl_valid || trailer_done || mdl_done));
   no_start_for_stale_request : assert property (@(posedge root_clk) disable iff (in_reset)
     !(start_pass && !request_low_seen));
   progress_step_complete : assert property (@(posedge root_clk) disable iff (in_reset)
     progress_step || (pass_active_next == pass_active && !start_pass && !pass_start
       && label_seen_next == label_seen && stats_seen_next == stats_seen
-      && mdl_seen_next == mdl_seen && !take_result));
+      && trailer_seen_next == trailer_seen && mdl_seen_next == mdl_seen && !pass_complete));
 
 endmodule

@@ -486,8 +486,8 @@ module solver
 
   assign result = parameters;
 
-  // We hide the last pass's result in the pass_start cycle, because pass_ctrl would take it
-  // there as the new pass's result and load it as the model under the running front end.
+  // We hide the last pass's result in the pass_start cycle, where it would pass for the new
+  // pass's result.
   assign result_valid = solved && !pass_start;
 
   // Operand ranges

@@ -63,6 +63,18 @@ module tradewind
     .rst_sync_n(rst_sync_n)
   );
 
+  // BIST request
+  // bist_en is asynchronous to clk. Only the synchronized level is used, so the pass end,
+  // the start decision and mbist all see the same edge.
+  logic bist_sync;
+
+  tw_sync #(.RESET_VALUE(1'b0)) u_bist_sync (
+    .clk  (clk),
+    .rst_n(rst_sync_n),
+    .d    (bist_en),
+    .q    (bist_sync)
+  );
+
   // Pass control and clock enables
   logic root_clk;
   logic root_en;
@@ -78,6 +90,7 @@ module tradewind
   model_t    model;
   logic      pass_start;
   logic      pass_active;
+  logic      pass_over;
   logic      adv;
 
   logic cmd_req;
@@ -95,6 +108,7 @@ module tradewind
 
   logic label_done;
   logic stats_done;
+  logic trailer_done;
   logic mdl_done;
 
   lsq_sums_t sums;
@@ -108,7 +122,7 @@ module tradewind
     .root_clk      (root_clk),
     .rst_sync_n    (rst_sync_n),
     .test_mode     (test_mode),
-    .bist_en       (bist_en),
+    .bist_en       (bist_sync),
     .bist_done     (bist_done),
     .cmd_req       (cmd_req),
     .cmd_cfg       (cmd_cfg),
@@ -118,6 +132,7 @@ module tradewind
     .model         (model),
     .pass_start    (pass_start),
     .pass_active   (pass_active),
+    .pass_over     (pass_over),
     .adv           (adv),
     .stall_kept    (stall_kept),
     .stall_label   (stall_label),
@@ -126,8 +141,8 @@ module tradewind
     .label_done    (label_done),
     .sums_valid    (sums_valid),
     .result        (result),
-    .result_valid  (result_valid),
     .stats_done    (stats_done),
+    .trailer_done  (trailer_done),
     .mdl_done      (mdl_done),
     .vec_valid_seen(vec_valid_seen),
     .rdb_valid_seen(rdb_valid_seen),
@@ -212,8 +227,8 @@ module tradewind
     .gclk   (mbist_clk)
   );
 
-  // The kept flags change only in reset and at the end of a pass, and their own wake is
-  // complete, so their gate needs no pass state.
+  // The kept flags change only in reset, in the resolve and at the end of a pass, and their
+  // own wake is complete, so their gate needs no pass state.
   tw_clock_gate u_cg_flags (
     .clk    (root_clk),
     .en     (flags_wake),
@@ -302,6 +317,7 @@ module tradewind
     .kf_we     (kf_we),
     .kf_label  (kf_label),
     .kf_flag   (kf_flag),
+    .commit    (pass_over),
     .flags_wake(flags_wake)
   );
 
@@ -373,7 +389,7 @@ module tradewind
   mbist u_mbist (
     .clk          (mbist_clk),
     .rst_sync_n   (rst_sync_n),
-    .bist_en      (bist_en),
+    .bist_en      (bist_sync),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),
     .bist_mode    (bist_mode),
@@ -498,7 +514,7 @@ module tradewind
   map_out u_map_out (
     .clk         (out_clk),
     .rst_sync_n  (rst_sync_n),
-    .adv         (adv),
+    .pass_active (pass_active),
     .map_valid_in(map_group_valid),
     .map_group   (map_group),
     .stall_map   (stall_map),
@@ -510,7 +526,8 @@ module tradewind
     .map_ready   (map_ready),
     .map_data    (map_data),
     .map_record  (map_record),
-    .map_last    (map_last)
+    .map_last    (map_last),
+    .trailer_done(trailer_done)
   );
 
   mdl_out u_mdl_out (
@@ -518,6 +535,7 @@ module tradewind
     .rst_sync_n  (rst_sync_n),
     .cfg         (cfg),
     .pass_start  (pass_start),
+    .pass_active (pass_active),
     .result      (result),
     .singular    (singular),
     .result_valid(result_valid),

@@ -169,8 +169,9 @@ module pass_ctrl
   assign mdl_seen_next = !start_pass && (mdl_seen || (pass_active && mdl_done));
 
   // BIST abandons a running pass the same way as its end, but without outputs, and leaves
-  // the held model and the kept flags as they were.
-  assign pass_complete = pass_active && !bist_en && trailer_seen_next && mdl_seen_next;
+  // the held model and the kept flags as they were. A pass whose last output is accepted on
+  // the edge that raises bist_en here still completes, since the sink has both outputs.
+  assign pass_complete = pass_active && trailer_seen_next && mdl_seen_next;
   assign pass_end = pass_complete || (pass_active && bist_en);
   assign pass_active_next = !in_reset && (start_pass || (pass_active && !pass_end));
 

@@ -2,7 +2,7 @@
 // labeller and records from stats are written into the FIFO, or straight into the port
 // register when the FIFO is empty and the port is free. stall_map is raised while the FIFO
 // holds anything, which leaves room for one more group after the pipeline has been told to
-// stop. Outside a pass nothing is taken and the FIFO is dropped, so a pass that BIST
+// stop. Without pass_live nothing is taken and the FIFO is dropped, so a pass that BIST
 // abandons sends only the transfer that was already on offer.
 
 module map_out
@@ -10,7 +10,7 @@ module map_out
 (
   input  logic             clk,
   input  logic             rst_sync_n,
-  input  logic             pass_active,
+  input  logic             pass_live,
 
   input  logic             map_valid_in,
   input  logic [MAP_W-1:0] map_group,
@@ -51,9 +51,9 @@ module map_out
   logic      write;
   transfer_t incoming;
 
-  assign map_push = pass_active && map_valid_in;
+  assign map_push = pass_live && map_valid_in;
   assign rec_ready = count_q == 2'd0 && !map_push;
-  assign record_push = pass_active && rec_valid && rec_ready;
+  assign record_push = pass_live && rec_valid && rec_ready;
   assign write = map_push || record_push;
 
   assign incoming.data = map_push ? map_group : rec_data;
@@ -68,13 +68,13 @@ module map_out
   logic [1:0] count_next;
 
   assign port_free = !map_valid || map_ready;
-  assign pop = pass_active && port_free && count_q != 2'd0;
+  assign pop = pass_live && port_free && count_q != 2'd0;
   assign bypass = port_free && count_q == 2'd0;
   assign write_fifo = write && !bypass;
   assign count_next = count_q - {1'b0, pop} + {1'b0, write_fifo};
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || (!pass_active && count_q != 2'd0)) begin
+    if (!rst_sync_n || (!pass_live && count_q != 2'd0)) begin
       count_q <= 2'd0;
       read_pointer_q <= 1'b0;
       write_pointer_q <= 1'b0;
@@ -98,7 +98,7 @@ module map_out
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n || (!pass_active && count_q != 2'd0)) begin
+    if (!rst_sync_n || (!pass_live && count_q != 2'd0)) begin
       stall_map <= 1'b0;
     end else if (write_fifo || pop) begin
       stall_map <= count_next != 2'd0;

@@ -6,7 +6,7 @@ module mdl_out
   input  logic                       rst_sync_n,
   input  pass_cfg_t                  cfg,
   input  logic                       pass_start,
-  input  logic                       pass_active,
+  input  logic                       pass_live,
 
   // Result and pass status
   input  model_t                     result,
@@ -27,14 +27,14 @@ module mdl_out
 );
 
   // Gather
-  // stats_done is a single-cycle pulse, so kept_count is held from it. A pass that BIST
-  // abandons sends nothing, although its solve may still end.
+  // stats_done is a single-cycle pulse, so kept_count is held from it. Once BIST is seen
+  // nothing is sent, although the abandoned pass's solve may still end.
   logic stats_seen;
   logic sent;
   logic [LABEL_W-1:0] kept_held;
   logic send;
 
-  assign send = pass_active && result_valid && stats_seen && !sent && !mdl_valid;
+  assign send = pass_live && result_valid && stats_seen && !sent && !mdl_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || pass_start) begin

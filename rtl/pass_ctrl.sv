@@ -1,8 +1,9 @@
 // The pass sequencer. We take a command from the ring node, latch its configuration and run
 // the pass until both the map trailer and the model result have been accepted at the ports,
 // then take the pass's result as the model that the next pass is classified against and
-// have the kept flags committed. We also drive the advance and every clock gate enable. The request synchronizer and the root enable register run on the free clock,
-// so a command, a reset or BIST can wake the root gate, and everything else runs behind it.
+// have the kept flags committed. We also drive the advance and every clock gate enable.
+// The request synchronizer and the root enable register run on the free clock, so a
+// command, a reset or BIST can wake the root gate, and everything else runs behind it.
 
 module pass_ctrl
   import tw_pkg::*;
@@ -292,8 +293,8 @@ module pass_ctrl
 
   // Root enable
   // root_hold covers every unit enable one edge ahead, the command handshake and the edge
-  // that commits the kept flags. The
-  // stream flops come in unregistered, which is the 0.49 ns path from the west strip.
+  // that commits the kept flags. The stream flops come in unregistered, which is the
+  // 0.49 ns path from the west strip.
   logic root_hold_next;
   logic root_hold;
 

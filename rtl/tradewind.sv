@@ -511,10 +511,15 @@ module tradewind
   );
 
   // East outputs
+  // Nothing new is offered once BIST has been seen, which is the edge before the pass ends.
+  logic pass_live;
+
+  assign pass_live = pass_active && !bist_sync;
+
   map_out u_map_out (
     .clk         (out_clk),
     .rst_sync_n  (rst_sync_n),
-    .pass_active (pass_active),
+    .pass_live   (pass_live),
     .map_valid_in(map_group_valid),
     .map_group   (map_group),
     .stall_map   (stall_map),
@@ -535,7 +540,7 @@ module tradewind
     .rst_sync_n  (rst_sync_n),
     .cfg         (cfg),
     .pass_start  (pass_start),
-    .pass_active (pass_active),
+    .pass_live   (pass_live),
     .result      (result),
     .singular    (singular),
     .result_valid(result_valid),

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# mdl_seen proof of the pass sequencer, and the same property on pass_ctrl before review row R12's fix
+# Pass end proofs of the sequencer and the output units, and each property on a bad input
 set -euo pipefail
 
 out=build/formal
@@ -10,30 +10,56 @@ fail() {
   exit 1
 }
 
-# Code before the fix, as a patched copy
-rm -rf "$out/before_r12"
-mkdir -p "$out/before_r12"
-cp rtl/pass_ctrl.sv "$out/before_r12/pass_ctrl.sv"
-patch --quiet -p2 -d "$out/before_r12" < formal/r12_before.patch || fail "the patch no longer applies to rtl/pass_ctrl.sv"
+# Bad input name and the property that must fail on it
+demos=(
+  "model_on_abandon model_held"
+  "over_on_abandon over_once_after_completion"
+  "over_without_root_hold over_once_after_completion"
+  "start_ignores_map start_with_outputs_idle"
+  "start_ignores_model own_outputs_end_pass"
+  "send_outside_pass no_offer_outside_pass"
+)
+
+# Unit sources, as they stand and as patched copies
+rm -rf "$out/units"
+mkdir -p "$out/units/proof"
+cp rtl/pass_ctrl.sv rtl/mdl_out.sv rtl/map_out.sv "$out/units/proof/"
+
+for demo in "${demos[@]}"; do
+  read -r name property <<< "$demo"
+  cp -r "$out/units/proof" "$out/units/bad_$name"
+  patch --quiet -p2 -d "$out/units/bad_$name" < "formal/bad_inputs/$name.patch" \
+    || fail "formal/bad_inputs/$name.patch no longer applies to rtl/"
+done
 
 # sby stops each task at its own time-out and reports it, and the outer limit catches a hang.
 # The file paths in pass_ctrl.sby are relative to formal/, so sby runs there.
-for task in proof cover before_r12; do
-  status=0
-  (cd formal && timeout 1200 sby -f --prefix "../$out/pass_ctrl" pass_ctrl.sby "$task") > "$out/$task.log" 2>&1 || status=$?
-  grep -E 'summary: (engine|  |counter|cover)|DONE' "$out/$task.log" | sed 's/^SBY *[0-9:]* //' || true
-  [ -f "$out/pass_ctrl_$task/status" ] || fail "$task gave no status, sby exit $status, see $out/$task.log"
-done
+run() {
+  local status=0
+  (cd formal && timeout 1200 sby -f --prefix "../$out/pass_ctrl" pass_ctrl.sby "$1") \
+    > "$out/$1.log" 2>&1 || status=$?
+  grep -E 'summary: (Elapsed clock|engine|  |counter|cover)|DONE' "$out/$1.log" \
+    | sed 's/^SBY *[0-9:]* //' || true
+  [ -f "$out/pass_ctrl_$1/status" ] || fail "$1 gave no status, sby exit $status, see $out/$1.log"
+}
 
 # A proof that is undecided or timed out is a fail.
 verdict() {
   awk '{ print $1 }' "$out/pass_ctrl_$1/status"
 }
 
+run proof
 [ "$(verdict proof)" = PASS ] || fail "proof: $(verdict proof)"
-[ "$(verdict cover)" = PASS ] || fail "cover: $(verdict cover), the property may hold vacuously"
-[ "$(verdict before_r12)" = FAIL ] || fail "before_r12: $(verdict before_r12), expected a counterexample"
-grep -q 'failed assertion pass_ctrl_formal.mdl_seen_only_at_end' "$out/before_r12.log" \
-  || fail "before_r12 failed on another property"
+run cover
+[ "$(verdict cover)" = PASS ] || fail "cover: $(verdict cover), a property may hold vacuously"
 
-echo "formal: PASS (mdl_seen_only_at_end proved, reached by cover, and refuted before the R12 fix)"
+for demo in "${demos[@]}"; do
+  read -r name property <<< "$demo"
+  run "bad_$name"
+  [ "$(verdict "bad_$name")" = FAIL ] \
+    || fail "bad_$name: $(verdict "bad_$name"), expected a counterexample"
+  grep -q "failed assertion pass_ctrl_formal.$property " "$out/bad_$name.log" \
+    || fail "bad_$name did not fail on $property"
+done
+
+echo "formal: PASS (properties proved, covers reached, and each property refuted on its bad input)"

@@ -81,3 +81,10 @@ it proves the invariant, not the mutant's equivalence itself: that follows from 
 invariant because ``mdl_seen`` has no other reader than ``mdl_seen_next`` and the
 ``progress_step_complete`` assertion. The formal run is not part of CI and not part of
 sign-off.
+
+Retired
+-------
+
+Since the pass ends on the accepted trailer, the result can be accepted first, and the
+property no longer holds by design. Run record F02 has the proofs that replace it, and
+says why the ``before_r12`` task was retired.

@@ -52,6 +52,7 @@ module ctrl_tb;
   model_t model;
   logic pass_start;
   logic pass_active;
+  logic pass_over;
   logic adv;
   logic stall_kept = 1'b0;
   logic stall_label = 1'b0;
@@ -62,16 +63,20 @@ module ctrl_tb;
   model_t result;
   logic result_valid;
   logic stats_done;
+  logic trailer_done;
   logic mdl_done;
   logic vec_valid = 1'b0;
   logic vec_valid_seen;
   logic rdb_valid_seen = 1'b0;
   logic vec_ready;
   logic rdb_ready = 1'b0;
-  logic map_valid = 1'b0;
+  logic map_valid;
+  logic map_ready = 1'b1;
+  logic map_last;
   logic mdl_valid;
   logic mdl_ready = 1'b1;
   logic bist_en = 1'b0;
+  logic bist_sync;
   logic bist_done;
   logic root_en;
   logic front_en;
@@ -107,14 +112,19 @@ module ctrl_tb;
   tw_clock_gate u_out_gate (.clk(root_clk), .en(out_en), .test_en(1'b0), .gclk(out_clk));
   tw_clock_gate u_mbist_gate (.clk(root_clk), .en(mbist_en), .test_en(1'b0), .gclk(mbist_clk));
 
+  tw_sync #(.RESET_VALUE(1'b0)) u_bist_sync (
+    .clk(clk), .rst_n(rst_sync_n), .d(bist_en), .q(bist_sync)
+  );
+
   pass_ctrl u_ctrl (
-    .clk(clk), .root_clk(root_clk), .rst_sync_n(rst_sync_n), .test_mode(1'b0), .bist_en(bist_en),
+    .clk(clk), .root_clk(root_clk), .rst_sync_n(rst_sync_n), .test_mode(1'b0), .bist_en(bist_sync),
     .bist_done(bist_done),
     .cmd_req(cmd_req), .cmd_cfg(cmd_cfg), .cmd_ack(cmd_ack), .cmd_aborted(cmd_aborted),
-    .cfg(cfg), .model(model), .pass_start(pass_start), .pass_active(pass_active), .adv(adv),
+    .cfg(cfg), .model(model), .pass_start(pass_start), .pass_active(pass_active), .pass_over(pass_over),
+    .adv(adv),
     .stall_kept(stall_kept), .stall_label(stall_label), .stall_stats(stall_stats), .stall_map(stall_map),
-    .label_done(label_done), .sums_valid(sums_valid), .result(result), .result_valid(result_valid),
-    .stats_done(stats_done), .mdl_done(mdl_done),
+    .label_done(label_done), .sums_valid(sums_valid), .result(result),
+    .stats_done(stats_done), .trailer_done(trailer_done), .mdl_done(mdl_done),
     .vec_valid_seen(vec_valid_seen), .rdb_valid_seen(rdb_valid_seen), .vec_ready(vec_ready),
     .rdb_ready(rdb_ready), .map_valid(map_valid), .mdl_valid(mdl_valid),
     .root_en(root_en), .front_en(front_en), .nbhd_en(nbhd_en), .label_en(label_en),
@@ -241,7 +251,7 @@ module ctrl_tb;
       end else if (stats_wait && label_done) begin
         stats_wait <= 1'b0;
         stats_busy <= 1'b1;
-        stats_count <= 40;
+        stats_count <= $urandom_range(0, 60);
       end else if (stats_busy) begin
         if (stats_count == 0) begin
           stats_busy <= 1'b0;
@@ -253,7 +263,8 @@ module ctrl_tb;
     end
   end
 
-  // The solver's result is the model it was given plus a pass-dependent step
+  // The solver's result is the model it was given plus a pass-dependent step. Like the
+  // solver, it stays valid until the next pass_start.
   always @(posedge solver_clk) begin
     if (!rst_sync_n) begin
       solver_busy <= 1'b0;
@@ -266,7 +277,6 @@ module ctrl_tb;
       result_valid <= 1'b0;
       start_edges[4] <= start_edges[4] + 1;
     end else begin
-      result_valid <= 1'b0;
       if (!pass_active) begin
         solver_busy <= 1'b0;
       end else if (sums_valid && !solver_busy && !solver_finished) begin
@@ -290,30 +300,66 @@ module ctrl_tb;
     end
   end
 
+  // Output stand-ins
+  // As in map_out and mdl_out, the trailer goes on offer when stats has finished, the result
+  // once both it and the statistics are there, and only during a pass. A transfer on offer
+  // when the pass ends stays until it is accepted.
+  logic mdl_stats_seen;
+  logic mdl_sent;
+  logic mdl_send;
+  model_t mdl_result;
+
+  assign mdl_send = pass_active && result_valid && mdl_stats_seen && !mdl_sent && !mdl_valid;
+
+  always @(posedge out_clk) begin
+    if (!rst_sync_n || pass_start) begin
+      mdl_stats_seen <= 1'b0;
+      mdl_sent <= 1'b0;
+    end else begin
+      if (stats_done) mdl_stats_seen <= 1'b1;
+      if (mdl_send) mdl_sent <= 1'b1;
+    end
+    if (mdl_send) mdl_result <= result;
+  end
+
   always @(posedge out_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       mdl_valid <= 1'b0;
-    end else if (result_valid && pass_active) begin
+    end else if (mdl_send) begin
       mdl_valid <= 1'b1;
     end else if (mdl_valid && mdl_ready) begin
       mdl_valid <= 1'b0;
     end
   end
 
+  always @(posedge out_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      map_valid <= 1'b0;
+      map_last <= 1'b0;
+    end else if (pass_active && stats_done && (!map_valid || map_ready)) begin
+      map_valid <= 1'b1;
+      map_last <= 1'b1;
+    end else if (map_valid && map_ready) begin
+      map_valid <= 1'b0;
+    end
+  end
+
   always @(posedge out_clk) begin
     if (!rst_sync_n) begin
       mdl_done <= 1'b0;
+      trailer_done <= 1'b0;
       reset_edges[5] <= reset_edges[5] + 1;
     end else begin
       mdl_done <= mdl_valid && mdl_ready;
+      trailer_done <= map_valid && map_ready && map_last;
       if (pass_start) begin
         start_edges[5] <= start_edges[5] + 1;
       end
     end
   end
 
-  // The mbist stand-in acts on bist_en through two registers, so it needs two clock
-  // edges after bist_en falls to leave BIST.
+  // The mbist stand-in acts on the synchronized bist_en through two registers, so it needs
+  // two clock edges after that falls to leave BIST.
   int bist_count;
   logic bist_request;
   logic bist_run;
@@ -335,7 +381,7 @@ module ctrl_tb;
       bist_count <= 0;
       reset_edges[6] <= reset_edges[6] + 1;
     end else begin
-      bist_request <= bist_en;
+      bist_request <= bist_sync;
       bist_run <= bist_request;
       if (!bist_run) begin
         bist_count <= 0;
@@ -353,8 +399,11 @@ module ctrl_tb;
     end
   end
 
-  // Stream source and the always-on valid flop
+  // Stream source, the always-on valid flop and the sinks
   int offered_groups;
+  bit map_hold = 1'b0;
+  bit mdl_hold = 1'b0;
+  bit map_slow = 1'b0;
 
   always @(posedge clk) begin
     vec_valid_seen <= vec_valid;
@@ -376,8 +425,12 @@ module ctrl_tb;
     stall_label <= ($urandom_range(0, 15) == 0);
     stall_stats <= ($urandom_range(0, 15) == 0);
     stall_map <= ($urandom_range(0, 15) == 0);
-    mdl_ready <= ($urandom_range(0, 2) != 0);
+    mdl_ready <= !mdl_hold && ($urandom_range(0, 2) != 0);
+    map_ready <= !map_hold && (map_slow ? ($urandom_range(0, 7) == 0) : ($urandom_range(0, 2) != 0));
   end
+
+  // In about one pass of three the map sink is slow, so the result is often accepted first
+  always @(posedge pass_start) map_slow = ($urandom_range(0, 2) == 0);
 
   // Continuous checks
   always @(posedge clk) begin
@@ -581,10 +634,72 @@ module ctrl_tb;
 
   always @(negedge rst_sync_n) held_model = '0;
 
-  always @(posedge root_clk) begin
-    if (rst_sync_n && result_valid && pass_active && !u_ctrl.result_seen) begin
-      held_model <= result;
+  // Pass ends
+  // A pass is over once its trailer and its result have been accepted at the ports. The
+  // core then holds the result that the pass sent and raises pass_over for one cycle. An
+  // abandon changes neither, and a pass starts only with both ports idle.
+  int completed_passes = 0;
+  int abandoned_passes = 0;
+  int over_cycles = 0;
+  int early_results = 0;
+  bit trailer_taken = 1'b0;
+  bit result_taken = 1'b0;
+
+  always @(posedge clk) begin
+    bit active_before;
+    bit bist_before;
+    bit reset_before;
+    bit offer_before;
+    bit trailer_before;
+    bit result_before;
+    bit completed;
+    model_t model_before;
+    active_before = pass_active;
+    bist_before = bist_sync;
+    reset_before = !rst_sync_n;
+    offer_before = map_valid || mdl_valid;
+    model_before = model;
+    trailer_before = trailer_taken;
+    result_before = result_taken;
+    if (!pass_active) begin
+      trailer_taken = 1'b0;
+      result_taken = 1'b0;
+    end else begin
+      if (map_valid && map_ready && map_last) trailer_taken = 1'b1;
+      if (mdl_valid && mdl_ready) begin
+        result_taken = 1'b1;
+        if (!trailer_before) early_results++;
+      end
     end
+    #0.1;
+    completed = !reset_before && active_before && !pass_active && !bist_before;
+    if (!reset_before) begin
+      if (completed) begin
+        completed_passes++;
+        if (!(trailer_before && result_before)) begin
+          fail($sformatf("pass ended with trailer accepted %0d and result accepted %0d", trailer_before,
+                         result_before));
+        end
+        if (model !== mdl_result) begin
+          fail($sformatf("completed pass holds model %h, it sent %h", model, mdl_result));
+        end
+        held_model = mdl_result;
+      end else if (active_before && !pass_active) begin
+        abandoned_passes++;
+      end
+      if (pass_over !== completed) begin
+        fail($sformatf("pass_over %b on an edge that %s a pass", pass_over,
+                       completed ? "completed" : "did not complete"));
+      end
+      if (model !== model_before && !completed && !(!active_before && pass_active && cfg.pass == 2'd1)) begin
+        fail($sformatf("held model changed from %h to %h outside a pass end or a pass 1 start",
+                       model_before, model));
+      end
+      if (!active_before && pass_active && offer_before) begin
+        fail("pass started while a transfer was on offer");
+      end
+    end
+    if (pass_over === 1'b1) over_cycles++;
   end
 
   // A request that is already high when the core leaves reset must never start a pass
@@ -626,10 +741,11 @@ module ctrl_tb;
     end
     if (status[0] || pass_active !== 1'b0) begin
       fail($sformatf("%s: still busy after %0d ns (status %h)", what, limit_ns, status));
-      $display("  front %0d/%0d label %0d/%0d stats %0d %0d solver %0d %0d seen l%0d s%0d m%0d r%0d sums %0d",
+      $display("  front %0d/%0d label %0d/%0d stats %0d %0d solver %0d %0d seen l%0d s%0d t%0d m%0d sums %0d",
                front_busy, front_count, label_busy, label_count, stats_wait, stats_busy, solver_busy,
-               solver_finished, u_ctrl.label_seen, u_ctrl.stats_seen, u_ctrl.mdl_seen, u_ctrl.result_seen,
+               solver_finished, u_ctrl.label_seen, u_ctrl.stats_seen, u_ctrl.trailer_seen, u_ctrl.mdl_seen,
                sums_valid);
+      $display("  map_valid %0d mdl_valid %0d", map_valid, mdl_valid);
     end
   endtask
 
@@ -697,7 +813,8 @@ module ctrl_tb;
           fail($sformatf("gated unit %0d saw no reset edge", unit));
         end
       end
-      if (vec_ready !== 1'b0 || mdl_valid !== 1'b0 || cmd_ack !== 1'b0 || pass_active !== 1'b0) begin
+      if (vec_ready !== 1'b0 || map_valid !== 1'b0 || mdl_valid !== 1'b0 || cmd_ack !== 1'b0
+          || pass_active !== 1'b0) begin
         fail("core outputs not cleared in reset");
       end
       core_resets++;
@@ -889,13 +1006,20 @@ module ctrl_tb;
     $display("%0t waiting command done", $time);
 
     // BIST abandons a pass, and a command waits for it
+    // The pass is made long enough to be still running once the command's answer is back.
+    pass_cycles = 600;
     command_pass = 2'd1;
     access(2'd1, 8'h01, 32'd1, answer);
     wait (pass_active === 1'b1);
     #50.25;
-    bist_en = 1'b1;
-    #5;
-    if (pass_active !== 1'b0) fail("BIST did not abandon the pass");
+    begin
+      int abandons;
+      abandons = abandoned_passes;
+      bist_en = 1'b1;
+      #5;
+      if (pass_active !== 1'b0 || abandoned_passes != abandons + 1) fail("BIST did not abandon the pass");
+    end
+    pass_cycles = 120;
     access(2'd1, 8'h01, 32'd1, answer);
     wait (bist_done === 1'b1);
     #100;
@@ -926,6 +1050,63 @@ module ctrl_tb;
     #100;
     check_all_idle("after the second BIST");
     $display("%0t BIST done", $time);
+
+    // The next command waits until the trailer has been accepted
+    begin
+      int earlier;
+      command_pass = 2'd1;
+      map_hold = 1'b1;
+      access(2'd1, 8'h01, 32'd1, answer);
+      wait (map_valid === 1'b1 && result_taken);
+      earlier = pass_starts;
+      command_pass = 2'd2;
+      access(2'd1, 8'h01, 32'd2, answer);
+      if (answer !== 32'd0) fail("command behind a held trailer refused");
+      #3000;
+      access(2'd0, 8'h02, 32'd0, answer);
+      if (answer !== 32'd1) fail("status does not show the command waiting for the trailer");
+      if (pass_starts != earlier || pass_active !== 1'b1) fail("command started before the trailer was accepted");
+      map_hold = 1'b0;
+      wait_idle(20000, "command after the trailer");
+      if (pass_starts != earlier + 1) fail("command behind the trailer did not start");
+    end
+    check_all_idle("after the held trailer");
+    $display("%0t held trailer done", $time);
+
+    // BIST abandons pass 2 while a transfer is on offer. The next command waits for that
+    // transfer, and the restarted pass 2 is classified against pass 1's result.
+    for (int hold_map = 0; hold_map < 2; hold_map++) begin
+      int earlier;
+      int abandons;
+      run_command(2'd1);
+      mdl_hold = !hold_map;
+      map_hold = hold_map;
+      command_pass = 2'd2;
+      access(2'd1, 8'h01, 32'd2, answer);
+      if (hold_map) wait (map_valid === 1'b1);
+      else wait (mdl_valid === 1'b1);
+      #($urandom_range(0, 40) + 0.25);
+      abandons = abandoned_passes;
+      bist_en = 1'b1;
+      #5;
+      if (pass_active !== 1'b0 || abandoned_passes != abandons + 1) fail("BIST did not abandon pass 2");
+      earlier = pass_starts;
+      access(2'd1, 8'h01, 32'd2, answer);
+      if (answer !== 32'd0) fail("command during BIST refused");
+      wait (bist_done === 1'b1);
+      bist_en = 1'b0;
+      #2000;
+      access(2'd0, 8'h02, 32'd0, answer);
+      if (answer !== 32'd1) fail("status does not show the command waiting for the abandoned transfer");
+      if (pass_starts != earlier) fail("command started while the abandoned pass's transfer was on offer");
+      if ((hold_map ? map_valid : mdl_valid) !== 1'b1) fail("the abandoned pass's transfer was withdrawn");
+      mdl_hold = 1'b0;
+      map_hold = 1'b0;
+      wait_idle(20000, "command after the abandoned transfer");
+      if (pass_starts != earlier + 1) fail("command after the abandoned transfer did not start");
+      check_all_idle("after the abandoned transfer");
+    end
+    $display("%0t transfers left by BIST done", $time);
 
     // First byte after a ring reset
     for (int count = 0; count < 4; count++) begin
@@ -1033,6 +1214,10 @@ module ctrl_tb;
     $display("outcomes: executed %0d aborted %0d lost %0d, core resets %0d, passes %0d", outcome_executed,
              outcome_aborted, outcome_lost, core_resets, pass_starts);
     $display("stream transfers %0d", free_transfers);
+    $display("passes completed %0d, abandoned %0d, pass_over high %0d cycles, result before trailer %0d times",
+             completed_passes, abandoned_passes, over_cycles, early_results);
+    if (over_cycles != completed_passes) fail("pass_over cycles differ from completed passes");
+    if (early_results == 0) fail("no pass had its result accepted before its trailer");
     $display("ring root gate open on %0d of %0d ring edges", ring_root_edges, ring_edges);
     if (free_transfers == 0) fail("no stream transfer happened");
     if (free_transfers != front_transfers) begin

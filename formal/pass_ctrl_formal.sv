@@ -102,11 +102,15 @@ module pass_ctrl_formal
   );
 
   // Output units
+  // bist_en is free here, so it stands for the synchronized level at the top
+  logic pass_live;
   logic rec_ready;
   logic [MAP_W-1:0] map_data;
   logic map_record;
   logic map_last;
   logic [MDL_W-1:0] mdl_data;
+
+  assign pass_live = pass_active && !bist_en;
 
   map_out u_map_out (
     .clk(out_clk),
@@ -196,9 +200,17 @@ module pass_ctrl_formal
     model_before <= model;
   end
 
+  logic map_own;
+  logic mdl_own;
+  logic trailer_taken;
+  logic result_taken;
+  logic trailer_taken_before;
+  logic result_taken_before;
+
   // What the last edge did
   logic edge_judged;
   logic started;
+  logic ended;
   logic completed;
   logic abandoned;
   logic map_offered;
@@ -206,20 +218,15 @@ module pass_ctrl_formal
 
   assign edge_judged = checking && !reset_before;
   assign started = edge_judged && !active_before && pass_active;
-  assign completed = edge_judged && active_before && !pass_active && !bist_before;
-  assign abandoned = edge_judged && active_before && !pass_active && bist_before;
+  assign ended = edge_judged && active_before && !pass_active;
+  assign completed = ended && trailer_taken_before && result_taken_before;
+  assign abandoned = ended && !completed;
   assign map_offered = edge_judged && map_valid && (!map_valid_before || map_ready_before);
   assign mdl_offered = edge_judged && mdl_valid && (!mdl_valid_before || mdl_ready_before);
 
   // Transfers of the running pass
   // A transfer is the pass's own when it was put on offer on an edge inside the pass. One
   // that is still on offer after its pass has ended belongs to no later pass.
-  logic map_own;
-  logic mdl_own;
-  logic trailer_taken;
-  logic result_taken;
-  logic trailer_taken_before;
-  logic result_taken_before;
 
   always_ff @(posedge clk) begin
     map_own <= pass_active && (!map_valid || map_ready || map_own);
@@ -244,12 +251,11 @@ module pass_ctrl_formal
       // A pass starts only with both output ports idle
       start_with_outputs_idle : assert (!started || !(map_valid_before || mdl_valid_before));
 
-      // A pass is over only once its own trailer and its own result have been accepted
-      own_outputs_end_pass : assert (!completed || (trailer_taken_before && result_taken_before));
+      // A pass ends without its own trailer and result only when BIST abandons it
+      own_outputs_end_pass : assert (!ended || completed || bist_before);
 
-      // No transfer is put on offer on an edge outside a pass. The edge that abandons a
-      // pass still counts as inside it.
-      no_offer_outside_pass : assert (!(map_offered || mdl_offered) || active_before);
+      // No transfer is put on offer on an edge outside a pass, nor once BIST is seen
+      no_offer_outside_pass : assert (!(map_offered || mdl_offered) || (active_before && !bist_before));
     end
   end
 

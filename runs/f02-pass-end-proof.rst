@@ -43,9 +43,11 @@ Without the last one ``mdl_out`` sends in the ``pass_start`` cycle, because its
 second result. The solver hides its result there for this reason.
 
 The properties are judged after every edge of ``clk``, from the state before and after it.
-A pass is completed on an edge that lowers ``pass_active`` with ``bist_en`` low and no
-reset, and abandoned on one with ``bist_en`` high. A transfer belongs to the running pass
-when it was put on offer on an edge inside that pass.
+A pass ends on an edge that lowers ``pass_active`` without a reset. It is completed when
+its own trailer and its own result were accepted by then, and abandoned otherwise. A
+transfer belongs to the running pass when it was put on offer on an edge inside that pass.
+``bist_en`` is free in the harness and stands for the synchronized level at the top, so
+``pass_live`` is ``pass_active`` without ``bist_en``, as there.
 
 ===========================  ==================================================================
 property                     statement
@@ -55,10 +57,10 @@ over_once_after_completion   ``pass_over`` is high after an edge exactly when th
                              completed a pass, so it lasts one cycle and never follows an
                              abandon
 start_with_outputs_idle      a pass never starts while ``map_valid`` or ``mdl_valid`` is high
-own_outputs_end_pass         a completed pass has accepted a trailer and a result that it
-                             offered itself, so nothing left by an abandoned pass ends it
+own_outputs_end_pass         a pass that has not accepted its own trailer and result ends
+                             only on BIST, so nothing left by an abandoned pass ends one
 no_offer_outside_pass        no map or model transfer is put on offer on an edge outside a
-                             pass
+                             pass, nor on one that sees ``bist_en``
 ===========================  ==================================================================
 
 The proof also covers the units' own assertions: ``quiet_start``,
@@ -75,25 +77,25 @@ cannot hide it.
 Results
 -------
 
-``taskset -c 4,5 make formal`` at the commit of this record took 2 min 10 s::
+``taskset -c 9,10 make formal`` at the commit of this record, beside a placement on other
+cores, took about 2 min 30 s::
 
-   [pass_ctrl_proof] summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:26 (86)
+   [pass_ctrl_proof] summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:56 (116)
    [pass_ctrl_proof] DONE (PASS, rc=0)
-   [pass_ctrl_cover] summary:   reached cover statement pass_ctrl_formal.completed_after_offer_left ... step 35
+   [pass_ctrl_cover] summary:   reached cover statement pass_ctrl_formal.completed_after_offer_left ... step 37
    [pass_ctrl_cover] DONE (PASS, rc=0)
-   [pass_ctrl_bad_start_ignores_model] summary:   failed assertion pass_ctrl_formal.own_outputs_end_pass ... step 33
+   [pass_ctrl_bad_start_ignores_model] summary:   failed assertion pass_ctrl_formal.own_outputs_end_pass ... step 35
    formal: PASS (properties proved, covers reached, and each property refuted on its bad input)
 
-PDR proved all ten outputs. ``model_held``, with its 144 bits of model, took longest and
-was proved in frame 19. The covers show that the properties are not vacuous:
+PDR proved all ten outputs, the last in frame 22 (114.6 s). The covers show that the properties are not vacuous:
 
 ==============================  ==========================================================  ====
 cover                           trace                                                       step
 ==============================  ==========================================================  ====
-start_held_by_offer             a waiting command held back by an output still on offer     21
+start_held_by_offer             a waiting command held back by an output still on offer     23
 pass_completed                  a pass completes                                            29
 model_taken                     a completed pass changes the held model                     29
-completed_after_offer_left      a pass completes after an abandon that left a transfer on   35
+completed_after_offer_left      a pass completes after an abandon that left a transfer on   37
                                 offer
 ==============================  ==========================================================  ====
 
@@ -105,8 +107,8 @@ patch                          change                                           
 model_on_abandon               the model is loaded on every pass end                 model_held                    21    4 s
 over_on_abandon                ``pass_over`` follows every pass end                  over_once_after_completion    21    2 s
 over_without_root_hold         ``root_hold`` loses its ``pass_complete`` term        over_once_after_completion    31    5 s
-start_ignores_map              the start no longer waits for ``map_valid`` low       start_with_outputs_idle       23    3 s
-start_ignores_model            the start no longer waits for ``mdl_valid`` low       own_outputs_end_pass          33    6 s
+start_ignores_map              the start no longer waits for ``map_valid`` low       start_with_outputs_idle       25    3 s
+start_ignores_model            the start no longer waits for ``mdl_valid`` low       own_outputs_end_pass          35    6 s
 send_outside_pass              ``mdl_out`` sends whatever the pass state             no_offer_outside_pass         15    2 s
 =============================  ====================================================  ============================  ====  ====
 
@@ -132,13 +134,6 @@ removed, and R12's case is covered by ``own_outputs_end_pass`` on the
 
 Not covered
 -----------
-
-The edge that abandons a pass counts as inside it, because a transfer can still go on
-offer there. ``map_out`` takes a group or record and ``mdl_out`` sends a result on that
-edge, since both look at ``pass_active``, which falls on the same edge. With the property
-narrowed to exclude that edge, BMC fails at step 21 for a map group and at step 25 for a
-result of the abandoned pass. This is left open, and the interface has to state from which
-edge after ``bist_en`` no new transfer is offered.
 
 The kept flags themselves, the solver, ``stats``, the labeller and the ring node are not in
 the harness. The proof rests on PDR alone: k-induction with ``smtbmc`` to depth 24 did not

@@ -225,6 +225,10 @@ ports                                          direction   budget    clock
                                                                      for chain 15; shift
 =============================================  ==========  ========  ===================
 
+``bist_en`` needs no budget. It is asynchronous to ``clk`` and passes a two-flop
+synchronizer on ``clk``, and its path from the pin to the synchronizer is held within one
+core period (1 ns).
+
 In the SDC files each delay refers to one register's clock pin (``-reference_pin``), the
 one nearest the mean clock arrival at SS and FF. In P10a's files they are:
 
@@ -264,16 +268,18 @@ setup and hold misses in ``signoff/pending``.
 Timing models
 -------------
 
-Each model is written by ``write_timing_model`` in an OpenROAD session of its own, with
-one corner's Liberty, the final netlist and its SPEF, and the func constraints less
-``set_driving_cell`` (``flow/view_timing.tcl``). With both corners loaded, the FF model took
-nearly the SS clock-to-output (690 ps against 424 ps on ``vec_ready`` in P10a, where SS
-gives 708 ps), and the clock port's board driver, about 70 ps at SS, would be added to
-every arc. A model holds setup and hold arcs at the inputs, clock-to-output tables over
-the load at the outputs, and the clock tree insertion delays. The ring ports are modelled against ``ring_clk``. Ports that the core
-never reads (``vec_last``, ``rdb_last`` and the 32 unused readback bits) have no arcs, and
-the test ports have none because func holds them constant. There are no shift or bist
-models, and no power data.
+Each model is written by ``write_timing_model`` in an OpenROAD session of its own, with one
+corner's Liberty, the final netlist and its SPEF, and the func constraints less
+``set_driving_cell`` (``flow/view_timing.tcl``). With both corners loaded, the FF model
+took nearly the SS clock-to-output (690 ps against 424 ps on ``vec_ready`` in P10a, where
+SS gives 708 ps), and the clock port's board driver, about 70 ps at SS, would be added to
+every arc. A model holds setup and hold arcs at the inputs, clock-to-output tables over the
+load at the outputs, and the clock tree insertion delays. The ring ports are modelled
+against ``ring_clk``. Ports that the core never reads (``vec_last``, ``rdb_last`` and the
+32 unused readback bits) have no arcs, and the test ports have none, because func held them
+constant when the views were built. ``bist_en`` is free in func in the current constraints,
+as an asynchronous input to its synchronizer. There are no shift or bist models, and no
+power data.
 
 The models are nominal. ``write_timing_model`` leaves out the block's 5% derates and the
 clock uncertainty, so the chip must apply its own uncertainty, and the block's derates are
@@ -330,10 +336,13 @@ netlist (256 bits each). No test patterns have been generated, and capture is no
 mode of its own.
 
 Memory BIST runs while ``bist_en`` is high, with ``clk`` at 1.0 GHz and ``scan_en`` and
-``test_mode`` low. It runs March C- on all nine SRAMs at once, about 2,570 cycles, then
-raises ``bist_done``, with ``bist_fail`` set if any read missed. Both stay until
-``bist_en`` falls. The streams are not ready during BIST, a ring command waits until
-``bist_en`` falls, and the SRAM contents are lost. BIST passed in sign-off's gate-level
+``test_mode`` low. ``bist_en`` may change at any time, because it passes a two-flop
+synchronizer on ``clk``, so BIST starts at the third rising edge after it rises. It runs
+March C- on all nine SRAMs at once, about 2,570 cycles, then raises ``bist_done``, with
+``bist_fail`` set if any read missed. Both stay until the third edge after ``bist_en``
+falls. A pass that is running when ``bist_en`` rises is abandoned and must be started
+again, the streams are not ready during BIST, a ring command waits until ``bist_en``
+falls, and the SRAM contents are lost. BIST passed in sign-off's gate-level
 simulation of P10a's final netlist.
 
 Estimates and what was not checked

@@ -9,9 +9,11 @@ Ports
 
 Every link is valid/ready: a transfer happens at a rising edge of ``clk`` where both are
 high. A source must hold valid and data until the transfer, and it never waits for ready
-before it raises valid, because the block raises some readies only after it sees a valid. Every port is driven or received
-through one buffer next to its pin, and the first and last registers sit in strips along the
-port's edge.
+before it raises valid, because the block raises some readies only after it sees a valid.
+After a core reset or an abandoned pass the stream sources start a new frame, and they may
+withdraw a group that is on offer while no stream is ready. Every port is driven or
+received through one buffer next to its pin, and the first and last registers sit in strips
+along the port's edge.
 
 ==================  ===  =====  =====  ==========================================  ============
 port                dir  width  edge   meaning                                     budget
@@ -46,12 +48,13 @@ scan_en             in   1      south  scan shift enable
 test_mode           in   1      south  test mode, opens every clock gate
 scan_in             in   16     south  scan chain inputs                           4 ns (shift)
 scan_out            out  16     south  scan chain outputs                          4 ns (shift)
-bist_en             in   1      south  run memory BIST
+bist_en             in   1      south  run memory BIST, asynchronous
 bist_done           out  1      south  BIST finished                               0.5 ns
 bist_fail           out  1      south  BIST found a fault                          0.5 ns
 ==================  ===  =====  =====  ==========================================  ============
 
-The ring ports are timed on ``ring_clk`` and the others on ``clk``.
+The ring ports are timed on ``ring_clk`` and the others on ``clk``. ``bist_en`` is
+asynchronous and passes a two-flop synchronizer on ``clk``.
 
 Ring packets
 ------------
@@ -67,9 +70,10 @@ register's value after the access. A write to a read-only or unlisted address ch
 nothing and the response carries 0 for an unlisted address.
 
 The node takes one packet at a time: ``ring_in_ready`` stays low from the sixth byte until
-the last byte of the answer has left. Between packets ``ring_in_ready`` rises only after
-``ring_in_valid`` has been seen, because the ring clock is gated while the node is idle, so
-the first byte offered to an idle node is taken at the third rising edge of ``ring_clk``.
+the last byte of the answer has left, or, for a forwarded packet, until its own last byte
+has left. Between packets ``ring_in_ready`` rises only after ``ring_in_valid`` has been
+seen, because the ring clock is gated while the node is idle, so the first byte offered to
+an idle node is taken at the third rising edge of ``ring_clk``.
 
 Registers
 ---------
@@ -80,6 +84,7 @@ address  name         type  fields
 0x00     ID           RO    0x5457_0001
 0x01     COMMAND      WO    1:0 pass to start (1, 2 or 3; 0 does nothing); reads 0
 0x02     STATUS       RO    0 a command is pending (request or acknowledge high),
+                            which clears at most 7 ring cycles after the pass starts,
                             1 the core acknowledged the last command with aborted
                             set (a core reset came first)
 0x03     FRAME        RW    9:0 width minus 1, 25:16 height minus 1
@@ -89,9 +94,10 @@ address  name         type  fields
 0x0D     MODEL_A5     RW    23:0 seed a5
 =======  ===========  ====  ================================================================
 
-Unlisted bits read 0. The RW registers have no reset value. A write to COMMAND while a
-command is pending is ignored, and its response carries STATUS, with bit 0 set. Any other
-write to COMMAND is answered with 0. A ring reset clears STATUS bit 1.
+Unlisted bits read 0 and are ignored when written. The RW registers have no reset value. A
+write to COMMAND while a command is pending is ignored, and its response carries STATUS,
+with bit 0 set. Any other write to COMMAND is answered with 0. A ring reset clears STATUS
+bit 1.
 
 Requests that meet
 ------------------
@@ -111,8 +117,9 @@ closures and merges of one label in one cycle    combined in the statistics cach
 two updates to one bank in one cycle             served in turn by the bank schedule; the
                                                  pipeline is held while the queue is full
 map_ready low during the map groups              the pipeline is held, vec_ready or
-                                                 rdb_ready falls after at most the skid
-                                                 depth, no data is lost
+                                                 rdb_ready falls after at most two more
+                                                 groups have been accepted, no data is
+                                                 lost
 map_ready low during the resolve                 the record stream waits; the resolve
                                                  resumes where it stopped
 mdl_ready low                                    the result is held; the next command waits
@@ -121,7 +128,17 @@ pass 1                                           running pass is ready
 a stream group after the frame's last group      not accepted until the next pass starts
 ring command during BIST                         waits until bist_en falls
 bist_en during a pass                            the pass is abandoned and BIST takes the
-                                                 memories; a pass must be started again. A
-                                                 model result already offered stays offered
-                                                 until it is accepted
+                                                 memories. Transfers at the first four
+                                                 rising edges of clk after bist_en rises
+                                                 (five when it rises close to an edge)
+                                                 belong to the pass. From the next edge the
+                                                 streams are not ready and the map and
+                                                 model ports offer nothing new, but a
+                                                 transfer on offer then stays on offer
+                                                 until it is accepted, and the next command
+                                                 waits for it. The abandoned pass leaves
+                                                 the held model and the kept flags as they
+                                                 were before it started (an abandoned pass
+                                                 1 leaves its seed as the held model), so
+                                                 the same pass can be started again
 ===============================================  ============================================

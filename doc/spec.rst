@@ -47,7 +47,8 @@ pass   input            classified against           fitted over
 A pass produces, in this order on the map port: one map group for every input group, one
 record for every label that the pass used, and one trailer. On the model port it produces
 one model result. The two ports are independent, so the order between them is free. The
-pass is over, and the next command is acknowledged, once both have been accepted.
+pass is over, and the next command is acknowledged, once the trailer and the model result
+have both been accepted at their ports.
 
 Preview runs pass 1 alone on every frame. Full load is pass 1 on a busy scene with every
 lane valid.
@@ -192,9 +193,9 @@ trailer field    bits       value
 labels_used      9:0        labels handed out, the sink excluded
 kept_count       19:10      kept components
 sink_blocks      40:20      blocks labelled 1,023
-alt_overflow     41         sticky flags of the pass
-sink_used        42
-rb_mismatch      43
+alt_overflow     41         the table dropped an entry (Active label table)
+sink_used        42         a block of the pass was labelled 1,023
+rb_mismatch      43         a readback pass field was wrong (Kept flags)
 pass             45:44      pass number
 ===============  =========  ==================================================
 
@@ -205,14 +206,14 @@ Kept flags
 ----------
 
 The resolve writes one kept flag for every label of the pass: the flag of its component, 0
-for unused labels, 0 for 0 and 0 for 1,023. Passes 2 and 3 look up the readback labels in
-these flags. A readback block is fitted when its lane is valid, its confidence is nonzero
-and at least ``conf_min``, and its readback label is 0 or a label from 1 to 1,022 whose
-flag is 0. Label 1,023 counts as foreground in the fit, because its blocks can belong to a
-real object. A valid readback lane whose label word's pass field is not the running pass's
-number minus 1 sets the sticky ``rb_mismatch`` flag. Reset clears every flag. In every pass a
-lane is valid by the configured frame width, and the lane valid bit of a readback label word
-is not checked.
+for unused labels, 0 for 0 and 0 for 1,023. These flags replace the previous ones when the
+pass is over, and passes 2 and 3 look up the readback labels in them. A readback block is
+fitted when its lane is valid, its confidence is nonzero and at least ``conf_min``, and its
+readback label is 0 or a label from 1 to 1,022 whose flag is 0. Label 1,023 counts as
+foreground in the fit, because its blocks can belong to a real object. A valid readback
+lane whose label word's pass field is not the running pass's number minus 1 sets the sticky
+``rb_mismatch`` flag. Reset clears every flag. In every pass a lane is valid by the
+configured frame width, and the lane valid bit of a readback label word is not checked.
 
 In pass 1 a block is fitted when its lane is valid, its confidence is nonzero and at least
 ``conf_min``, and its class is background.
@@ -252,14 +253,15 @@ field         bits       value
 a0 .. a5      143:0      24 bits each, a0 in 23:0
 pass          145:144    pass number
 singular      146        det was 0
-alt_overflow  147        sticky flags of the pass
-sink_used     148
-rb_mismatch   149
+alt_overflow  147        the table dropped an entry
+sink_used     148        a block of the pass was labelled 1,023
+rb_mismatch   149        a readback pass field was wrong
 kept_count    159:150    kept components
 ============  =========  ===================================
 
-The result of a pass is also the model that the next pass is classified against. Pass 1
-takes the seed model from the ring registers. Reset clears the held model to 0.
+When a pass is over its result becomes the held model, which the next pass is classified
+against. Pass 1 loads the seed model from the ring registers when it starts. Reset clears
+the held model to 0.
 
 Data formats
 ------------
@@ -355,17 +357,25 @@ frame one to four groups wide                     up to four cycles a group,
                                                   through the line memory and
                                                   the table; at four groups one
                                                   extra cycle a row
-picket fence, four separate labels a group        about one group in two
-                                                  cycles, set by the banks
+picket fence, four separate labels a group        set by the banks of the
+                                                  four labels (label bits
+                                                  1:0): about 2 cycles a
+                                                  group in four banks, 2.5
+                                                  in two pairs and 4 in one
+                                                  bank
 rows where most groups merge                      about four cycles a merge,
                                                   five while the banks clear,
                                                   set by the stats walker
 end of pass                                       flush row, then 11 cycles for
                                                   each root and about 19 for
                                                   each merged label, for
-                                                  resolve and records
+                                                  resolve and records, and no
+                                                  earlier than the end of the
+                                                  clearing (Statistics and
+                                                  resolve)
 fit solve at the end of the pass                  2,800 to 6,000 cycles,
-                                                  depending on the sums
+                                                  depending on the sums, and
+                                                  about 350 when det is 0
 ================================================  ==========================
 
 Memories
@@ -477,8 +487,9 @@ A ring command crosses to the core as a four-phase level handshake. The ring sid
 command and the configuration stable and raises ``req``; the core synchronizes it, latches
 the configuration, starts the pass and raises ``ack`` together with an ``aborted`` bit; the
 ring side synchronizes ``ack``, reads ``aborted`` and lowers ``req``; the core lowers
-``ack``. The core acknowledges a start command only when no pass is running and
-``bist_en`` is low, so a command written during a pass or during BIST waits until it is
+``ack``. The core acknowledges a start command only when no pass is running, ``bist_en`` is
+low and neither ``map_valid`` nor ``mdl_valid`` is high, so a command written during a
+pass, during BIST or while a transfer of an abandoned pass is on offer waits until that is
 over. The ring node copies the configuration registers when COMMAND is written and holds
 that copy until it has seen ``ack``, so ring writes after the command never reach it.
 
@@ -488,8 +499,8 @@ event                              outcome
 core reset alone                   the running pass is aborted and its outputs stop; the
                                    ring registers keep their values. A request that the
                                    core finds high after its reset is acknowledged with
-                                   ``aborted`` set and is not executed, and the ring
-                                   status shows it
+                                   ``aborted`` set at once, also during BIST, and is not
+                                   executed, and the ring status shows it
 ring reset alone                   the ring node's handshake and packet state return to idle
                                    and ``req`` falls; the configuration registers keep their
                                    values, so a request that the core had already seen
@@ -503,25 +514,30 @@ STATUS bit 1 follows the ``aborted`` bit of the last acknowledge. A core reset t
 pass after the ring node has seen its acknowledge leaves bit 1 clear, and the missing map
 trailer and model result show what happened.
 
-``bist_en`` abandons a running pass in the same way as its end, but without outputs. A
-transfer already offered on ``map_valid`` or ``mdl_valid`` still completes.
+``bist_en`` passes a two-flop synchronizer on ``clk``, and only its output is used. It
+abandons a running pass in the same way as its end, but without outputs: the map port takes
+no more map groups or records and drops those that wait behind the port, and no model
+result is sent. The interface's Requests that meet gives the clock edges and what an
+abandoned pass leaves.
 
 Clock gating
 ------------
 
-A root gate on ``clk`` is enabled while reset is held, while ``bist_en`` is high and for
-two cycles after it falls, while a command request is pending, while ``vec_ready`` or
-``rdb_ready`` is high, while a stream valid has been captured, and while any unit is busy.
-Because ready is high only when the root clock runs, a group can never be accepted while
-the data registers have no clock.
-``vec_valid`` and ``rdb_valid`` are captured by always-on flops in the west strip.
+A root gate on ``clk`` is enabled while reset is held, while the synchronized ``bist_en``
+is high and for two cycles after it falls, while a command request is pending, while
+``vec_ready`` or ``rdb_ready`` is high, while a stream valid has been captured, and while
+any unit is busy. Because ready is high only when the root clock runs, a group can never be
+accepted while the data registers have no clock. ``vec_valid`` and ``rdb_valid`` are
+captured by always-on flops in the west strip.
 
 Unit gates follow the pass state, and register-group gates come from the load enables. The
-labeller and the active label table share one unit gate. The 1,024 kept flags and their
-row buffer have a unit gate of their own, which opens during reset, on ``kf_clear`` and
-``kf_we``, and for the row copy in the cycle after a write, so between resolves their 33 group
-gates see no edge. The pass sequencer's configuration and model registers have a unit gate
-that opens only on a command, a unit's done pulse or a result to take.
+labeller and the active label table share one unit gate. The kept flags, both the 1,024
+that the lookups read and the table that the resolve writes with its row buffer, have a
+unit gate of their own. It opens during reset, on ``kf_clear`` and ``kf_we``, for the row
+copy in the cycle after a write and for the copy into the lookup table at the end of a
+pass, so between passes their group gates see no edge. The pass sequencer's configuration
+and model registers have a unit gate that opens only on a start and the cycle after it, and
+during a pass on a done pulse or ``bist_en``.
 
 The ring node has the same three levels on ``ring_clk``. ``ring_in_valid`` is captured by an
 always-on flop, and the ring root gate opens while either of its two unit gates is open. The
@@ -538,21 +554,24 @@ Modes
 =======  ====================================================  =================================
 mode     held                                                  purpose
 =======  ====================================================  =================================
-func     scan_en 0, test_mode 0, bist_en 0, scan_in 0          normal operation
+func     scan_en 0, test_mode 0, scan_in 0                     normal operation
 shift    scan_en 1, test_mode 1, bist_en 0, clocks at 10 ns    scan shift through 16 chains
 bist     bist_en 1, scan_en 0, test_mode 0, scan_in 0,         March C- on all nine memories
          clk at 1.0 ns
 =======  ====================================================  =================================
 
-Outside shift each scan output is its chain's last flop gated by ``scan_en``, so it stays
-low as the RTL ties it.
+In func ``bist_en`` is left free, and its path to the synchronizer is held within one
+``clk`` period. Outside shift each scan output is its chain's last flop gated by
+``scan_en``, so it stays low as the RTL ties it.
 
-BIST starts when ``bist_en`` rises, runs ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
-down(r1,w0); up(r0)`` on all nine memories at once with all-zero and all-one words, and then
-raises ``bist_done``, with ``bist_fail`` set if any read missed. Both stay until ``bist_en``
-falls. The streams are not ready during BIST, and the memories' contents are lost.
+BIST starts at the third rising edge of ``clk`` after ``bist_en`` rises, runs ``up(w0);
+up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` on all nine memories at once with
+all-zero and all-one words, and then raises ``bist_done``, with ``bist_fail`` set if any
+read missed. Both stay until the third edge after ``bist_en`` falls. The streams are not
+ready during BIST, and the memories' contents are lost.
 
 The address runs over the 256 words of the statistics banks, and the 128-word memories take
 part only in the lower half, so a run takes about 2,570 cycles. ``bist_fail`` rises together
 with ``bist_done``. A ``bist_en`` that is already high when reset ends starts a run, and one
-that falls before ``bist_done`` stops the run and releases the memories at the next edge.
+that falls before ``bist_done`` stops the run and releases the memories at the third edge
+after it falls.

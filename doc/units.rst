@@ -18,6 +18,8 @@ low and load only valid groups while it is high. The labeller labels a group in 
 where ``adv`` is high and issues its map group, closures and first two merges in the next
 cycle whatever ``adv`` is then. ``map_out`` raises ``stall_map`` while its FIFO holds a
 transfer, and it can still take one map group in a cycle where ``stall_map`` is high.
+While ``pass_active`` is low, ``map_out`` takes no map group or record and empties its
+FIFO, and ``mdl_out`` sends no result.
 
 ``stats`` takes every closure and merge whose valid is high, whatever ``adv`` is, because
 the labeller issues a group's third to sixth merges while it holds ``adv`` low. After
@@ -36,7 +38,11 @@ cfg (pass_cfg_t)       pass_ctrl ->  configuration latched at the start command
 model (model_t)        pass_ctrl ->  model that the pass is classified against
 pass_start             pass_ctrl ->  one cycle at the start of a pass; units clear their
                                      pass state
-pass_active            pass_ctrl ->  a pass is running
+pass_active            pass_ctrl ->  a pass is running; it falls when the pass is over or
+                                     abandoned
+pass_over              pass_ctrl ->  high for one cycle after a pass is over (not
+                       kept          abandoned); the resolve's flags replace those that
+                                     the lookups read
 adv                    pass_ctrl ->  pipeline advance
 in_valid, in_pos,      stream_in ->  the oldest buffered group, or a flush group, taken
 in_lanes[8]            lanes, kept   by adv (grp_pos_t, in_lane_t); a lane past the
@@ -74,27 +80,32 @@ rb_mismatch            stream_in ->  sticky flag of the pass
 rec_valid, rec_data,   stats ->      a record or the trailer (rec_last); moves when
 rec_last, rec_ready    map_out       rec_ready is high; rec_data is 192 bits, laid out as
                                      on map_data
-kf_clear               stats ->      clears all 1,024 kept flags (one cycle, at the start
-                       kept          of the resolve)
-kf_we, kf_label,       stats ->      writes one kept flag; after kf_clear every label is
-kf_flag                kept          written once, in ascending order
+kf_clear               stats ->      clears the resolve's 1,024 kept flags (one cycle, at
+                       kept          the start of the resolve)
+kf_we, kf_label,       stats ->      writes one of the resolve's kept flags; after
+kf_flag                kept          kf_clear every label is written once, in ascending
+                                     order
 flags_wake             kept ->       the kept flags or their row buffer need the next
                        u_cg_flags    edge; their unit gate opens only while it is high
 kept_count             stats ->      kept components of the pass, valid with stats_done
                        mdl_out
-stats_done             stats ->      the trailer has been accepted by map_out (one cycle)
-                       pass_ctrl
+stats_done             stats ->      map_out has taken the trailer from stats (one cycle)
+                       pass_ctrl,
+                       mdl_out
+trailer_done           map_out ->    the trailer has been accepted at the map port (one
+                       pass_ctrl     cycle)
 sums (lsq_sums_t),     lsq ->        sums of the pass, valid from sums_valid until the
 sums_valid             solver        next pass_start
 result (model_t),      solver ->     solved model and singular flag, with result_valid
-singular,              mdl_out,      (held until the next pass_start)
-result_valid           pass_ctrl
+singular,              mdl_out,      (held until the next pass_start); pass_ctrl takes
+result_valid           pass_ctrl     result as the held model when the pass is over
 mdl_done               mdl_out ->    the model result has been accepted (one cycle)
                        pass_ctrl
 in_done                stream_in ->  the pass's last input group has been accepted (held
                        pass_ctrl     until the next pass_start)
-bist_en                top ->        the pin after the synchronizer that also feeds
-                       mbist         pass_ctrl
+bist_en                top ->        the pin after its two-flop synchronizer on clk
+                       mbist,        (u_bist_sync)
+                       pass_ctrl
 bist_mode, bist_we,    mbist ->      shared by all memory wrappers, through nbhd,
 bist_addr[7:0],        wrappers      labeler and stats; the 128-word memories take
 bist_wdata[127:0]                    bist_addr[6:0] and the low bits of bist_wdata

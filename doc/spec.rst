@@ -347,7 +347,8 @@ Throughput
 ================================================  ==========================
 pattern                                           rate
 ================================================  ==========================
-any scene whose groups have at most two merges    one group a cycle
+groups with at most two merges, outside the       one group a cycle
+patterns below
 group with three or four merges                   two cycles
 readback group with more than four label runs     one extra cycle
 last group of a row that closes five runs         one extra cycle
@@ -377,6 +378,11 @@ fit solve at the end of the pass                  2,800 to 6,000 cycles,
                                                   depending on the sums, and
                                                   about 350 when det is 0
 ================================================  ==========================
+
+The requirement asks for one group a cycle, plus one cycle for each group that needs more
+than two merges. The first two rows meet it and the others miss it, so a picket fence, rows
+of merges and narrow frames run below the required rate, and the end of a pass adds the
+resolve. The testbench measures such scenes beside the busy workload.
 
 Memories
 --------

@@ -56,7 +56,7 @@ flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`).
 |---|---|---|---|
 | core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; R10, R9's placement with the tree's ungated branches trimmed (main's flow from commit 3e4ee8e): -63.6 ps at global route after repair (TNS -23.6 ns, 1,094 endpoints), hold +10.0 ps; none routed | P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9, R10 |
 | hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
-| throughput, busy workload | `vector_rate_permille` at least 995 | 999 (sign-off `goals` passes) | bench `workload` |
+| throughput | each lane takes one block per cycle, so a 50 MP pass takes about 98,000 cycles, plus one cycle for each group that needs more than two merges: 1000 on the bench's rate, which counts those cycles as groups; sign-off's goal holds only the busy workload, to at least 995 | busy workload 999; missed on the bench's other scenes: fence 568, holes 640, rail 338, chain 952 (scenes in the open item below) | sign-off `bench` at commit 716f373 |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
 | utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
 | outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400 | P15 |
@@ -245,6 +245,19 @@ Open (each in `signoff/pending` with its figure, or below):
   80 ps late. Mean insertion 551.0 ps at global route. In R2 three gates moved and every
   port register lies within 49.4 ps of the mean, with 2 clock pins over 60 ps at SS at
   global route (worst 65.5 ps at `map_last`); sign-off has read neither.
+- Throughput: the bench's scenes run below the requirement's rate. Sign-off's bench run on
+  commit 716f373 (signoff 1.6d, `--only design,bench`) gave `vector_rate_permille` 999 on
+  the busy workload (170 random objects on 1,024 x 64 blocks). The `stalls` run's own cases
+  gave 568 on the fence (256 x 10 blocks, one-block pickets on every even column of rows 1
+  to 8, so every group holds four labels in four banks), 640 on holes (64 x 10, one object
+  whose rows 2 to 7 are open at every fourth column), 338 on the rail (176 x 8, a U and 72
+  pickets joined by a rail in row 5, whose 71 merges overflow the 64-entry table) and 952
+  on the chain (40 x 8, five groups a row, bars joined in row 6 by chained merges of 7 into
+  5 and 5 into 3). Each rate is 1,000 times the sum of the groups and one cycle for each
+  group with three or four merges (two for five or six), over the cycles from the first to
+  the last group accepted. The requirement therefore asks for 1000 on every case, which for
+  the rail, with 18 such cycles, is 907 groups in 1,000 cycles. The specification's
+  Throughput section gives the rate by pattern.
 - Static drop at 1.25 times full-load power against 3% has not been run.
 - Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
   catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).

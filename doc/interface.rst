@@ -136,8 +136,12 @@ bist_en during a pass                            the pass is abandoned and BIST 
                                                  model ports offer nothing new, but a
                                                  transfer on offer then stays on offer
                                                  until it is accepted, and the next command
-                                                 waits for it. The abandoned pass leaves
-                                                 the held model and the kept flags as they
+                                                 waits for it. A pass whose trailer and
+                                                 model result have both been accepted by
+                                                 the first of these edges is over, and one
+                                                 that waits for either after it is
+                                                 abandoned. The abandoned pass leaves the
+                                                 held model and the kept flags as they
                                                  were before it started (an abandoned pass
                                                  1 leaves its seed as the held model), so
                                                  the same pass can be started again

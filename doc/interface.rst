@@ -128,21 +128,21 @@ pass 1                                           running pass is ready
 a stream group after the frame's last group      not accepted until the next pass starts
 ring command during BIST                         waits until bist_en falls
 bist_en during a pass                            the pass is abandoned and BIST takes the
-                                                 memories. Transfers at the first four
-                                                 rising edges of clk after bist_en rises
-                                                 (five when it rises close to an edge)
-                                                 belong to the pass. From the next edge the
-                                                 streams are not ready and the map and
-                                                 model ports offer nothing new, but a
-                                                 transfer on offer then stays on offer
-                                                 until it is accepted, and the next command
-                                                 waits for it. A pass whose trailer and
-                                                 model result have both been accepted by
-                                                 the first of these edges is over, and one
-                                                 that waits for either after it is
-                                                 abandoned. The abandoned pass leaves the
-                                                 held model and the kept flags as they
+                                                 memories. Stream transfers at the first
+                                                 four rising edges of clk after bist_en
+                                                 rises belong to the pass, and from the
+                                                 next edge the streams are not ready. The
+                                                 map and model ports offer nothing new from
+                                                 the third edge. A transfer on offer before
+                                                 it stays on offer until it is accepted,
+                                                 and the next command waits for it. A pass
+                                                 whose trailer and model result have both
+                                                 been accepted by the second edge is over.
+                                                 Otherwise the pass is abandoned and leaves
+                                                 the held model and the kept flags as they
                                                  were before it started (an abandoned pass
                                                  1 leaves its seed as the held model), so
-                                                 the same pass can be started again
+                                                 the same pass can be started again. When
+                                                 bist_en rises close to an edge, each count
+                                                 can be one edge later
 ===============================================  ============================================

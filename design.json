@@ -73,7 +73,8 @@
       "+test=ring",
       "+test=bist",
       "+test=errors",
-      "+test=labels"
+      "+test=labels",
+      "+test=abandon"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,6 +9,12 @@ module tradewind_tb;
   localparam int RING_TIMEOUT = 400;
   localparam int MAX_FAILURES = 100;
 
+  // bist_en passes a two-flop synchronizer, so a running pass's streams stay ready for this
+  // many rising edges of clk after bist_en rises. A map transfer can still complete one edge
+  // later, the one that was on offer when the pass was abandoned.
+  localparam int BIST_PASS_EDGES = 4;
+  localparam int BIST_MAP_EDGES = BIST_PASS_EDGES + 1;
+
   // Ring registers
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_COMMAND = 8'h01;
@@ -405,6 +411,9 @@ module tradewind_tb;
   bit map_armed = 0;
   bit map_discard = 0;
   bit map_hold = 0;
+  bit map_hold_last = 0;
+  bit map_leftover = 0;
+  logic [193:0] map_leftover_expected = '0;
   int map_stall_percent = 0;
   int map_count = 0;
   int map_index = 0;
@@ -499,9 +508,12 @@ module tradewind_tb;
     end
   endfunction
 
+  // A trailer can be held on offer, and one transfer that an abandoned pass left on offer can
+  // be expected ahead of the armed pass.
   always @(negedge clk) begin
-    map_ready = !map_hold && (map_stall_percent == 0 || next_random(map_random) % 100 >= map_stall_percent);
-    if (core_judging && rst_n && map_valid && !map_armed && !map_discard) begin
+    map_ready = !map_hold && !(map_hold_last && map_valid && map_last)
+                && (map_stall_percent == 0 || next_random(map_random) % 100 >= map_stall_percent);
+    if (core_judging && rst_n && map_valid && !map_armed && !map_discard && !map_leftover) begin
       if (!map_offer_reported)
         fail($sformatf("map transfer offered with no pass expecting one (map_record %0d, map_last %0d, data 0x%0h)",
                        map_record, map_last, map_data));
@@ -509,7 +521,13 @@ module tradewind_tb;
     end else begin
       map_offer_reported = 0;
     end
-    if (rst_n && map_valid && map_ready && map_armed) begin
+    if (rst_n && map_valid && map_ready && map_leftover) begin
+      map_leftover = 0;
+      if ({map_last, map_record, map_data} !== map_leftover_expected)
+        fail($sformatf("first map transfer after the abandon: map_last %0d map_record %0d data 0x%048h, expected the abandoned pass's offered transfer, map_last %0d map_record %0d data 0x%048h",
+                       map_last, map_record, map_data, map_leftover_expected[193], map_leftover_expected[192],
+                       map_leftover_expected[191:0]));
+    end else if (rst_n && map_valid && map_ready && map_armed) begin
       check_map(map_index, {map_last, map_record, map_data});
       map_index++;
       if (map_index == map_count) begin
@@ -1113,7 +1131,8 @@ module tradewind_tb;
       abort_pass();
       map_discard = 1;
       model_discard = 1;
-      repeat (3) @(negedge clk);
+      repeat (BIST_PASS_EDGES) @(posedge clk);
+      @(negedge clk);
       waited = 0;
       seen = 0;
       while (!bist_done && waited < 100000) begin
@@ -1203,9 +1222,12 @@ module tradewind_tb;
   // Model result held across BIST
 
   longint model_taken_cycle = -1;
+  logic [159:0] model_taken_data = '0;
   always @(posedge clk)
-    if (rst_n && mdl_valid && mdl_ready)
+    if (rst_n && mdl_valid && mdl_ready) begin
       model_taken_cycle = cycle;
+      model_taken_data = mdl_data;
+    end
 
   bit start_barred = 0;
   string start_barred_when = "";
@@ -1215,21 +1237,33 @@ module tradewind_tb;
       fail($sformatf("%s: command C started before pass B's model result was taken", start_barred_when));
     end
 
-  // Pass A is held at its model result and abandoned by BIST, then pass B is commanded and
-  // A's result is taken at an offset from B's first ready edge, or 20 cycles after it when
-  // the start latency is still being measured. Offsets count rising edges of clk. The
-  // sweep covers the edge that starts B, three edges before its first ready edge.
-  task automatic held_result_across_bist(input bit measure, input int offset, inout longint latency,
-                                         output longint taken_offset);
+  // Pass A is held at its model result and abandoned by BIST, then pass B is commanded. B must
+  // wait until A's result has been taken, and then get its own. A's result is taken during
+  // BIST, which measures B's latency from its command, or long after B's command with STATUS
+  // read in between, which measures B's latency from the taking of A's result. Or it is taken
+  // at an offset from the edge on which B's first ready would come had nothing been held, and
+  // B's first ready edge must then keep the second latency. Offsets count rising edges of clk.
+  // The sweep covers the edge that would start B, three edges before that first ready edge.
+  localparam int HELD_MEASURE = 0;
+  localparam int HELD_LONG = 1;
+  localparam int HELD_AT_OFFSET = 2;
+
+  task automatic held_result_across_bist(input int mode, input int offset, inout longint latency,
+                                         inout longint resume, output longint taken_offset);
     string when;
     bit ok;
     int waited;
+    int failures_before = failures;
     longint limit = pass_limit(0, u_vector_source.NEVER_IDLE);
     longint sent_cycle = -1;
     longint ready_cycle = -1;
+    bit command_sent = 0;
     logic [159:0] held;
-    when = measure ? "bist: held result taken during the next pass"
-                   : $sformatf("bist: held result taken %0d cycles from the next pass's first ready edge", offset);
+    case (mode)
+      HELD_MEASURE: when = "bist: held result taken during BIST";
+      HELD_LONG: when = "bist: held result taken long after the next command";
+      default: when = $sformatf("bist: held result taken %0d cycles from the next pass's unheld first ready edge", offset);
+    endcase
     taken_offset = 1000;
 
     // Pass A up to its model result
@@ -1260,6 +1294,7 @@ module tradewind_tb;
     bist_en = 1'b1;
     abort_pass();
     map_discard = 1;
+    model_taken_cycle = -1;
     waited = 0;
     while (!bist_done && waited < 100000) begin
       @(negedge clk);
@@ -1267,64 +1302,88 @@ module tradewind_tb;
     end
     if (!bist_done || bist_fail)
       fail($sformatf("%s: bist_done %0d bist_fail %0d after %0d cycles", when, bist_done, bist_fail, waited));
+    if (mode == HELD_MEASURE) begin
+      model_hold = 0;
+      waited = 0;
+      while (model_taken_cycle < 0 && waited < 10) begin
+        @(negedge clk);
+        waited++;
+      end
+      model_hold = 1;
+      if (model_taken_cycle < 0)
+        fail($sformatf("%s: A's result was not taken during BIST", when));
+    end
     bist_en = 1'b0;
     repeat (10) @(negedge clk);
     map_discard = 0;
-    if (!mdl_valid || mdl_data !== held)
+    if (mode != HELD_MEASURE && (!mdl_valid || mdl_data !== held))
       fail($sformatf("%s: after BIST mdl_valid %0d with data 0x%040h, expected A's result still offered",
                      when, mdl_valid, mdl_data));
 
-    // Pass B, with A's result taken near its start
+    // Pass B, with A's result taken before, long after or near its would-be start
     arm_pass(0, ok);
     model_armed = 0;
-    model_taken_cycle = -1;
+    if (mode != HELD_MEASURE)
+      model_taken_cycle = -1;
     start_source(0, u_vector_source.NEVER_IDLE, 0);
     fork
       begin
         @(posedge ring_clk);
         sent_cycle = cycle;
         ring_command(1);
+        command_sent = 1;
       end
       begin
         waited = 0;
         while (sent_cycle < 0)
           @(posedge clk);
-        while (!vec_ready && waited < 3000) begin
+        while (!vec_ready && waited < 3000 + (mode == HELD_LONG ? 3000 : 0)) begin
           @(posedge clk);
           waited++;
         end
         ready_cycle = vec_ready ? cycle : -2;
       end
       begin
-        longint release_cycle;
+        logic [31:0] status;
+        bit status_ok;
         while (sent_cycle < 0)
           @(posedge clk);
-        if (measure) begin
-          while (ready_cycle == -1)
+        if (mode == HELD_LONG) begin
+          while (!command_sent)
             @(posedge clk);
-          repeat (19) @(posedge clk);
-        end else begin
-          release_cycle = sent_cycle + latency + offset - 1;
-          while (cycle < release_cycle)
+          ring_access(0, REG_STATUS, '0, status, status_ok);
+          if (status_ok && !status[0])
+            fail($sformatf("%s: STATUS 0x%08x while A's result is on offer, expected bit 0 set", when, status));
+          repeat (1000) @(posedge clk);
+        end else if (mode == HELD_AT_OFFSET) begin
+          while (cycle < sent_cycle + latency + offset - 1)
             @(posedge clk);
         end
-        model_hold = 0;
-        @(posedge clk);
-        model_hold = 1;
+        if (mode != HELD_MEASURE) begin
+          model_hold = 0;
+          @(posedge clk);
+          model_hold = 1;
+          @(negedge clk);
+        end
       end
     join
 
     if (ready_cycle < 0) begin
       fail($sformatf("%s: vec_ready of pass B never rose", when));
+    end else if (mode == HELD_MEASURE) begin
+      latency = ready_cycle - sent_cycle;
+    end else if (model_taken_cycle < 0) begin
+      fail($sformatf("%s: A's result was not taken", when));
+    end else if (mode == HELD_LONG) begin
+      resume = ready_cycle - model_taken_cycle;
+      if (resume <= 0)
+        fail($sformatf("%s: pass B's first ready edge came %0d cycles after its command, %0d cycles before A's result was taken",
+                       when, ready_cycle - sent_cycle, -resume));
     end else begin
-      if (measure)
-        latency = ready_cycle - sent_cycle;
-      else if (ready_cycle - sent_cycle != latency)
-        $display("%s: pass B started %0d cycles after its command, not %0d", when, ready_cycle - sent_cycle, latency);
-      if (model_taken_cycle < 0)
-        fail($sformatf("%s: A's result was not taken", when));
-      else
-        taken_offset = model_taken_cycle - ready_cycle;
+      taken_offset = model_taken_cycle - (sent_cycle + latency);
+      if (ready_cycle - model_taken_cycle < resume)
+        fail($sformatf("%s: pass B's first ready edge came %0d cycles after A's result was taken, expected at least %0d as with the result held long",
+                       when, ready_cycle - model_taken_cycle, resume));
     end
 
     // B's trailer and its own result, which is held
@@ -1341,6 +1400,10 @@ module tradewind_tb;
       fail($sformatf("%s: pass B result 0x%040h, expected 0x%040h", when, mdl_data, model_expected));
 
     // Command C must wait for B's result
+    if (failures != failures_before) begin
+      reset_both_domains();
+      return;
+    end
     abort_pass();
     arm_pass(0, ok);
     model_armed = 0;
@@ -1361,6 +1424,8 @@ module tradewind_tb;
     model_armed = 1;
     wait_pass(0, limit, ok);
     abort_pass();
+    if (failures != failures_before)
+      reset_both_domains();
   endtask
 
   task automatic held_result_sweep();
@@ -1368,30 +1433,684 @@ module tradewind_tb;
     localparam int LAST = 0;
     bit covered [FIRST:LAST];
     longint latency = 0;
+    longint resume = 1;
     longint taken;
     int tries = 0;
-    int missing;
-    held_result_across_bist(1, 0, latency, taken);
-    $display("bist: pass B's first ready edge comes %0d cycles after its command", latency);
+    int runs [$];
     foreach (covered[i])
       covered[i] = 0;
-    do begin
-      missing = 0;
-      for (int offset = FIRST; offset <= LAST; offset++)
-        if (!covered[offset]) begin
-          missing++;
-          held_result_across_bist(0, offset, latency, taken);
-          if (taken >= FIRST && taken <= LAST)
-            covered[int'(taken)] = 1;
-        end
-      tries++;
-    end while (missing > 0 && tries < 3);
+
+    // One call site, because Verilator inlines every call of this long task
+    runs = '{HELD_MEASURE, HELD_LONG};
+    while (runs.size() > 0) begin
+      int mode = runs.pop_front();
+      int offset = 0;
+      if (mode >= HELD_AT_OFFSET)
+        offset = mode - HELD_AT_OFFSET + FIRST;
+      held_result_across_bist(mode >= HELD_AT_OFFSET ? HELD_AT_OFFSET : mode, offset, latency, resume, taken);
+      if (mode == HELD_MEASURE)
+        $display("bist: pass B's first ready edge comes %0d cycles after its command when nothing is held", latency);
+      if (mode == HELD_LONG)
+        $display("bist: pass B's first ready edge comes %0d cycles after A's held result is taken", resume);
+      if (resume < 1)
+        resume = 1;
+      if (mode >= HELD_AT_OFFSET && taken >= FIRST && taken <= LAST)
+        covered[int'(taken)] = 1;
+      if (runs.size() == 0 && tries < 3) begin
+        for (int i = FIRST; i <= LAST; i++)
+          if (!covered[i])
+            runs.push_back(HELD_AT_OFFSET + i - FIRST);
+        tries++;
+      end
+    end
     for (int offset = FIRST; offset <= LAST; offset++)
       if (!covered[offset])
-        fail($sformatf("bist: no run took the held result %0d cycles from the next pass's first ready edge", offset));
+        fail($sformatf("bist: no run took the held result %0d cycles from the next pass's unheld first ready edge", offset));
       else
-        $display("bist: held result taken %0d cycles from pass B's first ready edge", offset);
+        $display("bist: held result taken %0d cycles from pass B's unheld first ready edge", offset);
   endtask
+
+  // Pass end and BIST abandonment
+
+  // Transfers and offers by rising edge of clk, counted from the rise of bist_en
+  bit edge_watch = 0;
+  realtime bist_rise_time = 0;
+  int watch_edge = 0;
+  int stream_edges [$];
+  int map_edges [$];
+  int model_offer_edges [$];
+  logic [159:0] model_offer_data = '0;
+  int stream_run = 0;
+
+  always @(posedge clk) begin
+    bit stream_transfer;
+    stream_transfer = rst_n && ((vec_valid && vec_ready) || (rdb_valid && rdb_ready));
+    stream_run = stream_transfer ? stream_run + 1 : 0;
+    if (edge_watch && $realtime > bist_rise_time) begin
+      watch_edge++;
+      if (stream_transfer)
+        stream_edges.push_back(watch_edge);
+      if (rst_n && map_valid && map_ready)
+        map_edges.push_back(watch_edge);
+      if (rst_n && mdl_valid) begin
+        if (model_offer_edges.size() == 0)
+          model_offer_data = mdl_data;
+        model_offer_edges.push_back(watch_edge);
+      end
+    end
+  end
+
+  function automatic string edge_list(int edges [$]);
+    string text = "";
+    foreach (edges[i]) begin
+      if (i == 12) begin
+        text = {text, $sformatf(" and %0d more", edges.size() - 12)};
+        break;
+      end
+      text = {text, i == 0 ? "" : ", ", $sformatf("%0d", edges[i])};
+    end
+    return edges.size() == 0 ? "none" : text;
+  endfunction
+
+  // Raise bist_en a fraction of a period after a rising edge of clk
+  task automatic raise_bist(input real phase);
+    @(posedge clk);
+    #(period_ns * phase);
+    stream_edges.delete();
+    map_edges.delete();
+    model_offer_edges.delete();
+    watch_edge = 0;
+    bist_rise_time = $realtime;
+    edge_watch = 1;
+    bist_en = 1'b1;
+  endtask
+
+  task automatic wait_bist_done(input string when);
+    int waited = 0;
+    while (!bist_done && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!bist_done || bist_fail)
+      fail($sformatf("%s: bist_done %0d bist_fail %0d after %0d cycles of BIST", when, bist_done, bist_fail, waited));
+  endtask
+
+  // The next command must wait: no group taken and STATUS bit 0 set
+  task automatic expect_command_waits(input int index, input int cycles, input string when, input string reason);
+    logic [31:0] status;
+    bit ok;
+    longint first_ready = -1;
+    longint start_cycle = cycle;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (first_ready < 0 && (vec_ready || rdb_ready))
+        first_ready = cycle - start_cycle;
+    end
+    if (source_accepted(index) > 0 || first_ready >= 0)
+      fail($sformatf("%s: the next pass started while %s; it took %0d of %0d groups within %0d cycles of its command",
+                     when, reason, source_accepted(index), pass_groups[index], cycles));
+    ring_access(0, REG_STATUS, '0, status, ok);
+    if (ok && !status[0])
+      fail($sformatf("%s: STATUS reads 0x%08x %0d cycles after the next command while %s, expected bit 0 set",
+                     when, status, cycles, reason));
+  endtask
+
+  // Both domains reset, so that a failed case leaves nothing pending for the next one
+  task automatic reset_both_domains();
+    bist_en = 1'b0;
+    edge_watch = 0;
+    map_hold_last = 0;
+    map_leftover = 0;
+    map_discard = 0;
+    model_discard = 0;
+    set_sinks(0, 0);
+    abort_pass();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    u_ring.flush();
+    repeat (100) @(negedge clk);
+  endtask
+
+  task automatic abandon_report(input string item, input string what, input string name,
+                                input int failures_before, input realtime started);
+    bit ok = failures == failures_before;
+    $display("abandon: item %s, %s (case %s): %0s, %0.1f us simulated", item, what, name,
+             ok ? "matches" : "fails", ($realtime - started) / 1000.0);
+    if (!ok)
+      reset_both_domains();
+  endtask
+
+  // The trailer is held and the model result taken, then the next command is written.
+  task automatic abandon_trailer_held();
+    string name = "narrow16";
+    string when = "abandon item 1";
+    int failures_before = failures;
+    realtime started = $realtime;
+    longint limit;
+    longint waited = 0;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      limit = pass_limit(0, u_vector_source.NEVER_IDLE);
+      configure();
+      set_sinks(0, 0);
+      arm_pass(0, ok);
+      map_repeats = 1;
+      model_repeats = 1;
+      map_hold_last = 1;
+      start_source(0, u_vector_source.NEVER_IDLE, 0);
+      ring_command(1);
+      while (!(model_passes_done >= model_goal && map_valid && map_last) && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (model_passes_done < model_goal || !map_valid || !map_last || map_index != map_count - 1) begin
+        fail($sformatf("%s: after %0d cycles the first pass has model result %s and %0d of %0d map transfers, trailer offered %0d",
+                       when, waited, model_passes_done >= model_goal ? "taken" : "not taken",
+                       map_index, map_count, map_valid && map_last));
+      end else begin
+        start_source(0, u_vector_source.NEVER_IDLE, 0);
+        ring_command(1);
+        expect_command_waits(0, 3000, when, "the first pass's trailer is on offer");
+        map_hold_last = 0;
+        map_goal++;
+        model_goal++;
+        wait_pass(0, limit, ok);
+      end
+      abort_pass();
+      map_hold_last = 0;
+    end
+    abandon_report("1", "next command waits for the trailer", name, failures_before, started);
+  endtask
+
+  // BIST with map_ready high: after the abandon only the transfer on offer may complete, and the
+  // next pass's map is its own.
+  task automatic abandon_map_flowing();
+    string name = "passes";
+    string when = "abandon item 2A";
+    int failures_before = failures;
+    realtime started = $realtime;
+    int target;
+    int late [$];
+    longint waited = 0;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      configure();
+      set_sinks(0, 0);
+      arm_pass(0, ok);
+      model_armed = 0;
+      start_source(0, u_vector_source.NEVER_IDLE, 0);
+      ring_command(1);
+      target = 80 + random_below(16);
+      while (u_vector_source.accepted < target && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (u_vector_source.accepted < target) begin
+        fail($sformatf("%s: only %0d of %0d groups taken before BIST", when, u_vector_source.accepted, target));
+      end else begin
+        raise_bist(random_fraction());
+        wait_bist_done(when);
+        edge_watch = 0;
+        late = map_edges.find(edge_number) with (edge_number > BIST_MAP_EDGES);
+        if (late.size() > 0)
+          fail($sformatf("%s: %0d map transfers after bist_en rose, at edges %s; expected none after edge %0d",
+                         when, map_edges.size(), edge_list(map_edges), BIST_MAP_EDGES));
+        abort_pass();
+        map_discard = 1;
+        repeat (5) @(negedge clk);
+        bist_en = 1'b0;
+        repeat (10) @(negedge clk);
+        map_discard = 0;
+        if (failures == failures_before) begin
+          run_case("small", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+          if (!ok)
+            fail($sformatf("%s: the pass after the abandon did not give its own map and result", when));
+        end
+      end
+      abort_pass();
+    end
+    abandon_report("2A", "no map transfer after the abandon but the one on offer", name, failures_before, started);
+  endtask
+
+  // BIST with map_ready low through it and the next command: the offered transfer comes first,
+  // then the next pass's own group 0.
+  task automatic abandon_map_held();
+    string name = "passes";
+    string next_name = "narrow24";
+    string when = "abandon item 2B";
+    int failures_before = failures;
+    realtime started = $realtime;
+    int target;
+    longint waited = 0;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      configure();
+      set_sinks(0, 0);
+      arm_pass(0, ok);
+      model_armed = 0;
+      start_source(0, u_vector_source.NEVER_IDLE, 0);
+      ring_command(1);
+      target = 80 + random_below(40);
+      while (u_vector_source.accepted < target && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      map_hold = 1;
+      repeat (8 + random_below(8)) @(negedge clk);
+      if (u_vector_source.accepted < target || !map_valid) begin
+        fail($sformatf("%s: %0d of %0d groups taken before BIST, map_valid %0d", when,
+                       u_vector_source.accepted, target, map_valid));
+      end else begin
+        map_leftover_expected = map_expected[map_index][193:0];
+        raise_bist(random_fraction());
+        abort_pass();
+        map_leftover = 1;
+        wait_bist_done(when);
+        edge_watch = 0;
+        repeat (5) @(negedge clk);
+        bist_en = 1'b0;
+        repeat (10) @(negedge clk);
+        if (!map_valid)
+          fail($sformatf("%s: the map transfer on offer at the abandon was withdrawn during BIST", when));
+
+        load_case(next_name, ok);
+        configure();
+        arm_pass(0, ok);
+        start_source(0, u_vector_source.NEVER_IDLE, 0);
+        ring_command(1);
+        repeat (random_below(3000)) @(negedge clk);
+        map_hold = 0;
+        wait_pass(0, pass_limit(0, u_vector_source.NEVER_IDLE), ok);
+        if (map_leftover)
+          fail($sformatf("%s: the transfer on offer at the abandon was never taken", when));
+        if (map_mismatches > 0)
+          fail($sformatf("%s: the next pass's map did not begin with its own group 0 (%0d transfers differ)",
+                         when, map_mismatches));
+      end
+      abort_pass();
+      set_sinks(0, 0);
+    end
+    abandon_report("2B", "next pass's map begins with its own group 0", name, failures_before, started);
+  endtask
+
+  // BIST during the solve. No result may be offered for the abandoned pass, and the
+  // next pass's first result is its own. With mdl_ready low the next pass is a narrow frame.
+  task automatic abandon_model(input bit held);
+    string name = "small";
+    string next_name = held ? "narrow8" : "small";
+    string when = held ? "abandon item 3B" : "abandon item 3A";
+    int failures_before = failures;
+    realtime started = $realtime;
+    longint limit;
+    longint waited = 0;
+    int gap;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      limit = pass_limit(0, u_vector_source.NEVER_IDLE);
+      configure();
+      set_sinks(0, 0);
+      arm_pass(0, ok);
+      model_armed = 0;
+      model_hold = held;
+      start_source(0, u_vector_source.NEVER_IDLE, 0);
+      ring_command(1);
+      while (map_passes_done < map_goal && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      gap = 100 + random_below(500);
+      repeat (gap) @(negedge clk);
+      if (map_passes_done < map_goal || mdl_valid) begin
+        fail($sformatf("%s: %0d cycles after the trailer, %0d of %0d map transfers taken and mdl_valid %0d, expected the solve still running",
+                       when, gap, map_index, map_count, mdl_valid));
+      end else begin
+        raise_bist(random_fraction());
+        abort_pass();
+        model_discard = 1;
+        wait_bist_done(when);
+        repeat (4000) @(negedge clk);
+        bist_en = 1'b0;
+        if (!held) begin
+          repeat (200) @(negedge clk);
+          edge_watch = 0;
+          if (model_offer_edges.size() > 0)
+            fail($sformatf("%s: model result 0x%040h offered %0d edges after bist_en rose, %0d cycles after the trailer; the abandoned pass must send none",
+                           when, model_offer_data, model_offer_edges[0], gap));
+          model_discard = 0;
+          if (failures == failures_before) begin
+            run_case(next_name, u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
+            if (!ok)
+              fail($sformatf("%s: the pass after the abandon did not give its own map and result", when));
+          end
+        end else begin
+          repeat (10) @(negedge clk);
+          edge_watch = 0;
+          load_case(next_name, ok);
+          configure();
+          arm_pass(0, ok);
+          model_armed = 0;
+          model_goal = model_passes_done;
+          start_source(0, u_vector_source.NEVER_IDLE, 0);
+          ring_command(1);
+          waited = 0;
+          while (u_vector_source.accepted < pass_groups[0] && waited < 5000) begin
+            @(negedge clk);
+            waited++;
+          end
+          model_taken_cycle = -1;
+          model_hold = 0;
+          waited = 0;
+          while (model_taken_cycle < 0 && waited < limit) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (model_taken_cycle < 0)
+            fail($sformatf("%s: no model result taken in %0d cycles after the next pass's groups", when, limit));
+          else if (model_taken_data !== model_expected)
+            fail($sformatf("%s: the first model result taken after BIST is 0x%040h (a0 %0d, pass %0d), expected case %s's own 0x%040h (a0 %0d)",
+                           when, model_taken_data, $signed(model_taken_data[23:0]), model_taken_data[145:144],
+                           next_name, model_expected, $signed(model_expected[23:0])));
+          wait_pass(0, limit, ok);
+        end
+      end
+      abort_pass();
+      set_sinks(0, 0);
+      model_discard = 0;
+    end
+    abandon_report(held ? "3B" : "3A", held ? "next pass's first model result is its own"
+                                            : "no model result for the abandoned pass", name, failures_before, started);
+  endtask
+
+  // BIST abandons a pass whose model result (or trailer) is still on offer. The next
+  // command waits until that transfer has been accepted.
+  task automatic abandon_offer_held(input bit trailer);
+    string name = "wide_merges";
+    string when = trailer ? "abandon item 4B" : "abandon item 4A";
+    string offered = trailer ? "the abandoned pass's trailer is on offer" : "the abandoned pass's model result is on offer";
+    int failures_before = failures;
+    realtime started = $realtime;
+    longint limit;
+    longint waited = 0;
+    logic [159:0] held;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      limit = pass_limit(0, u_vector_source.NEVER_IDLE);
+      configure();
+      set_sinks(0, 0);
+      arm_pass(0, ok);
+      map_repeats = 1;
+      if (trailer) begin
+        map_hold_last = 1;
+        model_armed = 0;
+        model_discard = 1;
+      end else begin
+        model_repeats = 1;
+        model_hold = 1;
+      end
+      start_source(0, u_vector_source.NEVER_IDLE, 0);
+      model_taken_cycle = -1;
+      ring_command(1);
+      while (waited < limit && !(trailer ? map_valid && map_last : map_passes_done >= map_goal && mdl_valid)) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (trailer)
+        repeat (random_below(40)) @(negedge clk);
+      held = mdl_data;
+      if (trailer ? !(map_valid && map_last) || mdl_valid || model_taken_cycle >= 0
+                  : map_passes_done < map_goal || !mdl_valid) begin
+        fail($sformatf("%s: after %0d cycles map transfers %0d of %0d, trailer offered %0d, mdl_valid %0d; expected %s",
+                       when, waited, map_index, map_count, map_valid && map_last, mdl_valid,
+                       trailer ? "the trailer offered during the solve" : "the trailer taken and the result offered"));
+      end else begin
+        raise_bist(random_fraction());
+        wait_bist_done(when);
+        repeat (5) @(negedge clk);
+        bist_en = 1'b0;
+        repeat (10) @(negedge clk);
+        edge_watch = 0;
+        if (trailer ? !(map_valid && map_last) : !mdl_valid || mdl_data !== held)
+          fail($sformatf("%s: after BIST map_valid %0d map_last %0d mdl_valid %0d; expected %s still",
+                         when, map_valid, map_last, mdl_valid, offered));
+
+        // Next command while the transfer is held
+        if (trailer) begin
+          model_armed = 1;
+          model_discard = 0;
+          model_goal = model_passes_done + 1;
+        end
+        start_source(0, u_vector_source.NEVER_IDLE, 0);
+        ring_command(1);
+        expect_command_waits(0, 3000, when, offered);
+        map_hold_last = 0;
+        model_hold = 0;
+        map_goal++;
+        if (!trailer)
+          model_goal++;
+        wait_pass(0, limit, ok);
+      end
+      abort_pass();
+      set_sinks(0, 0);
+      map_hold_last = 0;
+      model_discard = 0;
+    end
+    abandon_report(trailer ? "4B" : "4A", trailer ? "next command waits for the held trailer"
+                                                  : "next command waits for the held model result", name, failures_before, started);
+  endtask
+
+  // Pass 2 abandoned after its resolve, then started again with the same readback.
+  // The restart must give what the uninterrupted pass 2 gives. In the first case the solve
+  // is cut, so only the kept flags can differ; in the second the result is on offer and is
+  // taken during BIST, so the held model is what can differ.
+  task automatic abandon_restart_pass2(input bit result_offered);
+    string name = result_offered ? "flags" : "runs";
+    string when = result_offered ? "abandon item 5B" : "abandon item 5A";
+    int failures_before = failures;
+    realtime started = $realtime;
+    longint limit;
+    longint waited = 0;
+    int gap = 0;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      limit = pass_limit(1, u_vector_source.NEVER_IDLE);
+      configure();
+      set_sinks(0, 0);
+      run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
+      arm_pass(1, ok);
+      model_hold = result_offered;
+      if (!result_offered) begin
+        model_armed = 0;
+        model_discard = 1;
+      end
+      start_source(1, u_vector_source.NEVER_IDLE, 0);
+      ring_command(2);
+      while (waited < limit && (map_passes_done < map_goal || (result_offered && !mdl_valid))) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!result_offered) begin
+        gap = random_below(200);
+        repeat (gap) @(negedge clk);
+      end
+      if (map_passes_done < map_goal || mdl_valid != result_offered) begin
+        fail($sformatf("%s: pass 2 sent %0d of %0d map transfers, mdl_valid %0d; expected its trailer taken and its result %s",
+                       when, map_index, map_count, mdl_valid, result_offered ? "offered" : "not yet offered"));
+      end else begin
+        if (result_offered && mdl_data !== model_expected)
+          fail($sformatf("%s: pass 2 offered 0x%040h, expected 0x%040h", when, mdl_data, model_expected));
+        raise_bist(random_fraction());
+        map_armed = 0;
+        map_discard = 1;
+        if (result_offered) begin
+          // The offered result is taken during BIST and checked by the armed sink.
+          repeat (200 + random_below(1000)) @(negedge clk);
+          model_hold = 0;
+        end
+        wait_bist_done(when);
+        repeat (5) @(negedge clk);
+        bist_en = 1'b0;
+        edge_watch = 0;
+        if (result_offered && model_passes_done < model_goal)
+          fail($sformatf("%s: pass 2's offered result was not taken during BIST", when));
+
+        // A result of the cut solve, if one comes, is dropped here and judged by the solve cases.
+        waited = 0;
+        while (!result_offered && waited < 1500) begin
+          @(negedge clk);
+          waited++;
+        end
+        abort_pass();
+        map_discard = 0;
+        model_discard = 0;
+        repeat (10) @(negedge clk);
+
+        arm_pass(1, ok);
+        start_source(1, u_vector_source.NEVER_IDLE, 0);
+        ring_command(2);
+        wait_pass(1, limit, ok);
+        if (failures != failures_before)
+          fail($sformatf("%s: the restarted pass 2 differs from the uninterrupted pass 2 of case %s", when, name));
+      end
+      abort_pass();
+      set_sinks(0, 0);
+      model_discard = 0;
+      map_discard = 0;
+    end
+    abandon_report(result_offered ? "5B" : "5A", result_offered ? "restarted pass 2 keeps pass 1's held model"
+                                                                : "restarted pass 2 keeps pass 1's kept flags", name, failures_before, started);
+  endtask
+
+  // With a pass running and a command waiting, bist_en rises at a given phase between
+  // two edges. The streams take a group at exactly the first BIST_PASS_EDGES edges. The
+  // waiting command stays pending through BIST, then runs its own pass.
+  task automatic abandon_bist_edges(input real phase);
+    string name = "small";
+    string when = $sformatf("abandon item 6 (bist_en %0.2f ns after an edge)", period_ns * phase);
+    int failures_before = failures;
+    realtime started = $realtime;
+    string problem;
+    int expected_edges [$];
+    logic [31:0] status;
+    int target;
+    int run_at_rise;
+    longint waited = 0;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      configure();
+      set_sinks(0, 0);
+      arm_pass(0, ok);
+      model_armed = 0;
+      model_discard = 1;
+      u_readback_source.load({case_root, "/narrow8/in2.hex"}, 6, problem);
+      if (problem != "")
+        fail($sformatf("%s: readback file: %s", when, problem));
+      ring_command(1);
+      wait_command_settled(when, status);
+      ring_command(1);
+      ring_access(0, REG_STATUS, '0, status, ok);
+      if (ok && !status[0])
+        fail($sformatf("%s: STATUS 0x%08x with a command written during a pass, expected bit 0 set", when, status));
+
+      // Both streams offered, and ready for a run of edges before the rise
+      start_source(0, u_vector_source.NEVER_IDLE, 0);
+      u_readback_source.start(u_readback_source.NEVER_IDLE, 0);
+      target = 16 + random_below(24);
+      while (waited < 5000 && (u_vector_source.accepted < target || stream_run < 8)) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (u_vector_source.accepted < target || stream_run < 8) begin
+        fail($sformatf("%s: %0d groups taken and a run of %0d transfer edges before BIST, expected %0d and 8",
+                       when, u_vector_source.accepted, stream_run, target));
+      end else begin
+        raise_bist(phase);
+        run_at_rise = stream_run;
+        map_armed = 0;
+        map_discard = 1;
+        if (pass_groups[0] - u_vector_source.accepted < BIST_PASS_EDGES + 4)
+          fail($sformatf("%s: only %0d groups left at the rise", when, pass_groups[0] - u_vector_source.accepted));
+
+        // The waiting command stays pending during BIST.
+        repeat (50) @(negedge clk);
+        ring_access(0, REG_STATUS, '0, status, ok);
+        if (ok && !status[0])
+          fail($sformatf("%s: STATUS 0x%08x during BIST with no ready risen since the abandon: the waiting command was acknowledged without its pass running",
+                         when, status));
+        wait_bist_done(when);
+        edge_watch = 0;
+        for (int edge_number = 1; edge_number <= BIST_PASS_EDGES; edge_number++)
+          expected_edges.push_back(edge_number);
+        if (stream_edges != expected_edges)
+          fail($sformatf("%s: stream transfers at edges %s after bist_en rose, expected exactly edges 1 to %0d (ready for %0d edges before it)",
+                         when, edge_list(stream_edges), BIST_PASS_EDGES, run_at_rise));
+
+        // The waiting command runs once bist_en falls.
+        abort_pass();
+        map_discard = 1;
+        arm_pass(0, ok);
+        model_discard = 0;
+        start_source(0, u_vector_source.NEVER_IDLE, 0);
+        repeat (5) @(negedge clk);
+        bist_en = 1'b0;
+        repeat (10) @(negedge clk);
+        map_discard = 0;
+        wait_pass(0, pass_limit(0, u_vector_source.NEVER_IDLE), ok);
+        if (!ok)
+          fail($sformatf("%s: the command that waited through BIST did not run its pass", when));
+      end
+      abort_pass();
+      set_sinks(0, 0);
+      model_discard = 0;
+      map_discard = 0;
+    end
+    abandon_report("6", $sformatf("stream transfers after bist_en rises %0.2f ns after an edge, and the waiting command",
+                                  period_ns * phase), name, failures_before, started);
+  endtask
+
+  // Each variant task is called from one place, because Verilator inlines every call.
+  task automatic test_abandon();
+    realtime started = $realtime;
+    real phases [4] = '{0.02, 0.98, 0.5, 0.5};
+    phases[2] = random_fraction();
+    phases[3] = random_fraction();
+    abandon_trailer_held();
+    abandon_map_flowing();
+    abandon_map_held();
+    for (int held = 0; held < 2; held++)
+      abandon_model(held[0]);
+    for (int trailer = 0; trailer < 2; trailer++)
+      abandon_offer_held(trailer[0]);
+    for (int offered = 0; offered < 2; offered++)
+      abandon_restart_pass2(offered[0]);
+
+    // Phases close to either edge and two drawn at random
+    foreach (phases[i])
+      abandon_bist_edges(phases[i]);
+    $display("abandon: %0.1f us simulated", ($realtime - started) / 1000.0);
+  endtask
+
+  // The abandon cases run in a process of their own. Verilator inlines every task call into
+  // the process that makes it, and one process holding every test takes gcc far longer to
+  // compile than two halves.
+  event abandon_start;
+  bit abandon_finished = 0;
+
+  initial begin
+    @(abandon_start);
+    test_abandon();
+    abandon_finished = 1;
+  end
 
   // Core reset in one stage of a pass, then a fresh pass at once
   task automatic core_reset_in_pass(input int stage);
@@ -1681,6 +2400,10 @@ module tradewind_tb;
       "bist": test_bist();
       "errors": test_errors();
       "labels": test_labels();
+      "abandon": begin
+        -> abandon_start;
+        wait (abandon_finished);
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

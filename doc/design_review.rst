@@ -271,14 +271,17 @@ packets, a ring reset of four edges and each step of the command handshake.
        and the command after it started while that result was held. The case was found
        while looking for a test for a surviving mutant of ``mdl_seen``.
      - medium
-     - The done pulse of a result is ignored in the cycle after a pass starts (commit
-       5c9b29a).
-     - bench ``bist``: the held result is accepted from five cycles before to the cycle
-       of the next pass's first ready edge; ``make formal``: ``mdl_seen`` is never high
-       while a pass is active, for ``pass_ctrl`` and ``mdl_out`` with free neighbours
-     - failed on the previous pass sequencer at the start edge only, passes now; the P08
-       layout still holds the previous RTL. The property is proved (unbounded) and fails
-       at step 21 on a patched copy of the previous code (run record F01)
+     - A pass starts only with ``map_valid`` and ``mdl_valid`` low, so a result left on
+       offer is accepted before the next pass starts and its done pulse never reaches
+       it. The pass ends once its own trailer and result have been accepted at the ports.
+     - bench ``bist``: the held result is accepted at offsets of five cycles to none
+       before the next pass's first ready edge, and the pass waits for it; bench
+       ``abandon``, items 4A and 4B; ``make formal``: ``own_outputs_end_pass`` for
+       ``pass_ctrl``, ``mdl_out`` and ``map_out`` with free neighbours
+     - passes on the RTL of commit 99b2bea (all eleven bench runs); the sweep and items
+       4A and 4B fail on the RTL before it. The property is proved (unbounded) and fails
+       at step 35 on a copy whose start ignores ``mdl_valid`` (run record F02). No
+       layout holds this RTL yet
 
 Review of the verification
 --------------------------

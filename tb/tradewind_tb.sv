@@ -10,10 +10,10 @@ module tradewind_tb;
   localparam int MAX_FAILURES = 100;
 
   // bist_en passes a two-flop synchronizer, so a running pass's streams stay ready for this
-  // many rising edges of clk after bist_en rises. A map transfer can still complete one edge
-  // later, the one that was on offer when the pass was abandoned.
+  // many rising edges of clk after bist_en rises. The map port offers nothing new from the
+  // third edge, so with map_ready high its last transfer is at the third.
   localparam int BIST_PASS_EDGES = 4;
-  localparam int BIST_MAP_EDGES = BIST_PASS_EDGES + 1;
+  localparam int BIST_MAP_EDGES = 3;
 
   // Ring registers
   localparam logic [7:0] REG_ID = 8'h00;
@@ -1990,6 +1990,62 @@ module tradewind_tb;
                                                                 : "restarted pass 2 keeps pass 1's kept flags", name, failures_before, started);
   endtask
 
+  // Pass 2's result is taken while its trailer is held on offer, and BIST abandons it before
+  // the trailer is taken. The pass was not over, so the restart must again give what the
+  // uninterrupted pass 2 gives, classified against pass 1's result.
+  task automatic abandon_restart_trailer_held();
+    string name = "flags";
+    string when = "abandon item 5C";
+    int failures_before = failures;
+    realtime started = $realtime;
+    longint limit;
+    longint waited = 0;
+    bit ok;
+    load_case(name, ok);
+    if (ok) begin
+      limit = pass_limit(1, u_vector_source.NEVER_IDLE);
+      configure();
+      set_sinks(0, 0);
+      run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
+      arm_pass(1, ok);
+      map_hold_last = 1;
+      start_source(1, u_vector_source.NEVER_IDLE, 0);
+      ring_command(2);
+      while (waited < limit && !(map_valid && map_last && model_passes_done >= model_goal)) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!(map_valid && map_last) || model_passes_done < model_goal) begin
+        fail($sformatf("%s: after %0d cycles trailer offered %0d, results taken %0d of %0d; expected the trailer held and the result taken",
+                       when, waited, map_valid && map_last, model_passes_done, model_goal));
+      end else begin
+        repeat (random_below(20)) @(negedge clk);
+        raise_bist(random_fraction());
+        repeat (200 + random_below(1000)) @(negedge clk);
+        map_hold_last = 0;
+        wait_bist_done(when);
+        repeat (5) @(negedge clk);
+        bist_en = 1'b0;
+        edge_watch = 0;
+        if (map_passes_done < map_goal)
+          fail($sformatf("%s: pass 2's held trailer was not taken during BIST", when));
+        abort_pass();
+        repeat (10) @(negedge clk);
+
+        arm_pass(1, ok);
+        start_source(1, u_vector_source.NEVER_IDLE, 0);
+        ring_command(2);
+        wait_pass(1, limit, ok);
+        if (failures != failures_before)
+          fail($sformatf("%s: the restarted pass 2 differs from the uninterrupted pass 2 of case %s", when, name));
+      end
+      abort_pass();
+      set_sinks(0, 0);
+      map_hold_last = 0;
+    end
+    abandon_report("5C", "restarted pass 2 keeps pass 1's held model when its trailer was held", name, failures_before, started);
+  endtask
+
   // With a pass running and a command waiting, bist_en rises at a given phase between
   // two edges. The streams take a group at exactly the first BIST_PASS_EDGES edges. The
   // waiting command stays pending through BIST, then runs its own pass.
@@ -2093,6 +2149,7 @@ module tradewind_tb;
       abandon_offer_held(trailer[0]);
     for (int offered = 0; offered < 2; offered++)
       abandon_restart_pass2(offered[0]);
+    abandon_restart_trailer_held();
 
     // Phases close to either edge and two drawn at random
     foreach (phases[i])

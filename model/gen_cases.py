@@ -417,6 +417,27 @@ def case_exhaust():
     return CaseSpec(cfg, CRAFTED_SEED, words, (1, 2), expect=expect)
 
 
+def case_exhaust_drop():
+    # Pickets of three blocks alternate with pickets of two below MIN_SIZE that move on
+    # their own, until the labels run out, so pass 2's fit reads the kept flags of the
+    # highest labels as well.
+    cfg = tm.Config(256, 32, weak_thr=10, strong_thr=30, conf_min=16, min_size=3)
+    kinds = blank(cfg)
+    for band in range(8):
+        kinds[4 * band:4 * band + 3, 0::4] = "s"
+        kinds[4 * band:4 * band + 2, 2::4] = "d"
+    offsets = {"d": (70, -55)}
+
+    def expect(case):
+        first = case.passes[0]
+        assert first.labels_used == 1022 and first.flags["sink_used"]
+        assert not first.kept[916] and first.kept[915] and first.kept[1021]
+        assert case.passes[1].model != case.passes[0].model
+
+    words = crafted_words(cfg, CRAFTED_SEED, kinds, offsets)
+    return CaseSpec(cfg, CRAFTED_SEED, words, (1, 2), expect=expect)
+
+
 def case_noise():
     cfg = tm.Config(128, 16, weak_thr=10, strong_thr=30, conf_min=16, min_size=2)
     kinds = blank(cfg)
@@ -852,6 +873,7 @@ CASE_BUILDERS = {
     "rail": case_rail,
     "chain": case_chain,
     "exhaust": case_exhaust,
+    "exhaust_drop": case_exhaust_drop,
     "noise": case_noise,
     "saturate": case_saturate,
     "bigcount": case_bigcount,

@@ -925,7 +925,7 @@ module tradewind_tb;
   endtask
 
   task automatic test_errors();
-    string names [$] = '{"exhaust", "noise", "saturate"};
+    string names [$] = '{"exhaust", "exhaust_drop", "noise", "saturate"};
     bit ok;
     for (int width = 1; width <= 24; width++)
       names.push_back($sformatf("narrow%0d", width));

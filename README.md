@@ -351,7 +351,14 @@ c90e344. For R5C's timing report, the table's drops read from the count's own bi
 the labeller's loser counts as a tree (commit 60b5d51), the stream port's ready selected
 by accept at the end (commit 04f7cb2) and the segment residual sums as trees (commit
 b6ef060) went in with runs R8 and R9 (-79.2 and -85.2 ps at global route after repair
-against R5C's -111.6 ps, run record `runs/r8-merge-loop.rst`).
+against R5C's -111.6 ps, run record `runs/r8-merge-loop.rst`). The pass end and the BIST
+abandon were changed for failing tests: the bench's `abandon` run and the reworked
+held-result sweep of its `bist` run fail on the RTL before commit 385cc25 and pass on it.
+The pass now ends once the map trailer and the model result have been accepted at the
+ports, `bist_en` passes a two-flop synchronizer, the map and model ports offer nothing new
+once it is seen, the next command waits for a transfer still on offer, and the kept flags
+and the held model change only when a pass completes (a second table of 1,024 kept flags,
+copied on `pass_over`). Run R11 carries this RTL (run record `runs/r11-pass-end.rst`).
 
 ## Using the repository
 

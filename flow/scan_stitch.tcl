@@ -149,13 +149,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # A synchronizer's first stage takes its data from another clock or a reset port
+  # A synchronizer's first stage takes its data from another clock or an asynchronous port
   set last [lindex $flops end]
   set data [[$last findITerm D] getNet]
   set source [driver_of $data]
   set foreign 0
   foreach port [$data getBTerms] {
-    if {[$port getName] in {rst_n ring_rst_n}} {
+    if {[$port getName] in {rst_n ring_rst_n bist_en}} {
       set foreign 1
     }
   }

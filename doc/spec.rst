@@ -423,28 +423,29 @@ strip along the east edge that also holds the map and model output registers. Th
 node lies along the north edge.
 
 The core is sized for the routed netlist from the synthesized one (figures of commit
-9b0a95a):
+385cc25, whose kept flags have a second table of 1,024 flops):
 
 =====================================  ============
 item                                   area (um2)
 =====================================  ============
-standard cells, as synthesized         13,306
-growth of every flop into its scan     1,172
+standard cells, as synthesized         13,683
+growth of every flop into its scan     1,247
 flop
-growth to the routed netlist, 17% of   2,461
-the above
+growth to the routed netlist, 15.5%    2,314
+of the above
 a buffer at each port                  78
 nine SRAM macros                       7,263
-total                                  24,280
+total                                  24,585
 =====================================  ============
 
-The growth is what the runs measured: repair, the clock tree and hold buffers added
-16.6% to the scan netlist's cells in P13 after the tree. At 54% utilization, with 0.22%
-of the rows taken by taps, the core needs 45,150 um2. With the west and east edges 1.4
-times the others and a margin of eight rows (2.16 um) on every side, the die is
-183.60 x 257.04 um (47,192 um2) and the core 179.28 x 252.72 um. The width is a multiple
-of 1.35 um, so that 1.4 times it is a whole number of rows. Run P15 read 50.0% after
-placement and 54.0% after global route.
+The growth is what the runs measured: R10 added 15.1% to the scan netlist's cells up to
+global route, and P15, sized with 17%, read 53.5% once routed against the 54% planned.
+At 54% utilization, with 0.22% of the rows taken by taps, the core needs 45,713 um2. The
+west and east edges are 1.4 times the others and the core keeps a margin of eight rows
+(2.16 um) on every side. The ratio is exact only at multiples of 1.35 um, a step of
+1.9% in area, so the die takes the first whole number of sites whose height in whole rows
+gives the core and holds the ratio within 0.05%: 184.52 x 258.39 um (47,678 um2, ratio
+1.4003), with a core of 180.20 x 254.07 um.
 
 The keep-out is 15 x 15 um with no cells and M1 to M4 obstructed. It stands at the
 table zone's east side, its east edge 6.1 um from the inner bank column, which leaves a

@@ -79,15 +79,24 @@ Closed:
 - Specification, interface, unit and power documents, integration notes; the review
   table with every finding's test or run and what it has shown (rows O1 to B5, R1 to
   R12, V1 to V3 and L1 to L6).
-- Bit-exact reference model with its own tests, and 50 generated bench cases.
+- Bit-exact reference model with its own tests, and 51 generated bench cases.
+- The pass end and the BIST abandon: the pass ends once its map trailer and model result
+  have been accepted at the ports, `bist_en` passes a two-flop synchronizer, an abandoned
+  pass offers nothing new and leaves the held model and the kept flags as they were, and
+  the next command waits for a transfer still on offer. The bench's `abandon` run (fourteen
+  cases) and the `bist` run's held-result sweep fail on the RTL before commit 385cc25 and
+  pass on it. `make formal` proves five pass-end properties for the sequencer and both
+  output units, and each fails on its own bad input (run record F02). No layout past
+  global placement holds this RTL yet (run R11).
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
-  ten bench runs. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
+  eleven bench runs. Sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` pass
+  at commit 533fa2a (lines 99.28%, branches 97.94%, mutants 27 of 30 and 19 of 20), and
+  the case `exhaust_drop` after it fails on a hand copy of the survivor in the kept flags. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
   and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
   and in the whole run on P15, and `design`, `bench`, `coverage` and `mutants` again in
   CI's fresh clone of f3808f2, with the preview changes of run record A02, and in CI's
   fresh clone of c90e344, with the labeller's window select (lines 99.27%, branches
-  97.92%, mutants 26 of 30 and 19 of 20 in control logic). `make formal` proves the pass sequencer's `mdl_seen`
-  invariant (run record F01).
+  97.92%, mutants 26 of 30 and 19 of 20 in control logic).
 - On P15's routed database, in the whole sign-off run: `rtl`, `equiv`, `gatesim` (BIST
   included), `crossings`, `structure`, `size`, `placement`, `macros`, `grid`, `power`,
   `parasitics`, `corners`, `lock` and `rebuilt` pass.
@@ -259,17 +268,16 @@ Open (each in `signoff/pending` with its figure, or below):
   the rail, with 18 such cycles, is 907 groups in 1,000 cycles. The specification's
   Throughput section gives the rate by pattern.
 - Static drop at 1.25 times full-load power against 3% has not been run.
-- Mutants: `signoff run signoff/tradewind.toml --only mutants -j 4` at commit 4b74174
-  catches 26 of 30 in the whole draw (bar 26) and 19 of 20 in control logic (bar 14).
-  Before that commit's labeller cases (`wide_merges`, `shared_winner`, `arch_winners`) the
-  same draw caught 26 and 16; the cases catch the stuck pending count, `holds_winner` link
-  and winner order. With case `pair_drop` (commit 165b41a) the draw is unchanged, and the
-  same five survive: `--only bench,coverage,mutants -j 2` passes in 867 s, with 26 of 30,
-  19 of 20, lines 99.27% and branches 97.93%. The reasons:
-  - `mdl_seen` stuck low in the pass sequencer changes nothing at the ports. `make formal`
-    (run record F01) proves that `mdl_seen` is never high during a pass, for the sequencer
-    and the model output unit with free neighbours, so `pass_end` never reads it. The same
-    property fails at step 21 on a patched copy of the code before review row R12's fix.
+- Mutants: sign-off's draw follows the RTL. At commit 533fa2a (`--only
+  lock,design,bench,coverage,mutants -j 8`) it catches 27 of 30 in the whole draw (bar
+  26) and 19 of 20 in control logic (bar 14). `mdl_seen` stuck low, a survivor of the
+  earlier draws, is caught by the `abandon` run, because a pass can now take its result
+  before its trailer. Two mutants of the new RTL survived a first run and got cases:
+  `!bist_sync` stuck high at the map and model ports (item 2A now allows no map transfer
+  after the third edge) and `trailer_seen_next` stuck high (item 5C). Label 916's flag in
+  the resolve's table stuck high survives in that run, because no case read back so high
+  a label with its component dropped. Case `exhaust_drop` (commit d835959) does, and fails
+  on a hand copy of that fault. The others, and why they survive:
   - The labeller compare `reference_less[6][3]` (a label at P[8] of the group before
     below one at P[2..3]) is read only when W and a merge-pair winner, or both winners,
     select those two labels in the next group. The P[8] block is the next group's P[0],
@@ -283,7 +291,8 @@ Open (each in `signoff/pending` with its figure, or below):
     is a label of the group before seen again past the P[8] column. We found no frame
     that gives this with the P[8] label the smaller, and neither did about 1,200 random
     frames that overflow the table. Argued, not proved.
-  - The banks' `write_ok` compare against an access in flight (inverted in the draw): it
+  - The banks' `write_ok` compare against an access in flight (inverted in an earlier
+    draw, not in this one): it
     is read only while `write_valid` is high, in `RES_WRITE`, which starts one cycle after
     the registered `sweep_done` of the parent's read. By then the bank's read pipeline is
     empty, because the sweep has one read out at a time, an eviction needs an intake or
@@ -403,7 +412,7 @@ own checks were seen to fail.
 and the project's own checks are make targets: `check-floorplan`, `check-gating`,
 `reset-xsim`, `scan-shift`, `sram-idle`, `power-ratio` and `hot-spot`, each with
 `CHECK_DB=build/flow/final.odb` for the final database. `make formal` runs the
-SymbiYosys proof of run record F01, outside CI.
+SymbiYosys proofs of run record F02, outside CI.
 
 `make views` writes the hand-off views into `build/views/` from the final database: the
 GDS, an abstract LEF, Liberty models at SS, TT and FF, the netlist, the SPEF and each
@@ -421,7 +430,7 @@ the views and what the chip must meet.
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches |
-| `formal/` | the proof of the pass sequencer's `mdl_seen` invariant |
+| `formal/` | pass-end proofs of the sequencer and the output units, with their bad inputs |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis and layout scripts, one per stage |
 | `scripts/` | the project's own checks |

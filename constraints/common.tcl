@@ -82,8 +82,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # BIST request
 # An asynchronous level from the test controller, caught by a two-flop synchronizer on
-# clk. Only the synchronizer's output is used, so the bound only keeps the edge within
-# a core period.
+# clk. Only the synchronizer's output is used. The input delay only ties the pin to clk
+# so that the path is checked at all, and the bound keeps the edge within a core period.
+set_input_delay {*}$core 0 [get_ports bist_en]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports bist_en] -to [get_pins u_bist_sync.stage1_q*/D]
 # A synchronizer's first stage needs no hold check
 set_false_path -hold -from [get_ports bist_en] -to [get_pins u_bist_sync.stage1_q*/D]

@@ -11,8 +11,7 @@ proc read_constraints {sdc} {
   }
 }
 
-# Only the asynchronous inputs may lack an input delay: the two resets, and bist_en,
-# which only its synchronizer reads
+# Only the two asynchronous resets may lack an input delay
 proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose
@@ -25,7 +24,7 @@ proc check_constraints {} {
       if {![string match "input ports missing*" $section]} {
         lappend missing $section
       }
-    } elseif {[string match "input ports missing*" $section] && [string trim $line] ni {"" rst_n ring_rst_n bist_en}} {
+    } elseif {[string match "input ports missing*" $section] && [string trim $line] ni {"" rst_n ring_rst_n}} {
       lappend missing "input delay on [string trim $line]"
     }
   }

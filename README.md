@@ -59,7 +59,7 @@ flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`).
 | throughput | each lane takes one block per cycle, so a 50 MP pass takes about 98,000 cycles, plus one cycle for each group that needs more than two merges: 1000 on the bench's rate, which counts those cycles as groups; sign-off's goal holds only the busy workload, to at least 995 | busy workload 999; missed on the bench's other scenes: fence 568, holes 640, rail 338, chain 952 (scenes in the open item below) | sign-off `bench` at commit 716f373 |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
 | utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
-| outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400 | P15 |
+| outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400; R11, with the second table of kept flags: die 184.52 x 258.39 um (47,678 um2), core 180.20 x 254.07 um, ratio 1.4003 | P15, R11 |
 | keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +24.2, +20.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`) | P15 |
 | signal layers | M1 to M7 | M2 to M7, the tree on M4 to M7 | P15 |
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
@@ -89,9 +89,9 @@ Closed:
   output units, and each fails on its own bad input (run record F02). No layout past
   global placement holds this RTL yet (run R11).
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
-  eleven bench runs. Sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` pass
-  at commit 533fa2a (lines 99.28%, branches 97.94%, mutants 27 of 30 and 19 of 20), and
-  the case `exhaust_drop` after it fails on a hand copy of the survivor in the kept flags. Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
+  eleven bench runs. Sign-off's `design`, `bench`, `coverage` and `mutants` pass in CI's
+  fresh clone of commit 10c1901 (lines 99.28%, branches 97.94%, mutants 28 of 30 and 19
+  of 20). Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
   and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
   and in the whole run on P15, and `design`, `bench`, `coverage` and `mutants` again in
   CI's fresh clone of f3808f2, with the preview changes of run record A02, and in CI's
@@ -121,6 +121,10 @@ Closed:
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 
 Open (each in `signoff/pending` with its figure, or below):
+- The RTL of commit 385cc25, with the pass end and BIST mends, and its constraints are in
+  no routed database, so every layout figure below is of the RTL before it, and no whole
+  sign-off run has been made on it. Run R11 takes it through the flow of commit 7417448
+  (run record `runs/r11-pass-end.rst`).
 - Setup at SS: -415.5 ps on P15 from the line memory's forward register to the table's
   queue, with the table, the statistics unit and the labeller worst. P15 went from -104.9 ps
   after the tree to -376.6 ps at global route with the default net order. P16 routes P15's
@@ -268,16 +272,15 @@ Open (each in `signoff/pending` with its figure, or below):
   the rail, with 18 such cycles, is 907 groups in 1,000 cycles. The specification's
   Throughput section gives the rate by pattern.
 - Static drop at 1.25 times full-load power against 3% has not been run.
-- Mutants: sign-off's draw follows the RTL. At commit 533fa2a (`--only
-  lock,design,bench,coverage,mutants -j 8`) it catches 27 of 30 in the whole draw (bar
-  26) and 19 of 20 in control logic (bar 14). `mdl_seen` stuck low, a survivor of the
+- Mutants: sign-off's draw follows the RTL. CI's run at commit 10c1901 catches 28 of 30
+  in the whole draw (bar 26) and 19 of 20 in control logic (bar 14). `mdl_seen` stuck low, a survivor of the
   earlier draws, is caught by the `abandon` run, because a pass can now take its result
-  before its trailer. Two mutants of the new RTL survived a first run and got cases:
+  before its trailer. Three mutants of the new RTL survived a first run at commit 533fa2a and got cases:
   `!bist_sync` stuck high at the map and model ports (item 2A now allows no map transfer
-  after the third edge) and `trailer_seen_next` stuck high (item 5C). Label 916's flag in
-  the resolve's table stuck high survives in that run, because no case read back so high
-  a label with its component dropped. Case `exhaust_drop` (commit d835959) does, and fails
-  on a hand copy of that fault. The others, and why they survive:
+  after the third edge), `trailer_seen_next` stuck high (item 5C), and label 916's flag
+  in the resolve's table stuck high, since no case read back so high a label with its
+  component dropped (case `exhaust_drop`, commit d835959). The others, and why they
+  survive:
   - The labeller compare `reference_less[6][3]` (a label at P[8] of the group before
     below one at P[2..3]) is read only when W and a merge-pair winner, or both winners,
     select those two labels in the next group. The P[8] block is the next group's P[0],

@@ -90,8 +90,9 @@ Keep-out and thermal sensor
 The keep-out is a 15 x 15 um square with no cells, no taps and obstructions on M1 to M4.
 The floorplan script places its bottom edge a twentieth of the core height above the
 core's centre, and its east edge 6.08 um (a macro halo and a 5 um lane of rows) west of
-the inner column of statistics banks. In the current floorplan its centre lies 24.2 um east
-and 20.2 um north of the core centre (run P15). In P10a it covered x 85.914 to 100.914 um
+the inner column of statistics banks. In the current floorplan its centre lies 24.6 um east
+and 20.3 um north of the core centre (run R11; 24.2 and 20.2 um in P15, whose views were
+delivered). In P10a it covered x 85.914 to 100.914 um
 and y 150.390 to 165.390 um, 3.6 um east and 32.2 um north of the core centre. The abstract repeats its M1 to M4
 rectangles inside the whole-layer obstructions, so that the chip's flow can find it.
 

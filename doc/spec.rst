@@ -445,14 +445,14 @@ west and east edges are 1.4 times the others and the core keeps a margin of eigh
 (2.16 um) on every side. The ratio is exact only at multiples of 1.35 um, a step of
 1.9% in area, so the die takes the first whole number of sites whose height in whole rows
 gives the core and holds the ratio within 0.05%: 184.52 x 258.39 um (47,678 um2, ratio
-1.4003), with a core of 180.20 x 254.07 um.
+1.4004), with a core of 180.20 x 254.07 um.
 
 The keep-out is 15 x 15 um with no cells and M1 to M4 obstructed. It stands at the
 table zone's east side, its east edge 6.1 um from the inner bank column, which leaves a
 lane of rows for the cells that drive the banks' pins, and its bottom edge a twentieth
-of the core height above the centre. Its centre lies 24.2 um east and 20.2 um north of
+of the core height above the centre. Its centre lies 24.6 um east and 20.3 um north of
 the core centre. The table's registers, the labeller's window and merge pair registers,
-and the gates that feed only them, are placed in a fence of 52.8 x 121.5 um around the
+and the gates that feed only them, are placed in a fence of 56.6 x 125.0 um around the
 keep-out at 50% density during global placement, because the merge loop broadcasts over
 the whole table. A channel of 14 um of rows is kept beside every macro except between
 the two bank columns, so that each row gets its taps, and each macro has a halo of

@@ -59,8 +59,8 @@ flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`).
 | throughput | each lane takes one block per cycle, so a 50 MP pass takes about 98,000 cycles, plus one cycle for each group that needs more than two merges: 1000 on the bench's rate, which counts those cycles as groups; sign-off's goal holds only the busy workload, to at least 995 | busy workload 999; missed on the bench's other scenes: fence 568, holes 640, rail 338, chain 952 (scenes in the open item below) | sign-off `bench` at commit 716f373 |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
 | utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
-| outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400; R11, with the second table of kept flags: die 184.52 x 258.39 um (47,678 um2), core 180.20 x 254.07 um, ratio 1.4003 | P15, R11 |
-| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +24.2, +20.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`) | P15 |
+| outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400; R11, with the second table of kept flags: die 184.52 x 258.39 um (47,678 um2), core 180.20 x 254.07 um, ratio 1.4004 (`scripts/check_floorplan.tcl` on CI's placement) | P15, R11 |
+| keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +24.2, +20.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`); R11's floorplan at +24.6, +20.3 um | P15, R11 |
 | signal layers | M1 to M7 | M2 to M7, the tree on M4 to M7 | P15 |
 | SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
 | clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |

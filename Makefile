@@ -177,19 +177,17 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # The README's test command, which CI runs on a clean checkout
-# CI's placement keeps one repair call, because the floorplan check's utilization
-# counts its buffers (51.99% without it, against the floor of 52%). The early check
-# reads the global placement, so it runs beside legalization and repair.
-# Synthesis runs alone before the sign-off checks start, because it is
-# single-threaded and on the flow's critical path. On six cores it took 542 s
-# beside the mutants and 163 s alone.
+# CI's placement makes no timing repair call: the floorplan check holds placed
+# utilization to 50.5% within two points, and at commit 1ff8ca3 one call took 13 of
+# CI's 36 minutes for 0.3 points. The function checks start beside synthesis, which
+# is single-threaded, and the early check reads the global placement, so it runs
+# beside legalization.
 SIGNOFF_CORES := 8
 
 .PHONY: ci ci-model ci-function ci-early
 ci:
 	$(MAKE) ci-model
-	$(MAKE) synth CI_PLACEMENT=1
-	$(MAKE) -k -j 3 ci-function ci-flow ci-early CI_PLACEMENT=1 REPAIR_CALLS=1
+	$(MAKE) -k -j 3 ci-function ci-flow ci-early CI_PLACEMENT=1 REPAIR_CALLS=0
 
 ci-model:
 	python3 -m pytest -q model/test_model.py

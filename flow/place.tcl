@@ -68,7 +68,7 @@ report_summary "placement before repair"
 # moves stop gaining, yet a new call on the legalized placement finds more (P12h:
 # -113, -70, -55, -51 and -48 ps after the first five calls), so calls repeat until
 # one gains less than 2 ps, at most six times. CI, which checks the placement and
-# not its timing, sets REPAIR_CALLS to 1.
+# not its timing, sets REPAIR_CALLS to 0.
 set calls [expr {[info exists ::env(REPAIR_CALLS)] ? $::env(REPAIR_CALLS) : 6}]
 set slack_before [worst_slack -max]
 for {set call 1} {$call <= $calls} {incr call} {

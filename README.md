@@ -388,7 +388,7 @@ It runs the model's tests and checks that the generated cases are current, sign-
 `scripts/check_floorplan.tcl`, and sign-off's early check on the placed database. CI's
 flow builds in `build/ci/` (`CI_PLACEMENT=1`) and places without the timing- and
 routability-driven pass, since it checks the placement and not its timing. It makes no
-timing repair call (`REPAIR_CALLS=0`, one call from commit a166cf2 to 1ff8ca3), and the
+timing repair call (`REPAIR_CALLS=0`, one call from commit 2f04ec3 to 1ff8ca3), and the
 function checks run beside synthesis. It passed in 1,203 s in a fresh clone of commit cdf80a9
 with an empty HOME, on five pinned cores beside a detailed route of ten threads, in 920 s
 at commit c496a04 on six pinned cores beside a route of eight threads, and in

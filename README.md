@@ -71,7 +71,7 @@ flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`).
 | SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
 | DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
-| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 2,174 s at commit 1ff8ca3 on a slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
+| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 1,544 s at commit e06b110, with no repair call in CI's placement and the function checks beside synthesis (646 s), on nine pinned cores beside R11's global placement on the other six, and 2,174 s at commit 1ff8ca3 on that slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
 
 ## Status
 
@@ -90,8 +90,8 @@ Closed:
   global placement holds this RTL yet (run R11).
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   eleven bench runs. Sign-off's `design`, `bench`, `coverage` and `mutants` pass in CI's
-  fresh clones of commits 10c1901 and 1ff8ca3 (lines 99.28%, branches 97.94%, mutants 28
-  of 30 and 19 of 20). Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
+  fresh clones of commits 10c1901, 1ff8ca3 and e06b110 (lines 99.28%, branches 97.94%,
+  mutants 28 of 30 and 19 of 20). Sign-off `design`, `bench`, `coverage` (lines 99.15%, branches 97.82%)
   and `mutants` (26 of 30, control logic 19 of 20) pass in CI's fresh clone of c496a04
   and in the whole run on P15, and `design`, `bench`, `coverage` and `mutants` again in
   CI's fresh clone of f3808f2, with the preview changes of run record A02, and in CI's
@@ -116,8 +116,9 @@ Closed:
 - CI in 1,087 s at commit 4c3b09a, 999 s at commit bfae477, 973 s at commit 631432e and
   1,018 s at commit b6ef060, the RTL of runs R8 and R9, and 1,009 s at commit 3e4ee8e
   (1,206 s, 1,336 s, 1,643 s and 961 s at f3808f2, fc65569, b8e95df and c90e344 on five
-  to eight cores beside other runs), and at commit 1ff8ca3, the RTL of run R11, in
-  2,174 s, over the 20-minute aim, on a slower machine with nine cores: the flow through placement for its structural checks,
+  to eight cores beside other runs), and at commits 1ff8ca3 and e06b110, the RTL of run
+  R11, in 2,174 s and 1,544 s, over the 20-minute aim, on a slower machine with nine
+  cores: the flow through placement for its structural checks,
   without the timing- and routability-driven pass, and each of its four structural
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 

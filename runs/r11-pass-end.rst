@@ -1,0 +1,92 @@
+R11: the pass end and BIST mends through the flow
+==================================================
+
+R11 is the RTL of commit 385cc25 from synthesis through main's flow and constraints of
+commit 7417448. The RTL ends a pass once its map trailer and model result have been
+accepted at the ports, puts ``bist_en`` through a two-flop synchronizer, offers nothing new
+at the map and model ports once the synchronized ``bist_en`` is seen, and keeps a second
+table of the 1,024 kept flags, which the resolve writes and which is copied over the
+lookup table when a pass completes. ``constraints/func.sdc`` no longer holds ``bist_en``
+by case analysis, and ``constraints/common.tcl`` bounds its path to the synchronizer.
+
+Area and outline
+----------------
+
+The second table adds 1,024 flops. Synthesis gave 13,682.7 um2 of cells against main's
+13,337.3 um2 (commit 716f373), and 1,247.0 um2 of scan growth against 1,172.2::
+
+   Floorplan: cells 13682.7, scan growth 1247.0, repair 2314.1, port buffers 77.6, macros 7263.2 um2, taps 0.22% of the core
+
+With the growth of 17% and the die on multiples of 1.35 um, the outline came to
+186.30 x 260.82 um (48,591 um2) on the first synthesis of this RTL, over the
+specification's 47,700 um2. R10 measured 15.1% from the scan netlist to global route, and
+P15 read 53.5% routed with 17% planned, so the floorplan now plans 15.5%. The die steps
+by whole sites and whole rows, and the ratio may stand up to 0.05% off 1.4::
+
+   Floorplan: die 184.52 x 258.39 um, core 180.20 x 254.07 um
+
+That is 47,678 um2, 22 um2 inside the limit, with a ratio of 1.4003.
+
+``scripts/check_floorplan.tcl`` on CI's placement of this RTL reads::
+
+   utilization          pass  50.3% of the core against 50.5% placed
+   outline              pass  184.52 x 258.39 um, ratio 1.4004
+   keep-out             pass  15.00 x 15.00 um at +24.6, +20.3 um from the centre, obstructed on M1 M2 M3 M4, 0 cells inside
+   scan-chains          pass  17105 of 17105 scan flops on 16 chains
+
+The constraint on ``bist_en``
+-----------------------------
+
+The first attempt of R11, with the constraints of commit 385cc25, ran global placement for
+5,877 s and then stopped in the flow's own constraint check, before it wrote its
+database::
+
+   Warning: There are 3 input ports missing set_input_delay.
+     bist_en
+   Warning: There is 1 unconstrained endpoint.
+     u_bist_sync.stage1_q$_DFF_PN0_/D
+   Error: place_global.tcl, 39 check_setup: input delay on bist_en, unconstrained endpoint
+
+With ``bist_en`` free in func and no input delay, its path to the synchronizer had no
+clock, so the bound of ``set_max_delay`` did not make the endpoint constrained. CI's run at
+commit 10c1901 failed on the same check in its placement (the function checks passed,
+mutants 28 of 30). ``constraints/common.tcl`` now gives the pin a zero input delay on
+``clk``, which only ties the path to a clock, and keeps the 1 ns bound and the hold
+exception (commit 7417448). CI's placement then passed the check, and sign-off's early
+check on it passed ``sdc`` (33 items), ``constrained`` (26) and ``exceptions`` (3). The
+second attempt of R11 started from the same synthesis and floorplan.
+
+Placement
+---------
+
+The second attempt's global placement took 5,697 s on six pinned cores (the first, which
+shared its cores for its first hour, 5,877 s), against about 45 minutes for R9's on the
+previous machine. After legalization, before the setup repair, placement read::
+
+   Timing, placement before repair
+   wns max -486.14
+   tns max -382696.62
+   worst slack min 18.46
+   u_labeler.u_alt         4548    -486.1      821    -128.18
+   u_labeler               2433    -484.4      383    -104.06
+
+The repair calls followed. The first took about 25 minutes and ended at -75.6 ps::
+
+   Place: repair call 1, worst slack -75.6 ps
+
+The second was still running at this stop, near -52 ps.
+
+Checks on this RTL
+------------------
+
+- Function sign-off in CI's fresh clones of commits 10c1901, 1ff8ca3 and e06b110: design
+  14 of 14, bench 15 of 15 (eleven runs), coverage lines 99.28% and branches 97.94%,
+  mutants 28 of 30 and 19 of 20. The bench's rates are main's: busy workload 999, fence
+  568, holes 640, rail 338, chain 952 permille.
+- ``make formal`` (run record F02) and the ctrl unit bench, seeds 1, 4 and 7 on this
+  RTL and 1 to 8 on the RTL before its last two sequencer changes.
+- ``scripts/check_floorplan.tcl`` on CI's placement, above.
+
+Not run: the tree stage, global and detailed route, power, hot spot, IR and any sign-off
+check on a layout of this RTL. Whether the 1,024 new flops, which change only at the end
+of a pass, move the preview and idle figures was not measured.

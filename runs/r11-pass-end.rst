@@ -25,7 +25,9 @@ by whole sites and whole rows, and the ratio may stand up to 0.05% off 1.4::
 
    Floorplan: die 184.52 x 258.39 um, core 180.20 x 254.07 um
 
-That is 47,678 um2, 22 um2 inside the limit, with a ratio of 1.4003.
+That is 47,678 um2, 22 um2 inside the limit, with a ratio of 1.4004 as the floorplan
+check reads it. The picture of this floorplan is ``runs/r11_floorplan.png``: the SRAMs in
+blue, the label table's fence in red and the keep-out hatched.
 
 ``scripts/check_floorplan.tcl`` on CI's placement of this RTL reads::
 

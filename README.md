@@ -33,7 +33,8 @@ gives P15's figures and, where it says so, P16's.
 
 ## Targets and results
 
-Bench figures are from commit 5c9b29a and CI's run at commit c496a04. Layout figures
+Bench figures are from CI's runs at commits 1ff8ca3 and e06b110, main's RTL, where a row
+names no other run. Layout figures are of the RTL before commit 385cc25, except R11's, and
 name their run: P15 is the flow of commit a67e08a (floorplan trial branch `fp-b1`, the
 same scripts apart from CI's placement switch) from P13's synthesized netlist of commit
 9b0a95a's RTL; C3 is `make correlation` on P15's tree-stage database; P10a is the last
@@ -50,7 +51,9 @@ those trees with cloned clock gates (run record `runs/r5-hold-broadcast-gates.rs
 R8 and R9 run from synthesis to global route through main's flow of commit 50f5904 with
 the RTL of commits 04f7cb2 and b6ef060, the merge loop, port ready and segment sums, and
 R10 is R9's placement through the tree stage with the ungated branches trimmed, main's
-flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`).
+flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`). R11 is main's RTL of
+commit 385cc25, the pass end and BIST mends, from synthesis through main's flow of commit
+7417448 (run record `runs/r11-pass-end.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|

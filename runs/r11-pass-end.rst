@@ -72,11 +72,35 @@ previous machine. After legalization, before the setup repair, placement read::
    u_labeler.u_alt         4548    -486.1      821    -128.18
    u_labeler               2433    -484.4      383    -104.06
 
-The repair calls followed. The first took about 25 minutes and ended at -75.6 ps::
+The repair calls followed, about 25, 10 and 10 minutes long, until one gained less than
+2 ps::
 
    Place: repair call 1, worst slack -75.6 ps
+   Place: repair call 2, worst slack -41.6 ps
+   Place: repair call 3, worst slack -41.3 ps
+   Timing, placement after repair
+   wns max -41.29
+   tns max -585.09
+   u_labeler               2433     -41.3       36      -0.57
+   top                     4539     -10.2        1      -0.01
+   Design area 23110 um^2 50% utilization.
 
-The second was still running at this stop, near -52 ps.
+That is within the placement bar of 5% of the period, but R9 placed at -12.5 ps. The worst
+path is the stall into the labeller's window, 969 ps of data through 30 cells, of which
+the first 335 ps are ``stall_kept`` and its broadcast::
+
+   stall_kept$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)           87.7
+   _093168_/Y (AND4x2_ASAP7_75t_SL)                    169.7
+   broadcast_buf_198/Y (BUFx12f_ASAP7_75t_SL)          262.9
+   broadcast_buf_1208/Y (BUFx12f_ASAP7_75t_SL)         334.9
+   ...
+   u_labeler.window_linked[8]$_DFF_P_/D                969.0
+   slack (VIOLATED)                                    -41.3
+
+``stall_kept`` is a register of the kept-flag unit, which now holds both tables and is
+placed in the south-west (``runs/r11_place.png``, the ring of the lower west corner),
+while the window lies in the table's fence at the centre. Whether the larger unit moved
+away from the labeller was not compared with R9's placement, whose database is gone.
 
 Checks on this RTL
 ------------------
@@ -89,6 +113,6 @@ Checks on this RTL
   RTL and 1 to 8 on the RTL before its last two sequencer changes.
 - ``scripts/check_floorplan.tcl`` on CI's placement, above.
 
-Not run: the tree stage, global and detailed route, power, hot spot, IR and any sign-off
+At this stop the tree stage was running. Not run: global and detailed route, power, hot spot, IR and any sign-off
 check on a layout of this RTL. Whether the 1,024 new flops, which change only at the end
 of a pass, move the preview and idle figures was not measured.

@@ -140,16 +140,33 @@ after the tree, before repair       -308.4 ps, -75.5 ns  -218.6 ps, -95.0 ns
 after the trim                      -284.3 ps, -54.7 ns  -218.6 ps, -76.6 ns
 after useful skew                   -298.1 ps, -53.6 ns  -191.4 ps, -52.1 ns
 after the tree's setup repair       not in the record    -90.3 ps, -37.3 ns
-after the tree and its repair       -118.3 ps, -39.5 ns  not reached
+after the tree and its repair       -118.3 ps, -39.5 ns  -90.3 ps, -36.1 ns
+hold at the stage end               not in the record    +8.7 ps
+port registers from the mean        not in the record    56.1 ps
+cell and macro area                 not in the record    24,603 um2 (54%)
 ==================================  ===================  ===================
 
 The trim took out 8 buffers, as in R10, and the flags' gate, which now feeds both
 tables, kept its 9. The hold repair that followed started from -84.0 ps at a scan input
 and then held one pin, the scan input of ``u_stats.g_bank[3].u_engine.result_large``, at
 -32.8 ps for over 1,500 iterations while it added buffers elsewhere, the loop that
-``flow/hold_mend.tcl`` bounds by buffer count. On this machine that bound is far off in
-time.
+``flow/hold_mend.tcl`` bounds by buffer count. It ended at its bound and left no pin for
+the mend (worst hold 12.1 ps), and the shift repair took its -124.4 ps to 15.0 ps. The
+stage took 5,334 s and ended with::
 
-Not run: the rest of the tree stage, global and detailed route, power, hot spot, IR and any sign-off
+   Timing, after the tree and repair
+   wns max -90.28
+   tns max -36077.00
+   worst slack min 8.67
+   u_labeler               2433     -90.3      258      -9.88
+   u_stats                 9518     -69.4      220      -4.60
+   Port registers: 980 on clk, mean 541.5 ps, worst 123.2 ps from it before and 56.1 after, 72 moves tried
+   Design area 24603 um^2 54% utilization.
+
+R11 leaves the tree 28.0 ps and 3.4 ns better than R10, at 9.0% of the period short. The
+port registers stay 56.1 ps from the mean against sign-off's 50. Global route started at
+13:30 and had not ended at this stop.
+
+Not run: global and detailed route, power, hot spot, IR and any sign-off
 check on a layout of this RTL. Whether the 1,024 new flops, which change only at the end
 of a pass, move the preview and idle figures was not measured.

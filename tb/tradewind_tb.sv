@@ -1575,11 +1575,24 @@ module tradewind_tb;
     repeat (100) @(negedge clk);
   endtask
 
-  task automatic abandon_report(input string item, input string what, input string name,
-                                input int failures_before, input realtime started);
-    bit ok = failures == failures_before;
+  // Each case opens by loading its frame and settling the sinks, and reports its own result
+  int abandon_failures_before;
+  realtime abandon_started;
+
+  task automatic abandon_open(input string name, output bit ok);
+    abandon_failures_before = failures;
+    abandon_started = $realtime;
+    load_case(name, ok);
+    if (ok) begin
+      configure();
+      set_sinks(0, 0);
+    end
+  endtask
+
+  task automatic abandon_report(input string item, input string what, input string name);
+    bit ok = failures == abandon_failures_before;
     $display("abandon: item %s, %s (case %s): %0s, %0.1f us simulated", item, what, name,
-             ok ? "matches" : "fails", ($realtime - started) / 1000.0);
+             ok ? "matches" : "fails", ($realtime - abandon_started) / 1000.0);
     if (!ok)
       reset_both_domains();
   endtask
@@ -1588,16 +1601,12 @@ module tradewind_tb;
   task automatic abandon_trailer_held();
     string name = "narrow16";
     string when = "abandon item 1";
-    int failures_before = failures;
-    realtime started = $realtime;
     longint limit;
     longint waited = 0;
     bit ok;
-    load_case(name, ok);
+    abandon_open(name, ok);
     if (ok) begin
       limit = pass_limit(0, u_vector_source.NEVER_IDLE);
-      configure();
-      set_sinks(0, 0);
       arm_pass(0, ok);
       map_repeats = 1;
       model_repeats = 1;
@@ -1624,7 +1633,7 @@ module tradewind_tb;
       abort_pass();
       map_hold_last = 0;
     end
-    abandon_report("1", "next command waits for the trailer", name, failures_before, started);
+    abandon_report("1", "next command waits for the trailer", name);
   endtask
 
   // BIST with map_ready high: after the abandon only the transfer on offer may complete, and the
@@ -1632,16 +1641,12 @@ module tradewind_tb;
   task automatic abandon_map_flowing();
     string name = "passes";
     string when = "abandon item 2A";
-    int failures_before = failures;
-    realtime started = $realtime;
     int target;
     int late [$];
     longint waited = 0;
     bit ok;
-    load_case(name, ok);
+    abandon_open(name, ok);
     if (ok) begin
-      configure();
-      set_sinks(0, 0);
       arm_pass(0, ok);
       model_armed = 0;
       start_source(0, u_vector_source.NEVER_IDLE, 0);
@@ -1667,7 +1672,7 @@ module tradewind_tb;
         bist_en = 1'b0;
         repeat (10) @(negedge clk);
         map_discard = 0;
-        if (failures == failures_before) begin
+        if (failures == abandon_failures_before) begin
           run_case("small", u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
           if (!ok)
             fail($sformatf("%s: the pass after the abandon did not give its own map and result", when));
@@ -1675,7 +1680,7 @@ module tradewind_tb;
       end
       abort_pass();
     end
-    abandon_report("2A", "no map transfer after the abandon but the one on offer", name, failures_before, started);
+    abandon_report("2A", "no map transfer after the abandon but the one on offer", name);
   endtask
 
   // BIST with map_ready low through it and the next command: the offered transfer comes first,
@@ -1684,15 +1689,11 @@ module tradewind_tb;
     string name = "passes";
     string next_name = "narrow24";
     string when = "abandon item 2B";
-    int failures_before = failures;
-    realtime started = $realtime;
     int target;
     longint waited = 0;
     bit ok;
-    load_case(name, ok);
+    abandon_open(name, ok);
     if (ok) begin
-      configure();
-      set_sinks(0, 0);
       arm_pass(0, ok);
       model_armed = 0;
       start_source(0, u_vector_source.NEVER_IDLE, 0);
@@ -1737,7 +1738,7 @@ module tradewind_tb;
       abort_pass();
       set_sinks(0, 0);
     end
-    abandon_report("2B", "next pass's map begins with its own group 0", name, failures_before, started);
+    abandon_report("2B", "next pass's map begins with its own group 0", name);
   endtask
 
   // BIST during the solve. No result may be offered for the abandoned pass, and the
@@ -1746,17 +1747,13 @@ module tradewind_tb;
     string name = "small";
     string next_name = held ? "narrow8" : "small";
     string when = held ? "abandon item 3B" : "abandon item 3A";
-    int failures_before = failures;
-    realtime started = $realtime;
     longint limit;
     longint waited = 0;
     int gap;
     bit ok;
-    load_case(name, ok);
+    abandon_open(name, ok);
     if (ok) begin
       limit = pass_limit(0, u_vector_source.NEVER_IDLE);
-      configure();
-      set_sinks(0, 0);
       arm_pass(0, ok);
       model_armed = 0;
       model_hold = held;
@@ -1785,7 +1782,7 @@ module tradewind_tb;
             fail($sformatf("%s: model result 0x%040h offered %0d edges after bist_en rose, %0d cycles after the trailer; the abandoned pass must send none",
                            when, model_offer_data, model_offer_edges[0], gap));
           model_discard = 0;
-          if (failures == failures_before) begin
+          if (failures == abandon_failures_before) begin
             run_case(next_name, u_vector_source.NEVER_IDLE, 0, 0, 0, ok);
             if (!ok)
               fail($sformatf("%s: the pass after the abandon did not give its own map and result", when));
@@ -1826,7 +1823,7 @@ module tradewind_tb;
       model_discard = 0;
     end
     abandon_report(held ? "3B" : "3A", held ? "next pass's first model result is its own"
-                                            : "no model result for the abandoned pass", name, failures_before, started);
+                                            : "no model result for the abandoned pass", name);
   endtask
 
   // BIST abandons a pass whose model result (or trailer) is still on offer. The next
@@ -1835,17 +1832,13 @@ module tradewind_tb;
     string name = "wide_merges";
     string when = trailer ? "abandon item 4B" : "abandon item 4A";
     string offered = trailer ? "the abandoned pass's trailer is on offer" : "the abandoned pass's model result is on offer";
-    int failures_before = failures;
-    realtime started = $realtime;
     longint limit;
     longint waited = 0;
     logic [159:0] held;
     bit ok;
-    load_case(name, ok);
+    abandon_open(name, ok);
     if (ok) begin
       limit = pass_limit(0, u_vector_source.NEVER_IDLE);
-      configure();
-      set_sinks(0, 0);
       arm_pass(0, ok);
       map_repeats = 1;
       if (trailer) begin
@@ -1904,71 +1897,83 @@ module tradewind_tb;
       model_discard = 0;
     end
     abandon_report(trailer ? "4B" : "4A", trailer ? "next command waits for the held trailer"
-                                                  : "next command waits for the held model result", name, failures_before, started);
+                                                  : "next command waits for the held model result", name);
   endtask
 
-  // Pass 2 abandoned after its resolve, then started again with the same readback.
-  // The restart must give what the uninterrupted pass 2 gives. In the first case the solve
-  // is cut, so only the kept flags can differ; in the second the result is on offer and is
-  // taken during BIST, so the held model is what can differ.
-  task automatic abandon_restart_pass2(input bit result_offered);
-    string name = result_offered ? "flags" : "runs";
-    string when = result_offered ? "abandon item 5B" : "abandon item 5A";
-    int failures_before = failures;
-    realtime started = $realtime;
+  // Pass 2 abandoned late, then started again with the same readback. The restart must give
+  // what the uninterrupted pass 2 gives, classified against pass 1's result.
+  //   CUT_SOLVE: BIST during the solve, so only the kept flags can differ.
+  //   RESULT_TAKEN: the result is on offer and is taken during BIST, so the held model can differ.
+  //   TRAILER_HELD: the result is taken while the trailer is held, and BIST comes before the
+  //   trailer is taken. The pass was not over, so the held model must not change.
+  localparam int CUT_SOLVE = 0;
+  localparam int RESULT_TAKEN = 1;
+  localparam int TRAILER_HELD = 2;
+
+  task automatic abandon_restart_pass2(input int variant);
+    string name = variant == CUT_SOLVE ? "runs" : "flags";
+    string item = variant == CUT_SOLVE ? "5A" : variant == RESULT_TAKEN ? "5B" : "5C";
+    string when = {"abandon item ", item};
     longint limit;
     longint waited = 0;
-    int gap = 0;
     bit ok;
-    load_case(name, ok);
+    abandon_open(name, ok);
     if (ok) begin
       limit = pass_limit(1, u_vector_source.NEVER_IDLE);
-      configure();
-      set_sinks(0, 0);
       run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
       arm_pass(1, ok);
-      model_hold = result_offered;
-      if (!result_offered) begin
-        model_armed = 0;
-        model_discard = 1;
-      end
+      case (variant)
+        CUT_SOLVE: begin
+          model_armed = 0;
+          model_discard = 1;
+        end
+        RESULT_TAKEN: model_hold = 1;
+        default: map_hold_last = 1;
+      endcase
       start_source(1, u_vector_source.NEVER_IDLE, 0);
       ring_command(2);
-      while (waited < limit && (map_passes_done < map_goal || (result_offered && !mdl_valid))) begin
+      while (waited < limit && !(variant == TRAILER_HELD ? map_valid && map_last && model_passes_done >= model_goal
+                                                         : map_passes_done >= map_goal && (variant == CUT_SOLVE || mdl_valid))) begin
         @(negedge clk);
         waited++;
       end
-      if (!result_offered) begin
-        gap = random_below(200);
-        repeat (gap) @(negedge clk);
-      end
-      if (map_passes_done < map_goal || mdl_valid != result_offered) begin
-        fail($sformatf("%s: pass 2 sent %0d of %0d map transfers, mdl_valid %0d; expected its trailer taken and its result %s",
-                       when, map_index, map_count, mdl_valid, result_offered ? "offered" : "not yet offered"));
+
+      if (variant == TRAILER_HELD ? !(map_valid && map_last) || model_passes_done < model_goal
+                                  : map_passes_done < map_goal || mdl_valid != (variant == RESULT_TAKEN)) begin
+        fail($sformatf("%s: after %0d cycles pass 2 sent %0d of %0d map transfers, trailer offered %0d, results taken %0d of %0d, mdl_valid %0d; expected %s",
+                       when, waited, map_index, map_count, map_valid && map_last, model_passes_done, model_goal, mdl_valid,
+                       variant == CUT_SOLVE ? "its trailer taken and its result not yet offered"
+                       : variant == RESULT_TAKEN ? "its trailer taken and its result offered"
+                       : "its trailer held and its result taken"));
       end else begin
-        if (result_offered && mdl_data !== model_expected)
+        if (variant == RESULT_TAKEN && mdl_data !== model_expected)
           fail($sformatf("%s: pass 2 offered 0x%040h, expected 0x%040h", when, mdl_data, model_expected));
+        if (variant != RESULT_TAKEN)
+          repeat (random_below(variant == CUT_SOLVE ? 200 : 20)) @(negedge clk);
         raise_bist(random_fraction());
-        map_armed = 0;
-        map_discard = 1;
-        if (result_offered) begin
-          // The offered result is taken during BIST and checked by the armed sink.
+        if (variant != TRAILER_HELD) begin
+          map_armed = 0;
+          map_discard = 1;
+        end
+
+        // The offered transfer is taken during BIST and checked by its armed sink
+        if (variant != CUT_SOLVE) begin
           repeat (200 + random_below(1000)) @(negedge clk);
           model_hold = 0;
+          map_hold_last = 0;
         end
         wait_bist_done(when);
         repeat (5) @(negedge clk);
         bist_en = 1'b0;
         edge_watch = 0;
-        if (result_offered && model_passes_done < model_goal)
+        if (variant == RESULT_TAKEN && model_passes_done < model_goal)
           fail($sformatf("%s: pass 2's offered result was not taken during BIST", when));
+        if (variant == TRAILER_HELD && map_passes_done < map_goal)
+          fail($sformatf("%s: pass 2's held trailer was not taken during BIST", when));
 
         // A result of the cut solve, if one comes, is dropped here and judged by the solve cases.
-        waited = 0;
-        while (!result_offered && waited < 1500) begin
-          @(negedge clk);
-          waited++;
-        end
+        if (variant == CUT_SOLVE)
+          repeat (1500) @(negedge clk);
         abort_pass();
         map_discard = 0;
         model_discard = 0;
@@ -1978,72 +1983,18 @@ module tradewind_tb;
         start_source(1, u_vector_source.NEVER_IDLE, 0);
         ring_command(2);
         wait_pass(1, limit, ok);
-        if (failures != failures_before)
+        if (failures != abandon_failures_before)
           fail($sformatf("%s: the restarted pass 2 differs from the uninterrupted pass 2 of case %s", when, name));
       end
       abort_pass();
       set_sinks(0, 0);
       model_discard = 0;
       map_discard = 0;
-    end
-    abandon_report(result_offered ? "5B" : "5A", result_offered ? "restarted pass 2 keeps pass 1's held model"
-                                                                : "restarted pass 2 keeps pass 1's kept flags", name, failures_before, started);
-  endtask
-
-  // Pass 2's result is taken while its trailer is held on offer, and BIST abandons it before
-  // the trailer is taken. The pass was not over, so the restart must again give what the
-  // uninterrupted pass 2 gives, classified against pass 1's result.
-  task automatic abandon_restart_trailer_held();
-    string name = "flags";
-    string when = "abandon item 5C";
-    int failures_before = failures;
-    realtime started = $realtime;
-    longint limit;
-    longint waited = 0;
-    bit ok;
-    load_case(name, ok);
-    if (ok) begin
-      limit = pass_limit(1, u_vector_source.NEVER_IDLE);
-      configure();
-      set_sinks(0, 0);
-      run_pass(0, u_vector_source.NEVER_IDLE, 0, ok);
-      arm_pass(1, ok);
-      map_hold_last = 1;
-      start_source(1, u_vector_source.NEVER_IDLE, 0);
-      ring_command(2);
-      while (waited < limit && !(map_valid && map_last && model_passes_done >= model_goal)) begin
-        @(negedge clk);
-        waited++;
-      end
-      if (!(map_valid && map_last) || model_passes_done < model_goal) begin
-        fail($sformatf("%s: after %0d cycles trailer offered %0d, results taken %0d of %0d; expected the trailer held and the result taken",
-                       when, waited, map_valid && map_last, model_passes_done, model_goal));
-      end else begin
-        repeat (random_below(20)) @(negedge clk);
-        raise_bist(random_fraction());
-        repeat (200 + random_below(1000)) @(negedge clk);
-        map_hold_last = 0;
-        wait_bist_done(when);
-        repeat (5) @(negedge clk);
-        bist_en = 1'b0;
-        edge_watch = 0;
-        if (map_passes_done < map_goal)
-          fail($sformatf("%s: pass 2's held trailer was not taken during BIST", when));
-        abort_pass();
-        repeat (10) @(negedge clk);
-
-        arm_pass(1, ok);
-        start_source(1, u_vector_source.NEVER_IDLE, 0);
-        ring_command(2);
-        wait_pass(1, limit, ok);
-        if (failures != failures_before)
-          fail($sformatf("%s: the restarted pass 2 differs from the uninterrupted pass 2 of case %s", when, name));
-      end
-      abort_pass();
-      set_sinks(0, 0);
       map_hold_last = 0;
     end
-    abandon_report("5C", "restarted pass 2 keeps pass 1's held model when its trailer was held", name, failures_before, started);
+    abandon_report(item, variant == CUT_SOLVE ? "restarted pass 2 keeps pass 1's kept flags"
+                         : variant == RESULT_TAKEN ? "restarted pass 2 keeps pass 1's held model"
+                         : "restarted pass 2 keeps pass 1's held model when its trailer was held", name);
   endtask
 
   // With a pass running and a command waiting, bist_en rises at a given phase between
@@ -2052,8 +2003,6 @@ module tradewind_tb;
   task automatic abandon_bist_edges(input real phase);
     string name = "small";
     string when = $sformatf("abandon item 6 (bist_en %0.2f ns after an edge)", period_ns * phase);
-    int failures_before = failures;
-    realtime started = $realtime;
     string problem;
     int expected_edges [$];
     logic [31:0] status;
@@ -2061,10 +2010,8 @@ module tradewind_tb;
     int run_at_rise;
     longint waited = 0;
     bit ok;
-    load_case(name, ok);
+    abandon_open(name, ok);
     if (ok) begin
-      configure();
-      set_sinks(0, 0);
       arm_pass(0, ok);
       model_armed = 0;
       model_discard = 1;
@@ -2131,7 +2078,7 @@ module tradewind_tb;
       map_discard = 0;
     end
     abandon_report("6", $sformatf("stream transfers after bist_en rises %0.2f ns after an edge, and the waiting command",
-                                  period_ns * phase), name, failures_before, started);
+                                  period_ns * phase), name);
   endtask
 
   // Each variant task is called from one place, because Verilator inlines every call.
@@ -2147,9 +2094,8 @@ module tradewind_tb;
       abandon_model(held[0]);
     for (int trailer = 0; trailer < 2; trailer++)
       abandon_offer_held(trailer[0]);
-    for (int offered = 0; offered < 2; offered++)
-      abandon_restart_pass2(offered[0]);
-    abandon_restart_trailer_held();
+    for (int variant = CUT_SOLVE; variant <= TRAILER_HELD; variant++)
+      abandon_restart_pass2(variant);
 
     // Phases close to either edge and two drawn at random
     foreach (phases[i])

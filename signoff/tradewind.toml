@@ -115,6 +115,12 @@ from = ["rst_n", "ring_rst_n"]
 reason = "each reset asserts asynchronously and is released through a two-flop synchroniser in its own domain (specification, Clocks and resets)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+modes = ["func"]
+reason = "bist_en is asynchronous to clk, and only the output of its two-flop synchroniser on clk (u_bist_sync) is used; shift and bist hold it by case analysis (specification, Command handshake)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["cmd_cfg"]
 reason = "the command's configuration and seed are held by the ring node from a ring cycle before cmd_req rises until it has seen the acknowledge, and the core loads them only on a pass start, which follows from the synchronised cmd_req (specification, Command handshake)"

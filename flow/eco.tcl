@@ -2,6 +2,16 @@ source flow/corners.tcl
 source flow/constraints.tcl
 source flow/reports.tcl
 read_db $build/route.odb
+
+# ECO_SKIP=1 passes the routed database to the finish unchanged. R11's ECO route
+# stopped on DRT-1231, a pin without an access point on a net that the ECO had not
+# touched, after 38 minutes.
+if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)} {
+  puts "ECO: skipped (ECO_SKIP), the routed database passes unchanged"
+  write_db $build/eco.odb
+  exit
+}
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1

@@ -213,3 +213,36 @@ R11 misses the bar of 5% of the period that the flow sets for detailed routing b
 19.6 ps. The route was started anyway, because this RTL needs one routed layout and a
 whole sign-off run, and on this machine a route of more than its first pass does not fit
 in a session.
+
+Detailed route and the ECO
+--------------------------
+
+The route's first pass (``ROUTE_PASSES=0``) took 4,711 s with pin access, on eight
+threads and 41.4 GB at its peak, and left 46,047 violations (R2's first pass 49,433).
+Most are end-of-line keep-outs on M2::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    477      0    801      0    472      0    837      0
+   EOL                  0   1559      0    238      0    683      0    257      0    121      0     35
+   Metal Spacing      174    564      0   1452      0    883      0    641      0    774      0    472
+   Recheck             21   2248      0   2588      0   3192      0   2325      0   1183      0    227
+   Short                0   1416     55    442     33    863    126    745    124   1335    111    734
+   eolKeepOut           0  11619      0    873      0   3353      0   1323      0    546      0    124
+   Total wire length = 1059180 um.
+
+On the flow's extraction of those wires, setup read -175.7 ps (TNS -74.1 ns), worst in
+the labeller's alternate-label unit, and hold +2.5 ps. The ECO stage's repair took setup
+to -121.4 ps, with 472 slew buffers, 565 cells resized (556 of them threshold swaps) and
+14 hold buffers::
+
+   ECO: 1057 cells added or resized, 801 nets to route again
+
+Its router then stopped 12 minutes into its pass, after 38 minutes of the stage::
+
+   [ERROR DRT-1231] Pin u_kept.new_flag\[929\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 126 DRT-1231
+
+That pin's net was not among the 801. The stage can now pass the routed database to the
+finish unchanged (``ECO_SKIP=1``), and R11's finish and GDS were made that way, so its
+final database has the route's wires and none of the ECO's repairs. An ECO that also
+destroys the wires of the nets beside the cells that it moves is not written yet.

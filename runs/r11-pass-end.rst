@@ -243,6 +243,83 @@ Its router then stopped 12 minutes into its pass, after 38 minutes of the stage:
    Error: eco.tcl, 126 DRT-1231
 
 That pin's net was not among the 801. The stage can now pass the routed database to the
-finish unchanged (``ECO_SKIP=1``), and R11's finish and GDS were made that way, so its
-final database has the route's wires and none of the ECO's repairs. An ECO that also
-destroys the wires of the nets beside the cells that it moves is not written yet.
+finish unchanged (``ECO_SKIP=1``, commit bf65eec), and R11's finish and GDS were made that
+way, so its final database has the route's wires and none of the ECO's repairs. An ECO
+that also destroys the wires of the nets beside the cells that it moves is not written
+yet. The finish took 295 s and the GDS followed; the picture of the final database is
+``runs/r11_final.png``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/tradewind.toml --record -j 8`` ran at commit bf65eec on R11's
+final database and GDS, on ten pinned cores, in 4,931 s up to its last check (routing).
+Its verdict line::
+
+   SIGNOFF FAIL tradewind (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` was not applicable only because that checkout did not lie beside the
+specification's lock folder. ``rebuilt`` and ``ir`` failed on the bump points of the
+previous die, which the grid of this outline no longer reaches::
+
+   fail signoff/tradewind.power.toml: differs from build/flow/power_sources.toml
+   error drop/VSS: power.sources: ['M9', 23.05, 9.52] lies on no wire of VSS
+
+Commit 79b586b copies the built points, and ``--only lock,rebuilt,ir --record`` ran again
+at that commit beside the lock folder::
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 952 s
+   1.9561 % (at most 2.4), 13.7 mV at u_labeler.u_linemem.u_ram1 (62.554, 146.304)
+   1.1674 % (at most 2.4), 8.17 mV at delaybuf_111_clk (68.526, 126.36)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: the checks that ran gave no figure
+
+The ``record`` item of that run wrote nothing, so ``runs/signoff.csv`` holds the whole
+run's figures and not the drop.
+
+The other misses, each on the wires of the one routing pass::
+
+   fail setup/func/SS: -0.17571 ns (at least 0), u_labeler.u_alt.cast[2]$_DFF_P_/QN to u_labeler.u_alt.entry_winner[7][7]$_DFF_P_/D; 1596 of 35505 endpoints miss, by 74.15 ns in all
+   fail port_skew/func/SS/clk: 0.095506 ns (at most 0.05), u_stream_in.vec_port[39]$_DFF_P_/CLK at 0.4048, mean 0.5003; 258 of 980 port registers over
+   fail slew/func/SS: 667 pins over; worst _150391_/A2 0.4384 ns (at most 0.32), _175419_/ENA 0.4379 ns (at most 0.32)
+   FAIL  drc          3 of 22 items passed, 2083 s
+   fail shorts: 1438 shorts: VDD to VSS to _000050_ to _000056_, ...
+   FAIL  routing      3 of 44 items passed, 4931 s
+
+Setup passes at TT and FF and in shift, and hold passes in every mode and corner
+(worst 2.5 ps). The routing check lists 31,935 violations, 11,583 of them M2 end-of-line
+keep-outs, and the drc deck's markers lie mostly near (78 to 96, 121 to 160) um, in and
+beside the label table's fence, as on P15. ``bench``, ``gatesim`` (22 items), ``rtl``,
+``equiv``, ``crossings`` (8 items, with ``bist_en`` as a synchronized input), ``power``,
+``structure``, ``sdc``, ``constrained``, ``exceptions`` and ``goals`` pass; ``rtl``
+rests 56 of 54,427 compare points on random cycles. ``runs/signoff.csv`` holds the run's
+figures.
+
+=================================  ======================  ======================
+figure                             P15 (release 1.0)       R11
+=================================  ======================  ======================
+router violations                  879 after five passes   46,047 after one pass
+setup at SS                        -415.5 ps               -175.7 ps
+hold                               -20.6 ps func FF        passes
+port skew at SS                    77.9 ps                 95.5 ps
+pins over the slew limit at SS     828                     667
+lvs shorts                         83                      1,438
+=================================  ======================  ======================
+
+The project's own checks on the final database, in the same hour::
+
+   utilization          pass  53.8% of the core against 54.0% routed
+   clock_gating_percent 98.58  pass  (16881 of 17124 flops behind three gate levels, 0 untraced, limit 92% or more)
+   slvt_percent 25.56  pass  (28959 of 113295 standard cells, limit 32% or less)
+   reset_xsim: PASS (no control output unknown in 200 cycles after reset)
+   scan_shift: PASS (16 of 16 chains shift 256 bits, longest 1108 flops)
+   power_ratio: FAIL (idle 4.0% against 15%, preview 41.9% against 40%)
+   hot_spot: FAIL (the hottest window lies 42.4 um from the keep-out)
+   sram_idle: PASS (11 enables inactive in 5972 to 7973 ns)
+   view check: pass
+
+The 1,024 new flops change only at the end of a pass, and preview reads 41.9% against
+R2's estimate of 41.1% on placement parasitics. Not run: more routing passes, the ECO
+through its router, and the static drop at 1.25 times full-load power.

@@ -51,4 +51,4 @@ r7,cts (R5's placement; small group gates left out of the tree builder's nets (r
 r8,route_global (RTL of commit 04f7cb2: the table's drops from the count's bits, the loser counts as a tree, the port ready selected by accept; main's flow of commit 50f5904 from synthesis),-111.5 / -79.2 (global route before / after repair; -97.9 / -79.1 / -77.8 after its rounds; -100.8 after the tree; -39.6 placed),-56.0 / -40.5 (global route before / after repair),+9.8 ps (global route after repair),1 after 5 extra iterations (iteration 5) and 0 after 7,not routed,24096 (53%)
 r9,route_global (R8's RTL and the segment sums as trees: main's RTL from commit b6ef060; main's flow of commit 50f5904 from synthesis),-95.7 / -85.2 (global route before / after repair; -83.0 / -79.1 / -85.2 after its rounds; -107.4 after the tree; -12.5 placed),-52.0 / -36.5 (global route before / after repair),+10.0 ps (global route after repair),1 after 5 extra iterations (iteration 5) and 0 after 6,not routed,24162 (53.3%)
 r10,route_global (R9's placement; the tree stage takes delay buffers out of the unit gates' ungated branches (flow/branch_trim.tcl); main's flow from commit 3e4ee8e),-88.3 / -63.6 (global route before / after repair; -80.8 / -71.2 / -63.6 after its rounds; -118.3 after the tree; -12.5 placed),-41.5 / -23.6 (global route before / after repair),+10.0 ps (global route after repair),1 after 5 extra iterations (iteration 5) and 0 after 7,not routed,24145 (53%)
-r11,route (pass 0 running at this commit; RTL of commit 385cc25: the pass end on the accepted trailer and result and the BIST abandon mends with a second table of kept flags; main's flow and constraints of commit 7417448 from synthesis; the first attempt stopped at the end of global placement in the flow's constraint check),-486.1 / -41.3 / -218.6 / -90.3 / -103.4 / -69.6 (legal placement before repair / after three repair calls / after the tree / after the tree and its repair / global route before / after repair),-382.7 / -0.59 / -95.0 / -36.1 / -41.9 / -25.4 (the same stages),+10.2 ps (global route after repair),0 after 4 extra iterations,not routed,24628 (54%; global route)
+r11,final (one detailed-route pass; the ECO's router stopped on DRT-1231 and the finish read the routed database with ECO_SKIP=1) and whole sign-off at commit bf65eec; RTL of commit 385cc25 (the pass end and BIST mends) through main's flow and constraints of commit 7417448 from synthesis,"-175.7 (sign-off SS); -41.3 (placed); -90.3 (after the tree and its repair); -103.4 / -69.6 (global route before / after repair); -121.4 (routed after the ECO's repair, not kept)",-74.15 (sign-off SS); -0.59 (placed); -36.1 (tree); -25.4 (global route after repair),passes in every mode and corner (sign-off; worst +2.5 ps),0 after 4 extra iterations,46047 router violations after one pass; sign-off routing lists 31935; drc 19 of 22 items fail; lvs 1438 shorts,"24628 (54%; routed, before filler)"

@@ -17,7 +17,17 @@ keep-out north-east of centre, and the four statistics banks back to back in the
 Grey cells belong to no unit by name, which in the flat netlist means every gate and
 buffer that is not a flop.
 
-**The design is not signed off.** Release 1.0 is run P15: the frozen RTL (with commit
+**The design is not signed off.** Run R11 is the newest layout and the first of the RTL
+of commit 385cc25, the pass end and BIST mends: synthesis through the flow of commit
+7417448 (main's stage scripts differ from it only in comments, CI's switches and the
+ECO's skip), one routing pass that left 46,047 router violations, and the finish made
+from the routed database with `ECO_SKIP=1`, because the ECO's router stopped on
+DRT-1231 (commit bf65eec). Its whole sign-off run, `signoff run signoff/tradewind.toml
+--record -j 8` at commit bf65eec on R11's final database and GDS, gave `SIGNOFF FAIL tradewind (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record`.
+The run failed `rebuilt` and `ir` on the bump points of the previous die, and its checkout lay away from the specification's lock folder, so `lock` was not compared. Commit 79b586b copies the grid's new points, and `signoff run signoff/tradewind.toml --only lock,rebuilt,ir --record -j 4` at that commit passed `lock`, `rebuilt` and `ir` (VDD 1.956%, VSS 1.167% against 2.4%); its `record` item stopped with "the checks that ran gave no figure", so the drop is not in `runs/signoff.csv`. `runs/signoff.csv` holds R11's figures (run record
+`runs/r11-pass-end.rst`, with the picture `runs/r11_final.png`).
+
+Release 1.0 is run P15: the frozen RTL (with commit
 9b0a95a's change) through the flow of commit c496a04, routed in five passes to 879
 router violations. Its whole sign-off run, `signoff run signoff/tradewind.toml --record
 -j 8` on P15's final database and GDS, gave `SIGNOFF FAIL tradewind (not signed off): 22 passed; failed: routing, ir, drc,
@@ -28,14 +38,15 @@ After the release, run P16 routed P15's tree database again with the critical ne
 first (the flow of commit 5efc06b). Its whole sign-off run gave `SIGNOFF FAIL tradewind
 (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical`, with
 setup at -256.4 ps instead of -415.5 ps and functional hold passing; `runs/signoff.csv`
-holds that run's figures (run record `runs/p16-critical-nets-first.rst`). The table below
-gives P15's figures and, where it says so, P16's.
+held that run's figures until R11's (run record `runs/p16-critical-nets-first.rst`). The
+table below gives R11's figures where a row names it, and otherwise P15's and, where it
+says so, P16's.
 
 ## Targets and results
 
 Bench figures are from CI's runs at commits 1ff8ca3 and e06b110, main's RTL, where a row
-names no other run. Layout figures are of the RTL before commit 385cc25, except R11's, and
-name their run: P15 is the flow of commit a67e08a (floorplan trial branch `fp-b1`, the
+names no other run. Layout figures name their run, and only R11's are of the RTL from
+commit 385cc25: P15 is the flow of commit a67e08a (floorplan trial branch `fp-b1`, the
 same scripts apart from CI's placement switch) from P13's synthesized netlist of commit
 9b0a95a's RTL; C3 is `make correlation` on P15's tree-stage database; P10a is the last
 routed run, on the previous floorplan, and the whole sign-off run is on P10a. R1 is the
@@ -57,24 +68,24 @@ commit 385cc25, the pass end and BIST mends, from synthesis through main's flow 
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; R10, R9's placement with the tree's ungated branches trimmed (main's flow from commit 3e4ee8e): -63.6 ps at global route after repair (TNS -23.6 ns, 1,094 endpoints), hold +10.0 ps; R11, the RTL of commit 385cc25 (the pass end and BIST mends) through main's flow of commit 7417448: placed -41.3 ps (TNS -0.59 ns), -90.3 ps after the tree and its repair (TNS -36.1 ns, R10 -118.3 ps), hold +8.7 ps, port registers 56.1 ps from the mean; none routed | P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9, R10, R11 |
-| hold, also at FF | 10 ps uncertainty | missed: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | P15, P16 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: R11, sign-off `slack` -175.7 ps at SS in func and bist from `u_labeler.u_alt.cast[2]` to `entry_winner[7][7]` (1,596 of 35,505 endpoints, TNS -74.15 ns) on the wires of one routing pass, setup met at TT and FF and in shift; R11 read -69.6 ps at global route after repair (TNS -25.4 ns), and the ECO's repair, not in its final database, took the routed figure to -121.4 ps; P15, sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; R10, R9's placement with the tree's ungated branches trimmed (main's flow from commit 3e4ee8e): -63.6 ps at global route after repair (TNS -23.6 ns, 1,094 endpoints), hold +10.0 ps; R11, the RTL of commit 385cc25 (the pass end and BIST mends) through main's flow of commit 7417448: placed -41.3 ps (TNS -0.59 ns), -90.3 ps after the tree and its repair (TNS -36.1 ns, R10 -118.3 ps), hold +8.7 ps, port registers 56.1 ps from the mean; R11 routed in one pass as above | R11, P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9, R10 |
+| hold, also at FF | 10 ps uncertainty | met on R11: sign-off `slack` passes hold in func, shift and bist at SS, TT and FF; missed on P15: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | R11, P15, P16 |
 | throughput | each lane takes one block per cycle, so a 50 MP pass takes about 98,000 cycles, plus one cycle for each group that needs more than two merges: 1000 on the bench's rate, which counts those cycles as groups; sign-off's goal holds only the busy workload, to at least 995 | busy workload 999; missed on the bench's other scenes: fence 568, holes 640, rail 338, chain 952 (scenes in the open item below); the same in CI's run at commit 1ff8ca3 | sign-off `bench` at commits 716f373 and 1ff8ca3 |
-| standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | 97,389 synthesized, 16,098 flops | P13, P15 |
-| utilization | 54% | 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | P15 |
+| standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | R11: 99,859 synthesized (8,764 of them buffers), 17,124 flops, sign-off `size` passing; P15: 97,389 synthesized, 16,098 flops | R11, P13, P15 |
+| utilization | 54% | R11: 53.8% routed (`scripts/check_floorplan.tcl` on the final database; the flow reports 54%); P15: 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | R11, P15 |
 | outline | west and east edges 1.4 times the others; die 44,000 to 47,700 um2 | die 183.60 x 257.04 um (47,192 um2), core 179.28 x 252.72 um, ratio 1.400; R11, with the second table of kept flags: die 184.52 x 258.39 um (47,678 um2), core 180.20 x 254.07 um, ratio 1.4004 (`scripts/check_floorplan.tcl` on CI's placement) | P15, R11 |
 | keep-out | 15 x 15 um north-east of centre, no cells, M1 to M4 blocked | at +24.2, +20.2 um from the centre, 0 cells, M1 to M4 obstructed (`scripts/check_floorplan.tcl`); R11's floorplan at +24.6, +20.3 um | P15, R11 |
 | signal layers | M1 to M7 | M2 to M7, the tree on M4 to M7 | P15 |
-| SLVT share | at most 32% of cells | 26.76% routed | P15, `scripts/check_gating.tcl` |
-| clock gating | at least 92% of flops behind root, unit and group gates | 97.96% (15,769 of 16,098), routed | P15, `scripts/check_gating.tcl` |
-| idle power | at most 15% of full load | 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | P15, `scripts/power_ratio.sh` |
-| preview power | at most 40% of full load | missed: 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it; R5's global-route database: 41.1% (estimate), the tree above the group gates 4.063 mW in preview against 4.093 mW; R9's: 41.4% (estimate), idle 4.1% | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3), R5, R9 |
-| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW; R5's: 80.8 um, 0.698 mW against 0.252 mW; R9's: 44.6 um, 0.734 mW at (77.2, 89.2) um against 0.234 mW | P15, R2 (run record R3), R5, R9, `scripts/hot_spot.sh` |
-| static IR drop | 2.4% at full-load power (3% at 1.25 times) | missed: VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | P15 |
-| SRAMs enabled in idle | none | none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | P15 |
-| BIST on the final netlist | passes | passes in sign-off `gatesim` (20 of 20 runs) | P15 |
-| DRC, LVS | clean | missed: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | P15, P16 |
-| CI | 20 minutes | 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 1,544 s at commit e06b110, with no repair call in CI's placement and the function checks beside synthesis (646 s), on nine pinned cores beside R11's global placement on the other six, and 2,174 s at commit 1ff8ca3 on that slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
+| SLVT share | at most 32% of cells | R11: 25.56% (28,959 of 113,295 cells); P15: 26.76% routed | R11, P15, `scripts/check_gating.tcl` |
+| clock gating | at least 92% of flops behind root, unit and group gates | R11: 98.58% (16,881 of 17,124); P15: 97.96% (15,769 of 16,098), routed | R11, P15, `scripts/check_gating.tcl` |
+| idle power | at most 15% of full load | R11: 4.0% at TT with its extracted parasitics (1.17 mW against 29.60 mW); P15: 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | R11, P15, `scripts/power_ratio.sh` |
+| preview power | at most 40% of full load | missed: R11 41.9% at TT with its extracted parasitics (12.40 mW against 29.60 mW); P15 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it; R5's global-route database: 41.1% (estimate), the tree above the group gates 4.063 mW in preview against 4.093 mW; R9's: 41.4% (estimate), idle 4.1% | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3), R5, R9 |
+| hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: R11 42.4 um away, centred at (78.2, 92.2) um, 0.847 mW against 0.243 mW in the hottest window touching the keep-out; P15 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW; R5's: 80.8 um, 0.698 mW against 0.252 mW; R9's: 44.6 um, 0.734 mW at (77.2, 89.2) um against 0.234 mW | P15, R2 (run record R3), R5, R9, `scripts/hot_spot.sh` |
+| static IR drop | 2.4% at full-load power (3% at 1.25 times) | R11: VDD 1.956% (13.7 mV at the upper line memory) and VSS 1.167%, sign-off `ir` passing at commit 79b586b; 1.25 times not run; P15: missed, VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | R11, P15 |
+| SRAMs enabled in idle | none | R11: none (11 enables inactive from 5,972 to 7,973 ns); P15: none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | R11, P15 |
+| BIST on the final netlist | passes | passes in sign-off `gatesim` on R11 (22 of 22 items) and on P15 (20 of 20 runs) | R11, P15 |
+| DRC, LVS | clean | missed: R11's one routing pass left 46,047 router violations (11,619 of them M2 end-of-line keep-outs), sign-off `drc` fails 19 of 22 items in the 99 of 494 windows that its deck ran on (M4 spacing 528 and 335 markers, M4 bends 350, M5 spacing 188), most near (78 to 96, 121 to 160) um in and beside the label table's fence, and `lvs` finds 1,438 shorts; P15: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | R11, P15, P16 |
+| CI | 20 minutes | 1,415 s at commit 4bd3434 on nine pinned cores beside R11's global route, over the aim (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); 958 s at commit 79b586b on five pinned cores beside the end of R11's whole sign-off run (the same function figures), within the aim; 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 1,544 s at commit e06b110, with no repair call in CI's placement and the function checks beside synthesis (646 s), on nine pinned cores beside R11's global placement on the other six, and 2,174 s at commit 1ff8ca3 on that slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
 
 ## Status
 
@@ -89,8 +100,9 @@ Closed:
   the next command waits for a transfer still on offer. The bench's `abandon` run (fourteen
   cases) and the `bist` run's held-result sweep fail on the RTL before commit 385cc25 and
   pass on it. `make formal` proves five pass-end properties for the sequencer and both
-  output units, and each fails on its own bad input (run record F02). No layout past
-  global placement holds this RTL yet (run R11).
+  output units, and each fails on its own bad input (run record F02). Run R11 lays it
+  out, and its whole sign-off run passes `bench`, `gatesim`, `rtl`, `equiv` and
+  `crossings`, where `bist_en` is listed as an input through a synchronizer.
 - The whole RTL at full size (eight lanes, 64 table entries, 1,024 labels), passing all
   eleven bench runs. Sign-off's `design`, `bench`, `coverage` and `mutants` pass in CI's
   fresh clones of commits 10c1901, 1ff8ca3 and e06b110 (lines 99.28%, branches 97.94%,
@@ -100,6 +112,14 @@ Closed:
   CI's fresh clone of f3808f2, with the preview changes of run record A02, and in CI's
   fresh clone of c90e344, with the labeller's window select (lines 99.27%, branches
   97.92%, mutants 26 of 30 and 19 of 20 in control logic).
+- On R11's final database, in its whole sign-off run: `design`, `bench`, `coverage`,
+  `mutants` (28 of 30, 19 of 20), `gatesim`, `size`, `equiv`, `rtl`, `structure`,
+  `crossings`, `placement`, `macros`, `grid`, `power`, `parasitics`, `corners`, `sdc`,
+  `constrained` and `exceptions` pass. The project's own checks on it pass the floorplan
+  (utilization 53.8% routed, outline, keep-out, pins, macros, layers, 16 chains), gating
+  (98.58%, SLVT 25.56%), the four-state reset simulation, the scan shift through all 16
+  chains, the SRAM enables in idle and idle power (4.0%), and `make check-views` passes on
+  its views.
 - On P15's routed database, in the whole sign-off run: `rtl`, `equiv`, `gatesim` (BIST
   included), `crossings`, `structure`, `size`, `placement`, `macros`, `grid`, `power`,
   `parasitics`, `corners`, `lock` and `rebuilt` pass.
@@ -126,13 +146,16 @@ Closed:
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 
 Open (each in `signoff/pending` with its figure, or below):
-- The RTL of commit 385cc25, with the pass end and BIST mends, and its constraints are in
-  no routed database, so every layout figure below is of the RTL before it, and no whole
-  sign-off run has been made on it. Run R11 takes it through the flow of commit 7417448
-  (run record `runs/r11-pass-end.rst`). It placed at -41.3 ps, its worst path from
-  `stall_kept` in the larger kept-flag unit, south-west, into the labeller's window, and
-  read -90.3 ps after the tree and its repair (R10 -118.3 ps), with hold at +8.7 ps. Its
-  global route had not ended at this stop.
+- R11, the only layout of the RTL from commit 385cc25, is routed in one pass. A detailed
+  route of more passes needs the whole machine for about five hours, which does not fit
+  beside the rest of the chain in a session on this machine. Its 46,047 router
+  violations give sign-off's `routing`, `drc` and `lvs` misses, and its setup (-175.7 ps
+  at SS, worst in the labeller's alternate-label unit) is read on those wires without the
+  ECO's repairs. The ECO's router stopped on DRT-1231 at a pin whose net it had not
+  touched, and the stage does not yet destroy the wires of the nets beside the cells that
+  it moves (run record R11). R11's port registers lie up to 95.5 ps from the mean at SS
+  (258 of 980 over sign-off's 50), against 56.1 ps after its tree stage, and 667 pins are
+  over the slew limit at SS (13 at TT, 11 at FF).
 - Setup at SS: -415.5 ps on P15 from the line memory's forward register to the table's
   queue, with the table, the statistics unit and the labeller worst. P15 went from -104.9 ps
   after the tree to -376.6 ps at global route with the default net order. P16 routes P15's
@@ -206,7 +229,7 @@ Open (each in `signoff/pending` with its figure, or below):
   delay cells in the tree stage against R9's 1,700. The classes now start at
   `pair_winner` into the stats merge queue (-55.8 ps), `mg_valid` (-62.9 ps) and the
   stream's `vector_lane` (-47.0 ps).
-- Hold: -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
+- Hold: met on R11 in every mode and corner. On P15, -20.6 ps at FF in func and -84.0 ps in shift from `scan_in[0]`. The flow's shift
   repair had timed no gated register, because with `test_mode` held at 1 OpenSTA passes
   no clock through the clock gates. `flow/shift_hold.tcl` now repairs under the
   functional SDC with `scan_en`, `test_mode` and the scan inputs free and the scan
@@ -228,11 +251,11 @@ Open (each in `signoff/pending` with its figure, or below):
   detail beside R3: 49,433 violations after the first pass (43 minutes), 30,221 at 60%
   of the second, when it was stopped at 45.8 GB of the machine's 47 (run record R3). A
   detailed route of this design needs the whole machine for about five hours.
-- `ir`: VDD 2.567% against 2.4% beside the upper line memory; VSS passes. Run IR1's grid
+- `ir`: VDD 1.956% (13.7 mV at the upper line memory) and VSS 1.167% on R11 against 2.4%, passing in sign-off at commit 79b586b with the grid of commit d066c72 (run IR1); the drop at 1.25 times full-load power has not been run. On P15, VDD 2.567% against 2.4% beside the upper line memory; VSS passes. Run IR1's grid
   (an M7 strap over the line memories' middle, their M5 straps at half the pitch) reads
   2.028% and 1.214% in sign-off on a copy of P15 with the grid rebuilt; it is in the flow
   from commit d066c72, and no routed run has it.
-- Preview power 46.6% of full load on P15: the root gate and the unit gates pass every edge
+- Preview power 41.9% of full load on R11 (12.40 mW against 29.60 mW), and 46.6% on P15: the root gate and the unit gates pass every edge
   of a pass, so the tree above the group gates costs the same in preview as at full load.
   The RTL now has four changes for it (run record A02: the least-squares zero load, a unit
   gate for the kept flags, the labeller's `reference` behind its group gate, the kept
@@ -249,12 +272,12 @@ Open (each in `signoff/pending` with its figure, or below):
   the `write_ok` and `reference_less[6][3]` survivors for a catching input (a probe over
   the ten bench runs, 30 seeds of the labeller's unit bench, a directed scene). None
   was found, so the wake stays held.
-- Hot spot: the hottest window lies 88.3 um from the keep-out, over the west input
+- Hot spot: on R11 the hottest window lies 42.4 um from the keep-out, at (78.2, 92.2) um (0.847 mW against 0.243 mW). On P15 it lies 88.3 um from the keep-out, over the west input
   registers, even with the west pins spread (86.8 um on R2's global-route database). The check's map shows the table's fence at
   0.79 uW/um2 on average (0.46 mW in its hottest window), below what the specification's
   SRAM figures give alone (1.4 to 2.9 uW/um2) and far below the lanes (0.97 mW), so no
   placement of the table makes it the hot spot (review row L6).
-- `clocks`: port skew 77.9 ps against 50 at `map_last` (3 of 979 port registers), clock
+- `clocks`: R11's port skew is 95.5 ps at SS at `u_stream_in.vec_port[39]` (258 of 980 port registers over 50), and its clock slew passes. P15: port skew 77.9 ps against 50 at `map_last` (3 of 979 port registers), clock
   slew 330.9 ps at TT against 60 on 138 pins; mean insertion 524.0 ps routed against
   review finding B3's 500 ps, skew 198.9 ps over the core registers. P16: port skew
   71.1 ps at `u_pass_ctrl.vec_valid_seen`, clock slew 152.7 ps on 68 pins, skew 140.1 ps.
@@ -327,8 +350,10 @@ Open (each in `signoff/pending` with its figure, or below):
     the project's idle check fails on it (`tests/bad_inputs/bank_enable_stuck.sh`: 1 of 11
     enables active from 5,972 to 7,973 ns) and passes on the RTL.
 - The timing ECO stage (`make eco`) is in the chain to the final database from commit
-  f1c68f9 on, but no run has been through it: its trial on P15 was stopped in its
-  detailed route, whose memory the global route of P16 beside it could not spare.
+  f1c68f9 on, but no run has been through it. Its trial on P15 was stopped in its
+  detailed route, whose memory the global route of P16 beside it could not spare, and on
+  R11 its repair took setup from -175.7 to -121.4 ps before its router stopped on
+  DRT-1231. `ECO_SKIP=1` passes the routed database to the finish unchanged.
 - Placement's repair calls vary from run to run (P13 six calls, P15 five), so the placed
   slack is not guaranteed on another placement.
 

@@ -280,8 +280,9 @@ packets, a ring reset of four edges and each step of the command handshake.
        ``pass_ctrl``, ``mdl_out`` and ``map_out`` with free neighbours
      - passes on the RTL of commit 99b2bea (all eleven bench runs); the sweep and items
        4A and 4B fail on the RTL before it. The property is proved (unbounded) and fails
-       at step 35 on a copy whose start ignores ``mdl_valid`` (run record F02). No
-       layout holds this RTL yet
+       at step 35 on a copy whose start ignores ``mdl_valid`` (run record F02). Run R11
+       lays out this RTL, and its whole sign-off run passes ``bench`` and ``gatesim`` on
+       its final netlist (commit bf65eec)
 
 Review of the verification
 --------------------------

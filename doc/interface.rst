@@ -116,10 +116,12 @@ closures and merges of one label in one cycle    combined in the statistics cach
                                                  result is the same in any order
 two updates to one bank in one cycle             served in turn by the bank schedule; the
                                                  pipeline is held while the queue is full
-map_ready low during the map groups              the pipeline is held, vec_ready or
-                                                 rdb_ready falls after at most two more
-                                                 groups have been accepted, no data is
-                                                 lost
+map_ready low during the map groups              the pipeline is held once a map group
+                                                 waits behind the one on offer; vec_ready
+                                                 or rdb_ready falls after at most two
+                                                 more groups have been accepted, and one
+                                                 more for each gap that the pipeline
+                                                 still holds; no data is lost
 map_ready low during the resolve                 the record stream waits; the resolve
                                                  resumes where it stopped
 mdl_ready low                                    the result is held; the next command waits

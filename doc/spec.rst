@@ -347,8 +347,8 @@ Throughput
 ================================================  ==========================
 pattern                                           rate
 ================================================  ==========================
-groups with at most two merges, outside the       one group a cycle
-patterns below
+groups with at most two merges                    one group a cycle, outside
+                                                  the patterns below
 group with three or four merges                   two cycles
 readback group with more than four label runs     one extra cycle
 last group of a row that closes five runs         one extra cycle
@@ -364,7 +364,10 @@ picket fence, four separate labels a group        set by the banks of the
                                                   group in four banks, 2.5
                                                   in two pairs and 4 in one
                                                   bank
-rows where most groups merge                      about four cycles a merge,
+merges closer than about four cycles apart        once three wait (rows where
+                                                  most groups merge, and bursts
+                                                  of merges in other rows):
+                                                  about four cycles a merge,
                                                   five while the banks clear,
                                                   set by the stats walker
 end of pass                                       flush row, then 11 cycles for
@@ -381,8 +384,9 @@ fit solve at the end of the pass                  2,800 to 6,000 cycles,
 
 The requirement asks for one group a cycle, plus one cycle for each group that needs more
 than two merges. The first two rows meet it and the others miss it, so a picket fence, rows
-of merges and narrow frames run below the required rate, and the end of a pass adds the
-resolve. The testbench measures such scenes beside the busy workload.
+of merges, bursts of merges in other rows and narrow frames run below the required rate,
+and the end of a pass adds the resolve. The testbench measures such scenes beside the busy
+workload.
 
 Memories
 --------

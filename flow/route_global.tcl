@@ -14,7 +14,15 @@ check_constraints
 # Signals stay on M2 to M7 and the tree on M4 to M7. M8 and M9 carry the grid alone.
 lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
+# Capacity held back from the global router, heavier on the pin layers: R11's global
+# route used M2 at 36% and M3 at 43% against 20 to 23% on M4 to M7, and its first
+# detailed pass left 46,047 violations, 15,426 of them on M2 (11,619 end-of-line
+# keep-outs) and 5,993 on M4, mostly in and beside the label table's fence. Guides
+# that leave the densest gcells on M3 and above give the detailed router room for pin
+# access on M2. R11 held back 0.25 on every layer.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$top_layer 0.2
 
 # Global route
 # The tenth of the nets with the least slack are routed first and on the layers of

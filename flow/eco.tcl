@@ -109,6 +109,43 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Wires of every net named in the routed database's violations
+# The router keeps the wires that it reads in (started on P10a's routed database, with
+# 17,626 violations, its passes left 19,048), and a pin whose wire breaks a
+# rule with a neighbour's can then be left without an access point. R11's ECO router
+# stopped on DRT-1231 at u_kept.new_flag[929]/SI, a pin 5 um and more from every
+# cell that the ECO changed, whose wire and that of the flop's D pin broke M2's
+# spacing and end-of-line rules at the pin. Those nets are routed again with the
+# touched ones.
+set drc_report $build/route_drc.rpt
+if {![file exists $drc_report]} {
+  error "ECO: $drc_report, the routed database's violation report, is missing"
+}
+set report [open $drc_report]
+set violations 0
+set nets_before [dict size $touched]
+set unknown {}
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        lappend unknown $name
+      } elseif {![$net isSpecial]} {
+        dict set touched $name $net
+      }
+    }
+  }
+}
+close $report
+if {[llength $unknown]} {
+  error "ECO: [llength $unknown] nets of $drc_report are not in the database, first [lindex $unknown 0]"
+}
+puts "ECO: $violations violations in the routed database, [expr {[dict size $touched] - $nets_before}] more nets to route again"
+
 set cells_changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

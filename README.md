@@ -435,8 +435,8 @@ stage with its database under `build/flow/`. The clock tree stage repairs the bu
 tree for slew, moves launch, capture and port registers along their own branches, and
 repairs hold in shift under the functional SDC. `ROUTE_PASSES=N` bounds the router to
 passes 0 to N (P10a used 1). `make eco` runs the timing ECO on the routed database
-(slew and timing repair on extracted parasitics, then the router on the touched nets,
-`ECO_ROUTE_PASSES` passes), and finish reads its database; run E3 went through its repair
+(slew and timing repair on extracted parasitics, then the router on the touched nets
+and on every net named in the route's violation report, `ECO_ROUTE_PASSES` passes), and finish reads its database; run E3 went through its repair
 on P16 and was stopped in its router. `ECO_SKIP=1` passes the routed database to the finish unchanged, as for R11. A stage runs again when the content of its scripts
 or sources changes. The whole sign-off run, as made on R11 (and before it on P10a, P15 and P16), is
 

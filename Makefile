@@ -67,7 +67,7 @@ $(eval $(call content_stamp,cts,flow/cts.tcl flow/branch_trim.tcl flow/hold_mend
 $(eval $(call content_stamp,route_global,flow/route_global.tcl flow/hold_mend.tcl flow/tree_reports.tcl flow/picture.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,route,flow/route.tcl flow/platform.tcl))
 $(eval $(call content_stamp,extract,flow/extract.tcl flow/platform.tcl))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/shift_hold.tcl $(SDC) $(CORNER_SETUP)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/shift_hold.tcl flow/useful_skew.tcl flow/port_delay.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,finish,flow/finish.tcl flow/picture.tcl $(SDC) $(CORNER_SETUP)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 

@@ -48,6 +48,14 @@ foreach net [$block getNets] {
 # Only the cells that the repair adds or resizes may move, so every other cell
 # is locked while they are legalised.
 global_route -start_incremental
+# Early port registers behind delay buffers first: after the snapshot, so that they
+# count as added cells, inside the incremental route, so that their nets get guides,
+# and ahead of the repairs, which then see the new clock. The port delays count
+# from the mean, so the SDC is read again.
+source flow/useful_skew.tcl
+source flow/port_delay.tcl
+delay_early_port_registers clk 30 6 BUFx2_ASAP7_75t_R
+read_constraints constraints/func.sdc
 # Slew and capacitance first: on P16's routed database sign-off's electrical check
 # found 883 pins over the slew limit; repair_design with these margins left 249
 # (run E3), before the router.

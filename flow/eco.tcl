@@ -54,7 +54,10 @@ global_route -start_incremental
 # from the mean, so the SDC is read again.
 source flow/useful_skew.tcl
 source flow/port_delay.tcl
-delay_early_port_registers clk 30 6 BUFx2_ASAP7_75t_R
+# The tree stage keeps register clock pins within 60 ps at SS; sign-off's limit is
+# 60 ps at TT, and a buffer whose loads see more than 45 ps at SS takes the next
+# size.
+delay_early_port_registers clk 30 6 {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} 45
 read_constraints constraints/func.sdc
 # Slew and capacitance first: on P16's routed database sign-off's electrical check
 # found 883 pins over the slew limit; repair_design with these margins left 249

@@ -492,3 +492,37 @@ the run that shows the fix and what it has shown.
        end and +5.3 ps at global route. Why the tool does not buffer that pin was not
        found, and about 800 of each run's buffers go in after it stops gaining: an
        open cost (run record R5)
+   * - L9
+     - R11's ECO router stopped on DRT-1231 at ``u_kept.new_flag[929]/SI``, a pin whose
+       net the ECO had not touched and that lay 5 um and more from every cell that it
+       changed. The route's report names that net and the flop's D net in M2 spacing and
+       end-of-line violations at the pin: the router keeps the wires that it reads in.
+     - high
+     - The ECO stage routes again every net that the route's violation report names,
+       with the touched nets, and stops when the report is missing or names a net that
+       the database lacks (commit 700fd73).
+     - run R12's ECO on its routed database (44,605 violations after one pass); two bad
+       reports
+     - R12's ECO router passed its pin access and its pass without DRT-1231, with
+       13,790 nets to route, 12,710 of them from the report. That one pass left 61,299
+       router violations against the route's 44,605, and sign-off ``lvs`` 2,444 shorts
+       (R11 1,438): nets routed again among kept wires need passes of their own
+   * - L10
+     - Sign-off read R11's port registers up to 95.5 ps before the clock's mean at SS,
+       where the tree stage had read 56.1 ps. Sign-off takes each register's latency
+       midway between early and late; the tree stage's balance compared the late
+       arrival with that mean, 27 to 45 ps after the midway point on R11. The stream
+       input's registers on the west edge hang on leaf nets close to the root, and no
+       other tap reaches the mean from there.
+     - high
+     - The ECO stage reads the latencies as sign-off does and moves each leaf net's
+       early port registers behind a buffer of their own, level by level, while any lies
+       more than 30 ps before the mean, with a slew guard (``flow/port_delay.tcl``,
+       commits 3766bea and e4fe7cd). The tree stage's balance still reads the late
+       arrival.
+     - run R12's ECO and its whole sign-off run
+     - sign-off port skew on R12: 53.9 ps at SS with 1 of 980 port registers over 50
+       (R11 95.5 ps, 258), passing at TT and FF. The buffers cost 66 register clock pins
+       over the 60 ps slew limit at TT (worst 111 ps at ``vec_port[216]``, the register
+       still over), where R11 passed and where the guard had read at most 45 ps at SS
+       with no wires on the new nets, and hold at the stream input (-48.4 ps at SS)

@@ -52,3 +52,4 @@ r8,route_global (RTL of commit 04f7cb2: the table's drops from the count's bits,
 r9,route_global (R8's RTL and the segment sums as trees: main's RTL from commit b6ef060; main's flow of commit 50f5904 from synthesis),-95.7 / -85.2 (global route before / after repair; -83.0 / -79.1 / -85.2 after its rounds; -107.4 after the tree; -12.5 placed),-52.0 / -36.5 (global route before / after repair),+10.0 ps (global route after repair),1 after 5 extra iterations (iteration 5) and 0 after 6,not routed,24162 (53.3%)
 r10,route_global (R9's placement; the tree stage takes delay buffers out of the unit gates' ungated branches (flow/branch_trim.tcl); main's flow from commit 3e4ee8e),-88.3 / -63.6 (global route before / after repair; -80.8 / -71.2 / -63.6 after its rounds; -118.3 after the tree; -12.5 placed),-41.5 / -23.6 (global route before / after repair),+10.0 ps (global route after repair),1 after 5 extra iterations (iteration 5) and 0 after 7,not routed,24145 (53%)
 r11,final (one detailed-route pass; the ECO's router stopped on DRT-1231 and the finish read the routed database with ECO_SKIP=1) and whole sign-off at commit bf65eec; RTL of commit 385cc25 (the pass end and BIST mends) through main's flow and constraints of commit 7417448 from synthesis,"-175.7 (sign-off SS); -41.3 (placed); -90.3 (after the tree and its repair); -103.4 / -69.6 (global route before / after repair); -121.4 (routed after the ECO's repair, not kept)",-74.15 (sign-off SS); -0.59 (placed); -36.1 (tree); -25.4 (global route after repair),passes in every mode and corner (sign-off; worst +2.5 ps),0 after 4 extra iterations,46047 router violations after one pass; sign-off routing lists 31935; drc 19 of 22 items fail; lvs 1438 shorts,"24628 (54%; routed, before filler)"
+r12,final (R11's tree database; global route with 0.55 / 0.4 / 0.2 held back on M2 / M3 / M4 to M7 (commit fdd80c9); one detailed-route pass; the ECO of commit e4fe7cd with the violation report's nets and the port delay buffers through one router pass),-136.3 (flow's extraction of the final database); -100.5 / -65.6 (global route before / after repair); -182.3 (routed); -121.9 (the ECO's repair before its router),-54.79 (final); -43.6 / -24.0 (global route before / after repair); -75.4 (routed),"-52.4 ps (final, flow's extraction; 14 stream-input and 14 stats endpoints); +10.1 ps (global route after repair); +2.55 ps (routed)",0 after 7 extra iterations,44605 router violations after one pass; 61299 after the ECO's router pass,"24678 (54%; after the ECO, before filler)"

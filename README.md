@@ -17,15 +17,35 @@ keep-out north-east of centre, and the four statistics banks back to back in the
 Grey cells belong to no unit by name, which in the flat netlist means every gate and
 buffer that is not a flop.
 
-**The design is not signed off.** Run R11 is the newest layout and the first of the RTL
-of commit 385cc25, the pass end and BIST mends: synthesis through the flow of commit
-7417448 (main's stage scripts differ from it only in comments, CI's switches and the
-ECO's skip), one routing pass that left 46,047 router violations, and the finish made
-from the routed database with `ECO_SKIP=1`, because the ECO's router stopped on
-DRT-1231 (commit bf65eec). Its whole sign-off run, `signoff run signoff/tradewind.toml
---record -j 8` at commit bf65eec on R11's final database and GDS, gave `SIGNOFF FAIL tradewind (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record`.
-The run failed `rebuilt` and `ir` on the bump points of the previous die, and its checkout lay away from the specification's lock folder, so `lock` was not compared. Commit 79b586b copies the grid's new points, and `signoff run signoff/tradewind.toml --only lock,rebuilt,ir --record -j 4` at that commit passed `lock`, `rebuilt` and `ir` (VDD 1.956%, VSS 1.167% against 2.4%); its `record` item stopped with "the checks that ran gave no figure", so the drop is not in `runs/signoff.csv`. `runs/signoff.csv` holds R11's figures (run record
-`runs/r11-pass-end.rst`, with the picture `runs/r11_final.png`).
+**The design is not signed off.** Run R12 is the newest layout: R11's tree database (the
+RTL of commit 385cc25) through a global route that holds back more of M2 and M3 (commit
+fdd80c9), one routing pass that left 44,605 router violations (R11 46,047), and the ECO
+of commit e4fe7cd, which routes again every net that the route's violation report names
+and puts the early port registers behind delay buffers, through one router pass that
+left 61,299. Its sign-off run of the items that the ECO changes, `signoff run
+signoff/tradewind.toml --only lock,rebuilt,slack,clocks,electrical,drc,lvs,ir,equiv,structure,antenna -j 8`
+at commit e4fe7cd beside the specification's lock folder, gave
+`SIGNOFF FAIL tradewind (not signed off): 5 passed; failed: drc, lvs, slack, clocks, electrical; not applicable: antenna; not run: design, bench, coverage, mutants, gatesim, size, rtl, crossings, frozen, placement, macros, grid, routing, power, corners, parasitics, sdc, constrained, exceptions, levels, goals, faults, record`;
+`lock`, `rebuilt`, `structure`, `equiv` and `ir` pass (VDD 1.959%, VSS 1.171% against 2.4%).
+Setup is -136.3 ps at SS (R11 -175.7), 13 pins are over the slew limit at SS (R11 667),
+port skew is 53.9 ps at SS (R11 95.5 ps; 1 of 980 port registers over 50 against 258) and
+passes at TT and FF, but 66 register clock pins are over the 60 ps clock slew limit at TT
+(worst 111 ps at `u_stream_in.vec_port[216]`, the one port register still over), where R11
+passed, and hold misses by 48.4 ps at SS at the stream input's port registers, whose
+clock the new buffers delay (run record `runs/r12-layer-adjustment-and-eco.rst`, with the
+picture `runs/r12_final.png`). `routing` and the rest of the whole run were not run on
+R12: the routing check alone took 82 minutes on R11, which did not fit in this session.
+
+Before it, R11 (synthesis through the flow of commit 7417448, one routing pass, the
+finish made from the routed database with `ECO_SKIP=1` because the ECO's router stopped
+on DRT-1231) had the whole sign-off run, `signoff run signoff/tradewind.toml --record -j 8`
+at commit bf65eec: `SIGNOFF FAIL tradewind (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record`.
+It failed `rebuilt` and `ir` on the bump points of the previous die, and lay away from the
+lock folder. Commit 79b586b copies the grid's new points, and `--only lock,rebuilt,ir
+--record -j 4` at that commit passed all three (VDD 1.956%, VSS 1.167% against 2.4%); its
+`record` item stopped with "the checks that ran gave no figure". `runs/signoff.csv` holds
+R11's whole run (run record `runs/r11-pass-end.rst`, with the picture
+`runs/r11_final.png`).
 
 Release 1.0 is run P15: the frozen RTL (with commit
 9b0a95a's change) through the flow of commit c496a04, routed in five passes to 879
@@ -39,14 +59,14 @@ first (the flow of commit 5efc06b). Its whole sign-off run gave `SIGNOFF FAIL tr
 (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical`, with
 setup at -256.4 ps instead of -415.5 ps and functional hold passing; `runs/signoff.csv`
 held that run's figures until R11's (run record `runs/p16-critical-nets-first.rst`). The
-table below gives R11's figures where a row names it, and otherwise P15's and, where it
-says so, P16's.
+table below gives R12's or R11's figures where a row names them, and otherwise P15's and,
+where it says so, P16's.
 
 ## Targets and results
 
 Bench figures are from CI's runs at commits 1ff8ca3 and e06b110, main's RTL, where a row
-names no other run. Layout figures name their run, and only R11's are of the RTL from
-commit 385cc25: P15 is the flow of commit a67e08a (floorplan trial branch `fp-b1`, the
+names no other run. Layout figures name their run, and only R11's and R12's are of the RTL
+from commit 385cc25: P15 is the flow of commit a67e08a (floorplan trial branch `fp-b1`, the
 same scripts apart from CI's placement switch) from P13's synthesized netlist of commit
 9b0a95a's RTL; C3 is `make correlation` on P15's tree-stage database; P10a is the last
 routed run, on the previous floorplan, and the whole sign-off run is on P10a. R1 is the
@@ -64,12 +84,14 @@ the RTL of commits 04f7cb2 and b6ef060, the merge loop, port ready and segment s
 R10 is R9's placement through the tree stage with the ungated branches trimmed, main's
 flow from commit 3e4ee8e (run record `runs/r8-merge-loop.rst`). R11 is main's RTL of
 commit 385cc25, the pass end and BIST mends, from synthesis through main's flow of commit
-7417448 (run record `runs/r11-pass-end.rst`).
+7417448 (run record `runs/r11-pass-end.rst`), and R12 is R11's tree database through
+main's global route of commit fdd80c9 and ECO of commit e4fe7cd (run record
+`runs/r12-layer-adjustment-and-eco.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: R11, sign-off `slack` -175.7 ps at SS in func and bist from `u_labeler.u_alt.cast[2]` to `entry_winner[7][7]` (1,596 of 35,505 endpoints, TNS -74.15 ns) on the wires of one routing pass, setup met at TT and FF and in shift; R11 read -69.6 ps at global route after repair (TNS -25.4 ns), and the ECO's repair, not in its final database, took the routed figure to -121.4 ps; P15, sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; R10, R9's placement with the tree's ungated branches trimmed (main's flow from commit 3e4ee8e): -63.6 ps at global route after repair (TNS -23.6 ns, 1,094 endpoints), hold +10.0 ps; R11, the RTL of commit 385cc25 (the pass end and BIST mends) through main's flow of commit 7417448: placed -41.3 ps (TNS -0.59 ns), -90.3 ps after the tree and its repair (TNS -36.1 ns, R10 -118.3 ps), hold +8.7 ps, port registers 56.1 ps from the mean; R11 routed in one pass as above | R11, P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9, R10 |
-| hold, also at FF | 10 ps uncertainty | met on R11: sign-off `slack` passes hold in func, shift and bist at SS, TT and FF; missed on P15: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | R11, P15, P16 |
+| core clock at SS | 1.0 GHz, setup uncertainty 30 ps | missed: R12, sign-off `slack` -136.3 ps at SS in func and bist from the line memory's `rdata_out[24]` to `u_labeler.u_alt.queue[103]` (1,269 of 35,505 endpoints, TNS -54.8 ns) after the ECO's repair and one router pass; R12 read -65.6 ps at global route after repair (TNS -24.0 ns) and -182.3 ps routed before the ECO, on the flow's extraction; R11, sign-off `slack` -175.7 ps at SS in func and bist from `u_labeler.u_alt.cast[2]` to `entry_winner[7][7]` (1,596 of 35,505 endpoints, TNS -74.15 ns) on the wires of one routing pass, setup met at TT and FF and in shift; R11 read -69.6 ps at global route after repair (TNS -25.4 ns), and the ECO's repair, not in its final database, took the routed figure to -121.4 ps; P15, sign-off `slack` -415.5 ps at SS from the line memory's forward register to the table's queue (3,827 of 33,443 endpoints, TNS -364.6 ns), -140.5 ps at TT, -13.8 ps at FF; the flow's own report agrees to 0.1 ps; placed -33.7 ps, within the placement bar of 5% of the period; -104.9 ps after the tree; global route -297.2 ps before repair and -376.6 ps after; -111.6 ps before repair with critical nets routed first (C3); P16, P15's tree database routed with the critical nets first: sign-off -256.4 ps at SS (3,164 endpoints, TNS -235.3 ns); R1, the tree with slew repair and useful skew on the frozen RTL: -133.7 ps at global route after repair; R2, main's RTL from synthesis: placed -7.2 ps, -132.9 ps at global route after repair (TNS -88.9 ns); R3, broadcast trees: -167.2 ps (TNS -86.9 ns); R4, the labeller's window select (merged in commit 88c0185): -117.5 ps after the tree's setup repair (R2 -132.1 ps); R5, R4 with the broadcast trees that keep synthesis's own loads (the flow of commit c90e344): placed -39.2 ps, -104.3 ps after the tree (TNS -53.9 ns), -104.3 ps at global route before repair (TNS -41.4 ns) and -116.5 ps after (TNS -53.6 ns); R5C, R5's tree database through the global route of commit bfae477 (setup repaired again on the rerouted nets): -111.6 ps (TNS -47.1 ns), hold +5.3 ps; R8, the merge loop's and the port ready's RTL from synthesis: -79.2 ps at global route after repair (TNS -40.5 ns); R9, main's RTL of commit b6ef060 (R8 and the segment sums): placed -12.5 ps, -107.4 ps after the tree, -85.2 ps at global route after repair (TNS -36.5 ns), hold +10.0 ps; R10, R9's placement with the tree's ungated branches trimmed (main's flow from commit 3e4ee8e): -63.6 ps at global route after repair (TNS -23.6 ns, 1,094 endpoints), hold +10.0 ps; R11, the RTL of commit 385cc25 (the pass end and BIST mends) through main's flow of commit 7417448: placed -41.3 ps (TNS -0.59 ns), -90.3 ps after the tree and its repair (TNS -36.1 ns, R10 -118.3 ps), hold +8.7 ps, port registers 56.1 ps from the mean; R11 routed in one pass as above | R12, R11, P15, C3, P16, R1, R2, R3, R4, R5, R5C, R8, R9, R10 |
+| hold, also at FF | 10 ps uncertainty | missed on R12: sign-off `slack` -48.4 ps at SS and -25.3 ps at TT from `vec_data[45]` to the stream input's port register (10 and 9 endpoints), whose clock the ECO's port delay buffers delay, and -20.5 ps at FF into the statistics bank's write data (26 endpoints), in func, shift and bist; met on R11: sign-off `slack` passes hold in func, shift and bist at SS, TT and FF; missed on P15: sign-off `slack` -20.6 ps in func at FF (6 endpoints), -84.0 ps in shift at SS from `scan_in[0]` (8 endpoints); P16: func passes, shift -85.1 ps at SS on the same path (review row L7) | R12, R11, P15, P16 |
 | throughput | each lane takes one block per cycle, so a 50 MP pass takes about 98,000 cycles, plus one cycle for each group that needs more than two merges: 1000 on the bench's rate, which counts those cycles as groups; sign-off's goal holds only the busy workload, to at least 995 | busy workload 999; missed on the bench's other scenes: fence 568, holes 640, rail 338, chain 952 (scenes in the open item below); the same in CI's run at commit 1ff8ca3 | sign-off `bench` at commits 716f373 and 1ff8ca3 |
 | standard cells | about 51,000 estimated; about 97,400 in the specification's Size section | R11: 99,859 synthesized (8,764 of them buffers), 17,124 flops, sign-off `size` passing; P15: 97,389 synthesized, 16,098 flops | R11, P13, P15 |
 | utilization | 54% | R11: 53.8% routed (`scripts/check_floorplan.tcl` on the final database; the flow reports 54%); P15: 53.5% routed (`scripts/check_floorplan.tcl` on the final database), 50.0% placed | R11, P15 |
@@ -81,18 +103,18 @@ commit 385cc25, the pass end and BIST mends, from synthesis through main's flow 
 | idle power | at most 15% of full load | R11: 4.0% at TT with its extracted parasitics (1.17 mW against 29.60 mW); P15: 3.8% at TT, extracted parasitics (1.14 mW against 29.80 mW) | R11, P15, `scripts/power_ratio.sh` |
 | preview power | at most 40% of full load | missed: R11 41.9% at TT with its extracted parasitics (12.40 mW against 29.60 mW); P15 46.6% (P16 47.0%); the tree from the root gate to the group gates takes 5.07 mW in preview against 5.10 mW at full load; the RTL of run A02 reads 41.1% on R2's global-route database with placement parasitics (estimate, not routed), where the tree above the group gates still takes 3.915 mW in preview against 3.945 mW at full load; the held stats wake is estimated to take 1.04 mW of it; R5's global-route database: 41.1% (estimate), the tree above the group gates 4.063 mW in preview against 4.093 mW; R9's: 41.4% (estimate), idle 4.1% | P15, `scripts/power_ratio.sh`, `scripts/power_breakdown.sh`, A02, R2 (run record R3), R5, R9 |
 | hot spot at the keep-out | hottest 15 x 15 um window at the keep-out | missed: R11 42.4 um away, centred at (78.2, 92.2) um, 0.847 mW against 0.243 mW in the hottest window touching the keep-out; P15 88.3 um away, centred at (12.7, 186.7) um over the west input registers (0.971 mW against 0.254 mW beside the keep-out); R2's global-route database: 86.8 um, 0.789 mW against 0.216 mW; R5's: 80.8 um, 0.698 mW against 0.252 mW; R9's: 44.6 um, 0.734 mW at (77.2, 89.2) um against 0.234 mW | P15, R2 (run record R3), R5, R9, `scripts/hot_spot.sh` |
-| static IR drop | 2.4% at full-load power (3% at 1.25 times) | R11: VDD 1.956% (13.7 mV at the upper line memory) and VSS 1.167%, sign-off `ir` passing at commit 79b586b; 1.25 times not run; P15: missed, VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | R11, P15 |
+| static IR drop | 2.4% at full-load power (3% at 1.25 times) | R12: VDD 1.959% and VSS 1.171%, sign-off `ir` passing at commit e4fe7cd; R11: VDD 1.956% (13.7 mV at the upper line memory) and VSS 1.167%, sign-off `ir` passing at commit 79b586b; 1.25 times not run; P15: missed, VDD 2.567% (18 mV beside the upper line memory), VSS passes (sign-off `ir`); on P10a VDD was 6.07% | R12, R11, P15 |
 | SRAMs enabled in idle | none | R11: none (11 enables inactive from 5,972 to 7,973 ns); P15: none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | R11, P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` on R11 (22 of 22 items) and on P15 (20 of 20 runs) | R11, P15 |
-| DRC, LVS | clean | missed: R11's one routing pass left 46,047 router violations (11,619 of them M2 end-of-line keep-outs), sign-off `drc` fails 19 of 22 items in the 99 of 494 windows that its deck ran on (M4 spacing 528 and 335 markers, M4 bends 350, M5 spacing 188), most near (78 to 96, 121 to 160) um in and beside the label table's fence, and `lvs` finds 1,438 shorts; P15: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | R11, P15, P16 |
-| CI | 20 minutes | 1,415 s at commit 4bd3434 on nine pinned cores beside R11's global route, over the aim (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); 958 s at commit 79b586b on five pinned cores beside the end of R11's whole sign-off run (the same function figures), within the aim; 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 1,544 s at commit e06b110, with no repair call in CI's placement and the function checks beside synthesis (646 s), on nine pinned cores beside R11's global placement on the other six, and 2,174 s at commit 1ff8ca3 on that slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
+| DRC, LVS | clean | missed: R12's routing pass left 44,605 router violations and its ECO's router pass 61,299; sign-off `drc` fails 20 of 23 items in the 99 of 494 windows that its deck ran on (M4 horizontal spacing 690, M4 bends 326, M5 vertical spacing 316, M4 vertical spacing 272), most near (78 to 96, 139 to 148) um, and `lvs` finds 2,444 shorts; R11's one routing pass left 46,047 router violations (11,619 of them M2 end-of-line keep-outs), sign-off `drc` fails 19 of 22 items in the 99 of 494 windows that its deck ran on (M4 spacing 528 and 335 markers, M4 bends 350, M5 spacing 188), most near (78 to 96, 121 to 160) um in and beside the label table's fence, and `lvs` finds 1,438 shorts; P15: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | R12, R11, P15, P16 |
+| CI | 20 minutes | 778 s at commit e4fe7cd on seven pinned cores beside R12's ECO, and 725 s at commit 700fd73 on nine pinned cores beside R12's global route (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20), within the aim; 1,415 s at commit 4bd3434 on nine pinned cores beside R11's global route, over the aim (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); 958 s at commit 79b586b on five pinned cores beside the end of R11's whole sign-off run (the same function figures), within the aim; 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 1,544 s at commit e06b110, with no repair call in CI's placement and the function checks beside synthesis (646 s), on nine pinned cores beside R11's global placement on the other six, and 2,174 s at commit 1ff8ca3 on that slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
 
 ## Status
 
 Closed:
 - Specification, interface, unit and power documents, integration notes; the review
   table with every finding's test or run and what it has shown (rows O1 to B5, R1 to
-  R12, V1 to V3 and L1 to L6).
+  R12, V1 to V3 and L1 to L10).
 - Bit-exact reference model with its own tests, and 51 generated bench cases.
 - The pass end and the BIST abandon: the pass ends once its map trailer and model result
   have been accepted at the ports, `bist_en` passes a two-flop synchronizer, an abandoned
@@ -146,16 +168,26 @@ Closed:
   faults seen to stop it. CI's make runs every part past a failure and fails at the end.
 
 Open (each in `signoff/pending` with its figure, or below):
-- R11, the only layout of the RTL from commit 385cc25, is routed in one pass. A detailed
-  route of more passes needs the whole machine for about five hours, which does not fit
-  beside the rest of the chain in a session on this machine. Its 46,047 router
-  violations give sign-off's `routing`, `drc` and `lvs` misses, and its setup (-175.7 ps
-  at SS, worst in the labeller's alternate-label unit) is read on those wires without the
-  ECO's repairs. The ECO's router stopped on DRT-1231 at a pin whose net it had not
-  touched, and the stage does not yet destroy the wires of the nets beside the cells that
-  it moves (run record R11). R11's port registers lie up to 95.5 ps from the mean at SS
-  (258 of 980 over sign-off's 50), against 56.1 ps after its tree stage, and 667 pins are
-  over the slew limit at SS (13 at TT, 11 at FF).
+- R11 and R12, the layouts of the RTL from commit 385cc25, are routed in one pass. A
+  detailed route of more passes needs the whole machine for about five hours, which does
+  not fit beside the rest of the chain in a session on this machine. R12's global-route
+  setting took a fifth off the first pass's time and a sixth off M2's violations, but
+  left 44,605 (R11 46,047); how fast later passes converge with it was not measured. The
+  ECO's router now passes where R11's stopped on DRT-1231, because it routes again every
+  net that the route's violation report names (review row L9), but one pass of it over
+  those 13,790 nets left 61,299 violations, more shorts on M3 to M7 than before, and
+  sign-off `lvs` 2,444 shorts (R11 1,438): the ECO's nets need more router passes, or a
+  route that is clean before the ECO. Setup on R12 is -136.3 ps at SS, worst in the
+  labeller's alternate-label unit. The ECO's port delay buffers (review row L10) took the
+  port registers from 95.5 to 53.9 ps from the mean at SS (1 of 980 over 50, passing at
+  TT and FF), but put 66 register clock pins over the 60 ps clock slew limit at TT (worst
+  111 ps), where the slew guard had read at most 45 ps at SS with no wires on the new
+  nets, and cost hold at the stream input's port registers
+  (-48.4 ps at SS), which the ECO's hold repair, timed with wire-load models on the
+  changed nets, did not see. The tree stage's own port balance still compares the late
+  arrival with sign-off's midway mean, 27 to 45 ps apart on R11. 13 pins are over the
+  slew limit at SS on R12 (R11 667), 2 at TT and at FF, and one over the capacitance
+  limit at FF.
 - Setup at SS: -415.5 ps on P15 from the line memory's forward register to the table's
   queue, with the table, the statistics unit and the labeller worst. P15 went from -104.9 ps
   after the tree to -376.6 ps at global route with the default net order. P16 routes P15's
@@ -350,10 +382,12 @@ Open (each in `signoff/pending` with its figure, or below):
     the project's idle check fails on it (`tests/bad_inputs/bank_enable_stuck.sh`: 1 of 11
     enables active from 5,972 to 7,973 ns) and passes on the RTL.
 - The timing ECO stage (`make eco`) is in the chain to the final database from commit
-  f1c68f9 on, but no run has been through it. Its trial on P15 was stopped in its
-  detailed route, whose memory the global route of P16 beside it could not spare, and on
-  R11 its repair took setup from -175.7 to -121.4 ps before its router stopped on
-  DRT-1231. `ECO_SKIP=1` passes the routed database to the finish unchanged.
+  f1c68f9 on. Its trial on P15 was stopped in its detailed route, whose memory the global
+  route of P16 beside it could not spare, and on R11 its repair took setup from -175.7 to
+  -121.4 ps before its router stopped on DRT-1231. R12 is the first run through it, with
+  one router pass on six threads (7,331 s, 46.5 GB at its peak of the machine's 47): its
+  final database reads -136.3 ps, with the router violations and hold misses above.
+  `ECO_SKIP=1` passes the routed database to the finish unchanged.
 - Placement's repair calls vary from run to run (P13 six calls, P15 five), so the placed
   slack is not guaranteed on another placement.
 
@@ -435,8 +469,9 @@ stage with its database under `build/flow/`. The clock tree stage repairs the bu
 tree for slew, moves launch, capture and port registers along their own branches, and
 repairs hold in shift under the functional SDC. `ROUTE_PASSES=N` bounds the router to
 passes 0 to N (P10a used 1). `make eco` runs the timing ECO on the routed database
-(slew and timing repair on extracted parasitics, then the router on the touched nets
-and on every net named in the route's violation report, `ECO_ROUTE_PASSES` passes), and finish reads its database; run E3 went through its repair
+(the early port registers behind delay buffers of their own, slew and timing repair on
+extracted parasitics, then the router on the touched nets and on every net named in the
+route's violation report, `ECO_ROUTE_PASSES` passes), and finish reads its database; run E3 went through its repair
 on P16 and was stopped in its router. `ECO_SKIP=1` passes the routed database to the finish unchanged, as for R11. A stage runs again when the content of its scripts
 or sources changes. The whole sign-off run, as made on R11 (and before it on P10a, P15 and P16), is
 

@@ -141,6 +141,10 @@ found 4 (worst -44.5 ps at ``cmd_cfg[26]``'s scan input), added 6 and ended at +
    ECO: 35883 violations in the routed database, 12710 more nets to route again
    ECO: 1845 cells added or resized, 13790 nets to route again
 
+The route's report lists 35,883 of the router's 44,605 violations: it holds at most
+10,000 of each type, and end-of-line keep-outs and rechecks reach that bound. The nets of
+the violations left out of it were not routed again unless they were also listed.
+
 The router passed its pin access and its first pass on six threads without DRT-1231, in
 1 h 37 min, and the stage took 7,331 s with 46.5 GB at its peak, of the machine's 47. The
 one pass (``ECO_ROUTE_PASSES=0``) left 61,299 violations, against the 44,605 that the

@@ -174,8 +174,9 @@ Open (each in `signoff/pending` with its figure, or below):
   setting took a fifth off the first pass's time and a sixth off M2's violations, but
   left 44,605 (R11 46,047); how fast later passes converge with it was not measured. The
   ECO's router now passes where R11's stopped on DRT-1231, because it routes again every
-  net that the route's violation report names (review row L9), but one pass of it over
-  those 13,790 nets left 61,299 violations, more shorts on M3 to M7 than before, and
+  net that the route's violation report names (review row L9; the report holds at most
+  10,000 of each type, so it named 35,883 of the 44,605), but one pass of it over those
+  13,790 nets left 61,299 violations, more shorts on M3 to M7 than before, and
   sign-off `lvs` 2,444 shorts (R11 1,438): the ECO's nets need more router passes, or a
   route that is clean before the ECO. Setup on R12 is -136.3 ps at SS, worst in the
   labeller's alternate-label unit. The ECO's port delay buffers (review row L10) took the

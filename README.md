@@ -107,7 +107,7 @@ main's global route of commit fdd80c9 and ECO of commit e4fe7cd (run record
 | SRAMs enabled in idle | none | R11: none (11 enables inactive from 5,972 to 7,973 ns); P15: none (`scripts/sram_idle.sh` on the final netlist's power bench, 11 enables low from 5,972 to 7,973 ns) | R11, P15 |
 | BIST on the final netlist | passes | passes in sign-off `gatesim` on R11 (22 of 22 items) and on P15 (20 of 20 runs) | R11, P15 |
 | DRC, LVS | clean | missed: R12's routing pass left 44,605 router violations and its ECO's router pass 61,299; sign-off `drc` fails 20 of 23 items in the 99 of 494 windows that its deck ran on (M4 horizontal spacing 690, M4 bends 326, M5 vertical spacing 316, M4 vertical spacing 272), most near (78 to 96, 139 to 148) um, and `lvs` finds 2,444 shorts; R11's one routing pass left 46,047 router violations (11,619 of them M2 end-of-line keep-outs), sign-off `drc` fails 19 of 22 items in the 99 of 494 windows that its deck ran on (M4 spacing 528 and 335 markers, M4 bends 350, M5 spacing 188), most near (78 to 96, 121 to 160) um in and beside the label table's fence, and `lvs` finds 1,438 shorts; P15: the router left 879 violations after five passes; sign-off `drc` fails 7 of 10 items with 41 markers in the 99 of 494 windows that its deck ran on, every one in the table's fence west of the keep-out, and `lvs` finds 83 shorts (P10a: 722); P16 left 1,191 after 13 passes, all in the same place | R12, R11, P15, P16 |
-| CI | 20 minutes | 778 s at commit e4fe7cd on seven pinned cores beside R12's ECO, and 725 s at commit 700fd73 on nine pinned cores beside R12's global route (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20), within the aim; 1,415 s at commit 4bd3434 on nine pinned cores beside R11's global route, over the aim (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); 958 s at commit 79b586b on five pinned cores beside the end of R11's whole sign-off run (the same function figures), within the aim; 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 1,544 s at commit e06b110, with no repair call in CI's placement and the function checks beside synthesis (646 s), on nine pinned cores beside R11's global placement on the other six, and 2,174 s at commit 1ff8ca3 on that slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
+| CI | 20 minutes | 831 s at commit 46b2e92 (`.ci/run`, fresh clone, empty HOME, fifteen pinned cores, nothing beside it; the same function figures); 778 s at commit e4fe7cd on seven pinned cores beside R12's ECO, and 725 s at commit 700fd73 on nine pinned cores beside R12's global route (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20), within the aim; 1,415 s at commit 4bd3434 on nine pinned cores beside R11's global route, over the aim (coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); 958 s at commit 79b586b on five pinned cores beside the end of R11's whole sign-off run (the same function figures), within the aim; 1,087 s at commit 4c3b09a (`.ci/run`, fresh clone, empty HOME, ten pinned cores, nothing beside it); 1,336 s at commit fc65569 and 1,206 s at commit f3808f2 on five pinned cores beside the tree and global-route stages of runs R1 to R2; 1,643 s at commit b8e95df on eight pinned cores beside R4's placement, 443 s over the aim; 961 s at commit c90e344 on eight pinned cores beside R5's global route; 999 s at commit bfae477 on eight pinned cores with only short analyses beside it; 973 s at commit 631432e on ten pinned cores with nothing beside it; 1,018 s at commit b6ef060 on ten pinned cores beside a tree stage on the other five (coverage 99.28% and 97.93%, mutants 26 of 30 and 19 of 20); 1,009 s at commit 3e4ee8e, the branch trim, on ten pinned cores with nothing beside it (the same figures); missed: 1,544 s at commit e06b110, with no repair call in CI's placement and the function checks beside synthesis (646 s), on nine pinned cores beside R11's global placement on the other six, and 2,174 s at commit 1ff8ca3 on that slower machine, nine pinned cores beside R11's global placement on the other six (synthesis 538 s, grid 292 s, placement 18 minutes; coverage 99.28% and 97.94%, mutants 28 of 30 and 19 of 20); at commit 10c1901 CI failed after 1,054 s in placement's constraint check on `bist_en` (run record R11) | CI |
 
 ## Status
 
